@@ -1,0 +1,982 @@
+=========================
+Baghlan-STM specification
+=========================
+
+Baghlan-STM is a space-time stereo matcher in IHP SG13G2. It sits behind the FPGA of an
+industrial 3D scanner, which projects four random patterns and streams the four frames of two
+rectified cameras row by row. For every pixel the chip normalizes the four samples of each
+camera, scores a window of 3 x 3 pixels and 4 patterns at 32 disparities from a programmable
+offset, keeps the best left and right matches, applies a left-right check and returns a
+disparity word and a confidence word. What is seen at the ports and registers is specified in
+*Baghlan-STM interface*.
+
+The main figures are listed below.
+
+=============================  ==================================================
+Core clock                     117.5 MHz, 8.51 ns
+Disparity lanes (LANES)        4, or 2 (parameter of baghlan_chip)
+Matching rate                  32/LANES core cycles per pixel
+                               (14.69 Mpixel/s at LANES = 4)
+Row width W                    64 to 384 pixels
+Frame height H                 3 to 4095 rows
+Disparities                    offset to offset + 31, offset 0 to 224
+Standard cells                 about 30,000 placed (estimate)
+SRAM macros                    12
+Pads                           68 (44 signal, 24 supply)
+Die                            about 2.92 mm x 2.92 mm
+=============================  ==================================================
+
+
+1 Design
+========
+
+The chip is one flat level named ``baghlan``. The top module ``baghlan_chip`` holds the 68 pads
+and the core ``baghlan_core``, and both are placed and routed together. There is no hardened
+partition, so no timing or IR-drop budget is shared out between levels.
+
+The units are listed below in data-flow order. Each unit is one module in its own file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 12 40
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - Pixel input
+     - ``pixel_input``
+     - pclk, clk
+     - Samples the pixel bus, crosses an asynchronous FIFO (Gray pointers, 8 words) and
+       assembles 80-bit pixel positions
+   * - Normalizer
+     - ``normalizer``
+     - clk
+     - Zero-mean, unit-energy vector of signed bytes from four 10-bit samples, one camera
+       pixel per 2 cycles or faster
+   * - Line memory
+     - ``line_memory``
+     - clk
+     - Five row slots of normalized left and right pixels in 4 line SRAMs, write buffer, read
+       scheduling
+   * - Right windows
+     - ``right_window`` (2)
+     - clk
+     - 32-entry shift registers of 32-bit right pixels for the entering and the leaving row
+   * - Disparity lanes
+     - ``disparity_lane`` (LANES)
+     - clk
+     - Two 4-term dot products, three-row sum update, three-column sum
+   * - Accumulator memory
+     - ``accumulator_memory``
+     - clk
+     - Six accumulator SRAMs as three bank pairs, read registers, write-back
+   * - Winner
+     - ``winner``
+     - clk
+     - Best left match per column, best right match window, left-right check, output words
+   * - Sequencer
+     - ``match_control``
+     - clk
+     - Slots, frame and row tags, stalls, flush, dropped-row fill
+   * - Depth output
+     - ``depth_output``
+     - clk, dclk_div
+     - Pair FIFO, depth bus registers, hold delay, forwarded clock
+   * - SPI and registers
+     - ``spi_target``, ``register_file``
+     - sck, clk
+     - SPI mode 0 target, configuration and status registers
+   * - Memory BIST
+     - ``bist_controller``, ``bist_collar``
+     - clk
+     - March C- through the SRAM BIST ports, one collar per SRAM pair
+   * - Wrappers
+     - ``sram_*``, ``clock_gate``, ``clock_mux``, ``synchronizer``, ``reset_synchronizer``,
+       ``pad_*``, ``delay_line``
+     -
+     - Kit cells and macros, used only behind these wrappers
+
+The module ``matcher`` holds the normalizer, line memory, right windows, lanes, accumulator
+memory, winner and sequencer. The core holds the matcher, the 12 SRAM wrappers, six BIST
+collars, the BIST controller, pixel input, depth output, SPI target, register file, soft reset
+control, clock muxes, the clock divider, reset synchronizers and clock gates.
+
+
+2 Function and arithmetic
+=========================
+
+Every operation below is bit-exact. The reference model and the RTL compute the same integers.
+
+2.1 Normalizer
+--------------
+
+Each camera pixel carries four 10-bit samples s0 to s3, one per pattern. The normalizer removes
+the mean and scales the vector to an energy of about 2^14::
+
+   sum = s0 + s1 + s2 + s3
+   d_k = 4*s_k - sum                       (signed, |d_k| <= 3069)
+   E   = d_0^2 + d_1^2 + d_2^2 + d_3^2     (E < 2^24)
+
+If E is 0, every n_k is 0. Otherwise the shift s is the smallest integer s >= 0 for which
+(E >> 2s) < 256, and::
+
+   m   = E >> 2s                           (1 to 255)
+   r   = RSQRT[m]
+   n_k = clamp((d_k * r + 2^(7+s)) >>> (8+s), -127, 127)
+
+Here ``>>>`` is floor division by a power of two. RSQRT[m] is round(2^15 / sqrt(m)), defined
+exactly in integers as the largest r with (2r - 1)^2 * m <= 2^32. It is a 16-bit unsigned value
+with RSQRT[1] = 32768, RSQRT[64] = 4096 and RSQRT[255] = 2052. The RTL builds the table with a
+constant function at elaboration time, so no generated table file exists.
+
+A normalized camera pixel is four signed bytes. The line word of a pixel position is 64 bits,
+with left n_k in bits [8k+7:8k] and right n_k in bits [32+8k+7:32+8k].
+
+2.2 Scores
+----------
+
+For row y, left column x and disparity d = offset + i (i = 0 to 31), the left pixel at x is
+compared with the right pixel at x - d. A right pixel left of column 0 is taken as 0::
+
+   D(y,x,i) = (sum over k of nL[y][x][k] * nR[y][x-d][k]) >>> 1
+   S(y,x,i) = D(y-1,x,i) + D(y,x,i) + D(y+1,x,i)        (16-bit signed)
+   C(y,c,i) = S(y,c-1,i) + S(y,c,i) + S(y,c+1,i)        (18-bit signed)
+
+The stored three-row sum after entering row r is D(r-2) + D(r-1) + D(r), which is S of row
+r - 1. Row 0 of a frame reads the old sums as 0, and rows 0 to 2 have no leaving row, so no sum
+carries over from one frame to the next.
+
+2.3 Arithmetic bounds
+---------------------
+
+The word widths follow from the norm of a normalized vector, not from the clamp. The clamp alone
+would allow a product sum of 4 x 127^2 = 64,516 and a three-row sum beyond 16 bits.
+
+The largest energy is E = 16 (s0^2 + ... + s3^2) - 4 sum^2 = 16 x 1023^2 = 16,744,464, reached
+with two samples at 1023 and two at 0, so E < 2^24 and s <= 8. The product d_k * r stays below
+7,319,552 in magnitude, inside 24 bits signed.
+
+For s >= 1, m is at least 64, so the truncation of E to m raises r by at most a factor
+sqrt(65/64). The rounding of r adds at most 1/2 to r, which moves the vector by less than
+sqrt(E) / 2^(9+s) < 1/32. The rounding of n_k adds at most 1/2 per element, which moves the
+vector by at most 1. The norm of a normalized vector is therefore at most::
+
+   |n| <= 128 x sqrt(65/64) + 1/32 + 1 = 130.03,   |n|^2 <= 16,907
+
+A search over 40 million random and extreme inputs gives at most 16,868, with a largest
+element of 112, so the clamp never acts. The bounds of the scores follow by the Cauchy-Schwarz
+inequality.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Quantity
+     - Bound
+     - Word
+     - Range of the word
+   * - Product sum of two pixels
+     - 16,907
+     - 16 bits signed
+     - 32,767
+   * - D (after the shift by one)
+     - 8,454
+     - 16 bits signed
+     - 32,767
+   * - S (three D)
+     - 25,362
+     - 16 bits signed
+     - 32,767
+   * - C (nine D)
+     - 76,086
+     - 18 bits signed
+     - 131,071
+   * - Confidence, max(C, 0) >> 1
+     - 38,043
+     - 16 bits unsigned
+     - 65,535
+
+A perfect match gives D of about 8,192 and C of about 73,728, which is why the confidence word
+is shifted right by one. The lane computes S_new = S_old + De - Dl in 16-bit two's complement
+arithmetic. An intermediate value may pass 32,767, which is harmless because the final sum
+always fits 16 bits.
+
+2.4 Candidates and winner
+-------------------------
+
+A candidate (y, c, i) is valid if 1 <= c <= W-2 and c - d - 1 >= 0, so that the right window
+lies inside the row. Border columns 0 and W-1 therefore never have a candidate.
+
+* The best left match of center (y, c) is the largest C over its valid candidates, ties going
+  to the smallest i. Its disparity is d_L = offset + i_best.
+* The best right match of right column xr is the largest C(y, xr + d, i) over the valid
+  candidates with c = xr + d, ties going to the smallest d. Its disparity is d_R(xr).
+* The pixel is valid if a best left match exists, ``|d_L - d_R(c - d_L)| <= 1``, and the frame is
+  not damaged at that row (section 4.7).
+
+2.5 Output words
+----------------
+
+Each output pixel gives a pair of 16-bit words. The disparity word is {valid, 7'b0, d_L[7:0]},
+with d_L = 0 when there is no best left match. The confidence word is max(C_best, 0) >> 1, and 0
+when there is no best left match. The output covers rows 1 to H-2 and columns 0 to W-1 of each
+frame in raster order, (H-2) x W pairs. Border columns give 0x0000, 0x0000.
+
+
+3 Throughput
+============
+
+With LANES disparity lanes a pixel takes one slot of 32/LANES core cycles. At LANES = 4 this is
+8 cycles, 68.08 ns or 14.69 Mpixel/s. The locked goal is cycles_per_pixel x LANES <= 32.08,
+measured by the testbench over output rows 1 to H-2 of one frame from the first to the last of
+their words, which is 14.65 Mpixel/s at four lanes. The margin of 0.25% leaves no room for an
+overhead per row, so rows follow each other with none.
+
+The pixel bus carries a position in five 16-bit words at 100 MHz, 20 Mpixel/s at its peak,
+above the matching rate. The host keeps to the row pacing rule of *Baghlan-STM interface*,
+section 2.4, under which row r+1 starts no earlier than 32/LANES x W core cycles after row r. A
+row of W = 384 then takes 26.14 us and a frame of 384 x 480 takes 12.55 ms.
+
+
+4 Pipeline
+==========
+
+4.1 Slots
+---------
+
+A slot is one left column x of the entering row, 32/LANES core cycles long. In cycle k of a
+slot, lane j handles disparity index i = LANES x k + j. The lanes take column x of the entering
+row only after its line word has been written, and a stall always lasts whole slots. Rows
+follow each other with no bubble slot, so a frame of H rows takes H x W slots.
+
+For entering row r the lanes add the products of row r and subtract those of the leaving row
+r-3. Every slot reads four line words (entering left at x, entering right at x - offset, leaving
+left at x, leaving right at x - offset) and shifts both right windows by one. Entry i of a
+window then holds the right pixel at x - offset - i. Each lane forms the entering and leaving
+dot products De and Dl of its disparity.
+
+4.2 Accumulator schedule
+------------------------
+
+The three-row sums of column x are 8 words of four 16-bit sums. Word k holds i = 4k to 4k+3,
+sum i = 4k + j in bits [16j+15:16j]. The schedule of one word is given below, with t the SRAM
+clock edge that takes the read.
+
+======  ===================================================================
+Edge    Action
+======  ===================================================================
+t       Read of word k of column x in bank k mod 2
+t+1     Read register at the macro's pins takes A_DOUT
+t+2     S_new = S_old + De - Dl registered in the lane
+t+3     S_new written to the same bank and address
+t+3     Three-column sum C registered
+======  ===================================================================
+
+At LANES = 4 word k is read in cycle k of the slot, so the reads alternate between the two
+banks of a pair. The write-back, three cycles after its read, always lands in the bank that the
+read stream is not using. A slot has an even number of cycles and a stall lasts whole slots, so
+the alternation holds across slots and stalls. At LANES = 2 a word is read every other cycle.
+All four new sums of a word are still registered at t+2, because the dot products do not depend
+on the read and are formed ahead of it. The next read of the same word is a full row later.
+
+The lanes form C(c = x-1) = S(x) + S(x-1) + S(x-2) as one 18-bit three-operand add from S_new
+and two history registers per disparity.
+
+4.3 Winner timing
+-----------------
+
+The slot of entering row r and column x computes center (r-1, x-1). The winner keeps the best
+left match of that center over its 32 candidates and writes it to the left-best macro at address
+c on port A. It keeps a 32-entry window of best right matches, and the entry that leaves the
+window is final and is written to the right-best macro at address xr on port A.
+
+The check of center c runs 34 slots after the slot that computed it. It reads the left-best word
+of c and then the right-best word of c - d_L on port B. The right-best word was written at least
+one slot earlier. The check of center W-2 also emits the border pixel W-1, so every row gives W
+pairs from W-1 checks.
+
+Neither winner macro is ever read and written at one address in one cycle, because the macros
+have no collision handling, and a check always reads the words of its own row. The next row
+writes the same left-best address W - 34 slots after the check has read it. The next write of a
+right-best address comes no earlier than the slot of the check that reads it. It falls in that
+same slot only at a frame boundary, when the new frame's offset is 0 and the old frame's d_L is
+W-3. Within a slot the check's reads are therefore issued before the slot's writes.
+
+4.4 Row slots
+-------------
+
+The line memory holds five row slots. A row is stored in a free slot, taken at its first
+position. The slot of row r is free again once the lanes have read its last column as the
+leaving row of entering row r+3, or, for the last three rows of a frame, once the frame's last
+row has been read. Rows r-3 to r are in use while row r is entered, so the fifth slot takes row
+r+1 and absorbs up to one row of lag. Under the pacing rule the lag stays below one row, for any
+number of frames back to back, so no row is dropped.
+
+4.5 Frame end
+-------------
+
+After the last row of a frame the pipeline runs 34 flush slots, in which every candidate is
+excluded, no accumulator word is written and no line word is read. The flush slots drain the
+winner, so the last 34 centers of output row H-2 are checked and emitted.
+
+If the first position of the next frame's row 0 is already stored, no flush slot is run. The
+slots of that row follow at once and drain the winner as at a row boundary, so a frame costs
+H x W slots and a run of frames never falls behind the input. If the next row arrives during a
+flush, the flush ends and the row starts.
+
+4.6 Frame tags
+--------------
+
+START captures WIDTH, HEIGHT and OFFSET as one set for the frame it arms. The set, the row index
+and a damaged flag travel with the rows and slots. The write side changes to a new set at the
+frame's first position and the process side at its first slot. The winner finishes the previous
+frame's last columns with the previous frame's set. Writing the configuration registers during a
+frame therefore changes only frames armed later.
+
+4.7 Dropped rows
+----------------
+
+A row that finds no free slot is dropped. STATUS.OVERFLOW is set and the frame is damaged.
+
+* Dropped rows count toward H in every unit. The write side counts words, so the framing never
+  slips.
+* After the first drop in a frame, at row r, no further row of that frame is stored. The rows
+  are still counted and discarded.
+* The process side finishes the stored rows below r and drains the winner with flush slots. It
+  then emits the remaining pairs of the frame as 0x0000, 0x0000, which are output rows
+  max(1, r-1) to H-2, all W columns. The frame still gives (H-2) x W pairs.
+* The fill runs at up to one pair per 4 core cycles and waits while the depth FIFO has no room
+  for two pairs. The frame counts as done after its last fill pair, and the next frame's
+  processing starts after it.
+
+
+5 Memories
+==========
+
+All twelve macros are kit macros, instantiated only in the wrappers ``sram_512x64`` and
+``sram_2p_512x32``. A_DLY and B_DLY are tied high, the bit masks are tied to all ones and
+A_BIST_CLK is tied to A_CLK. Each wrapper registers the macro's output at the pins, so the data
+of a read issued at edge t is valid after edge t+1. The instances are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Instances
+     - Kit macro
+     - Contents
+   * - u_line0 to u_line3
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - Five row slots of normalized left and right pixels, one 64-bit line word per position
+   * - u_acc0 to u_acc5
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - Three bank pairs (0 and 1, 2 and 3, 4 and 5) of three-row sums, 384 columns x 32
+       disparities x 16 bits
+   * - u_best_left
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - Best left match per center column (score, index, found flag), written on port A, read on
+       port B
+   * - u_best_right
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - Final best right match per right column (score, disparity, found flag), written on port A,
+       read on port B
+
+The address maps are given below. The line memory is one space of 2048 words, interleaved by
+column over its four macros, and takes at most one access per cycle. A slot needs four reads
+and at most 1.36 writes (one position per 50 ns at the pixel bus peak), well within its eight
+cycles at LANES = 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Memory
+     - Index
+     - Macro and address
+   * - Line memory
+     - Row slot s (0 to 4), column x
+     - Linear address A = 384 s + x, macro u_line(A mod 4), address A div 4
+   * - Accumulators
+     - Column x, word k (0 to 7)
+     - Pair p = x div 128, macro u_acc(2p + k mod 2), address 4 (x mod 128) + k div 2
+   * - Left best
+     - Center column c
+     - Address c
+   * - Right best
+     - Right column xr
+     - Address xr
+
+The line memory uses 1920 of its 2048 words and the winner macros 384 of their 512 words. The
+accumulators are exactly full. No result depends on the contents of a macro before a frame, so
+the BIST may run between frames.
+
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+The SDC clock names below are fixed, because the locked limits use them.
+
+==========  ======================================  =========================  =========================
+Clock       Source                                  Period                     Domain
+==========  ======================================  =========================  =========================
+clk         pad clk                                 8.51 ns (func, bist),      Core, all SRAMs
+                                                    50 ns (shift)
+pclk        pad pclk                                10.0 ns, asynchronous      Pixel input write side
+sck         pad sck                                 50 ns, asynchronous        SPI shift logic
+dclk_div    divider register, clock mux and buffer  17.02 ns                   Depth bus registers
+            u_dclk_buf
+dclk        output port dclk, from dclk_div         17.02 ns                   Forwarded depth clock
+==========  ======================================  =========================  =========================
+
+The divider register in module ``clock_divider`` toggles on clk. In test_mode a clock mux
+selects clk instead, and the buffer instance u_dclk_buf drives the net dclk_div. The SDC defines
+the generated clock dclk_div on that buffer's output pin and dclk on the output port, because
+the port is driven from the same net through its pad.
+
+The SRAM clock pins are fed from an early tap of the clk tree, about 0.7 ns ahead of the
+register tree's mean, for the SRAM input hold of section 11.3. Clock gates are sg13g2_slgcp_1
+behind ``clock_gate``. They gate the right windows, lanes and history registers between frames
+and the BIST logic outside a BIST run, and pass the clock in shift.
+
+The crossings are the pixel FIFO (Gray pointers, bounded at 8.5 ns), the SPI request toggles and
+their held data into clk, the read data back into sck (qualified by a synchronized response
+toggle), rst_n through the reset synchronizers, and the static test_mode.
+
+6.2 Resets
+----------
+
+Every domain (clk, pclk, dclk_div, sck) has its own two-register reset synchronizer on rst_n,
+with asynchronous assertion and synchronous release. The sck synchronizer releases on sck edges.
+This is harmless because the SPI bit counter and shift register are reset by spi_cs_n high and
+the request toggles first change at bit 7.
+
+A soft reset (CONTROL.SOFT_RESET) clears the matcher, both sides of the pixel input and both
+sides of the depth output. It leaves the register file, the SPI target and the BIST alone. The
+handshake keeps both sides of the pixel FIFO in reset together, so they release with their
+pointers at zero.
+
+#. The clk side raises the soft reset request and holds its own reset.
+#. The request is synchronized into pclk. The pclk side enters reset and returns an
+   acknowledge through a synchronizer.
+#. The clk side drops the request when it sees the acknowledge.
+#. The pclk side leaves reset and drops the acknowledge.
+#. The clk side leaves reset when it sees the acknowledge low.
+
+STATUS.SOFT_RESET_BUSY is 1 from the request until the clk side leaves reset. pclk must run for
+the handshake to complete. In test_mode the reset synchronizers are bypassed, and rst_n drives
+every reset directly. What each reset alone does at the ports is specified in
+*Baghlan-STM interface*, section 8.
+
+6.3 Modes
+---------
+
+The three timing modes are given below. The bist SDC defines every functional clock and adds
+the case analysis of the BIST. The shift SDC defines only clk.
+
+======  =========  =======  ==========  ==================================================
+Mode    test_mode  scan_en  clk period  Use
+======  =========  =======  ==========  ==================================================
+func    0          0        8.51 ns     Matching
+bist    0          0        8.51 ns     Memory BIST at speed through the macros' BIST ports
+shift   1          1        50 ns       Scan shift at 20 MHz
+======  =========  =======  ==========  ==================================================
+
+In test_mode the clock muxes feed clk to the pclk, sck and dclk_div domains, the divider is
+bypassed, the reset synchronizers are bypassed, pix_data is scan-in and dep_data is scan-out.
+
+
+7 Pads
+======
+
+The 68 pads are given below. The pads run from south to north on the west and east sides and
+from west to east on the south and north sides. No. counts from 1 at that starting end. Each
+pad has a 70 um bond pad outside it. The supply pads of the north and east sides are kept away
+from the clear corner.
+
+=====  ===  =================  ===================  ============
+Side   No.  Instance           Cell                 Signal
+=====  ===  =================  ===================  ============
+West     1  u_pad_vss_w0       sg13g2_IOPadVss      VSS (core)
+West     2  u_pad_vdd_w0       sg13g2_IOPadVdd      VDD (core)
+West     3  u_pad_pix_data_0   sg13g2_IOPadIn       pix_data[0]
+West     4  u_pad_pix_data_1   sg13g2_IOPadIn       pix_data[1]
+West     5  u_pad_pix_data_2   sg13g2_IOPadIn       pix_data[2]
+West     6  u_pad_pix_data_3   sg13g2_IOPadIn       pix_data[3]
+West     7  u_pad_pix_data_4   sg13g2_IOPadIn       pix_data[4]
+West     8  u_pad_pix_data_5   sg13g2_IOPadIn       pix_data[5]
+West     9  u_pad_pix_data_6   sg13g2_IOPadIn       pix_data[6]
+West    10  u_pad_pix_data_7   sg13g2_IOPadIn       pix_data[7]
+West    11  u_pad_iovdd_w0     sg13g2_IOPadIOVdd    IOVDD
+West    12  u_pad_pclk         sg13g2_IOPadIn       pclk
+West    13  u_pad_pix_valid    sg13g2_IOPadIn       pix_valid
+West    14  u_pad_iovss_w0     sg13g2_IOPadIOVss    IOVSS
+West    15  u_pad_pix_data_8   sg13g2_IOPadIn       pix_data[8]
+West    16  u_pad_pix_data_9   sg13g2_IOPadIn       pix_data[9]
+West    17  u_pad_pix_data_10  sg13g2_IOPadIn       pix_data[10]
+West    18  u_pad_pix_data_11  sg13g2_IOPadIn       pix_data[11]
+West    19  u_pad_pix_data_12  sg13g2_IOPadIn       pix_data[12]
+West    20  u_pad_pix_data_13  sg13g2_IOPadIn       pix_data[13]
+West    21  u_pad_pix_data_14  sg13g2_IOPadIn       pix_data[14]
+West    22  u_pad_pix_data_15  sg13g2_IOPadIn       pix_data[15]
+East     1  u_pad_iovss_e0     sg13g2_IOPadIOVss    IOVSS
+East     2  u_pad_iovdd_e0     sg13g2_IOPadIOVdd    IOVDD
+East     3  u_pad_dep_data_0   sg13g2_IOPadOut16mA  dep_data[0]
+East     4  u_pad_dep_data_1   sg13g2_IOPadOut16mA  dep_data[1]
+East     5  u_pad_dep_data_2   sg13g2_IOPadOut16mA  dep_data[2]
+East     6  u_pad_dep_data_3   sg13g2_IOPadOut16mA  dep_data[3]
+East     7  u_pad_dep_data_4   sg13g2_IOPadOut16mA  dep_data[4]
+East     8  u_pad_dep_data_5   sg13g2_IOPadOut16mA  dep_data[5]
+East     9  u_pad_dep_data_6   sg13g2_IOPadOut16mA  dep_data[6]
+East    10  u_pad_dep_data_7   sg13g2_IOPadOut16mA  dep_data[7]
+East    11  u_pad_vdd_e0       sg13g2_IOPadVdd      VDD (core)
+East    12  u_pad_vss_e0       sg13g2_IOPadVss      VSS (core)
+East    13  u_pad_dclk         sg13g2_IOPadOut16mA  dclk
+East    14  u_pad_dep_valid    sg13g2_IOPadOut16mA  dep_valid
+East    15  u_pad_iovss_e1     sg13g2_IOPadIOVss    IOVSS
+East    16  u_pad_iovdd_e1     sg13g2_IOPadIOVdd    IOVDD
+East    17  u_pad_dep_data_8   sg13g2_IOPadOut16mA  dep_data[8]
+East    18  u_pad_dep_data_9   sg13g2_IOPadOut16mA  dep_data[9]
+East    19  u_pad_dep_data_10  sg13g2_IOPadOut16mA  dep_data[10]
+East    20  u_pad_dep_data_11  sg13g2_IOPadOut16mA  dep_data[11]
+East    21  u_pad_dep_data_12  sg13g2_IOPadOut16mA  dep_data[12]
+East    22  u_pad_dep_data_13  sg13g2_IOPadOut16mA  dep_data[13]
+East    23  u_pad_dep_data_14  sg13g2_IOPadOut16mA  dep_data[14]
+East    24  u_pad_dep_data_15  sg13g2_IOPadOut16mA  dep_data[15]
+South    1  u_pad_vdd_s0       sg13g2_IOPadVdd      VDD (core)
+South    2  u_pad_vss_s0       sg13g2_IOPadVss      VSS (core)
+South    3  u_pad_iovdd_s0     sg13g2_IOPadIOVdd    IOVDD
+South    4  u_pad_iovss_s0     sg13g2_IOPadIOVss    IOVSS
+South    5  u_pad_clk          sg13g2_IOPadIn       clk
+South    6  u_pad_rst_n        sg13g2_IOPadIn       rst_n
+South    7  u_pad_sck          sg13g2_IOPadIn       sck
+South    8  u_pad_spi_cs_n     sg13g2_IOPadIn       spi_cs_n
+South    9  u_pad_spi_mosi     sg13g2_IOPadIn       spi_mosi
+South   10  u_pad_spi_miso     sg13g2_IOPadOut4mA   spi_miso
+South   11  u_pad_test_mode    sg13g2_IOPadIn       test_mode
+South   12  u_pad_scan_en      sg13g2_IOPadIn       scan_en
+South   13  u_pad_iovdd_s1     sg13g2_IOPadIOVdd    IOVDD
+South   14  u_pad_iovss_s1     sg13g2_IOPadIOVss    IOVSS
+South   15  u_pad_vdd_s1       sg13g2_IOPadVdd      VDD (core)
+South   16  u_pad_vss_s1       sg13g2_IOPadVss      VSS (core)
+North    1  u_pad_vdd_n0       sg13g2_IOPadVdd      VDD (core)
+North    2  u_pad_vss_n0       sg13g2_IOPadVss      VSS (core)
+North    3  u_pad_iovdd_n0     sg13g2_IOPadIOVdd    IOVDD
+North    4  u_pad_iovss_n0     sg13g2_IOPadIOVss    IOVSS
+North    5  u_pad_vdd_n1       sg13g2_IOPadVdd      VDD (core)
+North    6  u_pad_vss_n1       sg13g2_IOPadVss      VSS (core)
+=====  ===  =================  ===================  ============
+
+The pads per side are summed up below. Core supply enters only through the twelve VDD and VSS
+pads.
+
+=====  ===========  ========  ============  =====
+Side   Signal pads  VDD, VSS  IOVDD, IOVSS  Total
+=====  ===========  ========  ============  =====
+West   18           1, 1      1, 1          22
+East   18           1, 1      2, 2          24
+South  8            2, 2      2, 2          16
+North  0            2, 2      1, 1          6
+=====  ===========  ========  ============  =====
+
+Inputs use sg13g2_IOPadIn, the depth bus and dclk sg13g2_IOPadOut16mA and spi_miso
+sg13g2_IOPadOut4mA. The board load is 10 pF on every output, and the host's driver is taken as
+sg13g2_buf_4. The pad instance names are the ones the flow queries.
+
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The core is square at 52% utilization with macros counted. The die adds the kit's pad ring of
+320 um per side (seal ring 70 um, bond pad 70 um, pad cell 180 um) and about 40 um per side for
+the core ring and its gap. The figures are derived in section 11.5. The core is about 2.19 mm on
+a side and the die about 2.92 mm.
+
+8.2 Macro columns
+-----------------
+
+The macros stay in R0 or MX orientation, so that Metal5 straps cross their vertical Metal4
+supply pins. They stand in two columns, each built of facing pairs. In a pair the upper macro
+is R0 with its pins down, the lower one is MX with its pins up, and a horizontal channel of
+about 150 um lies between them. The channel holds both macros' read registers, write data and
+address registers and the pair's BIST collar, and opens onto the central spine. Pair backs abut
+at a 20 um power gap. The columns are given below, from south to north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Column
+     - Contents, south to north
+   * - West, x from 0 to 784 um
+     - Line pair 0-1, line pair 2-3, pocket for the pixel input near the west pads,
+       accumulator pair 0-1
+   * - East, x from the core width minus 784 um
+     - Winner pair, accumulator pair 2-3, accumulator pair 4-5, pocket for the depth output
+       below the clear corner
+
+A facing pair of 512x64 macros is 2 x 191.34 + 150 = 532.7 um high and the winner pair
+2 x 219.77 + 150 = 589.5 um. The west column's three pairs and one back gap take 1,618 um,
+which leaves about 575 um for the pixel input pocket. The east column's pairs and two back gaps
+reach 1,695 um, which leaves about 198 um for the depth output pocket below the clear corner at
+1,894 um. Halos reduce both pockets, and the heights are checked at the first floorplan.
+
+8.3 Spine and clear corner
+--------------------------
+
+The spine between the columns is about 625 um wide before halos. It holds the normalizer near
+the line pairs, the right windows and lanes at mid-height between the accumulator pairs, the
+winner towards the east, and the SPI target, BIST controller and clock and reset logic near the
+south pads.
+
+The northeast 300 um x 300 um square of the core has a placement blockage, a routing blockage on
+every layer and no grid, and receives only fill, so that a later mask revision can add a process
+monitor there. Signals route on Metal1 to Metal5.
+
+
+9 Power grid
+============
+
+A core ring on TopMetal1 and TopMetal2 is fed only by the 12 core supply pads. TopMetal1
+(vertical) and TopMetal2 (horizontal) straps cover the core apart from the clear corner. Metal1
+rails reach TopMetal1 through via stacks. Over each SRAM, Metal5 straps cross its Metal4 VDD!,
+VDDARRAY! and VSS! pins and connect to TopMetal1.
+
+The peak workload is the sustained matching run on the densest pattern set at full row pace.
+Every SRAM is counted at one access per cycle by adding its full-rate power per instance to the
+simulated power, which bounds the peak from above. The limits are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Limit
+   * - Static IR drop per rail
+     - 2% (24 mV) at 1.25 x the workload power, locked as 1.6% at the workload power
+   * - Current density in every core supply wire and via, pad connections included
+     - Below 70% of the technology LEF's DC limit at 1.25 x the workload power
+
+The estimates of section 11.6 size the grid.
+
+
+10 Test
+=======
+
+10.1 Scan
+---------
+
+The design has full scan with 16 chains. Scan-in is on pix_data[15:0] and scan-out on
+dep_data[15:0] through a test_mode multiplexer, and the chains shift at 20 MHz with scan_en
+high. Every register is a scan flop, the SRAM read registers included. Clock gates take scan_en
+as their test enable, so they pass the clock in shift. No chain ends on the first stage of a
+synchronizer.
+
+10.2 Memory BIST
+----------------
+
+The BIST controller runs March C- (10 operations per address) on all twelve macros in parallel
+through their BIST ports, both ports of the two-port macros included. It is started by
+CONTROL.BIST_START and never runs while a frame runs or is armed. Each of the six collars makes
+its own addresses and patterns, so that only the functional buses cross the channel mouth. A
+collar compares the read data after the read register and keeps a sticky fail bit per macro.
+No access is made in the cycle before and after A_BIST_EN changes, as the macros require. A run
+takes about 10 x 512 operations per port and ends within 0.1 ms at 117.5 MHz. The status and fail
+bits are read over SPI.
+
+
+11 Sizes and margins
+====================
+
+11.1 Period
+-----------
+
+117.5 MHz is 8.5106 ns. The constraints use 8.51 ns, which is slightly tighter. The uncertainty
+is 0.25 ns for setup and 0.05 ns for hold, with 5% derates on cells and nets, early and late.
+The slow corner is 1.08 V and 125 C, and hold is also checked at the fast corner.
+
+11.2 SRAM read budget
+---------------------
+
+Every SRAM output goes straight into a register at the macro's pins. The budget at the slow
+corner is derived below from the kit's datasheets of the two macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item (ns)
+     - 1P 512x64
+     - 2P 512x32
+   * - Period
+     - 8.51
+     - 8.51
+   * - Setup uncertainty
+     - -0.25
+     - -0.25
+   * - Clock to A_DOUT, slow corner, falling to rising
+     - 6.37 to 6.48
+     - 6.50 to 6.62
+   * - Same, worst edge with 5% late derate
+     - -6.80
+     - -6.95
+   * - Setup of the capture scan flop, slow corner
+     - -0.32
+     - -0.32
+   * - Left for wire and clock skew
+     - 1.14
+     - 0.99
+   * - Left with the SRAM clock 0.7 ns early
+     - 1.84
+     - 1.69
+
+About 1.0 ns remains without the early tap. No logic, BIST compare or multiplexer may sit
+between a macro output and its register.
+
+11.3 SRAM input hold
+--------------------
+
+The SRAM inputs have a positive hold time and a negative setup time. The hold times from the
+kit's Liberty files at sharp edges are given below.
+
+===================  ============  =========
+Pin                  Slow (ns)     Fast (ns)
+===================  ============  =========
+A_DIN                1.05          0.41
+A_ADDR               0.85          0.34
+A_MEN, A_WEN, A_REN  0.38 to 0.42  0.18
+===================  ============  =========
+
+A register at the pins launches in about 0.28 ns at the slow corner and 0.12 ns at the fast
+corner, so A_DIN would miss by about 0.77 ns and A_ADDR by about 0.57 ns. Repairing this with
+delay cells on every pin would cost about 1,800 cells. The early SRAM clock tap of about 0.7 ns
+at the slow corner covers A_ADDR and the enables and leaves A_DIN within about 0.1 ns, including
+the 0.05 ns hold uncertainty, for hold repair. The paths into the macros lose 0.7 ns of setup,
+which they can spare because the macros' setup times are at most 0.32 ns and those of A_DIN and
+A_ADDR are negative.
+
+11.4 Port budgets
+-----------------
+
+The port budgets count from the clock at the pin. The pad delays below are the kit's at 10 pF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Interface
+     - Budget
+     - Derivation
+   * - Pixel input (pclk 10 ns)
+     - Input delay 4.0 ns max, 1.0 ns min
+     - Setup has 10.0 - 4.0 - 0.25 = 5.75 ns for the input pad (0.13 to 0.94 ns slow), the wire
+       and the register setup (0.32 ns), and gains the pclk insertion delay, so about 4.5 ns
+       remain. Hold has 1.0 ns plus the input pad (at least 0.05 ns fast) against the pclk pad
+       and tree, so the pclk insertion delay to the capture registers must stay below about
+       1.0 ns at the fast corner. The capture registers sit in the pixel input pocket near the
+       west pads.
+   * - Depth output (dclk 17.02 ns)
+     - Output delay 7.5 ns max, 0 ns min
+     - Data and forwarded clock pass the same pad type, so their pad delays cancel to within
+       0.2 ns. Setup has 17.02 - 7.5 - 0.25 = 9.27 ns for clock-to-output (about 0.4 ns), the
+       hold delay (up to 1.4 ns slow) and the insertion difference, about 7 ns of margin. For
+       hold the data pad's falling edge is 0.34 ns (fast) and 0.22 ns (slow) faster than the
+       clock pad's rising edge (sg13g2_IOPadOut16mA), so hold misses by about 0.4 ns without
+       delay. The delay after the depth registers must be at least 0.5 ns at the fast corner,
+       which takes two sg13g2_dlygate4sd3_1 in series (about 0.3 ns each fast, 0.7 ns slow).
+       The hold margin is then about 0.15 ns fast and 0.9 ns slow (estimates).
+   * - SPI (sck 50 ns)
+     - Input and output delay 22 ns max, 0 ns min
+     - Input setup has 50 - 22 - 0.25 = 27.75 ns for the input pad and register setup. Input
+       hold against the sck tree is met by hold repair on spi_mosi and spi_cs_n. MISO is
+       launched on the rising sck edge at which the host samples the previous bit. The path
+       from the sck pad through the tree, a register and the MISO pad (sg13g2_IOPadOut4mA,
+       8.6 ns slow) is about 11 ns against 27.75 ns. A launch on the falling edge would leave
+       25 - 22 - 0.25 = 2.75 ns for two pads, which no pad meets.
+   * - Scan (clk 50 ns, shift)
+     - Input and output delay 20 ns on pix_data, dep_data and scan_en
+     - 50 - 20 - 0.25 = 29.75 ns against about 7 ns from the clk pad to the dep_data pins
+       (sg13g2_IOPadOut16mA, 4.3 ns slow).
+
+11.5 Core and die outline
+-------------------------
+
+The core outline is derived below. The cell area is an estimate after scan and repair, and the
+figures are fixed after the first synthesis.
+
+==============================================  =============
+Item                                            Value
+==============================================  =============
+10 x RM_IHPSG13_1P_512x64 (784.48 x 191.34 um)  1.501 mm2
+2 x RM_IHPSG13_2P_512x32 (685.49 x 219.77 um)   0.301 mm2
+Standard cells after scan and repair            0.70 mm2
+Total                                           2.50 mm2
+Core at 52% utilization                         4.81 mm2
+Core side                                       2.194 mm
+Pad ring, 2 x 320 um                            0.640 mm
+Core ring and gap, 2 x 40 um                    0.080 mm
+Die side                                        2.914 mm
+==============================================  =============
+
+The die is about 2.92 mm on a side. The longest pad row, 24 pads of 80 um on the east side,
+takes 1,920 um of the 2,274 um between the corner cells. The spine is 2,194 - 2 x 784.5 =
+625 um wide before halos.
+
+11.6 Power and IR estimates
+---------------------------
+
+The figures below are estimates from the kit's typical data (1.20 V, 25 C). Sign-off measures
+the power on the final netlist with the workload's activity, and these figures serve only to
+size the grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - Power
+     - Current at 1.2 V
+   * - 10 single-port macros at one access per cycle (91.42 uW/MHz each)
+     - 107.4 mW
+     - 89.5 mA
+   * - 2 two-port macros at one access per port per cycle (47.61 uW/MHz per port)
+     - 22.4 mW
+     - 18.6 mA
+   * - Standard cells, about 8,000 registers (clock about 4 uW each) and the lane datapath
+     - 50 mW
+     - 41.7 mA
+   * - Workload total
+     - 180 mW
+     - 150 mA
+   * - At 1.25 x
+     - 225 mW
+     - 187 mA
+
+At 1.25 x the workload power each of the six VDD pads (and each VSS pad) carries about 31 mA.
+The DC limits of the technology LEF give the minimum sizes below at 70%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Connection
+     - Minimum at 70% of the DC limit
+   * - Pad to core ring, 31 mA
+     - 2.8 um of TopMetal2 (16 mA/um) or 3.0 um of TopMetal1 (15 mA/um)
+   * - SRAM supply, 11.2 mA per macro and net
+     - 40 Via4 cuts (0.4 mA each), 12 TopVia1 cuts (1.4 mA each) and 8 um of Metal5 strap
+       (2 mA/um)
+   * - Metal1 rail (0.44 um, 1 mA/um)
+     - Not limiting at the estimated cell current density
+
+For the IR drop, a square mesh fed at its edges with uniform load has its largest drop at the
+center, 0.0737 x I x R, where R is the mesh's resistance per square. The 1.6% limit (19.2 mV) at
+150 mA then requires R <= 1.74 ohm per square per rail. TopMetal1 has 0.021 ohm per square and
+TopMetal2 0.0145, so straps of width w at pitch p give R = 0.021 p/w and 0.0145 p/w. With a
+ratio p/w of 34 the mesh alone drops about 7 mV. The six point feeds, the ring and the via stacks
+about double that, so the estimate is about 1% against the limit of 1.6%.
+
+
+12 Verification
+===============
+
+12.1 Testbench runs
+-------------------
+
+The self-checking top-level testbench is written from this specification and the interface
+specification. It checks every depth word against the reference model's expected words, and a
+run passes when it ends with BENCH PASS. The runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Run
+     - Cases
+     - What it shows
+   * - workload
+     - workload
+     - The densest pattern set at W = 384 with rows at full pace. Prints FIGURE cycles_per_pixel
+       and FIGURE lanes (read from the ID register), which give the goal
+       lane_cycles_per_pixel <= 32.08. Gives the activity for power and IR.
+   * - rows64
+     - rows64
+     - Back-to-back rows at exactly the pacing rule at W = 64. Asserts zero overhead per row and
+       counts exactly (H-2) x W pairs in a single frame with no further word.
+   * - rows384
+     - rows384
+     - The same at W = 384.
+   * - gaps
+     - gaps
+     - A row with a 1 us gap in pix_valid and a late row. Every word matches.
+   * - offsets
+     - offset_match, offset0, offset224, perfect
+     - True disparity equal to the offset, offsets 0 and 224, and a perfect match whose
+       confidence word is the highest and does not wrap.
+   * - frames
+     - frames
+     - Six frames back to back at full row pace, each armed during the previous one, with the
+       offset and the width written during a running frame. OVERFLOW stays 0 and every word
+       matches.
+   * - overflow
+     - overflow
+     - Rows sent too close in the first frame. OVERFLOW is set, the damaged frame gives exactly
+       (H-2) x W pairs with zeros from the damaged row on, and the next frame is correct.
+   * - resets
+     - small
+     - rst_n mid-frame, soft reset mid-row and spi_cs_n rising 0 ns and 22 ns after the last
+       sck edge of a write, each followed by an access in the first cycle after the reset ends
+       and a full frame checked.
+   * - spi
+     - small
+     - Writes and reads of every register, back-to-back SPI frames, reads during a frame,
+       unmapped addresses and every START_IGNORED case.
+   * - bist
+     - small
+     - BIST_START, BIST_DONE = 1 and BIST_FAIL = 0, and BIST_START during a frame ignored.
+
+12.2 Project checks
+-------------------
+
+The checks that the sign-off command does not make are the project's own. They are listed
+below. Each must be shown to fail once on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Check
+     - Pass condition
+   * - Scan shift
+     - A pattern shifted through every chain of the final netlist comes out unchanged after the
+       chain's length.
+   * - Four-state reset
+     - In a short Icarus simulation from all-X state, no control output is unknown after rst_n.
+   * - BIST on the netlist
+     - The BIST passes on the final netlist, and with a faulty SRAM model the macro's fail bit
+       is set.
+   * - Current density
+     - Every core supply wire and via, pad connections included, stays below 70% of the
+       technology LEF's DC limit at 1.25 x the workload power, from the sign-off IR run's current
+       files.
+   * - Utilization
+     - Cell and macro area over the core area of the placed design meets the target of 52%.
+   * - Skew and insertion delay
+     - Skew and insertion delay of every clock are counted over all its registers, and the SRAM
+       clock pins lead the register tree's mean by about 0.7 ns.
+   * - Floorplan
+     - Utilization, the clear corner empty of cells, wires and grid, pin sides, macro
+       orientation R0 or MX, signal layers Metal1 to Metal5, scan flops and chains.
+   * - Reference model
+     - The arithmetic bounds of section 2.3 hold on the densest scene and on extreme inputs.
+
+The sign-off command checks the testbench on the RTL and the netlists, coverage, mutants,
+equivalence, clock-domain crossings, setup and hold in every mode at the slow and fast corners,
+port budgets, electrical limits, placement, routing, the power grid, static IR drop, DRC and
+LVS.
