@@ -1,0 +1,82 @@
+// -----------------------------------------------------------------------------
+// disparity_lane.sv : dot products, three-row and three-column sums
+// -----------------------------------------------------------------------------
+module disparity_lane #(
+  parameter int LANES = 4
+) (
+  input  logic                          clk,
+  input  logic                          history_clk,
+  input  logic [31:0]                   left_enter,
+  input  logic [31:0]                   left_leave,
+  input  logic [31:0]                   right_enter,
+  input  logic [31:0]                   right_leave,
+  input  logic [4/LANES-1:0][15:0]      old_sums,
+  output logic [4/LANES-1:0][15:0]      new_sums,
+  output logic [4/LANES-1:0][17:0]      column_sums
+);
+
+  // One sum unit per disparity of the lane in an accumulator word. With two
+  // lanes each lane covers two disparities of a word, one step apart.
+  localparam int SUMS  = 4 / LANES;
+  localparam int DEPTH = 8;
+
+  // ---------------------------------------------------------------------------
+  // Products
+  // ---------------------------------------------------------------------------
+  logic signed [15:0] enter_product [4];
+  logic signed [15:0] leave_product [4];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      enter_product[k] <= $signed(left_enter[8*k +: 8]) * $signed(right_enter[8*k +: 8]);
+      leave_product[k] <= $signed(left_leave[8*k +: 8]) * $signed(right_leave[8*k +: 8]);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Dot products, scaled by one half
+  // ---------------------------------------------------------------------------
+  logic signed [17:0] enter_total;
+  logic signed [17:0] leave_total;
+  logic signed [15:0] enter_dot [SUMS];
+  logic signed [15:0] leave_dot [SUMS];
+
+  always_comb begin
+    enter_total = 18'(enter_product[0]) + 18'(enter_product[1]) + 18'(enter_product[2]) + 18'(enter_product[3]);
+    leave_total = 18'(leave_product[0]) + 18'(leave_product[1]) + 18'(leave_product[2]) + 18'(leave_product[3]);
+  end
+
+  always_ff @(posedge clk) begin
+    enter_dot[SUMS-1] <= 16'(enter_total >>> 1);
+    leave_dot[SUMS-1] <= 16'(leave_total >>> 1);
+    for (int u = 0; u < SUMS - 1; u++) begin
+      enter_dot[u] <= enter_dot[u + 1];
+      leave_dot[u] <= leave_dot[u + 1];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sum units
+  // ---------------------------------------------------------------------------
+  for (genvar u = 0; u < SUMS; u++) begin : g_sum
+    logic [DEPTH-1:0][15:0] history_near;
+    logic [DEPTH-1:0][15:0] history_far;
+
+    // three-row sum
+    always_ff @(posedge clk) begin
+      new_sums[u] <= old_sums[u] + enter_dot[u] - leave_dot[u];
+    end
+
+    // two columns before, clocked once per accumulator word
+    always_ff @(posedge history_clk) begin
+      history_near <= {history_near[DEPTH-2:0], new_sums[u]};
+      history_far  <= {history_far[DEPTH-2:0], history_near[DEPTH-1]};
+    end
+
+    // three-column sum
+    always_ff @(posedge clk) begin
+      column_sums[u] <= 18'($signed(new_sums[u])) + 18'($signed(history_near[DEPTH-1])) + 18'($signed(history_far[DEPTH-1]));
+    end
+  end
+
+endmodule

@@ -1,0 +1,727 @@
+// -----------------------------------------------------------------------------
+// match_control.sv : slot sequencer, row contexts, flush and fill
+// -----------------------------------------------------------------------------
+module match_control #(
+  parameter int LANES = 4
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  input  logic                          frame_begin,
+  input  logic                          head_valid,
+  input  logic                          head_marker,
+  input  logic [2:0]                    head_slot,
+  input  logic [11:0]                   head_row,
+  input  logic [8:0]                    head_width,
+  input  logic [11:0]                   head_height,
+  input  logic [7:0]                    head_offset,
+  output logic                          head_pop,
+  output logic [4:0]                    slot_release,
+  input  logic                          allocate,
+  input  logic [2:0]                    allocate_slot,
+
+  input  logic                          written,
+  input  logic [2:0]                    written_slot,
+  input  logic [8:0]                    written_column,
+  input  logic                          written_last,
+
+  output logic                          slot_issue,
+  output logic [2:0]                    issue_enter_slot,
+  output logic [2:0]                    issue_leave_slot,
+  output logic [8:0]                    issue_column,
+  output logic [8:0]                    issue_right_column,
+  output logic                          issue_enter_read,
+  output logic                          issue_right_read,
+  output logic                          issue_leave_read,
+  output logic                          issue_leave_right_read,
+
+  output logic                          slot_shift,
+  output logic                          step_valid,
+  output logic [$clog2(32/LANES)-1:0]   step_index,
+  output logic                          history_shift,
+  output logic                          word_load,
+  output logic                          word_valid,
+  output logic [2:0]                    word_index,
+  output logic                          pipeline_busy,
+
+  output logic [8:0]                    lane_column,
+  output logic                          lane_read_sums,
+  output logic                          lane_write_sums,
+  output logic                          lane_center_valid,
+  output logic [4:0]                    lane_candidate_limit,
+  output logic [7:0]                    lane_offset,
+  output logic                          lane_left_write,
+  output logic [8:0]                    lane_left_address,
+  output logic                          lane_leave_write,
+  output logic [8:0]                    lane_leave_address,
+  output logic [7:0]                    lane_leave_offset,
+  output logic                          lane_check,
+  output logic [8:0]                    lane_check_center,
+  output logic                          lane_check_last,
+  output logic                          lane_check_frame_end,
+
+  input  logic                          pair_ready,
+  output logic                          fill_valid,
+  output logic                          fill_done,
+  input  logic                          winner_frame_done,
+  output logic                          frames_open
+);
+
+  localparam int SLOT           = 32 / LANES;
+  localparam int STEP_BITS      = $clog2(SLOT);
+  localparam int STEPS_PER_WORD = 4 / LANES;
+  localparam int FLUSH_SLOTS    = 34;
+  localparam int BUSY_CYCLES    = SLOT + 24;
+  localparam int DRAIN_CYCLES   = 32;
+  localparam int FILL_SPACING   = 4;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    ROW,
+    WAIT,
+    FLUSH
+  } state_t;
+
+  typedef enum logic [1:0] {
+    FILL_IDLE,
+    FILL_DRAIN,
+    FILL_WAIT,
+    FILL_PAIRS
+  } fill_state_t;
+
+  // ---------------------------------------------------------------------------
+  // Slot phase
+  // ---------------------------------------------------------------------------
+  // Slots start only on phase 0, so a stall always lasts whole slots and the
+  // accumulator bank alternation holds across stalls.
+  logic [STEP_BITS-1:0] phase;
+  logic                 tick;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else begin
+      phase <= phase + 1'b1;
+    end
+  end
+
+  assign tick = phase == '0;
+
+  // ---------------------------------------------------------------------------
+  // Written columns
+  // ---------------------------------------------------------------------------
+  logic [4:0] complete;
+  logic [2:0] write_slot;
+  logic [8:0] write_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      complete    <= '0;
+      write_slot  <= '0;
+      write_count <= '0;
+    end else begin
+      if (allocate) begin
+        complete[allocate_slot] <= 1'b0;
+        if (write_slot == allocate_slot) begin
+          write_count <= '0;
+        end
+      end
+      if (written) begin
+        write_slot  <= written_slot;
+        write_count <= written_column + 9'd1;
+        if (written_last) begin
+          complete[written_slot] <= 1'b1;
+        end
+      end
+    end
+  end
+
+
+  // ---------------------------------------------------------------------------
+  // Process state
+  // ---------------------------------------------------------------------------
+  state_t      state;
+  logic        row_end_pending;
+
+  // current row context
+  logic [8:0]  a_width;
+  logic [11:0] a_height;
+  logic [7:0]  a_offset;
+  logic [11:0] a_row;
+  logic [8:0]  a_x;
+
+  // previous row context, still draining through the winner
+  logic        b_exists;
+  logic        b_check;
+  logic [8:0]  b_width;
+  logic [11:0] b_height;
+  logic [7:0]  b_offset;
+  logic [11:0] b_row;
+  logic [8:0]  b_x;
+
+  // slots of rows r, r-1, r-2, r-3 of the current frame
+  logic [2:0]  enter_slot;
+  logic [3:1][2:0] history_slot;
+  logic [3:1]  history_valid;
+
+  // fill of a damaged frame
+  fill_state_t fill_state;
+  logic [8:0]  fill_width;
+  logic [11:0] fill_rows;
+  logic [8:0]  fill_column;
+  logic [11:0] fill_row;
+  logic [2:0]  fill_gap;
+  logic [5:0]  drain_count;
+
+  // columns of the head row and of the entering row already in the line SRAMs
+  logic head_written;
+  logic column_written;
+
+  assign head_written   = complete[head_slot] || (write_slot == head_slot && write_count != 9'd0);
+  assign column_written = complete[enter_slot] || (write_slot == enter_slot && write_count > a_x);
+
+  // ---------------------------------------------------------------------------
+  // Decision at each slot boundary
+  // ---------------------------------------------------------------------------
+  logic        head_ready;
+  logic        frame_last;
+  logic        fill_busy;
+  logic        fill_hold;
+  logic        go_start;
+  logic        go_keep;
+  logic        go_row;
+  logic        go_flush;
+  logic        go_marker;
+  logic        release_leave;
+  logic        release_frame;
+
+  assign head_ready = head_valid && !head_marker && head_written;
+  assign frame_last = a_row == a_height - 12'd1;
+  assign fill_busy  = fill_state != FILL_IDLE;
+
+  // A later frame may run while a damaged frame is filled, but its first
+  // emitting slot waits for the fill, so the pairs stay in frame order.
+  assign fill_hold = fill_busy && a_x >= 9'd35 && a_row >= 12'd2;
+
+  always_comb begin
+    go_start      = 1'b0;
+    go_keep       = 1'b0;
+    go_row        = 1'b0;
+    go_flush      = 1'b0;
+    go_marker     = 1'b0;
+    release_leave = 1'b0;
+    release_frame = 1'b0;
+    if (tick) begin
+      case (state)
+        ROW: begin
+          go_row = column_written && !fill_hold;
+        end
+        WAIT: begin
+          release_leave = row_end_pending;
+          if (frame_last) begin
+            release_frame = 1'b1;
+            if (head_ready && head_row == 12'd0) begin
+              go_start = 1'b1;
+              go_keep  = 1'b1;
+            end else begin
+              go_flush = 1'b1;
+            end
+          end else if (head_valid && head_marker) begin
+            if (!fill_busy) begin
+              release_frame = 1'b1;
+              go_marker     = 1'b1;
+              go_flush      = 1'b1;
+            end
+          end else if (head_ready) begin
+            go_start = 1'b1;
+            go_keep  = 1'b1;
+          end
+        end
+        FLUSH: begin
+          if (head_ready && head_row == 12'd0) begin
+            go_start = 1'b1;
+            go_keep  = 1'b1;
+          end else begin
+            go_flush = 1'b1;
+          end
+        end
+        default: begin
+          if (head_ready) begin
+            go_start = 1'b1;
+          end else if (head_valid && head_marker && !fill_busy) begin
+            go_marker = 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Context of the slot being issued
+  // ---------------------------------------------------------------------------
+  logic        issue;
+  logic        issue_flush;
+  logic [8:0]  x;
+  logic [8:0]  width;
+  logic [11:0] height;
+  logic [7:0]  offset;
+  logic [11:0] row;
+  logic [2:0]  slot_enter;
+  logic [2:0]  slot_leave;
+  logic        leave_exists;
+  logic        keep_exists;
+  logic        keep_check;
+  logic [8:0]  keep_width;
+  logic [11:0] keep_height;
+  logic [7:0]  keep_offset;
+  logic [11:0] keep_row;
+  logic [8:0]  keep_x;
+
+  assign issue       = go_start || go_row || go_flush;
+  assign issue_flush = go_flush;
+
+  always_comb begin
+    if (go_start) begin
+      x            = 9'd0;
+      width        = head_width;
+      height       = head_height;
+      offset       = head_offset;
+      row          = head_row;
+      slot_enter   = head_slot;
+      slot_leave   = history_slot[2];
+      leave_exists = head_row != 12'd0 && history_valid[2];
+      keep_exists  = go_keep;
+      keep_check   = go_keep;
+      keep_width   = a_width;
+      keep_height  = a_height;
+      keep_offset  = a_offset;
+      keep_row     = a_row;
+      keep_x       = a_x;
+    end else begin
+      x            = a_x;
+      width        = a_width;
+      height       = a_height;
+      offset       = a_offset;
+      row          = a_row;
+      slot_enter   = enter_slot;
+      slot_leave   = history_slot[3];
+      leave_exists = history_valid[3];
+      keep_exists  = b_exists;
+      keep_check   = b_check;
+      keep_width   = b_width;
+      keep_height  = b_height;
+      keep_offset  = b_offset;
+      keep_row     = b_row;
+      keep_x       = b_x;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slot tags
+  // ---------------------------------------------------------------------------
+  logic signed [10:0] right_position;
+  logic signed [10:0] limit;
+  logic signed [10:0] leave_position;
+  logic [7:0]         leave_context_offset;
+  logic               leave_enable;
+  logic               check_enable;
+  logic [8:0]         check_center;
+  logic               check_last;
+  logic               check_frame_end;
+  logic               keep_done;
+  logic               center_valid;
+  logic [4:0]         candidate_limit;
+
+  always_comb begin
+    right_position = $signed({2'b00, x}) - $signed({3'b000, offset});
+    limit          = $signed({2'b00, x}) - 11'sd2 - $signed({3'b000, offset});
+
+    center_valid    = !issue_flush && x >= 9'd2 && x <= width - 9'd1 && limit >= 11'sd0;
+    candidate_limit = (limit > 11'sd31) ? 5'd31 : limit[4:0];
+
+    // leaving right-best entry entered 31 slots ago
+    if (x >= 9'd31) begin
+      leave_position       = $signed({2'b00, x}) - 11'sd32 - $signed({3'b000, offset});
+      leave_context_offset = offset;
+      leave_enable         = leave_position >= 11'sd0;
+    end else begin
+      leave_position       = $signed({2'b00, keep_x}) - 11'sd32 - $signed({3'b000, keep_offset});
+      leave_context_offset = keep_offset;
+      leave_enable         = keep_exists && leave_position >= 11'sd0;
+    end
+
+    // left-right check of the center computed 34 slots ago
+    keep_done       = 1'b0;
+    check_enable    = 1'b0;
+    check_center    = x - 9'd35;
+    check_last      = 1'b0;
+    check_frame_end = 1'b0;
+    if (x >= 9'd35) begin
+      check_enable    = row >= 12'd2;
+      check_last      = check_center == width - 9'd2;
+      check_frame_end = check_last && row == height - 12'd1;
+    end else if (keep_check) begin
+      check_center    = keep_x - 9'd35;
+      check_enable    = keep_row >= 12'd2;
+      check_last      = check_center == keep_width - 9'd2;
+      check_frame_end = check_last && keep_row == keep_height - 12'd1;
+      keep_done       = check_center == keep_width - 9'd2;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sequencer registers
+  // ---------------------------------------------------------------------------
+  logic [11:0] marker_first_row;
+
+  assign marker_first_row = (head_row >= 12'd2) ? head_row - 12'd1 : 12'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state           <= IDLE;
+      row_end_pending <= 1'b0;
+      a_width         <= '0;
+      a_height        <= '0;
+      a_offset        <= '0;
+      a_row           <= '0;
+      a_x             <= '0;
+      b_exists        <= 1'b0;
+      b_check         <= 1'b0;
+      b_width         <= '0;
+      b_height        <= '0;
+      b_offset        <= '0;
+      b_row           <= '0;
+      b_x             <= '0;
+      enter_slot      <= '0;
+      history_slot    <= '0;
+      history_valid   <= '0;
+      fill_state      <= FILL_IDLE;
+      fill_width      <= '0;
+      fill_rows       <= '0;
+      fill_column     <= '0;
+      fill_row        <= '0;
+      fill_gap        <= '0;
+      drain_count     <= '0;
+      fill_valid      <= 1'b0;
+      fill_done       <= 1'b0;
+    end else begin
+      fill_valid <= 1'b0;
+      fill_done  <= 1'b0;
+
+      if (release_leave) begin
+        row_end_pending <= 1'b0;
+      end
+
+      // row start
+      if (go_start) begin
+        state    <= ROW;
+        a_width  <= head_width;
+        a_height <= head_height;
+        a_offset <= head_offset;
+        a_row    <= head_row;
+        b_exists <= go_keep;
+        b_check  <= go_keep;
+        b_width  <= a_width;
+        b_height <= a_height;
+        b_offset <= a_offset;
+        b_row    <= a_row;
+        b_x      <= a_x;
+        enter_slot <= head_slot;
+        if (head_row == 12'd0) begin
+          history_valid <= '0;
+        end else begin
+          history_slot  <= {history_slot[2:1], enter_slot};
+          history_valid <= {history_valid[2:1], 1'b1};
+        end
+      end
+
+      // slot issued
+      if (issue) begin
+        a_x <= x + 9'd1;
+        if (keep_exists) begin
+          b_x <= keep_x + 9'd1;
+        end
+        if (x >= 9'd35 || keep_done) begin
+          b_check <= 1'b0;
+        end
+      end
+
+      if (go_row && a_x == a_width - 9'd1) begin
+        state           <= WAIT;
+        row_end_pending <= 1'b1;
+      end
+
+      if (go_flush) begin
+        state <= FLUSH;
+        if (x == width + 9'(FLUSH_SLOTS - 1)) begin
+          state <= IDLE;
+        end
+      end
+
+      // damaged frame: the marker carries the first dropped row
+      if (go_marker) begin
+        fill_width  <= head_width;
+        fill_rows   <= head_height - 12'd1 - marker_first_row;
+        fill_column <= '0;
+        fill_row    <= '0;
+        fill_gap    <= '0;
+        drain_count <= 6'(DRAIN_CYCLES);
+        if (state == IDLE) begin
+          fill_state <= FILL_WAIT;
+        end else begin
+          fill_state <= FILL_DRAIN;
+        end
+      end
+
+      // the damaged frame has made its last check, in a flush or as the
+      // previous context of the next frame
+      if (fill_state == FILL_DRAIN && issue && (keep_done || (go_flush && x == width + 9'(FLUSH_SLOTS - 1)))) begin
+        fill_state <= FILL_WAIT;
+      end
+
+      if (fill_state == FILL_WAIT) begin
+        drain_count <= drain_count - 6'd1;
+        if (drain_count == 6'd0) begin
+          fill_state <= FILL_PAIRS;
+        end
+      end
+
+      // fill pairs, spaced for the depth bus
+      if (fill_state == FILL_PAIRS) begin
+        if (fill_gap != 3'd0) begin
+          fill_gap <= fill_gap - 3'd1;
+        end else if (pair_ready) begin
+          fill_valid <= 1'b1;
+          fill_gap   <= 3'(FILL_SPACING - 1);
+          if (fill_column == fill_width - 9'd1) begin
+            fill_column <= '0;
+            fill_row    <= fill_row + 12'd1;
+            if (fill_row == fill_rows - 12'd1) begin
+              fill_done  <= 1'b1;
+              fill_state <= FILL_IDLE;
+            end
+          end else begin
+            fill_column <= fill_column + 9'd1;
+          end
+        end
+      end
+    end
+  end
+
+  assign head_pop = go_start || go_marker;
+
+  // ---------------------------------------------------------------------------
+  // Slot releases
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    slot_release = '0;
+    if (release_leave && history_valid[3]) begin
+      slot_release[history_slot[3]] = 1'b1;
+    end
+    if (release_frame) begin
+      slot_release[enter_slot] = 1'b1;
+      if (history_valid[1]) begin
+        slot_release[history_slot[1]] = 1'b1;
+      end
+      if (history_valid[2]) begin
+        slot_release[history_slot[2]] = 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Frames in flight
+  // ---------------------------------------------------------------------------
+  logic [3:0] open_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_count <= '0;
+    end else begin
+      open_count <= open_count + 4'(frame_begin) - 4'(winner_frame_done || fill_done);
+    end
+  end
+
+  assign frames_open = open_count != 4'd0;
+
+  // ---------------------------------------------------------------------------
+  // Issue stage tags
+  // ---------------------------------------------------------------------------
+  logic       tag_read_sums;
+  logic       tag_write_sums;
+  logic       tag_center_valid;
+  logic [4:0] tag_candidate_limit;
+  logic [7:0] tag_offset;
+  logic       tag_left_write;
+  logic [8:0] tag_left_address;
+  logic       tag_leave_write;
+  logic [8:0] tag_leave_address;
+  logic [7:0] tag_leave_offset;
+  logic       tag_check;
+  logic [8:0] tag_check_center;
+  logic       tag_check_last;
+  logic       tag_check_frame_end;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_issue             <= 1'b0;
+      issue_enter_slot       <= '0;
+      issue_leave_slot       <= '0;
+      issue_column           <= '0;
+      issue_right_column     <= '0;
+      issue_enter_read       <= 1'b0;
+      issue_right_read       <= 1'b0;
+      issue_leave_read       <= 1'b0;
+      issue_leave_right_read <= 1'b0;
+      tag_read_sums          <= 1'b0;
+      tag_write_sums         <= 1'b0;
+      tag_center_valid       <= 1'b0;
+      tag_candidate_limit    <= '0;
+      tag_offset             <= '0;
+      tag_left_write         <= 1'b0;
+      tag_left_address       <= '0;
+      tag_leave_write        <= 1'b0;
+      tag_leave_address      <= '0;
+      tag_leave_offset       <= '0;
+      tag_check              <= 1'b0;
+      tag_check_center       <= '0;
+      tag_check_last         <= 1'b0;
+      tag_check_frame_end    <= 1'b0;
+    end else begin
+      slot_issue <= issue;
+      if (issue) begin
+        issue_enter_slot       <= slot_enter;
+        issue_leave_slot       <= slot_leave;
+        issue_column           <= x;
+        issue_right_column     <= right_position[8:0];
+        issue_enter_read       <= !issue_flush;
+        issue_right_read       <= !issue_flush && right_position >= 11'sd0;
+        issue_leave_read       <= !issue_flush && leave_exists;
+        issue_leave_right_read <= !issue_flush && leave_exists && right_position >= 11'sd0;
+        tag_read_sums          <= !issue_flush && row != 12'd0;
+        tag_write_sums         <= !issue_flush;
+        tag_center_valid       <= center_valid;
+        tag_candidate_limit    <= candidate_limit;
+        tag_offset             <= offset;
+        tag_left_write         <= !issue_flush && x >= 9'd1 && x <= width - 9'd1;
+        tag_left_address       <= x - 9'd1;
+        tag_leave_write        <= leave_enable;
+        tag_leave_address      <= leave_position[8:0];
+        tag_leave_offset       <= leave_context_offset;
+        tag_check              <= check_enable;
+        tag_check_center       <= check_center;
+        tag_check_last         <= check_last;
+        tag_check_frame_end    <= check_frame_end;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lane stage: window shift seven cycles after the issue, then the steps
+  // ---------------------------------------------------------------------------
+  logic [6:0] issue_delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_delay <= '0;
+    end else begin
+      issue_delay <= {issue_delay[5:0], slot_issue};
+    end
+  end
+
+  assign slot_shift = issue_delay[6];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_valid           <= 1'b0;
+      step_index           <= '0;
+      lane_column          <= '0;
+      lane_read_sums       <= 1'b0;
+      lane_write_sums      <= 1'b0;
+      lane_center_valid    <= 1'b0;
+      lane_candidate_limit <= '0;
+      lane_offset          <= '0;
+      lane_left_write      <= 1'b0;
+      lane_left_address    <= '0;
+      lane_leave_write     <= 1'b0;
+      lane_leave_address   <= '0;
+      lane_leave_offset    <= '0;
+      lane_check           <= 1'b0;
+      lane_check_center    <= '0;
+      lane_check_last      <= 1'b0;
+      lane_check_frame_end <= 1'b0;
+    end else begin
+      if (slot_shift) begin
+        step_valid           <= 1'b1;
+        step_index           <= '0;
+        lane_column          <= issue_column;
+        lane_read_sums       <= tag_read_sums;
+        lane_write_sums      <= tag_write_sums;
+        lane_center_valid    <= tag_center_valid;
+        lane_candidate_limit <= tag_candidate_limit;
+        lane_offset          <= tag_offset;
+        lane_left_write      <= tag_left_write;
+        lane_left_address    <= tag_left_address;
+        lane_leave_write     <= tag_leave_write;
+        lane_leave_address   <= tag_leave_address;
+        lane_leave_offset    <= tag_leave_offset;
+        lane_check           <= tag_check;
+        lane_check_center    <= tag_check_center;
+        lane_check_last      <= tag_check_last;
+        lane_check_frame_end <= tag_check_frame_end;
+      end else if (step_valid) begin
+        if (step_index == STEP_BITS'(SLOT - 1)) begin
+          step_valid <= 1'b0;
+        end else begin
+          step_index <= step_index + 1'b1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Word strobes: history shift at the column-sum edge, winner one cycle later
+  // ---------------------------------------------------------------------------
+  logic       word_end;
+  logic [2:0] word_number;
+  logic [5:1] word_delay;
+  logic [5:1][2:0] word_delay_index;
+
+  assign word_end    = step_valid && (step_index % STEP_BITS'(STEPS_PER_WORD)) == STEP_BITS'(STEPS_PER_WORD - 1);
+  assign word_number = 3'(step_index / STEP_BITS'(STEPS_PER_WORD));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_delay       <= '0;
+      word_delay_index <= '0;
+    end else begin
+      word_delay       <= {word_delay[4:1], word_end};
+      word_delay_index <= {word_delay_index[4:1], word_number};
+    end
+  end
+
+  assign history_shift = word_delay[4];
+  assign word_load     = word_delay[4] && word_delay_index[4] == 3'd0;
+  assign word_valid    = word_delay[5];
+  assign word_index    = word_delay_index[5];
+
+  // ---------------------------------------------------------------------------
+  // Clock enable for the lane and window registers
+  // ---------------------------------------------------------------------------
+  logic [5:0] busy_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_count    <= '0;
+      pipeline_busy <= 1'b0;
+    end else begin
+      if (issue) begin
+        busy_count <= 6'(BUSY_CYCLES);
+      end else if (busy_count != 6'd0) begin
+        busy_count <= busy_count - 6'd1;
+      end
+      pipeline_busy <= issue || busy_count != 6'd0;
+    end
+  end
+
+endmodule

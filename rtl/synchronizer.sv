@@ -1,0 +1,25 @@
+// -----------------------------------------------------------------------------
+// synchronizer.sv : two-flop synchronizer for levels and Gray codes
+// -----------------------------------------------------------------------------
+module synchronizer #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] first_stage;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      first_stage <= '0;
+      q           <= '0;
+    end else begin
+      first_stage <= d;
+      q           <= first_stage;
+    end
+  end
+
+endmodule

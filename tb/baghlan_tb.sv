@@ -1,0 +1,1143 @@
+// -----------------------------------------------------------------------------
+// baghlan_tb.sv : self-checking testbench of the chip
+// -----------------------------------------------------------------------------
+module baghlan_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ---------------------------------------------------------------------------
+  // Constants
+  // ---------------------------------------------------------------------------
+  localparam real PCLK_HALF  = 5.0;
+  localparam real SCK_HALF   = 25.0;
+  localparam real CLK_PHASE  = 0.7;
+  localparam real PCLK_PHASE = 2.3;
+  localparam real RESET_NS   = 200.0;
+
+  localparam int MAX_FRAMES    = 16;
+  localparam int MAX_IN_WORDS  = 65536;
+  localparam int MAX_OUT_WORDS = 16384;
+  localparam int MAX_ROWS      = 128;
+  localparam int PRINT_LIMIT   = 16;
+  localparam int FLUSH_SLOTS   = 34;
+  localparam int PERFECT_TRUTH = 5;
+
+  localparam logic [16:0] SENTINEL = 17'h1_0000;
+
+  // register map
+  localparam logic [6:0] ADDR_ID          = 7'h00;
+  localparam logic [6:0] ADDR_CONTROL     = 7'h01;
+  localparam logic [6:0] ADDR_STATUS      = 7'h02;
+  localparam logic [6:0] ADDR_WIDTH       = 7'h03;
+  localparam logic [6:0] ADDR_HEIGHT      = 7'h04;
+  localparam logic [6:0] ADDR_OFFSET      = 7'h05;
+  localparam logic [6:0] ADDR_BIST_FAIL   = 7'h06;
+  localparam logic [6:0] ADDR_FRAME_COUNT = 7'h07;
+
+  localparam logic [15:0] CONTROL_START      = 16'h0001;
+  localparam logic [15:0] CONTROL_SOFT_RESET = 16'h0002;
+  localparam logic [15:0] CONTROL_BIST_START = 16'h0004;
+
+  localparam logic [15:0] STATUS_RUNNING    = 16'h0001;
+  localparam logic [15:0] STATUS_ARMED      = 16'h0002;
+  localparam logic [15:0] STATUS_OVERFLOW   = 16'h0004;
+  localparam logic [15:0] STATUS_IGNORED    = 16'h0008;
+  localparam logic [15:0] STATUS_BIST_BUSY  = 16'h0010;
+  localparam logic [15:0] STATUS_BIST_DONE  = 16'h0020;
+  localparam logic [15:0] STATUS_BIST_FAIL  = 16'h0040;
+  localparam logic [15:0] STATUS_SOFT_BUSY  = 16'h0080;
+  localparam logic [15:0] STATUS_FRAME_BITS = 16'h000F;
+
+  // ---------------------------------------------------------------------------
+  // Chip pins
+  // ---------------------------------------------------------------------------
+  logic        clk       = 1'b0;
+  logic        pclk      = 1'b0;
+  logic        sck       = 1'b0;
+  logic        rst_n     = 1'b0;
+  logic        spi_cs_n  = 1'b1;
+  logic        spi_mosi  = 1'b0;
+  logic        spi_miso;
+  logic        pix_valid = 1'b0;
+  logic [15:0] pix_data  = 16'h0000;
+  logic        dclk;
+  logic        dep_valid;
+  logic [15:0] dep_data;
+  logic        test_mode = 1'b0;
+  logic        scan_en   = 1'b0;
+
+  baghlan_chip dut (
+    .pclk      (pclk),
+    .pix_valid (pix_valid),
+    .pix_data  (pix_data),
+    .dclk      (dclk),
+    .dep_valid (dep_valid),
+    .dep_data  (dep_data),
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .sck       (sck),
+    .spi_cs_n  (spi_cs_n),
+    .spi_mosi  (spi_mosi),
+    .spi_miso  (spi_miso),
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run state
+  // ---------------------------------------------------------------------------
+  string test_name   = "";
+  real   clk_period  = 8.51;
+  real   watchdog_us = 1000.0;
+  int    errors      = 0;
+  int    lanes       = 4;
+  int    slot        = 8;
+  bit    pclk_run    = 1'b1;
+  bit    monitor_on  = 1'b0;
+
+  // frame table, filled from the case files
+  int frame_count = 0;
+  int frame_width        [MAX_FRAMES];
+  int frame_height       [MAX_FRAMES];
+  int frame_offset       [MAX_FRAMES];
+  int frame_in_base      [MAX_FRAMES];
+  int frame_out_base     [MAX_FRAMES];
+  int frame_out_words    [MAX_FRAMES];
+  int frame_first_row    [MAX_FRAMES];
+  bit frame_damaged      [MAX_FRAMES];
+  bit frame_start_issued [MAX_FRAMES];
+  int in_total  = 0;
+  int out_total = 0;
+
+  logic [16:0] scratch     [MAX_IN_WORDS];
+  logic [15:0] pixel_word  [MAX_IN_WORDS];
+  logic [15:0] expect_word [MAX_OUT_WORDS];
+
+  // depth bus record, indexed by the position in the expected stream
+  logic [15:0] seen_word [MAX_OUT_WORDS];
+  real         seen_time [MAX_OUT_WORDS];
+  int expect_index   = 0;
+  int words_received = 0;
+  int mismatches     = 0;
+
+  // pixel source record
+  real row_start [MAX_ROWS];
+  int  row_frame [MAX_ROWS];
+  int  rows_sent      = 0;
+  int  sending_frame  = -1;
+  int  sending_row    = -1;
+  real bus_free_time  = -1.0;
+  logic [15:0] idle_word = 16'hA5C3;
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+  initial begin
+    #(CLK_PHASE);
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(PCLK_PHASE);
+    forever begin
+      #(PCLK_HALF);
+      pclk = pclk_run ? ~pclk : 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Messages
+  // ---------------------------------------------------------------------------
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 60)
+      $display("[%0.1f ns] ERROR %s", $realtime, message);
+  endfunction
+
+  function automatic void note(input string message);
+    $display("[%0.1f ns] %s", $realtime, message);
+  endfunction
+
+  function automatic int cycles(input real span_ns);
+    return int'(span_ns / clk_period);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Watchdog
+  // ---------------------------------------------------------------------------
+  initial begin
+    #1.0;
+    #(watchdog_us * 1000.0);
+    $display("[%0.1f ns] ERROR watchdog expired after %0.0f us in test %s", $realtime,
+             watchdog_us, test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Case files
+  // ---------------------------------------------------------------------------
+  task automatic read_hex(input string path, input int words);
+    for (int i = 0; i < MAX_IN_WORDS; i++)
+      scratch[i] = SENTINEL;
+    $readmemh(path, scratch);
+    for (int i = 0; i < words; i++) begin
+      if (scratch[i][16]) begin
+        fail($sformatf("%s holds %0d words, expected %0d", path, i, words));
+        return;
+      end
+    end
+    if (!scratch[words][16])
+      fail($sformatf("%s holds more than the expected %0d words", path, words));
+  endtask
+
+  task automatic load_case(input string name);
+    string prefix;
+    int frames;
+    int first;
+    int in_words;
+    int out_words;
+
+    prefix = {"tests/cases/", name};
+    first = frame_count;
+    for (int i = 0; i < 4; i++)
+      scratch[i] = SENTINEL;
+    $readmemh({prefix, ".cfg.hex"}, scratch);
+    frames = int'(scratch[0][15:0]);
+    if (frames < 1 || frame_count + frames > MAX_FRAMES) begin
+      fail($sformatf("%s.cfg.hex gives %0d frames", prefix, frames));
+      return;
+    end
+    read_hex({prefix, ".cfg.hex"}, 1 + 3 * frames);
+
+    in_words = 0;
+    out_words = 0;
+    for (int f = 0; f < frames; f++) begin
+      frame_width[first + f]        = int'(scratch[1 + 3 * f][15:0]);
+      frame_height[first + f]       = int'(scratch[2 + 3 * f][15:0]);
+      frame_offset[first + f]       = int'(scratch[3 + 3 * f][15:0]);
+      frame_in_base[first + f]      = in_total + in_words;
+      frame_out_base[first + f]     = out_total + out_words;
+      frame_out_words[first + f]    = 2 * frame_width[first + f] * (frame_height[first + f] - 2);
+      frame_first_row[first + f]    = -1;
+      frame_damaged[first + f]      = 1'b0;
+      frame_start_issued[first + f] = 1'b0;
+      in_words  += 5 * frame_width[first + f] * frame_height[first + f];
+      out_words += frame_out_words[first + f];
+    end
+
+    read_hex({prefix, ".in.hex"}, in_words);
+    for (int i = 0; i < in_words; i++)
+      pixel_word[in_total + i] = scratch[i][15:0];
+
+    read_hex({prefix, ".out.hex"}, out_words);
+    for (int i = 0; i < out_words; i++)
+      expect_word[out_total + i] = scratch[i][15:0];
+
+    frame_count += frames;
+    in_total += in_words;
+    out_total += out_words;
+    note($sformatf("loaded %s: %0d frame(s), %0d pixel words, %0d depth words", name, frames,
+                   in_words, out_words));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Depth bus monitor
+  // ---------------------------------------------------------------------------
+  function automatic int frame_at(input int index);
+    for (int f = 0; f < frame_count; f++)
+      if (index < frame_out_base[f] + frame_out_words[f])
+        return f;
+    return frame_count;
+  endfunction
+
+  function automatic string word_place(input int index);
+    int f;
+    int local_index;
+    int width;
+    f = frame_at(index);
+    local_index = index - frame_out_base[f];
+    width = frame_width[f];
+    return $sformatf("frame %0d output row %0d column %0d %s word", f,
+                     1 + local_index / (2 * width), (local_index / 2) % width,
+                     local_index[0] ? "confidence" : "disparity");
+  endfunction
+
+  function automatic void take_word(input logic [15:0] data);
+    int f;
+    words_received++;
+    if (expect_index >= out_total) begin
+      fail($sformatf("unexpected depth word 0x%04h after all %0d expected words", data, out_total));
+      return;
+    end
+    f = frame_at(expect_index);
+    seen_word[expect_index] = data;
+    seen_time[expect_index] = $realtime;
+    if (!frame_damaged[f] && data !== expect_word[expect_index]) begin
+      mismatches++;
+      if (mismatches <= PRINT_LIMIT)
+        fail($sformatf("%s: expected 0x%04h, seen 0x%04h", word_place(expect_index),
+                       expect_word[expect_index], data));
+      else
+        errors++;
+    end
+    expect_index++;
+  endfunction
+
+  always @(negedge dclk) begin
+    if (monitor_on) begin
+      if (dep_valid === 1'b1)
+        take_word(dep_data);
+      else if (dep_valid !== 1'b0 || dep_data !== 16'h0000)
+        fail($sformatf("depth bus idle with dep_valid %b dep_data 0x%04h", dep_valid, dep_data));
+    end
+  end
+
+  // The rest of an interrupted frame is skipped, so any later word is compared
+  // with the next frame's first words.
+  task automatic abandon_frame(input int f);
+    if (expect_index < frame_out_base[f] + frame_out_words[f])
+      note($sformatf("frame %0d abandoned after %0d of %0d depth words", f,
+                     expect_index - frame_out_base[f], frame_out_words[f]));
+    expect_index = frame_out_base[f] + frame_out_words[f];
+  endtask
+
+  task automatic wait_frame_words(input int f, input real timeout_us);
+    int target;
+    real deadline;
+    target = frame_out_base[f] + frame_out_words[f];
+    deadline = $realtime + timeout_us * 1000.0;
+    while (expect_index < target && $realtime < deadline)
+      #100.0;
+    if (expect_index < target)
+      fail($sformatf("frame %0d: %0d of %0d depth words after %0.0f us", f,
+                     expect_index - frame_out_base[f], frame_out_words[f], timeout_us));
+    else
+      note($sformatf("frame %0d: %0d depth words received", f, frame_out_words[f]));
+  endtask
+
+  task automatic check_quiet(input int slots);
+    int previous_count;
+    previous_count = words_received;
+    #(slots * slot * clk_period);
+    if (words_received != previous_count)
+      fail($sformatf("%0d depth words after the last expected one", words_received - previous_count));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // SPI host (mode 0)
+  // ---------------------------------------------------------------------------
+  // release_mode 0 raises spi_cs_n half a period after the last falling sck
+  // edge, 1 in the same time step as the last rising edge, 2 release_ns after
+  // that edge.
+  task automatic spi_frame(input logic [31:0] mosi_bits, input int bit_count,
+                           input int release_mode, input real release_ns,
+                           output logic [31:0] miso_bits);
+    miso_bits = '0;
+    if (spi_miso !== 1'b0)
+      fail($sformatf("spi_miso is %b while spi_cs_n is high", spi_miso));
+    spi_cs_n = 1'b0;
+
+    for (int i = 0; i < bit_count; i++) begin
+      spi_mosi = mosi_bits[31 - i];
+      #(SCK_HALF);
+      miso_bits = {miso_bits[30:0], spi_miso};
+      sck = 1'b1;
+      if (i == bit_count - 1 && release_mode == 1) begin
+        spi_cs_n = 1'b1;
+        #(SCK_HALF);
+      end
+      else if (i == bit_count - 1 && release_mode == 2) begin
+        #(release_ns);
+        spi_cs_n = 1'b1;
+        #(SCK_HALF - release_ns);
+      end
+      else begin
+        #(SCK_HALF);
+      end
+      sck = 1'b0;
+    end
+
+    spi_mosi = 1'b0;
+    if (release_mode == 0) begin
+      #(SCK_HALF);
+      spi_cs_n = 1'b1;
+    end
+    #(2.0 * SCK_HALF);
+    if (spi_miso !== 1'b0)
+      fail($sformatf("spi_miso is %b after spi_cs_n rose", spi_miso));
+  endtask
+
+  task automatic spi_write_release(input logic [6:0] address, input logic [15:0] data,
+                                   input int release_mode, input real release_ns);
+    logic [31:0] unused;
+    spi_frame({1'b0, address, data, 8'h00}, 24, release_mode, release_ns, unused);
+  endtask
+
+  task automatic spi_write(input logic [6:0] address, input logic [15:0] data);
+    spi_write_release(address, data, 0, 0.0);
+  endtask
+
+  task automatic spi_read(input logic [6:0] address, output logic [15:0] data);
+    logic [31:0] bits;
+    spi_frame({1'b1, address, 24'h000000}, 32, 0, 0.0, bits);
+    data = bits[15:0];
+  endtask
+
+  task automatic check_register(input logic [6:0] address, input logic [15:0] expected,
+                                input logic [15:0] mask, input string what);
+    logic [15:0] value;
+    spi_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: register 0x%02h reads 0x%04h, expected 0x%04h under mask 0x%04h",
+                     what, address, value, expected, mask));
+  endtask
+
+  task automatic check_status(input logic [15:0] expected, input logic [15:0] mask,
+                              input string what);
+    check_register(ADDR_STATUS, expected, mask, what);
+  endtask
+
+  task automatic read_lanes();
+    logic [15:0] id;
+    spi_read(ADDR_ID, id);
+    if (id[15:4] !== 12'hB51)
+      fail($sformatf("ID reads 0x%04h, expected 0xB51 in bits 15:4", id));
+    lanes = int'(id[3:0]);
+    if (lanes != 2 && lanes != 4) begin
+      fail($sformatf("ID reports %0d lanes, legal values are 2 and 4", lanes));
+      lanes = 4;
+    end
+    slot = 32 / lanes;
+    note($sformatf("ID 0x%04h: %0d lanes, %0d core cycles per pixel", id, lanes, slot));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Frame control
+  // ---------------------------------------------------------------------------
+  task automatic configure(input int f);
+    spi_write(ADDR_WIDTH, 16'(frame_width[f]));
+    spi_write(ADDR_HEIGHT, 16'(frame_height[f]));
+    spi_write(ADDR_OFFSET, 16'(frame_offset[f]));
+  endtask
+
+  task automatic start_frame(input int f);
+    spi_write(ADDR_CONTROL, CONTROL_START);
+    frame_start_issued[f] = 1'b1;
+  endtask
+
+  // an idle chip starts the frame at once
+  task automatic start_first_frame(input int f);
+    configure(f);
+    start_frame(f);
+    check_status(STATUS_RUNNING, STATUS_FRAME_BITS, $sformatf("after START of frame %0d", f));
+  endtask
+
+  // the next frame is armed while the current one is received
+  task automatic arm_next_frame(input int f);
+    wait (sending_frame == f - 1 && sending_row >= 1);
+    configure(f);
+    start_frame(f);
+    check_status(STATUS_RUNNING | STATUS_ARMED, STATUS_FRAME_BITS,
+                 $sformatf("after START of frame %0d during frame %0d", f, f - 1));
+  endtask
+
+  task automatic check_idle(input int frames_done, input string what);
+    check_status(16'h0000, STATUS_FRAME_BITS, what);
+    check_register(ADDR_FRAME_COUNT, 16'(frames_done), 16'hFFFF, what);
+  endtask
+
+  task automatic clear_ignored();
+    spi_write(ADDR_STATUS, STATUS_IGNORED);
+    check_status(16'h0000, STATUS_IGNORED, "START_IGNORED after its clear");
+  endtask
+
+  task automatic wait_bist_done(input real timeout_us);
+    logic [15:0] status;
+    real deadline;
+    deadline = $realtime + timeout_us * 1000.0;
+    status = STATUS_BIST_BUSY;
+    while (status[4] && $realtime < deadline)
+      spi_read(ADDR_STATUS, status);
+    if (status[4])
+      fail($sformatf("BIST still busy after %0.0f us", timeout_us));
+    else if (!status[5] || status[6])
+      fail($sformatf("BIST ended with STATUS 0x%04h, expected BIST_DONE 1 and BIST_FAIL 0", status));
+    else
+      note($sformatf("BIST done, STATUS 0x%04h", status));
+    check_register(ADDR_BIST_FAIL, 16'h0000, 16'h0FFF, "BIST_FAIL register after BIST");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Pixel source
+  // ---------------------------------------------------------------------------
+  // Words are driven at the falling pclk edge and sampled at the next rising
+  // one. A paced row starts at the first rising edge at least 32/LANES x W
+  // core cycles after the previous row's start.
+  task automatic send_row(input int f, input int row, input bit paced, input real late_ns,
+                          input int idle_words, input int gap_position, input real gap_ns);
+    int width;
+    int base;
+    real earliest;
+
+    width = frame_width[f];
+    base = frame_in_base[f] + 5 * width * row;
+    earliest = $realtime;
+    if (paced && rows_sent > 0)
+      earliest = row_start[rows_sent - 1] + slot * frame_width[row_frame[rows_sent - 1]] * clk_period;
+    earliest += late_ns;
+
+    if ($realtime != bus_free_time)
+      @(negedge pclk);
+    while ($realtime + PCLK_HALF < earliest - 0.001)
+      @(negedge pclk);
+
+    if (row == 0 && !frame_start_issued[f])
+      fail($sformatf("bench: frame %0d sent before its START", f));
+    if (row == 0)
+      frame_first_row[f] = rows_sent;
+    row_start[rows_sent] = $realtime + PCLK_HALF;
+    row_frame[rows_sent] = f;
+    rows_sent++;
+    sending_frame = f;
+    sending_row = row;
+
+    for (int x = 0; x < width; x++) begin
+      for (int k = 0; k < 5; k++) begin
+        pix_valid = 1'b1;
+        pix_data = pixel_word[base + 5 * x + k];
+        @(negedge pclk);
+      end
+      for (int k = 0; k < idle_words; k++) begin
+        drive_idle();
+        @(negedge pclk);
+      end
+      if (x == gap_position) begin
+        drive_idle();
+        repeat (int'(gap_ns / (2.0 * PCLK_HALF))) @(negedge pclk);
+      end
+    end
+    drive_idle();
+    bus_free_time = $realtime;
+  endtask
+
+  // pix_data carries a changing pattern while pix_valid is low
+  function automatic void drive_idle();
+    pix_valid = 1'b0;
+    idle_word = {idle_word[14:0], idle_word[15] ^ idle_word[13] ^ idle_word[12] ^ idle_word[10]};
+    pix_data = idle_word;
+  endfunction
+
+  task automatic send_frame(input int f, input bit paced);
+    for (int row = 0; row < frame_height[f]; row++)
+      send_row(f, row, paced, 0.0, 0, -1, 0.0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Frame checks
+  // ---------------------------------------------------------------------------
+  // Output rows must follow each other at the pixel rate. A row that the host
+  // starts late can stall the pipeline by whole slots, so the host's own
+  // lateness (plus two cycles of synchronizer jitter) allows that many slots.
+  task automatic check_pace(input int f, input bit strict, output real cycles_per_pixel);
+    int width;
+    int height;
+    int base;
+    int pairs;
+    int first_row;
+    int stalls_allowed;
+    int late_rows;
+    int ideal_span;
+    int span;
+    int spacing;
+    int spacing_min;
+    int spacing_max;
+    int total;
+    int total_limit;
+    int latency;
+    int latency_limit;
+    real row_begin;
+    real row_end;
+    real previous_begin;
+    real drift;
+
+    width = frame_width[f];
+    height = frame_height[f];
+    base = frame_out_base[f];
+    pairs = width * (height - 2);
+    first_row = frame_first_row[f];
+
+    total = cycles(seen_time[base + 2 * pairs - 1] - seen_time[base]);
+    cycles_per_pixel = real'(total) / real'(pairs - 1);
+    drift = (row_start[first_row + height - 1] - row_start[first_row]) / clk_period
+            - real'((height - 1) * width * slot);
+    stalls_allowed = int'($ceil((drift + 2.0) / real'(slot)));
+    latency = cycles(seen_time[base + 2 * pairs - 1] - row_start[first_row]);
+    note($sformatf("frame %0d: %0d pairs in %0d cycles (%0.4f per pixel), host lateness %0.1f cycles, last word %0d cycles after row 0",
+                   f, pairs, total, cycles_per_pixel, drift, latency));
+    if (!strict)
+      return;
+
+    spacing_min = 1 << 30;
+    spacing_max = 0;
+    late_rows = 0;
+    previous_begin = 0.0;
+    ideal_span = (width - 1) * slot + 2;
+    for (int y = 1; y <= height - 2; y++) begin
+      row_begin = seen_time[base + 2 * width * (y - 1)];
+      row_end = seen_time[base + 2 * width * y - 1];
+      span = cycles(row_end - row_begin);
+      if (span > ideal_span + stalls_allowed * slot + 4 || span < ideal_span - slot - 4)
+        fail($sformatf("frame %0d output row %0d spans %0d cycles, expected %0d", f, y, span,
+                       ideal_span));
+      if (y > 1) begin
+        spacing = cycles(row_begin - previous_begin);
+        spacing_min = spacing < spacing_min ? spacing : spacing_min;
+        spacing_max = spacing > spacing_max ? spacing : spacing_max;
+        if (spacing > width * slot + 4)
+          late_rows++;
+        if (spacing > width * slot + stalls_allowed * slot + 4 || spacing < width * slot - 4)
+          fail($sformatf("frame %0d output row %0d starts %0d cycles after the previous one, expected %0d",
+                         f, y, spacing, width * slot));
+      end
+      previous_begin = row_begin;
+    end
+    if (height > 3)
+      note($sformatf("frame %0d: output rows start %0d to %0d cycles apart (%0d at the pixel rate)",
+                     f, spacing_min, spacing_max, width * slot));
+    if (late_rows > stalls_allowed)
+      fail($sformatf("frame %0d: %0d output rows start late, the host's lateness explains %0d (zero overhead per row)",
+                     f, late_rows, stalls_allowed));
+
+    total_limit = (pairs - 1) * slot + 2 + stalls_allowed * slot + 6;
+    if (total > total_limit)
+      fail($sformatf("frame %0d: %0d cycles from first to last depth word, limit %0d (zero overhead per row)",
+                     f, total, total_limit));
+    latency_limit = (height * width + FLUSH_SLOTS + 16) * slot + int'(drift);
+    if (latency > latency_limit)
+      fail($sformatf("frame %0d: last word %0d cycles after row 0, limit %0d", f, latency,
+                     latency_limit));
+  endtask
+
+  // A damaged frame matches its expected words up to an output row and is
+  // 0x0000 from the start of that row to its end.
+  task automatic check_damaged(input int f);
+    int width;
+    int height;
+    int base;
+    int first_blank;
+    bit blank;
+
+    width = frame_width[f];
+    height = frame_height[f];
+    base = frame_out_base[f];
+    first_blank = height - 1;
+    for (int y = height - 2; y >= 1; y--) begin
+      blank = 1'b1;
+      for (int i = 0; i < 2 * width; i++)
+        if (seen_word[base + 2 * width * (y - 1) + i] !== 16'h0000)
+          blank = 1'b0;
+      if (!blank)
+        break;
+      first_blank = y;
+    end
+    if (first_blank > height - 2)
+      fail($sformatf("damaged frame %0d: output row %0d is not blank", f, height - 2));
+    else
+      note($sformatf("damaged frame %0d: output rows %0d to %0d blank", f, first_blank, height - 2));
+
+    for (int i = 0; i < 2 * width * (first_blank - 1); i++) begin
+      if (seen_word[base + i] !== expect_word[base + i]) begin
+        mismatches++;
+        if (mismatches <= PRINT_LIMIT)
+          fail($sformatf("%s (before the blank rows): expected 0x%04h, seen 0x%04h",
+                         word_place(base + i), expect_word[base + i], seen_word[base + i]));
+        else
+          errors++;
+      end
+    end
+  endtask
+
+  // The perfect match gives the highest confidence of the run, above 0x7FFF.
+  task automatic check_perfect(input int f);
+    int base;
+    int count;
+    logic [15:0] highest;
+    logic [15:0] highest_other;
+
+    base = frame_out_base[f];
+    count = 0;
+    highest = 16'h0000;
+    for (int i = 0; i < frame_out_words[f]; i += 2) begin
+      if (seen_word[base + i + 1] > highest)
+        highest = seen_word[base + i + 1];
+      if (seen_word[base + i] == (16'h8000 | 16'(PERFECT_TRUTH))) begin
+        count++;
+        if (seen_word[base + i + 1] < 16'h8000)
+          fail($sformatf("%s: confidence 0x%04h at the true disparity is below 0x8000",
+                         word_place(base + i + 1), seen_word[base + i + 1]));
+      end
+    end
+    highest_other = 16'h0000;
+    for (int g = 0; g < frame_count; g++)
+      if (g != f)
+        for (int i = 0; i < frame_out_words[g]; i += 2)
+          if (seen_word[frame_out_base[g] + i + 1] > highest_other)
+            highest_other = seen_word[frame_out_base[g] + i + 1];
+    if (count == 0 || highest < 16'h8000 || highest < highest_other)
+      fail($sformatf("perfect frame %0d: %0d pixels at the true disparity, highest confidence 0x%04h, other frames 0x%04h",
+                     f, count, highest, highest_other));
+    else
+      note($sformatf("perfect frame %0d: %0d pixels at the true disparity, highest confidence 0x%04h, other frames 0x%04h",
+                     f, count, highest, highest_other));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+  task automatic run_workload();
+    real cycles_per_pixel;
+    load_case("workload");
+    $display("FIGURE lanes %0d", lanes);
+    start_first_frame(0);
+    send_frame(0, 1'b1);
+    wait_frame_words(0, 200.0);
+    check_quiet(100);
+    check_pace(0, 1'b1, cycles_per_pixel);
+    $display("FIGURE cycles_per_pixel %0.4f", cycles_per_pixel);
+    check_idle(1, "after the workload frame");
+  endtask
+
+  task automatic run_rows(input string name);
+    real cycles_per_pixel;
+    load_case(name);
+    start_first_frame(0);
+    send_frame(0, 1'b1);
+    wait_frame_words(0, 200.0);
+    check_quiet(100);
+    if (words_received != frame_out_words[0])
+      fail($sformatf("%0d depth words, expected exactly %0d", words_received, frame_out_words[0]));
+    check_pace(0, 1'b1, cycles_per_pixel);
+    check_idle(1, "after the single frame");
+  endtask
+
+  task automatic run_gaps();
+    load_case("gaps");
+    start_first_frame(0);
+    send_row(0, 0, 1'b1, 0.0, 0, -1, 0.0);
+    note("row 1 at 70 ns per position");
+    send_row(0, 1, 1'b1, 0.0, 2, -1, 0.0);
+    note("row 2 with a 1 us gap after position 20");
+    send_row(0, 2, 1'b1, 0.0, 0, 20, 1000.0);
+    note("row 3 late by 2037 ns");
+    send_row(0, 3, 1'b1, 2037.0, 0, -1, 0.0);
+    note("row 4 with a 1 us gap after position 0");
+    send_row(0, 4, 1'b1, 0.0, 0, 0, 1000.0);
+    note("row 5 late by 613 ns with a 1 us gap after position 62");
+    send_row(0, 5, 1'b1, 613.0, 0, 62, 1000.0);
+    wait_frame_words(0, 100.0);
+    check_quiet(100);
+    check_idle(1, "after the gapped frame");
+  endtask
+
+  task automatic run_offsets();
+    load_case("offset_match");
+    load_case("offset0");
+    load_case("offset224");
+    load_case("perfect");
+    start_first_frame(0);
+    fork
+      for (int f = 0; f < frame_count; f++)
+        send_frame(f, 1'b1);
+      for (int f = 1; f < frame_count; f++)
+        arm_next_frame(f);
+    join
+    wait_frame_words(frame_count - 1, 100.0);
+    check_quiet(100);
+    check_perfect(3);
+    check_idle(frame_count, "after the offset frames");
+  endtask
+
+  // Frame 3 is armed before the register writes of a later set, so those
+  // writes must reach neither frame 2 nor frame 3.
+  task automatic run_frames();
+    load_case("frames");
+    start_first_frame(0);
+    fork
+      for (int f = 0; f < frame_count; f++)
+        send_frame(f, 1'b1);
+      begin
+        for (int f = 1; f < frame_count; f++) begin
+          arm_next_frame(f);
+          if (f == 3) begin
+            note("WIDTH 300 and OFFSET 200 written with frame 3 armed");
+            spi_write(ADDR_OFFSET, 16'd200);
+            spi_write(ADDR_WIDTH, 16'd300);
+          end
+        end
+      end
+    join
+    wait_frame_words(frame_count - 1, 100.0);
+    check_quiet(100);
+    check_idle(frame_count, "after six frames");
+  endtask
+
+  // The first frame's rows follow each other with no pause, so rows find no
+  // free line slot and are dropped.
+  task automatic run_overflow();
+    load_case("overflow");
+    frame_damaged[0] = 1'b1;
+    start_first_frame(0);
+    fork
+      send_frame(0, 1'b0);
+      arm_next_frame(1);
+    join
+    wait_frame_words(0, 100.0);
+    check_quiet(100);
+    check_damaged(0);
+    check_status(STATUS_RUNNING | STATUS_OVERFLOW, STATUS_FRAME_BITS, "after the damaged frame");
+    check_register(ADDR_FRAME_COUNT, 16'd1, 16'hFFFF, "after the damaged frame");
+    spi_write(ADDR_STATUS, STATUS_OVERFLOW);
+    check_status(STATUS_RUNNING, STATUS_FRAME_BITS, "after the OVERFLOW clear");
+    send_frame(1, 1'b1);
+    wait_frame_words(1, 100.0);
+    check_quiet(100);
+    check_idle(2, "after the frame that follows the damaged one");
+  endtask
+
+  task automatic run_resets();
+    int received;
+    for (int i = 0; i < 5; i++)
+      load_case("small");
+
+    // chip reset in mid-frame
+    note("rst_n in row 3 of frame 0");
+    start_first_frame(0);
+    fork
+      send_frame(0, 1'b1);
+      begin
+        wait (sending_frame == 0 && sending_row == 3);
+        #(25 * 5 * 2.0 * PCLK_HALF);
+        rst_n = 1'b0;
+        abandon_frame(0);
+        #(RESET_NS);
+        rst_n = 1'b1;
+        read_lanes();
+        check_status(16'h0000, 16'hFFFF, "first access after rst_n");
+        check_register(ADDR_WIDTH, 16'd384, 16'hFFFF, "WIDTH after rst_n");
+        check_register(ADDR_HEIGHT, 16'd480, 16'hFFFF, "HEIGHT after rst_n");
+        check_register(ADDR_OFFSET, 16'd0, 16'hFFFF, "OFFSET after rst_n");
+        check_register(ADDR_FRAME_COUNT, 16'd0, 16'hFFFF, "FRAME_COUNT after rst_n");
+      end
+    join
+    start_first_frame(1);
+    send_frame(1, 1'b1);
+    wait_frame_words(1, 100.0);
+    check_quiet(100);
+    check_idle(1, "after the frame that follows rst_n");
+
+    // soft reset in mid-row
+    note("soft reset in row 3 of frame 2");
+    start_first_frame(2);
+    fork
+      send_frame(2, 1'b1);
+      begin
+        wait (sending_frame == 2 && sending_row == 3);
+        #(10 * 5 * 2.0 * PCLK_HALF);
+        spi_write(ADDR_CONTROL, CONTROL_SOFT_RESET);
+        received = words_received;
+        check_status(16'h0000, STATUS_FRAME_BITS, "first access after the soft reset");
+        if (words_received - received > 8)
+          fail($sformatf("%0d depth words after the soft reset", words_received - received));
+        abandon_frame(2);
+        check_status(16'h0000, STATUS_SOFT_BUSY, "SOFT_RESET_BUSY after the soft reset");
+        check_register(ADDR_FRAME_COUNT, 16'd0, 16'hFFFF, "FRAME_COUNT after the soft reset");
+        check_register(ADDR_WIDTH, 16'd64, 16'hFFFF, "WIDTH kept by the soft reset");
+        check_register(ADDR_HEIGHT, 16'd5, 16'hFFFF, "HEIGHT kept by the soft reset");
+      end
+    join
+    start_frame(3);
+    check_status(STATUS_RUNNING, STATUS_FRAME_BITS, "after START of frame 3");
+    send_frame(3, 1'b1);
+    wait_frame_words(3, 100.0);
+    check_quiet(100);
+    check_idle(1, "after the frame that follows the soft reset");
+
+    // chip select rising at and after the last sck edge
+    note("spi_cs_n rising 0 ns and 22 ns after the last sck edge");
+    spi_write_release(ADDR_OFFSET, 16'h005A, 1, 0.0);
+    check_register(ADDR_OFFSET, 16'h005A, 16'hFFFF, "OFFSET written with spi_cs_n at 0 ns");
+    spi_write_release(ADDR_WIDTH, 16'd200, 2, 22.0);
+    check_register(ADDR_WIDTH, 16'd200, 16'hFFFF, "WIDTH written with spi_cs_n at 22 ns");
+    spi_write_release(ADDR_WIDTH, 16'd64, 1, 0.0);
+    spi_write_release(ADDR_OFFSET, 16'd0, 2, 22.0);
+    check_register(ADDR_WIDTH, 16'd64, 16'hFFFF, "WIDTH written with spi_cs_n at 0 ns");
+    check_register(ADDR_OFFSET, 16'd0, 16'hFFFF, "OFFSET written with spi_cs_n at 22 ns");
+    spi_write_release(ADDR_CONTROL, CONTROL_START, 1, 0.0);
+    frame_start_issued[4] = 1'b1;
+    check_status(STATUS_RUNNING, STATUS_FRAME_BITS, "START with spi_cs_n at 0 ns");
+    fork
+      send_frame(4, 1'b1);
+      begin
+        logic [31:0] unused;
+        wait (sending_frame == 4 && sending_row == 2);
+        note("SPI frames cut short during frame 4");
+        spi_frame({1'b0, ADDR_OFFSET, 16'h0033, 8'h00}, 12, 0, 0.0, unused);
+        check_register(ADDR_OFFSET, 16'h0000, 16'hFFFF, "OFFSET after a write cut at bit 11");
+        spi_frame({1'b0, ADDR_OFFSET, 16'h0033, 8'h00}, 23, 0, 0.0, unused);
+        check_register(ADDR_OFFSET, 16'h0000, 16'hFFFF, "OFFSET after a write cut at bit 22");
+        spi_frame({1'b1, ADDR_ID, 24'h000000}, 20, 0, 0.0, unused);
+        check_register(ADDR_HEIGHT, 16'd5, 16'hFFFF, "HEIGHT after a read cut at bit 19");
+      end
+    join
+    wait_frame_words(4, 100.0);
+    check_quiet(100);
+    check_idle(2, "after the frame started with spi_cs_n at 0 ns");
+
+    spi_write_release(ADDR_CONTROL, CONTROL_SOFT_RESET, 2, 22.0);
+    check_register(ADDR_FRAME_COUNT, 16'd0, 16'hFFFF, "soft reset with spi_cs_n at 22 ns");
+  endtask
+
+  task automatic run_spi();
+    logic [31:0] unused;
+
+    for (int i = 0; i < 3; i++)
+      load_case("small");
+
+    note("register reset values and unmapped addresses");
+    check_register(ADDR_CONTROL, 16'h0000, 16'hFFFF, "CONTROL after rst_n");
+    check_register(ADDR_STATUS, 16'h0000, 16'hFFFF, "STATUS after rst_n");
+    check_register(ADDR_WIDTH, 16'd384, 16'hFFFF, "WIDTH after rst_n");
+    check_register(ADDR_HEIGHT, 16'd480, 16'hFFFF, "HEIGHT after rst_n");
+    check_register(ADDR_OFFSET, 16'd0, 16'hFFFF, "OFFSET after rst_n");
+    check_register(ADDR_BIST_FAIL, 16'h0000, 16'hFFFF, "BIST_FAIL after rst_n");
+    check_register(ADDR_FRAME_COUNT, 16'h0000, 16'hFFFF, "FRAME_COUNT after rst_n");
+    check_register(7'h08, 16'h0000, 16'hFFFF, "unmapped address");
+    check_register(7'h43, 16'h0000, 16'hFFFF, "unmapped address");
+    check_register(7'h7F, 16'h0000, 16'hFFFF, "unmapped address");
+
+    note("register fields");
+    spi_write(ADDR_WIDTH, 16'hFFFF);
+    check_register(ADDR_WIDTH, 16'h01FF, 16'hFFFF, "WIDTH field");
+    spi_write(ADDR_HEIGHT, 16'hFFFF);
+    check_register(ADDR_HEIGHT, 16'h0FFF, 16'hFFFF, "HEIGHT field");
+    spi_write(ADDR_OFFSET, 16'hFFFF);
+    check_register(ADDR_OFFSET, 16'h00FF, 16'hFFFF, "OFFSET field");
+    spi_write(ADDR_WIDTH, 16'h5AAA);
+    spi_write(ADDR_HEIGHT, 16'hA555);
+    spi_write(ADDR_OFFSET, 16'h55AA);
+    check_register(ADDR_WIDTH, 16'h00AA, 16'hFFFF, "WIDTH pattern");
+    check_register(ADDR_HEIGHT, 16'h0555, 16'hFFFF, "HEIGHT pattern");
+    check_register(ADDR_OFFSET, 16'h00AA, 16'hFFFF, "OFFSET pattern");
+    spi_write(ADDR_WIDTH, 16'h0155);
+    spi_write(ADDR_HEIGHT, 16'h0AAA);
+    spi_write(ADDR_OFFSET, 16'h0055);
+    check_register(ADDR_WIDTH, 16'h0155, 16'hFFFF, "WIDTH pattern");
+    check_register(ADDR_HEIGHT, 16'h0AAA, 16'hFFFF, "HEIGHT pattern");
+    check_register(ADDR_OFFSET, 16'h0055, 16'hFFFF, "OFFSET pattern");
+
+    note("writes to read-only and unmapped addresses");
+    spi_write(ADDR_ID, 16'h0000);
+    spi_write(ADDR_BIST_FAIL, 16'hFFFF);
+    spi_write(ADDR_FRAME_COUNT, 16'h1234);
+    spi_write(7'h43, 16'h0077);
+    spi_write(7'h45, 16'h0011);
+    spi_write(7'h08, 16'h0022);
+    spi_write(7'h7F, 16'hFFFF);
+    read_lanes();
+    check_register(ADDR_BIST_FAIL, 16'h0000, 16'hFFFF, "BIST_FAIL after a write");
+    check_register(ADDR_FRAME_COUNT, 16'h0000, 16'hFFFF, "FRAME_COUNT after a write");
+    check_register(ADDR_WIDTH, 16'h0155, 16'hFFFF, "WIDTH after unmapped writes");
+    check_register(ADDR_OFFSET, 16'h0055, 16'hFFFF, "OFFSET after unmapped writes");
+    check_status(16'h0000, 16'hFFFF, "STATUS after unmapped writes");
+
+    note("bits after bit 23 of a write are ignored");
+    spi_frame({1'b0, ADDR_OFFSET, 16'h0021, 8'hFF}, 30, 0, 0.0, unused);
+    check_register(ADDR_OFFSET, 16'h0021, 16'hFFFF, "OFFSET written by a 30-bit frame");
+
+    note("START with fields out of range");
+    configure(0);
+    spi_write(ADDR_WIDTH, 16'd63);
+    check_start_ignored("WIDTH 63");
+    spi_write(ADDR_WIDTH, 16'd385);
+    check_start_ignored("WIDTH 385");
+    spi_write(ADDR_WIDTH, 16'd64);
+    spi_write(ADDR_HEIGHT, 16'd2);
+    check_start_ignored("HEIGHT 2");
+    spi_write(ADDR_HEIGHT, 16'd0);
+    check_start_ignored("HEIGHT 0");
+    spi_write(ADDR_HEIGHT, 16'd5);
+    spi_write(ADDR_OFFSET, 16'd225);
+    check_start_ignored("OFFSET 225");
+
+    note("STATUS clear bits");
+    spi_write(ADDR_CONTROL, CONTROL_START);
+    check_status(STATUS_IGNORED, 16'hFFFF, "after START with OFFSET 225");
+    spi_write(ADDR_STATUS, 16'h0000);
+    check_status(STATUS_IGNORED, 16'hFFFF, "after writing 0 to STATUS");
+    spi_write(ADDR_STATUS, STATUS_OVERFLOW);
+    check_status(STATUS_IGNORED, 16'hFFFF, "after clearing OVERFLOW alone");
+    spi_write(ADDR_STATUS, 16'hFFF7);
+    check_status(STATUS_IGNORED, 16'hFFFF, "after writing 0xFFF7 to STATUS");
+    clear_ignored();
+
+    note("START, START while running, START while armed, BIST_START while armed");
+    configure(0);
+    start_frame(0);
+    check_status(STATUS_RUNNING, 16'hFFFF, "after the first START");
+    start_frame(1);
+    check_status(STATUS_RUNNING | STATUS_ARMED, 16'hFFFF, "after the second START");
+    spi_write(ADDR_CONTROL, CONTROL_START);
+    check_status(STATUS_RUNNING | STATUS_ARMED | STATUS_IGNORED, 16'hFFFF,
+                 "after a START with a frame armed");
+    clear_ignored();
+    spi_write(ADDR_CONTROL, CONTROL_BIST_START);
+    check_status(STATUS_RUNNING | STATUS_ARMED | STATUS_IGNORED, 16'hFFFF,
+                 "after BIST_START with a frame armed");
+    clear_ignored();
+
+    note("reads during running frames");
+    fork
+      begin
+        send_frame(0, 1'b1);
+        send_frame(1, 1'b1);
+      end
+      begin
+        wait (sending_frame == 0 && sending_row == 2);
+        check_status(STATUS_RUNNING | STATUS_ARMED, 16'hFFFF, "during frame 0");
+        check_register(ADDR_WIDTH, 16'd64, 16'hFFFF, "WIDTH during frame 0");
+        spi_write(ADDR_CONTROL, CONTROL_BIST_START);
+        check_status(STATUS_RUNNING | STATUS_ARMED | STATUS_IGNORED, 16'hFFFF,
+                     "after BIST_START during frame 0");
+        clear_ignored();
+        wait (expect_index >= frame_out_base[1]);
+        #(4 * slot * clk_period);
+        check_register(ADDR_FRAME_COUNT, 16'd1, 16'hFFFF, "FRAME_COUNT during frame 1");
+        check_status(STATUS_RUNNING, 16'hFFFF, "during frame 1");
+      end
+    join
+    wait_frame_words(1, 100.0);
+    check_quiet(100);
+    check_idle(2, "after two frames");
+
+    note("START while the soft reset waits for pclk");
+    pclk_run = 1'b0;
+    spi_write(ADDR_CONTROL, CONTROL_SOFT_RESET);
+    check_status(STATUS_SOFT_BUSY, 16'hFFFF, "during the soft reset with pclk stopped");
+    spi_write(ADDR_CONTROL, CONTROL_START);
+    check_status(STATUS_SOFT_BUSY | STATUS_IGNORED, 16'hFFFF, "after START during the soft reset");
+    pclk_run = 1'b1;
+    #500.0;
+    check_status(STATUS_IGNORED, 16'hFFFF, "after the soft reset with pclk running");
+    clear_ignored();
+    check_register(ADDR_FRAME_COUNT, 16'd0, 16'hFFFF, "FRAME_COUNT after the soft reset");
+    start_frame(2);
+    check_status(STATUS_RUNNING, 16'hFFFF, "after START of frame 2");
+    send_frame(2, 1'b1);
+    wait_frame_words(2, 100.0);
+    check_quiet(100);
+    check_idle(1, "after the frame that follows the soft reset");
+  endtask
+
+  task automatic check_start_ignored(input string what);
+    spi_write(ADDR_CONTROL, CONTROL_START);
+    check_status(STATUS_IGNORED, 16'hFFFF, {"START with ", what});
+    clear_ignored();
+  endtask
+
+  task automatic run_bist();
+    for (int i = 0; i < 2; i++)
+      load_case("small");
+
+    note("BIST_START during a frame");
+    start_first_frame(0);
+    fork
+      send_frame(0, 1'b1);
+      begin
+        wait (sending_frame == 0 && sending_row == 1);
+        spi_write(ADDR_CONTROL, CONTROL_BIST_START);
+        check_status(STATUS_RUNNING | STATUS_IGNORED, 16'hFFFF, "after BIST_START during a frame");
+        clear_ignored();
+      end
+    join
+    wait_frame_words(0, 100.0);
+    check_quiet(100);
+    check_idle(1, "after the frame");
+
+    note("BIST");
+    spi_write(ADDR_CONTROL, CONTROL_BIST_START);
+    check_status(STATUS_BIST_BUSY, STATUS_FRAME_BITS | STATUS_BIST_BUSY | STATUS_BIST_FAIL,
+                 "after BIST_START");
+    configure(1);
+    spi_write(ADDR_CONTROL, CONTROL_START);
+    check_status(STATUS_BIST_BUSY | STATUS_IGNORED,
+                 STATUS_FRAME_BITS | STATUS_BIST_BUSY | STATUS_BIST_FAIL,
+                 "after START during the BIST");
+    clear_ignored();
+    spi_write(ADDR_CONTROL, CONTROL_BIST_START);
+    check_status(STATUS_BIST_BUSY | STATUS_IGNORED,
+                 STATUS_FRAME_BITS | STATUS_BIST_BUSY | STATUS_BIST_FAIL,
+                 "after BIST_START during the BIST");
+    clear_ignored();
+    wait_bist_done(400.0);
+
+    note("frame after the BIST");
+    start_first_frame(1);
+    send_frame(1, 1'b1);
+    wait_frame_words(1, 100.0);
+    check_quiet(100);
+    check_status(STATUS_BIST_DONE, 16'hFFFF, "after the frame that follows the BIST");
+    check_register(ADDR_FRAME_COUNT, 16'd2, 16'hFFFF, "after the frame that follows the BIST");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main
+  // ---------------------------------------------------------------------------
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 8.51;
+
+    case (test_name)
+      "workload", "rows384", "offsets": watchdog_us = 800.0;
+      "bist":                           watchdog_us = 600.0;
+      default:                          watchdog_us = 500.0;
+    endcase
+    note($sformatf("test %s, clk period %0.3f ns", test_name, clk_period));
+
+    rst_n = 1'b0;
+    #10.0;
+    monitor_on = 1'b1;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    #(10.0 * clk_period);
+    read_lanes();
+
+    case (test_name)
+      "workload":  run_workload();
+      "rows64":    run_rows("rows64");
+      "rows384":   run_rows("rows384");
+      "gaps":      run_gaps();
+      "offsets":   run_offsets();
+      "frames":    run_frames();
+      "overflow":  run_overflow();
+      "resets":    run_resets();
+      "spi":       run_spi();
+      "bist":      run_bist();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    note($sformatf("%0d depth words received, %0d mismatched", words_received, mismatches));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+endmodule
