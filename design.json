@@ -30,6 +30,7 @@
   "rtl/right_window.sv",
   "rtl/row_writer.sv",
   "rtl/scan_mux.sv",
+  "rtl/slot_tags.sv",
   "rtl/spi_target.sv",
   "rtl/sram_2p_512x32.sv",
   "rtl/sram_512x64.sv",

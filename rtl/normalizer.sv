@@ -287,7 +287,11 @@ module normalizer (
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (vector_valid) begin
-      out_word[{vector_camera, vector_half, 4'b0000} +: 16] <= {vector8[1], vector8[0]};
+      for (int part = 0; part < 4; part++) begin
+        if ({vector_camera, vector_half} == 2'(part)) begin
+          out_word[16*part +: 16] <= {vector8[1], vector8[0]};
+        end
+      end
     end
   end
 

@@ -116,7 +116,11 @@ module pixel_input (
       if (!accept) begin
         word_count <= '0;
       end else if (!empty) begin
-        pos_data[16*word_count +: 16] <= fifo_word;
+        for (int part = 0; part < 5; part++) begin
+          if (word_count == 3'(part)) begin
+            pos_data[16*part +: 16] <= fifo_word;
+          end
+        end
         if (word_count == 3'd4) begin
           word_count <= '0;
           pos_valid  <= 1'b1;
