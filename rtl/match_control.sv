@@ -136,7 +136,6 @@ module match_control #(
     end
   end
 
-
   // ---------------------------------------------------------------------------
   // Process state
   // ---------------------------------------------------------------------------
@@ -149,6 +148,7 @@ module match_control #(
   logic [7:0]  a_offset;
   logic [11:0] a_row;
   logic [8:0]  a_x;
+  logic        frame_last;
 
   // previous row context, still draining through the winner
   logic        b_exists;
@@ -160,9 +160,9 @@ module match_control #(
   logic [8:0]  b_x;
 
   // slots of rows r, r-1, r-2, r-3 of the current frame
-  logic [2:0]  enter_slot;
+  logic [2:0]      enter_slot;
   logic [3:1][2:0] history_slot;
-  logic [3:1]  history_valid;
+  logic [3:1]      history_valid;
 
   // fill of a damaged frame
   fill_state_t fill_state;
@@ -177,14 +177,22 @@ module match_control #(
   logic head_written;
   logic column_written;
 
-  assign head_written   = complete[head_slot] || (write_slot == head_slot && write_count != 9'd0);
-  assign column_written = complete[enter_slot] || (write_slot == enter_slot && write_count > a_x);
+  assign head_written = complete[head_slot] || (write_slot == head_slot && write_count != 9'd0);
+
+  // Registered, so it lags the counters by one cycle, which is early enough
+  // because decisions come only at slot boundaries.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_written <= 1'b0;
+    end else begin
+      column_written <= complete[enter_slot] || (write_slot == enter_slot && write_count > a_x);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Decision at each slot boundary
   // ---------------------------------------------------------------------------
   logic        head_ready;
-  logic        frame_last;
   logic        fill_busy;
   logic        fill_hold;
   logic        go_start;
@@ -196,7 +204,6 @@ module match_control #(
   logic        release_frame;
 
   assign head_ready = head_valid && !head_marker && head_written;
-  assign frame_last = a_row == a_height - 12'd1;
   assign fill_busy  = fill_state != FILL_IDLE;
 
   // A later frame may run while a damaged frame is filled, but its first
@@ -257,123 +264,114 @@ module match_control #(
   end
 
   // ---------------------------------------------------------------------------
-  // Context of the slot being issued
+  // Slot tags, for the current context and for a row start
   // ---------------------------------------------------------------------------
+  // Both sets are formed from registers and the late decision only selects
+  // one, which keeps the tag arithmetic off the decision path.
   logic        issue;
-  logic        issue_flush;
   logic [8:0]  x;
   logic [8:0]  width;
-  logic [11:0] height;
-  logic [7:0]  offset;
-  logic [11:0] row;
-  logic [2:0]  slot_enter;
-  logic [2:0]  slot_leave;
-  logic        leave_exists;
   logic        keep_exists;
-  logic        keep_check;
-  logic [8:0]  keep_width;
-  logic [11:0] keep_height;
-  logic [7:0]  keep_offset;
-  logic [11:0] keep_row;
   logic [8:0]  keep_x;
 
-  assign issue       = go_start || go_row || go_flush;
-  assign issue_flush = go_flush;
+  assign issue = go_start || go_row || go_flush;
 
-  always_comb begin
-    if (go_start) begin
-      x            = 9'd0;
-      width        = head_width;
-      height       = head_height;
-      offset       = head_offset;
-      row          = head_row;
-      slot_enter   = head_slot;
-      slot_leave   = history_slot[2];
-      leave_exists = head_row != 12'd0 && history_valid[2];
-      keep_exists  = go_keep;
-      keep_check   = go_keep;
-      keep_width   = a_width;
-      keep_height  = a_height;
-      keep_offset  = a_offset;
-      keep_row     = a_row;
-      keep_x       = a_x;
-    end else begin
-      x            = a_x;
-      width        = a_width;
-      height       = a_height;
-      offset       = a_offset;
-      row          = a_row;
-      slot_enter   = enter_slot;
-      slot_leave   = history_slot[3];
-      leave_exists = history_valid[3];
-      keep_exists  = b_exists;
-      keep_check   = b_check;
-      keep_width   = b_width;
-      keep_height  = b_height;
-      keep_offset  = b_offset;
-      keep_row     = b_row;
-      keep_x       = b_x;
-    end
-  end
+  typedef struct packed {
+    logic [8:0] right_column;
+    logic       right_read;
+    logic       center_valid;
+    logic [4:0] candidate_limit;
+    logic       left_write;
+    logic [8:0] left_address;
+    logic       leave_write;
+    logic [8:0] leave_address;
+    logic [7:0] leave_offset;
+    logic       check;
+    logic [8:0] check_center;
+    logic       check_last;
+    logic       check_frame_end;
+    logic       keep_done;
+  } tags_t;
 
-  // ---------------------------------------------------------------------------
-  // Slot tags
-  // ---------------------------------------------------------------------------
-  logic signed [10:0] right_position;
-  logic signed [10:0] limit;
-  logic signed [10:0] leave_position;
-  logic [7:0]         leave_context_offset;
-  logic               leave_enable;
-  logic               check_enable;
-  logic [8:0]         check_center;
-  logic               check_last;
-  logic               check_frame_end;
-  logic               keep_done;
-  logic               center_valid;
-  logic [4:0]         candidate_limit;
+  tags_t continue_tags;
+  tags_t start_tags;
+  tags_t tags;
 
-  always_comb begin
-    right_position = $signed({2'b00, x}) - $signed({3'b000, offset});
-    limit          = $signed({2'b00, x}) - 11'sd2 - $signed({3'b000, offset});
+  slot_tags u_continue_tags (
+    .flush           (state != ROW),
+    .x               (a_x),
+    .width           (a_width),
+    .height          (a_height),
+    .offset          (a_offset),
+    .row             (a_row),
+    .keep_exists     (b_exists),
+    .keep_check      (b_check),
+    .keep_width      (b_width),
+    .keep_height     (b_height),
+    .keep_offset     (b_offset),
+    .keep_row        (b_row),
+    .keep_x          (b_x),
+    .right_column    (continue_tags.right_column),
+    .right_read      (continue_tags.right_read),
+    .center_valid    (continue_tags.center_valid),
+    .candidate_limit (continue_tags.candidate_limit),
+    .left_write      (continue_tags.left_write),
+    .left_address    (continue_tags.left_address),
+    .leave_write     (continue_tags.leave_write),
+    .leave_address   (continue_tags.leave_address),
+    .leave_offset    (continue_tags.leave_offset),
+    .check           (continue_tags.check),
+    .check_center    (continue_tags.check_center),
+    .check_last      (continue_tags.check_last),
+    .check_frame_end (continue_tags.check_frame_end),
+    .keep_done       (continue_tags.keep_done)
+  );
 
-    center_valid    = !issue_flush && x >= 9'd2 && x <= width - 9'd1 && limit >= 11'sd0;
-    candidate_limit = (limit > 11'sd31) ? 5'd31 : limit[4:0];
+  // a started row keeps the row before as the draining context, except after
+  // a completed flush
+  slot_tags u_start_tags (
+    .flush           (1'b0),
+    .x               (9'd0),
+    .width           (head_width),
+    .height          (head_height),
+    .offset          (head_offset),
+    .row             (head_row),
+    .keep_exists     (state != IDLE),
+    .keep_check      (state != IDLE),
+    .keep_width      (a_width),
+    .keep_height     (a_height),
+    .keep_offset     (a_offset),
+    .keep_row        (a_row),
+    .keep_x          (a_x),
+    .right_column    (start_tags.right_column),
+    .right_read      (start_tags.right_read),
+    .center_valid    (start_tags.center_valid),
+    .candidate_limit (start_tags.candidate_limit),
+    .left_write      (start_tags.left_write),
+    .left_address    (start_tags.left_address),
+    .leave_write     (start_tags.leave_write),
+    .leave_address   (start_tags.leave_address),
+    .leave_offset    (start_tags.leave_offset),
+    .check           (start_tags.check),
+    .check_center    (start_tags.check_center),
+    .check_last      (start_tags.check_last),
+    .check_frame_end (start_tags.check_frame_end),
+    .keep_done       (start_tags.keep_done)
+  );
 
-    // leaving right-best entry entered 31 slots ago
-    if (x >= 9'd31) begin
-      leave_position       = $signed({2'b00, x}) - 11'sd32 - $signed({3'b000, offset});
-      leave_context_offset = offset;
-      leave_enable         = leave_position >= 11'sd0;
-    end else begin
-      leave_position       = $signed({2'b00, keep_x}) - 11'sd32 - $signed({3'b000, keep_offset});
-      leave_context_offset = keep_offset;
-      leave_enable         = keep_exists && leave_position >= 11'sd0;
-    end
-
-    // left-right check of the center computed 34 slots ago
-    keep_done       = 1'b0;
-    check_enable    = 1'b0;
-    check_center    = x - 9'd35;
-    check_last      = 1'b0;
-    check_frame_end = 1'b0;
-    if (x >= 9'd35) begin
-      check_enable    = row >= 12'd2;
-      check_last      = check_center == width - 9'd2;
-      check_frame_end = check_last && row == height - 12'd1;
-    end else if (keep_check) begin
-      check_center    = keep_x - 9'd35;
-      check_enable    = keep_row >= 12'd2;
-      check_last      = check_center == keep_width - 9'd2;
-      check_frame_end = check_last && keep_row == keep_height - 12'd1;
-      keep_done       = check_center == keep_width - 9'd2;
-    end
-  end
+  assign tags        = go_start ? start_tags : continue_tags;
+  assign x           = go_start ? 9'd0 : a_x;
+  assign width       = a_width;
+  assign keep_exists = go_start ? go_keep : b_exists;
+  assign keep_x      = go_start ? a_x : b_x;
 
   // ---------------------------------------------------------------------------
   // Sequencer registers
   // ---------------------------------------------------------------------------
   logic [11:0] marker_first_row;
+  logic        start_leave;
 
+  assign start_leave      = head_row != 12'd0 && history_valid[2];
   assign marker_first_row = (head_row >= 12'd2) ? head_row - 12'd1 : 12'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -385,6 +383,7 @@ module match_control #(
       a_offset        <= '0;
       a_row           <= '0;
       a_x             <= '0;
+      frame_last      <= 1'b0;
       b_exists        <= 1'b0;
       b_check         <= 1'b0;
       b_width         <= '0;
@@ -414,18 +413,18 @@ module match_control #(
 
       // row start
       if (go_start) begin
-        state    <= ROW;
-        a_width  <= head_width;
-        a_height <= head_height;
-        a_offset <= head_offset;
-        a_row    <= head_row;
-        b_exists <= go_keep;
-        b_check  <= go_keep;
-        b_width  <= a_width;
-        b_height <= a_height;
-        b_offset <= a_offset;
-        b_row    <= a_row;
-        b_x      <= a_x;
+        state      <= ROW;
+        a_width    <= head_width;
+        a_height   <= head_height;
+        a_offset   <= head_offset;
+        a_row      <= head_row;
+        frame_last <= head_row == head_height - 12'd1;
+        b_exists   <= go_keep;
+        b_check    <= go_keep;
+        b_width    <= a_width;
+        b_height   <= a_height;
+        b_offset   <= a_offset;
+        b_row      <= a_row;
         enter_slot <= head_slot;
         if (head_row == 12'd0) begin
           history_valid <= '0;
@@ -441,7 +440,7 @@ module match_control #(
         if (keep_exists) begin
           b_x <= keep_x + 9'd1;
         end
-        if (x >= 9'd35 || keep_done) begin
+        if (x >= 9'd35 || tags.keep_done) begin
           b_check <= 1'b0;
         end
       end
@@ -475,7 +474,7 @@ module match_control #(
 
       // the damaged frame has made its last check, in a flush or as the
       // previous context of the next frame
-      if (fill_state == FILL_DRAIN && issue && (keep_done || (go_flush && x == width + 9'(FLUSH_SLOTS - 1)))) begin
+      if (fill_state == FILL_DRAIN && issue && (tags.keep_done || (go_flush && x == width + 9'(FLUSH_SLOTS - 1)))) begin
         fill_state <= FILL_WAIT;
       end
 
@@ -590,28 +589,28 @@ module match_control #(
     end else begin
       slot_issue <= issue;
       if (issue) begin
-        issue_enter_slot       <= slot_enter;
-        issue_leave_slot       <= slot_leave;
+        issue_enter_slot       <= go_start ? head_slot : enter_slot;
+        issue_leave_slot       <= go_start ? history_slot[2] : history_slot[3];
         issue_column           <= x;
-        issue_right_column     <= right_position[8:0];
-        issue_enter_read       <= !issue_flush;
-        issue_right_read       <= !issue_flush && right_position >= 11'sd0;
-        issue_leave_read       <= !issue_flush && leave_exists;
-        issue_leave_right_read <= !issue_flush && leave_exists && right_position >= 11'sd0;
-        tag_read_sums          <= !issue_flush && row != 12'd0;
-        tag_write_sums         <= !issue_flush;
-        tag_center_valid       <= center_valid;
-        tag_candidate_limit    <= candidate_limit;
-        tag_offset             <= offset;
-        tag_left_write         <= !issue_flush && x >= 9'd1 && x <= width - 9'd1;
-        tag_left_address       <= x - 9'd1;
-        tag_leave_write        <= leave_enable;
-        tag_leave_address      <= leave_position[8:0];
-        tag_leave_offset       <= leave_context_offset;
-        tag_check              <= check_enable;
-        tag_check_center       <= check_center;
-        tag_check_last         <= check_last;
-        tag_check_frame_end    <= check_frame_end;
+        issue_right_column     <= tags.right_column;
+        issue_enter_read       <= !go_flush;
+        issue_right_read       <= tags.right_read;
+        issue_leave_read       <= go_start ? start_leave : (go_row && history_valid[3]);
+        issue_leave_right_read <= go_start ? (start_leave && start_tags.right_read) : (go_row && history_valid[3] && continue_tags.right_read);
+        tag_read_sums          <= go_start ? head_row != 12'd0 : (go_row && a_row != 12'd0);
+        tag_write_sums         <= !go_flush;
+        tag_center_valid       <= tags.center_valid;
+        tag_candidate_limit    <= tags.candidate_limit;
+        tag_offset             <= go_start ? head_offset : a_offset;
+        tag_left_write         <= tags.left_write;
+        tag_left_address       <= tags.left_address;
+        tag_leave_write        <= tags.leave_write;
+        tag_leave_address      <= tags.leave_address;
+        tag_leave_offset       <= tags.leave_offset;
+        tag_check              <= tags.check;
+        tag_check_center       <= tags.check_center;
+        tag_check_last         <= tags.check_last;
+        tag_check_frame_end    <= tags.check_frame_end;
       end
     end
   end
@@ -706,7 +705,7 @@ module match_control #(
   assign word_index    = word_delay_index[5];
 
   // ---------------------------------------------------------------------------
-  // Clock enable for the lane and window registers
+  // Lane clock enable, held while slots are in flight
   // ---------------------------------------------------------------------------
   logic [5:0] busy_count;
 

@@ -222,7 +222,21 @@ module row_writer (
     end
   end
 
-  assign head_valid = queue_count != 4'd0;
-  assign {head_marker, head_slot, head_row, head_width, head_height, head_offset} = queue[queue_read];
+  // The head is registered and lags the queue by one cycle. The sequencer
+  // pops at most once per slot, so it never sees a head it has just popped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid  <= 1'b0;
+      head_marker <= 1'b0;
+      head_slot   <= '0;
+      head_row    <= '0;
+      head_width  <= '0;
+      head_height <= '0;
+      head_offset <= '0;
+    end else begin
+      head_valid <= queue_count != 4'd0 && !head_pop;
+      {head_marker, head_slot, head_row, head_width, head_height, head_offset} <= queue[queue_read];
+    end
+  end
 
 endmodule
