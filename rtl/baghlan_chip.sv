@@ -2,7 +2,7 @@
 // baghlan_chip.sv : pad ring and core
 // -----------------------------------------------------------------------------
 module baghlan_chip #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  wire        pclk,
   input  wire        pix_valid,

@@ -34,6 +34,7 @@ module bist_controller (
   logic [2:0] element;
   logic [8:0] address_count;
   logic       operation;
+  logic       second_port;
   logic       paired;
   logic       element_down;
   logic       last_operation;
@@ -62,7 +63,7 @@ module bist_controller (
       element       <= '0;
       address_count <= '0;
       operation     <= 1'b0;
-      port_b        <= 1'b0;
+      second_port   <= 1'b0;
       busy          <= 1'b0;
       done          <= 1'b0;
     end else begin
@@ -78,8 +79,8 @@ module bist_controller (
           wait_count <= wait_count + 2'd1;
           if (wait_count == SETTLE) begin
             state   <= RUN;
-            element <= '0;
-            port_b  <= 1'b0;
+            element     <= '0;
+            second_port <= 1'b0;
           end
         end
         RUN: begin
@@ -89,9 +90,9 @@ module bist_controller (
             if (last_address) begin
               if (element != LAST_ELEMENT) begin
                 element <= element + 3'd1;
-              end else if (!port_b) begin
-                element <= '0;
-                port_b  <= 1'b1;
+              end else if (!second_port) begin
+                element     <= '0;
+                second_port <= 1'b1;
               end else begin
                 state <= LEAVE;
               end
@@ -120,12 +121,28 @@ module bist_controller (
   // Collar commands
   // ---------------------------------------------------------------------------
 
-  assign enable     = state == RUN || state == ENTER || state == LEAVE;
-  assign access     = state == RUN;
-  assign write      = element == 3'd0 || operation;
-  assign data       = paired && (operation ^ element[0] ^ 1'b1);
-  assign first      = state == RUN && address_count == '0 && !operation;
-  assign advance    = state == RUN && address_count != '0 && !operation;
-  assign descending = element_down;
+  // Registered, because the collars sit next to macros across the core. All
+  // commands move by the same cycle, so the sequence is unchanged.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      enable     <= 1'b0;
+      access     <= 1'b0;
+      write      <= 1'b0;
+      data       <= 1'b0;
+      first      <= 1'b0;
+      advance    <= 1'b0;
+      descending <= 1'b0;
+      port_b     <= 1'b0;
+    end else begin
+      enable     <= state == RUN || state == ENTER || state == LEAVE;
+      access     <= state == RUN;
+      write      <= element == 3'd0 || operation;
+      data       <= paired && (operation ^ element[0] ^ 1'b1);
+      first      <= state == RUN && address_count == '0 && !operation;
+      advance    <= state == RUN && address_count != '0 && !operation;
+      descending <= element_down;
+      port_b     <= second_port;
+    end
+  end
 
 endmodule

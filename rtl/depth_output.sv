@@ -20,6 +20,8 @@ module depth_output (
   logic [31:0] storage [DEPTH];
   logic [2:0]  write_address;
   logic [2:0]  read_address;
+  logic [2:0]  read_next;
+  logic [31:0] head_next;
   logic [3:0]  count;
   logic        push;
   logic        pop;
@@ -38,7 +40,6 @@ module depth_output (
   assign empty      = count == '0;
   assign push       = pair_valid && count != 4'(DEPTH);
   assign pop        = dclk_high && second;
-  assign head       = storage[read_address];
   assign pair_ready = count <= 4'(DEPTH - 2);
 
   always_ff @(posedge clk) begin
@@ -61,6 +62,15 @@ module depth_output (
       end
       count <= count + 4'(push) - 4'(pop);
     end
+  end
+
+  // The head pair is registered next to the storage, so the serializer reads
+  // no storage multiplexer. A pair pushed into an empty FIFO goes straight in.
+  assign read_next = pop ? read_address + 3'd1 : read_address;
+  assign head_next = (push && write_address == read_next) ? {pair_disparity, pair_confidence} : storage[read_next];
+
+  always_ff @(posedge clk) begin
+    head <= head_next;
   end
 
   // ---------------------------------------------------------------------------

@@ -34,12 +34,13 @@ module disparity_lane #(
   end
 
   // ---------------------------------------------------------------------------
-  // Dot products, scaled by one half
+  // Dot products, scaled by one half, entering minus leaving
   // ---------------------------------------------------------------------------
+  // The difference is formed here, so the stage after the accumulator read
+  // holds a single add.
   logic signed [17:0] enter_total;
   logic signed [17:0] leave_total;
-  logic signed [15:0] enter_dot [SUMS];
-  logic signed [15:0] leave_dot [SUMS];
+  logic signed [15:0] dot_change [SUMS];
 
   always_comb begin
     enter_total = 18'(enter_product[0]) + 18'(enter_product[1]) + 18'(enter_product[2]) + 18'(enter_product[3]);
@@ -47,11 +48,9 @@ module disparity_lane #(
   end
 
   always_ff @(posedge clk) begin
-    enter_dot[SUMS-1] <= 16'(enter_total >>> 1);
-    leave_dot[SUMS-1] <= 16'(leave_total >>> 1);
+    dot_change[SUMS-1] <= 16'(enter_total >>> 1) - 16'(leave_total >>> 1);
     for (int u = 0; u < SUMS - 1; u++) begin
-      enter_dot[u] <= enter_dot[u + 1];
-      leave_dot[u] <= leave_dot[u + 1];
+      dot_change[u] <= dot_change[u + 1];
     end
   end
 
@@ -60,22 +59,23 @@ module disparity_lane #(
   // ---------------------------------------------------------------------------
   for (genvar u = 0; u < SUMS; u++) begin : g_sum
     logic [DEPTH-1:0][15:0] history_near;
-    logic [DEPTH-1:0][15:0] history_far;
+    logic [DEPTH-1:0][16:0] history_pair;
 
     // three-row sum
     always_ff @(posedge clk) begin
-      new_sums[u] <= old_sums[u] + enter_dot[u] - leave_dot[u];
+      new_sums[u] <= old_sums[u] + dot_change[u];
     end
 
-    // two columns before, clocked once per accumulator word
+    // column before, and the sum of the two columns before, clocked once per
+    // accumulator word
     always_ff @(posedge history_clk) begin
       history_near <= {history_near[DEPTH-2:0], new_sums[u]};
-      history_far  <= {history_far[DEPTH-2:0], history_near[DEPTH-1]};
+      history_pair <= {history_pair[DEPTH-2:0], 17'($signed(new_sums[u])) + 17'($signed(history_near[DEPTH-1]))};
     end
 
     // three-column sum
     always_ff @(posedge clk) begin
-      column_sums[u] <= 18'($signed(new_sums[u])) + 18'($signed(history_near[DEPTH-1])) + 18'($signed(history_far[DEPTH-1]));
+      column_sums[u] <= 18'($signed(new_sums[u])) + 18'($signed(history_pair[DEPTH-1]));
     end
   end
 

@@ -8,8 +8,10 @@ module match_control #(
   input  logic                          rst_n,
 
   input  logic                          frame_begin,
+  input  logic [3:0]                    frame_damaged,
   input  logic                          head_valid,
   input  logic                          head_marker,
+  input  logic [1:0]                    head_frame,
   input  logic [2:0]                    head_slot,
   input  logic [11:0]                   head_row,
   input  logic [8:0]                    head_width,
@@ -38,6 +40,7 @@ module match_control #(
   output logic                          slot_shift,
   output logic                          step_valid,
   output logic [$clog2(32/LANES)-1:0]   step_index,
+  output logic [32/LANES-1:0]           step_select,
   output logic                          history_shift,
   output logic                          word_load,
   output logic                          word_valid,
@@ -148,6 +151,7 @@ module match_control #(
   logic [7:0]  a_offset;
   logic [11:0] a_row;
   logic [8:0]  a_x;
+  logic [1:0]  a_frame;
   logic        frame_last;
 
   // previous row context, still draining through the winner
@@ -173,6 +177,10 @@ module match_control #(
   logic [2:0]  fill_gap;
   logic [5:0]  drain_count;
 
+  // stored rows of an abandoned frame, released up to its marker
+  logic        discard_active;
+  logic [1:0]  discard_frame;
+
   // columns of the head row and of the entering row already in the line SRAMs
   logic head_written;
   logic column_written;
@@ -192,7 +200,11 @@ module match_control #(
   // ---------------------------------------------------------------------------
   // Decision at each slot boundary
   // ---------------------------------------------------------------------------
+  logic        head_damaged;
   logic        head_ready;
+  logic        head_skip;
+  logic        head_discard;
+  logic        abandon;
   logic        fill_busy;
   logic        fill_hold;
   logic        go_start;
@@ -200,11 +212,19 @@ module match_control #(
   logic        go_row;
   logic        go_flush;
   logic        go_marker;
+  logic        go_abandon;
+  logic        go_discard;
   logic        release_leave;
   logic        release_frame;
 
-  assign head_ready = head_valid && !head_marker && head_written;
-  assign fill_busy  = fill_state != FILL_IDLE;
+  // A damaged frame is never started. Once the current frame is known to be
+  // damaged, it ends after the row in process and its stored rows are dropped.
+  assign head_damaged = frame_damaged[head_frame];
+  assign head_discard = head_valid && discard_active && head_frame == discard_frame;
+  assign head_ready   = head_valid && !head_marker && !head_damaged && head_written;
+  assign head_skip    = head_valid && (head_marker || head_damaged) && !head_discard;
+  assign abandon      = frame_damaged[a_frame];
+  assign fill_busy    = fill_state != FILL_IDLE;
 
   // A later frame may run while a damaged frame is filled, but its first
   // emitting slot waits for the fill, so the pairs stay in frame order.
@@ -216,9 +236,12 @@ module match_control #(
     go_row        = 1'b0;
     go_flush      = 1'b0;
     go_marker     = 1'b0;
+    go_abandon    = 1'b0;
+    go_discard    = 1'b0;
     release_leave = 1'b0;
     release_frame = 1'b0;
     if (tick) begin
+      go_discard = head_discard;
       case (state)
         ROW: begin
           go_row = column_written && !fill_hold;
@@ -233,10 +256,10 @@ module match_control #(
             end else begin
               go_flush = 1'b1;
             end
-          end else if (head_valid && head_marker) begin
+          end else if (abandon) begin
             if (!fill_busy) begin
               release_frame = 1'b1;
-              go_marker     = 1'b1;
+              go_abandon    = 1'b1;
               go_flush      = 1'b1;
             end
           end else if (head_ready) begin
@@ -255,7 +278,7 @@ module match_control #(
         default: begin
           if (head_ready) begin
             go_start = 1'b1;
-          end else if (head_valid && head_marker && !fill_busy) begin
+          end else if (head_skip && !fill_busy) begin
             go_marker = 1'b1;
           end
         end
@@ -368,11 +391,11 @@ module match_control #(
   // ---------------------------------------------------------------------------
   // Sequencer registers
   // ---------------------------------------------------------------------------
-  logic [11:0] marker_first_row;
+  logic [11:0] abandon_first_row;
   logic        start_leave;
 
-  assign start_leave      = head_row != 12'd0 && history_valid[2];
-  assign marker_first_row = (head_row >= 12'd2) ? head_row - 12'd1 : 12'd1;
+  assign start_leave       = head_row != 12'd0 && history_valid[2];
+  assign abandon_first_row = (a_row >= 12'd1) ? a_row : 12'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -383,6 +406,7 @@ module match_control #(
       a_offset        <= '0;
       a_row           <= '0;
       a_x             <= '0;
+      a_frame         <= '0;
       frame_last      <= 1'b0;
       b_exists        <= 1'b0;
       b_check         <= 1'b0;
@@ -401,6 +425,8 @@ module match_control #(
       fill_row        <= '0;
       fill_gap        <= '0;
       drain_count     <= '0;
+      discard_active  <= 1'b0;
+      discard_frame   <= '0;
       fill_valid      <= 1'b0;
       fill_done       <= 1'b0;
     end else begin
@@ -418,6 +444,7 @@ module match_control #(
         a_height   <= head_height;
         a_offset   <= head_offset;
         a_row      <= head_row;
+        a_frame    <= head_frame;
         frame_last <= head_row == head_height - 12'd1;
         b_exists   <= go_keep;
         b_check    <= go_keep;
@@ -457,19 +484,35 @@ module match_control #(
         end
       end
 
-      // damaged frame: the marker carries the first dropped row
+      // damaged frame, never started: every output row is filled
       if (go_marker) begin
-        fill_width  <= head_width;
-        fill_rows   <= head_height - 12'd1 - marker_first_row;
-        fill_column <= '0;
-        fill_row    <= '0;
-        fill_gap    <= '0;
-        drain_count <= 6'(DRAIN_CYCLES);
-        if (state == IDLE) begin
-          fill_state <= FILL_WAIT;
-        end else begin
-          fill_state <= FILL_DRAIN;
-        end
+        fill_width     <= head_width;
+        fill_rows      <= head_height - 12'd2;
+        fill_column    <= '0;
+        fill_row       <= '0;
+        fill_gap       <= '0;
+        drain_count    <= 6'(DRAIN_CYCLES);
+        fill_state     <= FILL_WAIT;
+        discard_active <= !head_marker;
+        discard_frame  <= head_frame;
+      end
+
+      // damaged frame, abandoned after the row in process: the output rows
+      // that row has completed are kept
+      if (go_abandon) begin
+        fill_width     <= a_width;
+        fill_rows      <= a_height - 12'd1 - abandon_first_row;
+        fill_column    <= '0;
+        fill_row       <= '0;
+        fill_gap       <= '0;
+        drain_count    <= 6'(DRAIN_CYCLES);
+        fill_state     <= FILL_DRAIN;
+        discard_active <= 1'b1;
+        discard_frame  <= a_frame;
+      end
+
+      if (go_discard && head_marker) begin
+        discard_active <= 1'b0;
       end
 
       // the damaged frame has made its last check, in a flush or as the
@@ -507,7 +550,7 @@ module match_control #(
     end
   end
 
-  assign head_pop = go_start || go_marker;
+  assign head_pop = go_start || go_marker || go_discard;
 
   // ---------------------------------------------------------------------------
   // Slot releases
@@ -516,6 +559,9 @@ module match_control #(
     slot_release = '0;
     if (release_leave && history_valid[3]) begin
       slot_release[history_slot[3]] = 1'b1;
+    end
+    if ((go_discard || go_marker) && !head_marker) begin
+      slot_release[head_slot] = 1'b1;
     end
     if (release_frame) begin
       slot_release[enter_slot] = 1'b1;
@@ -634,6 +680,7 @@ module match_control #(
     if (!rst_n) begin
       step_valid           <= 1'b0;
       step_index           <= '0;
+      step_select          <= '0;
       lane_column          <= '0;
       lane_read_sums       <= 1'b0;
       lane_write_sums      <= 1'b0;
@@ -653,6 +700,7 @@ module match_control #(
       if (slot_shift) begin
         step_valid           <= 1'b1;
         step_index           <= '0;
+        step_select          <= SLOT'(1);
         lane_column          <= issue_column;
         lane_read_sums       <= tag_read_sums;
         lane_write_sums      <= tag_write_sums;
@@ -672,7 +720,8 @@ module match_control #(
         if (step_index == STEP_BITS'(SLOT - 1)) begin
           step_valid <= 1'b0;
         end else begin
-          step_index <= step_index + 1'b1;
+          step_index  <= step_index + 1'b1;
+          step_select <= step_select << 1;
         end
       end
     end

@@ -75,8 +75,10 @@ module matcher #(
   logic        allocate;
   logic [2:0]  allocate_slot;
   logic [4:0]  slot_release;
+  logic [3:0]  frame_damaged;
   logic        head_valid;
   logic        head_marker;
+  logic [1:0]  head_frame;
   logic [2:0]  head_slot;
   logic [11:0] head_row;
   logic [8:0]  head_width;
@@ -103,8 +105,10 @@ module matcher #(
     .allocate      (allocate),
     .allocate_slot (allocate_slot),
     .slot_release  (slot_release),
+    .frame_damaged (frame_damaged),
     .head_valid    (head_valid),
     .head_marker   (head_marker),
+    .head_frame    (head_frame),
     .head_slot     (head_slot),
     .head_row      (head_row),
     .head_width    (head_width),
@@ -191,6 +195,7 @@ module matcher #(
   logic                 slot_shift;
   logic                 step_valid;
   logic [STEP_BITS-1:0] step_index;
+  logic [SLOT-1:0]      step_select;
   logic                 history_shift;
   logic                 word_load;
   logic                 word_valid;
@@ -222,8 +227,10 @@ module matcher #(
     .clk                    (clk),
     .rst_n                  (rst_n),
     .frame_begin            (frame_begin),
+    .frame_damaged          (frame_damaged),
     .head_valid             (head_valid),
     .head_marker            (head_marker),
+    .head_frame             (head_frame),
     .head_slot              (head_slot),
     .head_row               (head_row),
     .head_width             (head_width),
@@ -249,6 +256,7 @@ module matcher #(
     .slot_shift             (slot_shift),
     .step_valid             (step_valid),
     .step_index             (step_index),
+    .step_select            (step_select),
     .history_shift          (history_shift),
     .word_load              (word_load),
     .word_valid             (word_valid),
@@ -344,21 +352,21 @@ module matcher #(
   right_window #(
     .LANES (LANES)
   ) u_right_enter (
-    .clk        (lane_clk),
-    .shift_clk  (window_clk),
-    .shift_data (enter_right),
-    .step_index (step_index),
-    .selected   (enter_selected)
+    .clk         (lane_clk),
+    .shift_clk   (window_clk),
+    .shift_data  (enter_right),
+    .step_select (step_select),
+    .selected    (enter_selected)
   );
 
   right_window #(
     .LANES (LANES)
   ) u_right_leave (
-    .clk        (lane_clk),
-    .shift_clk  (window_clk),
-    .shift_data (leave_right),
-    .step_index (step_index),
-    .selected   (leave_selected)
+    .clk         (lane_clk),
+    .shift_clk   (window_clk),
+    .shift_data  (leave_right),
+    .step_select (step_select),
+    .selected    (leave_selected)
   );
 
   // ---------------------------------------------------------------------------

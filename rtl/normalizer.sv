@@ -166,7 +166,8 @@ module normalizer (
   logic signed [12:0] deviation4  [4];
   logic        [3:0]  shift5;
   logic        [15:0] scale5;
-  logic signed [12:0] deviation5  [4];
+  logic signed [12:0] operand5    [2];
+  logic signed [12:0] waiting5    [2];
   logic        [3:0]  shift6;
   logic signed [21:0] upper6      [2];
   logic signed [21:0] lower6      [2];
@@ -226,29 +227,27 @@ module normalizer (
     end
   end
 
-  // table look-up
+  // table look-up, multiplier operands elements 0 and 1 then 2 and 3
   always_ff @(posedge clk) begin
     if (camera_valid4) begin
-      scale5     <= rsqrt_table[mantissa4];
-      shift5     <= shift4;
-      for (int k = 0; k < 4; k++) begin
-        deviation5[k] <= deviation4[k];
+      scale5 <= rsqrt_table[mantissa4];
+      shift5 <= shift4;
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (camera_valid4) begin
+        operand5[k] <= deviation4[k];
+        waiting5[k] <= deviation4[k + 2];
+      end else begin
+        operand5[k] <= waiting5[k];
       end
     end
   end
 
-  // partial products, elements 0 and 1 then 2 and 3
-  logic signed [12:0] product_deviation [2];
-
-  always_comb begin
-    product_deviation[0] = camera_valid5 ? deviation5[0] : deviation5[2];
-    product_deviation[1] = camera_valid5 ? deviation5[1] : deviation5[3];
-  end
-
+  // partial products
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
-      upper6[k] <= 22'(product_deviation[k] * $signed({1'b0, scale5[15:8]}));
-      lower6[k] <= 22'(product_deviation[k] * $signed({1'b0, scale5[7:0]}));
+      upper6[k] <= 22'(operand5[k] * $signed({1'b0, scale5[15:8]}));
+      lower6[k] <= 22'(operand5[k] * $signed({1'b0, scale5[7:0]}));
     end
     shift6 <= shift5;
   end

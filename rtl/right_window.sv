@@ -7,7 +7,7 @@ module right_window #(
   input  logic                               clk,
   input  logic                               shift_clk,
   input  logic [31:0]                        shift_data,
-  input  logic [$clog2(32/LANES)-1:0]        step_index,
+  input  logic [32/LANES-1:0]                step_select,
   output logic [LANES-1:0][31:0]             selected
 );
 
@@ -21,16 +21,19 @@ module right_window #(
     entries <= {entries[30:0], shift_data};
   end
 
-  // lane j takes index LANES * step + j
+  // lane j takes index LANES * step + j, with the step one-hot
   for (genvar j = 0; j < LANES; j++) begin : g_lane
-    logic [SLOT-1:0][31:0] column;
+    logic [31:0] column;
 
-    for (genvar q = 0; q < SLOT; q++) begin : g_step
-      assign column[q] = entries[LANES * q + j];
+    always_comb begin
+      column = '0;
+      for (int q = 0; q < SLOT; q++) begin
+        column = column | (entries[LANES * q + j] & {32{step_select[q]}});
+      end
     end
 
     always_ff @(posedge clk) begin
-      selected[j] <= column[step_index];
+      selected[j] <= column;
     end
   end
 

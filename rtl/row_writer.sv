@@ -24,8 +24,10 @@ module row_writer (
   output logic [2:0]  allocate_slot,
   input  logic [4:0]  slot_release,
 
+  output logic [3:0]  frame_damaged,
   output logic        head_valid,
   output logic        head_marker,
+  output logic [1:0]  head_frame,
   output logic [2:0]  head_slot,
   output logic [11:0] head_row,
   output logic [8:0]  head_width,
@@ -45,6 +47,7 @@ module row_writer (
   logic [8:0]  width;
   logic [11:0] height;
   logic [7:0]  offset;
+  logic [1:0]  frame;
   logic [11:0] row;
   logic [8:0]  column;
   logic        damaged;
@@ -107,6 +110,7 @@ module row_writer (
       frame_armed  <= 1'b0;
       frame_begin  <= 1'b0;
       row_dropped  <= 1'b0;
+      frame        <= '0;
       armed_width  <= '0;
       armed_height <= '0;
       armed_offset <= '0;
@@ -148,6 +152,7 @@ module row_writer (
           width       <= armed_width;
           height      <= armed_height;
           offset      <= armed_offset;
+          frame       <= frame + 2'd1;
           row         <= '0;
           damaged     <= 1'b0;
         end
@@ -160,6 +165,7 @@ module row_writer (
           width       <= cfg_width;
           height      <= cfg_height;
           offset      <= cfg_offset;
+          frame       <= frame + 2'd1;
           row         <= '0;
           column      <= '0;
           damaged     <= 1'b0;
@@ -169,6 +175,42 @@ module row_writer (
           armed_height <= cfg_height;
           armed_offset <= cfg_offset;
         end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Damaged frames and frame sets, by frame number
+  // ---------------------------------------------------------------------------
+  // The process side runs at most three frames behind the write side, so four
+  // numbers keep every frame in flight apart.
+  logic [3:0]        frame_sets_write;
+  logic [3:0][28:0]  frame_sets;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      frame_sets_write[n] = frame_begin && frame == 2'(n);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_damaged <= '0;
+    end else begin
+      for (int n = 0; n < 4; n++) begin
+        if (frame_sets_write[n]) begin
+          frame_damaged[n] <= 1'b0;
+        end else if (drop && frame == 2'(n)) begin
+          frame_damaged[n] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      if (frame_sets_write[n]) begin
+        frame_sets[n] <= {width, height, offset};
       end
     end
   end
@@ -188,8 +230,8 @@ module row_writer (
   // Row queue
   // ---------------------------------------------------------------------------
   // Entries are rows in arrival order and one marker per damaged frame, which
-  // carries the first dropped row in its row field.
-  localparam int ENTRY_BITS = 1 + 3 + 12 + 9 + 12 + 8;
+  // is the last entry of its frame.
+  localparam int ENTRY_BITS = 1 + 2 + 3 + 12;
 
   logic [QUEUE_DEPTH-1:0][ENTRY_BITS-1:0] queue;
   logic [2:0]                             queue_write;
@@ -198,7 +240,7 @@ module row_writer (
   logic [ENTRY_BITS-1:0]                  push_entry;
 
   assign push       = push_row || push_marker;
-  assign push_entry = {push_marker, free_slot, row, width, height, offset};
+  assign push_entry = {push_marker, frame, free_slot, row};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -217,8 +259,10 @@ module row_writer (
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      queue[queue_write] <= push_entry;
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (push && queue_write == 3'(e)) begin
+        queue[e] <= push_entry;
+      end
     end
   end
 
@@ -228,6 +272,7 @@ module row_writer (
     if (!rst_n) begin
       head_valid  <= 1'b0;
       head_marker <= 1'b0;
+      head_frame  <= '0;
       head_slot   <= '0;
       head_row    <= '0;
       head_width  <= '0;
@@ -235,7 +280,8 @@ module row_writer (
       head_offset <= '0;
     end else begin
       head_valid <= queue_count != 4'd0 && !head_pop;
-      {head_marker, head_slot, head_row, head_width, head_height, head_offset} <= queue[queue_read];
+      {head_marker, head_frame, head_slot, head_row} <= queue[queue_read];
+      {head_width, head_height, head_offset}         <= frame_sets[queue[queue_read][16:15]];
     end
   end
 

@@ -9,11 +9,16 @@ module baghlan_tb;
   // ---------------------------------------------------------------------------
   // Constants
   // ---------------------------------------------------------------------------
-  localparam real PCLK_HALF  = 5.0;
-  localparam real SCK_HALF   = 25.0;
-  localparam real CLK_PHASE  = 0.7;
-  localparam real PCLK_PHASE = 2.3;
-  localparam real RESET_NS   = 200.0;
+  localparam real CLK_PHASE      = 0.7;
+  localparam real PCLK_PHASE     = 2.3;
+  localparam real PCLK_HALF      = 5.0;
+  localparam real SCK_HALF       = 25.0;
+  localparam real SCK_LEAD       = 30.0;
+  localparam real MOSI_HOLD      = 5.0;
+  localparam real RESET_NS       = 200.0;
+  localparam real SHORT_RESET_NS = 30.0;
+  localparam real START_TO_WORD  = 200.0;
+  localparam real BIST_LIMIT_NS  = 100000.0;
 
   localparam int MAX_FRAMES    = 16;
   localparam int MAX_IN_WORDS  = 65536;
@@ -55,8 +60,8 @@ module baghlan_tb;
   logic        clk       = 1'b0;
   logic        pclk      = 1'b0;
   logic        sck       = 1'b0;
-  logic        rst_n     = 1'b0;
-  logic        spi_cs_n  = 1'b1;
+  logic        rst_n     = 1'b1;
+  logic        spi_cs_n  = 1'b0;
   logic        spi_mosi  = 1'b0;
   logic        spi_miso;
   logic        pix_valid = 1'b0;
@@ -107,6 +112,7 @@ module baghlan_tb;
   int frame_first_row    [MAX_FRAMES];
   bit frame_damaged      [MAX_FRAMES];
   bit frame_start_issued [MAX_FRAMES];
+  real frame_start_time  [MAX_FRAMES];
   int in_total  = 0;
   int out_total = 0;
 
@@ -128,7 +134,11 @@ module baghlan_tb;
   int  sending_frame  = -1;
   int  sending_row    = -1;
   real bus_free_time  = -1.0;
+  bit  stop_stream    = 1'b0;
   logic [15:0] idle_word = 16'hA5C3;
+
+  // SPI host record
+  real last_sck_edge = 0.0;
 
   // ---------------------------------------------------------------------------
   // Clocks
@@ -171,7 +181,8 @@ module baghlan_tb;
   // ---------------------------------------------------------------------------
   initial begin
     #1.0;
-    #(watchdog_us * 1000.0);
+    while ($realtime < watchdog_us * 1000.0)
+      #1000.0;
     $display("[%0.1f ns] ERROR watchdog expired after %0.0f us in test %s", $realtime,
              watchdog_us, test_name);
     $display("BENCH FAIL");
@@ -226,6 +237,7 @@ module baghlan_tb;
       frame_first_row[first + f]    = -1;
       frame_damaged[first + f]      = 1'b0;
       frame_start_issued[first + f] = 1'b0;
+      frame_start_time[first + f]   = 0.0;
       in_words  += 5 * frame_width[first + f] * frame_height[first + f];
       out_words += frame_out_words[first + f];
     end
@@ -288,8 +300,9 @@ module baghlan_tb;
     expect_index++;
   endfunction
 
+  // A falling rst_n also stops dclk, and the bus is not judged at that edge.
   always @(negedge dclk) begin
-    if (monitor_on) begin
+    if (monitor_on && rst_n === 1'b1) begin
       if (dep_valid === 1'b1)
         take_word(dep_data);
       else if (dep_valid !== 1'b0 || dep_data !== 16'h0000)
@@ -306,10 +319,13 @@ module baghlan_tb;
     expect_index = frame_out_base[f] + frame_out_words[f];
   endtask
 
-  task automatic wait_frame_words(input int f, input real timeout_us);
+  // The last word is due one row and the flush after the last row is sent.
+  task automatic wait_frame_words(input int f);
     int target;
+    real timeout_us;
     real deadline;
     target = frame_out_base[f] + frame_out_words[f];
+    timeout_us = real'((4 * frame_width[f] + 200) * slot) * clk_period / 1000.0;
     deadline = $realtime + timeout_us * 1000.0;
     while (expect_index < target && $realtime < deadline)
       #100.0;
@@ -331,45 +347,56 @@ module baghlan_tb;
   // ---------------------------------------------------------------------------
   // SPI host (mode 0)
   // ---------------------------------------------------------------------------
-  // release_mode 0 raises spi_cs_n half a period after the last falling sck
-  // edge, 1 in the same time step as the last rising edge, 2 release_ns after
-  // that edge.
+  // spi_mosi changes 5 ns after each rising sck edge, which gives 45 ns of
+  // setup where a change at the falling edge would give only 25 ns.
+  // release_mode 0 raises spi_cs_n 50 ns after the last rising sck edge, 1 in
+  // the same time step as that edge, 2 release_ns after it.
   task automatic spi_frame(input logic [31:0] mosi_bits, input int bit_count,
                            input int release_mode, input real release_ns,
                            output logic [31:0] miso_bits);
+    bit read;
+    read = mosi_bits[31];
     miso_bits = '0;
     if (spi_miso !== 1'b0)
       fail($sformatf("spi_miso is %b while spi_cs_n is high", spi_miso));
     spi_cs_n = 1'b0;
+    spi_mosi = mosi_bits[31];
+    #(SCK_LEAD);
 
     for (int i = 0; i < bit_count; i++) begin
-      spi_mosi = mosi_bits[31 - i];
-      #(SCK_HALF);
       miso_bits = {miso_bits[30:0], spi_miso};
       sck = 1'b1;
-      if (i == bit_count - 1 && release_mode == 1) begin
-        spi_cs_n = 1'b1;
-        #(SCK_HALF);
-      end
-      else if (i == bit_count - 1 && release_mode == 2) begin
-        #(release_ns);
-        spi_cs_n = 1'b1;
-        #(SCK_HALF - release_ns);
+      last_sck_edge = $realtime;
+      if (i == bit_count - 1) begin
+        if (release_mode == 1)
+          spi_cs_n = 1'b1;
+        if (release_mode == 2) begin
+          #(release_ns);
+          spi_cs_n = 1'b1;
+          #(SCK_HALF - release_ns);
+        end
+        else begin
+          #(SCK_HALF);
+        end
+        spi_mosi = 1'b0;
       end
       else begin
-        #(SCK_HALF);
+        #(MOSI_HOLD);
+        spi_mosi = mosi_bits[30 - i];
+        #(SCK_HALF - MOSI_HOLD);
       end
       sck = 1'b0;
+      #(SCK_HALF);
     end
 
-    spi_mosi = 1'b0;
-    if (release_mode == 0) begin
-      #(SCK_HALF);
-      spi_cs_n = 1'b1;
-    end
+    spi_cs_n = 1'b1;
     #(2.0 * SCK_HALF);
     if (spi_miso !== 1'b0)
       fail($sformatf("spi_miso is %b after spi_cs_n rose", spi_miso));
+    if (bit_count == 32 && read && miso_bits[31:16] !== 16'h0000)
+      fail($sformatf("spi_miso not 0 before the data bits of a read: 0x%04h", miso_bits[31:16]));
+    if (bit_count >= 24 && !read && miso_bits !== 32'h0)
+      fail($sformatf("spi_miso not 0 during a write frame: 0x%08h", miso_bits));
   endtask
 
   task automatic spi_write_release(input logic [6:0] address, input logic [15:0] data,
@@ -428,6 +455,7 @@ module baghlan_tb;
   task automatic start_frame(input int f);
     spi_write(ADDR_CONTROL, CONTROL_START);
     frame_start_issued[f] = 1'b1;
+    frame_start_time[f] = last_sck_edge;
   endtask
 
   // an idle chip starts the frame at once
@@ -456,20 +484,20 @@ module baghlan_tb;
     check_status(16'h0000, STATUS_IGNORED, "START_IGNORED after its clear");
   endtask
 
-  task automatic wait_bist_done(input real timeout_us);
+  // The BIST must end within 0.1 ms of its start. Polling adds up to one read.
+  task automatic wait_bist_done(input real started);
     logic [15:0] status;
-    real deadline;
-    deadline = $realtime + timeout_us * 1000.0;
     status = STATUS_BIST_BUSY;
-    while (status[4] && $realtime < deadline)
+    while (status[4] && $realtime < started + BIST_LIMIT_NS)
       spi_read(ADDR_STATUS, status);
     if (status[4])
-      fail($sformatf("BIST still busy after %0.0f us", timeout_us));
+      fail("BIST still busy 0.1 ms after its start");
     else if (!status[5] || status[6])
       fail($sformatf("BIST ended with STATUS 0x%04h, expected BIST_DONE 1 and BIST_FAIL 0", status));
     else
-      note($sformatf("BIST done, STATUS 0x%04h", status));
-    check_register(ADDR_BIST_FAIL, 16'h0000, 16'h0FFF, "BIST_FAIL register after BIST");
+      note($sformatf("BIST done within %0.1f us, STATUS 0x%04h", ($realtime - started) / 1000.0,
+                     status));
+    check_register(ADDR_BIST_FAIL, 16'h0000, 16'hFFFF, "BIST_FAIL register after BIST");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -477,7 +505,8 @@ module baghlan_tb;
   // ---------------------------------------------------------------------------
   // Words are driven at the falling pclk edge and sampled at the next rising
   // one. A paced row starts at the first rising edge at least 32/LANES x W
-  // core cycles after the previous row's start.
+  // core cycles after the previous row's start. A frame's first word comes at
+  // the first rising edge at least 200 ns after bit 23 of its START.
   task automatic send_row(input int f, input int row, input bit paced, input real late_ns,
                           input int idle_words, input int gap_position, input real gap_ns);
     int width;
@@ -490,6 +519,8 @@ module baghlan_tb;
     if (paced && rows_sent > 0)
       earliest = row_start[rows_sent - 1] + slot * frame_width[row_frame[rows_sent - 1]] * clk_period;
     earliest += late_ns;
+    if (row == 0 && earliest < frame_start_time[f] + START_TO_WORD)
+      earliest = frame_start_time[f] + START_TO_WORD;
 
     if ($realtime != bus_free_time)
       @(negedge pclk);
@@ -506,7 +537,7 @@ module baghlan_tb;
     sending_frame = f;
     sending_row = row;
 
-    for (int x = 0; x < width; x++) begin
+    for (int x = 0; x < width && !stop_stream; x++) begin
       for (int k = 0; k < 5; k++) begin
         pix_valid = 1'b1;
         pix_data = pixel_word[base + 5 * x + k];
@@ -532,8 +563,27 @@ module baghlan_tb;
     pix_data = idle_word;
   endfunction
 
+  // words that no frame takes
+  task automatic send_discarded(input int words);
+    if ($realtime != bus_free_time)
+      @(negedge pclk);
+    for (int i = 0; i < words; i++) begin
+      pix_valid = 1'b1;
+      pix_data = 16'(i * 16'h9E37);
+      @(negedge pclk);
+    end
+    drive_idle();
+    bus_free_time = $realtime;
+  endtask
+
+  task automatic send_frame_late(input int f, input int late_slots);
+    send_row(f, 0, 1'b1, late_slots * slot * clk_period, 0, -1, 0.0);
+    for (int row = 1; row < frame_height[f] && !stop_stream; row++)
+      send_row(f, row, 1'b1, 0.0, 0, -1, 0.0);
+  endtask
+
   task automatic send_frame(input int f, input bit paced);
-    for (int row = 0; row < frame_height[f]; row++)
+    for (int row = 0; row < frame_height[f] && !stop_stream; row++)
       send_row(f, row, paced, 0.0, 0, -1, 0.0);
   endtask
 
@@ -625,7 +675,7 @@ module baghlan_tb;
 
   // A damaged frame matches its expected words up to an output row and is
   // 0x0000 from the start of that row to its end.
-  task automatic check_damaged(input int f);
+  task automatic check_damaged(input int f, input int blank_expected);
     int width;
     int height;
     int base;
@@ -645,8 +695,11 @@ module baghlan_tb;
         break;
       first_blank = y;
     end
-    if (first_blank > height - 2)
-      fail($sformatf("damaged frame %0d: output row %0d is not blank", f, height - 2));
+    // The process side may give up the frame before it reaches the dropped row,
+    // so the blank rows can start earlier than the row the drop spoils.
+    if (first_blank > blank_expected)
+      fail($sformatf("damaged frame %0d: blank from output row %0d, expected from row %0d or earlier", f,
+                     first_blank, blank_expected));
     else
       note($sformatf("damaged frame %0d: output rows %0d to %0d blank", f, first_blank, height - 2));
 
@@ -705,7 +758,7 @@ module baghlan_tb;
     $display("FIGURE lanes %0d", lanes);
     start_first_frame(0);
     send_frame(0, 1'b1);
-    wait_frame_words(0, 200.0);
+    wait_frame_words(0);
     check_quiet(100);
     check_pace(0, 1'b1, cycles_per_pixel);
     $display("FIGURE cycles_per_pixel %0.4f", cycles_per_pixel);
@@ -717,7 +770,7 @@ module baghlan_tb;
     load_case(name);
     start_first_frame(0);
     send_frame(0, 1'b1);
-    wait_frame_words(0, 200.0);
+    wait_frame_words(0);
     check_quiet(100);
     if (words_received != frame_out_words[0])
       fail($sformatf("%0d depth words, expected exactly %0d", words_received, frame_out_words[0]));
@@ -739,7 +792,7 @@ module baghlan_tb;
     send_row(0, 4, 1'b1, 0.0, 0, 0, 1000.0);
     note("row 5 late by 613 ns with a 1 us gap after position 62");
     send_row(0, 5, 1'b1, 613.0, 0, 62, 1000.0);
-    wait_frame_words(0, 100.0);
+    wait_frame_words(0);
     check_quiet(100);
     check_idle(1, "after the gapped frame");
   endtask
@@ -751,12 +804,18 @@ module baghlan_tb;
     load_case("perfect");
     start_first_frame(0);
     fork
-      for (int f = 0; f < frame_count; f++)
-        send_frame(f, 1'b1);
+      begin
+        send_frame(0, 1'b1);
+        note("frame 1 starts 12 slots late, during the flush of frame 0");
+        send_frame_late(1, 12);
+        note("frame 2 starts 60 slots late, after the flush of frame 1");
+        send_frame_late(2, 60);
+        send_frame(3, 1'b1);
+      end
       for (int f = 1; f < frame_count; f++)
         arm_next_frame(f);
     join
-    wait_frame_words(frame_count - 1, 100.0);
+    wait_frame_words(frame_count - 1);
     check_quiet(100);
     check_perfect(3);
     check_idle(frame_count, "after the offset frames");
@@ -781,30 +840,44 @@ module baghlan_tb;
         end
       end
     join
-    wait_frame_words(frame_count - 1, 100.0);
+    wait_frame_words(frame_count - 1);
     check_quiet(100);
     check_idle(frame_count, "after six frames");
   endtask
 
-  // The first frame's rows follow each other with no pause, so rows find no
-  // free line slot and are dropped.
+  // The first frame's rows follow each other with no pause. Rows 0 to 4 fill
+  // the five row slots, and row 5 comes 250 W ns after row 0, before entering
+  // row 3 has been processed (4 x 32/LANES x W cycles) and has freed row 0.
+  // Row 5 is therefore the first dropped row, and output rows 4 to 6 are blank.
+  // The process side is left behind by the rows sent too close, so the second
+  // frame waits until the five stored rows and the flush are done, and then
+  // arrives while the first frame is filled.
   task automatic run_overflow();
+    real second_start;
     load_case("overflow");
     frame_damaged[0] = 1'b1;
     start_first_frame(0);
     fork
-      send_frame(0, 1'b0);
+      begin
+        send_frame(0, 1'b0);
+        second_start = row_start[frame_first_row[0]]
+                  + real'((5 * frame_width[0] + FLUSH_SLOTS + 8) * slot) * clk_period;
+        if ($realtime < second_start)
+          #(second_start - $realtime);
+        send_frame(1, 1'b1);
+      end
       arm_next_frame(1);
+      begin
+        wait (sending_frame == 1);
+        wait_frame_words(0);
+        check_damaged(0, 4);
+        check_status(STATUS_RUNNING | STATUS_OVERFLOW, STATUS_FRAME_BITS, "after the damaged frame");
+        check_register(ADDR_FRAME_COUNT, 16'd1, 16'hFFFF, "after the damaged frame");
+        spi_write(ADDR_STATUS, STATUS_OVERFLOW);
+        check_status(STATUS_RUNNING, STATUS_FRAME_BITS, "after the OVERFLOW clear");
+      end
     join
-    wait_frame_words(0, 100.0);
-    check_quiet(100);
-    check_damaged(0);
-    check_status(STATUS_RUNNING | STATUS_OVERFLOW, STATUS_FRAME_BITS, "after the damaged frame");
-    check_register(ADDR_FRAME_COUNT, 16'd1, 16'hFFFF, "after the damaged frame");
-    spi_write(ADDR_STATUS, STATUS_OVERFLOW);
-    check_status(STATUS_RUNNING, STATUS_FRAME_BITS, "after the OVERFLOW clear");
-    send_frame(1, 1'b1);
-    wait_frame_words(1, 100.0);
+    wait_frame_words(1);
     check_quiet(100);
     check_idle(2, "after the frame that follows the damaged one");
   endtask
@@ -815,7 +888,7 @@ module baghlan_tb;
       load_case("small");
 
     // chip reset in mid-frame
-    note("rst_n in row 3 of frame 0");
+    note("rst_n low for 30 ns in row 3 of frame 0");
     start_first_frame(0);
     fork
       send_frame(0, 1'b1);
@@ -824,8 +897,9 @@ module baghlan_tb;
         #(25 * 5 * 2.0 * PCLK_HALF);
         rst_n = 1'b0;
         abandon_frame(0);
-        #(RESET_NS);
+        #(SHORT_RESET_NS);
         rst_n = 1'b1;
+        #1.0;
         read_lanes();
         check_status(16'h0000, 16'hFFFF, "first access after rst_n");
         check_register(ADDR_WIDTH, 16'd384, 16'hFFFF, "WIDTH after rst_n");
@@ -834,15 +908,23 @@ module baghlan_tb;
         check_register(ADDR_FRAME_COUNT, 16'd0, 16'hFFFF, "FRAME_COUNT after rst_n");
       end
     join
-    start_first_frame(1);
-    send_frame(1, 1'b1);
-    wait_frame_words(1, 100.0);
+    configure(1);
+    start_frame(1);
+    fork
+      send_frame(1, 1'b1);
+      check_status(STATUS_RUNNING, 16'hFFFF, "after START of frame 1");
+    join
+    wait_frame_words(1);
     check_quiet(100);
     check_idle(1, "after the frame that follows rst_n");
 
-    // soft reset in mid-row
+    // soft reset in mid-row, with START_IGNORED set beforehand
     note("soft reset in row 3 of frame 2");
-    start_first_frame(2);
+    spi_write(ADDR_WIDTH, 16'd63);
+    spi_write(ADDR_CONTROL, CONTROL_START);
+    spi_write(ADDR_WIDTH, 16'd64);
+    start_frame(2);
+    check_status(STATUS_RUNNING | STATUS_IGNORED, STATUS_FRAME_BITS, "after START of frame 2");
     fork
       send_frame(2, 1'b1);
       begin
@@ -850,20 +932,27 @@ module baghlan_tb;
         #(10 * 5 * 2.0 * PCLK_HALF);
         spi_write(ADDR_CONTROL, CONTROL_SOFT_RESET);
         received = words_received;
-        check_status(16'h0000, STATUS_FRAME_BITS, "first access after the soft reset");
+        wait_soft_reset(5.0);
+        stop_stream = 1'b1;
         if (words_received - received > 8)
           fail($sformatf("%0d depth words after the soft reset", words_received - received));
         abandon_frame(2);
-        check_status(16'h0000, STATUS_SOFT_BUSY, "SOFT_RESET_BUSY after the soft reset");
+      end
+    join
+    stop_stream = 1'b0;
+    start_frame(3);
+    fork
+      send_frame(3, 1'b1);
+      begin
+        check_status(STATUS_RUNNING | STATUS_IGNORED, 16'hFFFF,
+                     "after START of frame 3, START_IGNORED kept by the soft reset");
+        clear_ignored();
         check_register(ADDR_FRAME_COUNT, 16'd0, 16'hFFFF, "FRAME_COUNT after the soft reset");
         check_register(ADDR_WIDTH, 16'd64, 16'hFFFF, "WIDTH kept by the soft reset");
         check_register(ADDR_HEIGHT, 16'd5, 16'hFFFF, "HEIGHT kept by the soft reset");
       end
     join
-    start_frame(3);
-    check_status(STATUS_RUNNING, STATUS_FRAME_BITS, "after START of frame 3");
-    send_frame(3, 1'b1);
-    wait_frame_words(3, 100.0);
+    wait_frame_words(3);
     check_quiet(100);
     check_idle(1, "after the frame that follows the soft reset");
 
@@ -879,11 +968,12 @@ module baghlan_tb;
     check_register(ADDR_OFFSET, 16'd0, 16'hFFFF, "OFFSET written with spi_cs_n at 22 ns");
     spi_write_release(ADDR_CONTROL, CONTROL_START, 1, 0.0);
     frame_start_issued[4] = 1'b1;
-    check_status(STATUS_RUNNING, STATUS_FRAME_BITS, "START with spi_cs_n at 0 ns");
+    frame_start_time[4] = last_sck_edge;
     fork
       send_frame(4, 1'b1);
       begin
         logic [31:0] unused;
+        check_status(STATUS_RUNNING, 16'hFFFF, "START with spi_cs_n at 0 ns");
         wait (sending_frame == 4 && sending_row == 2);
         note("SPI frames cut short during frame 4");
         spi_frame({1'b0, ADDR_OFFSET, 16'h0033, 8'h00}, 12, 0, 0.0, unused);
@@ -894,12 +984,43 @@ module baghlan_tb;
         check_register(ADDR_HEIGHT, 16'd5, 16'hFFFF, "HEIGHT after a read cut at bit 19");
       end
     join
-    wait_frame_words(4, 100.0);
+    wait_frame_words(4);
     check_quiet(100);
     check_idle(2, "after the frame started with spi_cs_n at 0 ns");
 
     spi_write_release(ADDR_CONTROL, CONTROL_SOFT_RESET, 2, 22.0);
+    wait_soft_reset(5.0);
     check_register(ADDR_FRAME_COUNT, 16'd0, 16'hFFFF, "soft reset with spi_cs_n at 22 ns");
+
+    // SPI during a long chip reset
+    note("SPI frames while rst_n is low");
+    spi_write(ADDR_OFFSET, 16'd17);
+    rst_n = 1'b0;
+    #(RESET_NS);
+    begin
+      logic [15:0] value;
+      spi_write(ADDR_WIDTH, 16'd100);
+      spi_read(ADDR_ID, value);
+      if (value !== 16'h0000)
+        fail($sformatf("ID read while rst_n is low returns 0x%04h", value));
+    end
+    rst_n = 1'b1;
+    #1.0;
+    check_register(ADDR_WIDTH, 16'd384, 16'hFFFF, "WIDTH written while rst_n was low");
+    check_register(ADDR_OFFSET, 16'd0, 16'hFFFF, "OFFSET after rst_n");
+  endtask
+
+  task automatic wait_soft_reset(input real timeout_us);
+    logic [15:0] status;
+    real deadline;
+    deadline = $realtime + timeout_us * 1000.0;
+    status = STATUS_SOFT_BUSY;
+    while (status[7] && $realtime < deadline)
+      spi_read(ADDR_STATUS, status);
+    if (status[7])
+      fail($sformatf("SOFT_RESET_BUSY still 1 after %0.0f us", timeout_us));
+    if (status[1:0] !== 2'b00)
+      fail($sformatf("STATUS 0x%04h after the soft reset, expected no frame running or armed", status));
   endtask
 
   task automatic run_spi();
@@ -1020,25 +1141,37 @@ module baghlan_tb;
         check_status(STATUS_RUNNING, 16'hFFFF, "during frame 1");
       end
     join
-    wait_frame_words(1, 100.0);
+    wait_frame_words(1);
     check_quiet(100);
     check_idle(2, "after two frames");
 
-    note("START while the soft reset waits for pclk");
+    note("START and a second SOFT_RESET while the soft reset waits for pclk");
     pclk_run = 1'b0;
     spi_write(ADDR_CONTROL, CONTROL_SOFT_RESET);
     check_status(STATUS_SOFT_BUSY, 16'hFFFF, "during the soft reset with pclk stopped");
     spi_write(ADDR_CONTROL, CONTROL_START);
     check_status(STATUS_SOFT_BUSY | STATUS_IGNORED, 16'hFFFF, "after START during the soft reset");
+    spi_write(ADDR_CONTROL, CONTROL_SOFT_RESET);
+    check_status(STATUS_SOFT_BUSY | STATUS_IGNORED, 16'hFFFF, "after a second SOFT_RESET");
     pclk_run = 1'b1;
-    #500.0;
+    wait_soft_reset(5.0);
     check_status(STATUS_IGNORED, 16'hFFFF, "after the soft reset with pclk running");
     clear_ignored();
     check_register(ADDR_FRAME_COUNT, 16'd0, 16'hFFFF, "FRAME_COUNT after the soft reset");
+
+    note("SOFT_RESET and START in one write");
+    spi_write(ADDR_CONTROL, CONTROL_SOFT_RESET | CONTROL_START);
+    wait_soft_reset(5.0);
+    check_status(STATUS_IGNORED, 16'hFFFF, "after SOFT_RESET and START in one write");
+    clear_ignored();
+
+    note("frame 2 sent as soon as START allows");
     start_frame(2);
-    check_status(STATUS_RUNNING, 16'hFFFF, "after START of frame 2");
-    send_frame(2, 1'b1);
-    wait_frame_words(2, 100.0);
+    fork
+      send_frame(2, 1'b1);
+      check_status(STATUS_RUNNING, 16'hFFFF, "after START of frame 2");
+    join
+    wait_frame_words(2);
     check_quiet(100);
     check_idle(1, "after the frame that follows the soft reset");
   endtask
@@ -1050,7 +1183,7 @@ module baghlan_tb;
   endtask
 
   task automatic run_bist();
-    for (int i = 0; i < 2; i++)
+    for (int i = 0; i < 3; i++)
       load_case("small");
 
     note("BIST_START during a frame");
@@ -1064,34 +1197,110 @@ module baghlan_tb;
         clear_ignored();
       end
     join
-    wait_frame_words(0, 100.0);
+    wait_frame_words(0);
     check_quiet(100);
     check_idle(1, "after the frame");
 
-    note("BIST");
-    spi_write(ADDR_CONTROL, CONTROL_BIST_START);
-    check_status(STATUS_BIST_BUSY, STATUS_FRAME_BITS | STATUS_BIST_BUSY | STATUS_BIST_FAIL,
-                 "after BIST_START");
-    configure(1);
-    spi_write(ADDR_CONTROL, CONTROL_START);
-    check_status(STATUS_BIST_BUSY | STATUS_IGNORED,
-                 STATUS_FRAME_BITS | STATUS_BIST_BUSY | STATUS_BIST_FAIL,
-                 "after START during the BIST");
-    clear_ignored();
-    spi_write(ADDR_CONTROL, CONTROL_BIST_START);
-    check_status(STATUS_BIST_BUSY | STATUS_IGNORED,
-                 STATUS_FRAME_BITS | STATUS_BIST_BUSY | STATUS_BIST_FAIL,
-                 "after BIST_START during the BIST");
-    clear_ignored();
-    wait_bist_done(400.0);
+    note("BIST with START, BIST_START and pixel words during the run");
+    run_bist_once(1'b1);
 
     note("frame after the BIST");
-    start_first_frame(1);
-    send_frame(1, 1'b1);
-    wait_frame_words(1, 100.0);
+    start_frame(1);
+    fork
+      send_frame(1, 1'b1);
+      check_status(STATUS_RUNNING | STATUS_BIST_DONE, 16'hFFFF, "after START of frame 1");
+    join
+    wait_frame_words(1);
     check_quiet(100);
     check_status(STATUS_BIST_DONE, 16'hFFFF, "after the frame that follows the BIST");
     check_register(ADDR_FRAME_COUNT, 16'd2, 16'hFFFF, "after the frame that follows the BIST");
+
+    note("START and BIST_START in one write");
+    spi_write(ADDR_CONTROL, CONTROL_START | CONTROL_BIST_START);
+    frame_start_issued[2] = 1'b1;
+    frame_start_time[2] = last_sck_edge;
+    fork
+      send_frame(2, 1'b1);
+      check_status(STATUS_RUNNING | STATUS_IGNORED | STATUS_BIST_DONE, 16'hFFFF,
+                   "after START and BIST_START in one write");
+    join
+    clear_ignored();
+    wait_frame_words(2);
+    check_quiet(100);
+    check_register(ADDR_FRAME_COUNT, 16'd3, 16'hFFFF, "after frame 2");
+
+    note("BIST_START with START ignored in one write, and a soft reset during the run");
+    spi_write(ADDR_OFFSET, 16'd225);
+    run_bist_once(1'b0);
+  endtask
+
+  // A START with OFFSET 225 in the same write as BIST_START is ignored, so the
+  // BIST_START is judged alone. A doubled BIST_START would set START_IGNORED.
+  task automatic run_bist_once(input bit first);
+    real started;
+    if (first) begin
+      spi_write_release(ADDR_CONTROL, CONTROL_BIST_START, 1, 0.0);
+      started = last_sck_edge;
+      check_status(STATUS_BIST_BUSY, 16'hFFFF, "after BIST_START with spi_cs_n at 0 ns");
+      fork
+        send_discarded(5 * 64 + 3);
+        begin
+          configure(1);
+          spi_write(ADDR_CONTROL, CONTROL_START);
+          check_status(STATUS_BIST_BUSY | STATUS_IGNORED, 16'hFFFF, "after START during the BIST");
+          clear_ignored();
+          spi_write(ADDR_CONTROL, CONTROL_BIST_START);
+          check_status(STATUS_BIST_BUSY | STATUS_IGNORED, 16'hFFFF,
+                       "after BIST_START during the BIST");
+          clear_ignored();
+        end
+      join
+    end
+    else begin
+      spi_write_release(ADDR_CONTROL, CONTROL_START | CONTROL_BIST_START, 2, 22.0);
+      started = last_sck_edge;
+      check_status(STATUS_BIST_BUSY | STATUS_IGNORED, 16'hFFFF,
+                   "after START with OFFSET 225 and BIST_START in one write");
+      clear_ignored();
+      spi_write(ADDR_CONTROL, CONTROL_SOFT_RESET);
+      check_status(STATUS_BIST_BUSY, STATUS_BIST_BUSY | STATUS_BIST_DONE,
+                   "after a soft reset during the BIST");
+    end
+    wait_bist_done(started);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reset
+  // ---------------------------------------------------------------------------
+  // A two-state simulation from a random start gives an asynchronous reset no
+  // edge where its net starts at the active level, and a flop behind a closed
+  // clock gate or on an idle sck then keeps its start value. The first pulse,
+  // with an SPI frame inside it, brings every domain to a known state, and the
+  // second pulse then reaches every reset with an edge.
+  task automatic power_on_reset();
+    #1.0;
+    rst_n = 1'b0;
+    spi_cs_n = 1'b1;
+    #(SCK_LEAD);
+    spi_cs_n = 1'b0;
+    repeat (8) begin
+      #(SCK_HALF);
+      sck = 1'b1;
+      #(SCK_HALF);
+      sck = 1'b0;
+    end
+    #(SCK_HALF);
+    spi_cs_n = 1'b1;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    #(20.0 * clk_period);
+
+    rst_n = 1'b0;
+    #10.0;
+    monitor_on = 1'b1;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    #(10.0 * clk_period);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1103,20 +1312,23 @@ module baghlan_tb;
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 8.51;
 
-    case (test_name)
-      "workload", "rows384", "offsets": watchdog_us = 800.0;
-      "bist":                           watchdog_us = 600.0;
-      default:                          watchdog_us = 500.0;
-    endcase
     note($sformatf("test %s, clk period %0.3f ns", test_name, clk_period));
 
-    rst_n = 1'b0;
-    #10.0;
-    monitor_on = 1'b1;
-    #(RESET_NS);
-    rst_n = 1'b1;
-    #(10.0 * clk_period);
+    power_on_reset();
     read_lanes();
+
+    // run budgets at LANES = 4, twice the run's length
+    case (test_name)
+      "workload": watchdog_us = 400.0;
+      "rows64":   watchdog_us = 150.0;
+      "rows384":  watchdog_us = 350.0;
+      "gaps":     watchdog_us = 150.0;
+      "offsets":  watchdog_us = 600.0;
+      "frames":   watchdog_us = 450.0;
+      "overflow": watchdog_us = 250.0;
+      default:    watchdog_us = 600.0;
+    endcase
+    watchdog_us = watchdog_us * slot / 8;
 
     case (test_name)
       "workload":  run_workload();
