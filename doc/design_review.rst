@@ -7,9 +7,14 @@ a failing case worked through the plan, with its severity, the fix now in *Baghl
 specification* or the reason for none, and the test or run that covers it. Findings R1 to R13
 came from the review made before any design work. R14 to R16 came from a later reading of the
 same plan, and their rules are settled in the specification and in *Baghlan-STM interface*.
+R17 is a limit of the dropped-row rule as built.
 
-Tests are named by their testbench run, and runs by their run record. The results stand in the
-run records and in the testbench's list of runs, not here.
+Tests are named by their testbench run (section 12.1 of the specification) and runs by the
+title of their run record. Every testbench run named here passes at LANES = 2, the chip's
+setting. Figures from placed designs rest on ideal clocks and placement parasitics and are
+estimates. Where a finding can only be shown by a run that has not been made yet, the row says
+so.
+
 
 1 Findings
 ==========
@@ -18,7 +23,7 @@ The findings are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 28 22
+   :widths: 5 35 8 27 25
 
    * - No.
      - Failing case
@@ -33,7 +38,8 @@ The findings are listed below.
      - high
      - 34 flush slots after the last row of each frame, with every candidate excluded and no
        accumulator write (specification, section 4.5).
-     - Bench runs rows64 and rows384, which count exactly (H-2) x W pairs and no further word
+     - Bench runs rows64 and rows384, which count exactly (H-2) x W pairs and no further word.
+       Fully covered.
    * - R2
      - A row sent slower than the lanes run is legal under the pacing rule, for example 70 ns
        per position or a 1 us gap in pix_valid. Lanes that run one column per slot from the row
@@ -42,9 +48,10 @@ The findings are listed below.
        a pending write-back.
      - high
      - The lanes take column x of the entering row only after it is written, and a stall lasts
-       whole slots, so the bank alternation and the write-back three cycles after the read hold
-       (section 4.1).
-     - Bench runs gaps, rows64 and rows384
+       whole slots, so the accumulator read and write-back pattern holds (section 4.1 and 4.2).
+     - Bench runs gaps (70 ns per position, 1 us gaps, two late rows), rows64 and rows384.
+       Fully covered at LANES = 2. The bank pattern of LANES = 4 is run only in scratch
+       testbench runs.
    * - R3
      - With the products scaled so that a three-row sum fits 16 bits, the 3 x 3 score of a good
        match passes 65,535. A 16-bit confidence word would wrap, and the best matches would
@@ -52,7 +59,8 @@ The findings are listed below.
      - high
      - The confidence word is the score clamped at zero and shifted right by one, at most
        38,043 (section 2.3).
-     - Bench run offsets (perfect scene) and the reference model's check of the bounds
+     - Bench run offsets (perfect scene, confidence of 0x8000 or more and the highest of the
+       run) and the reference model's check of the bounds. Fully covered.
    * - R4
      - A soft reset cleared the read side of the pixel FIFO at once and the pclk side two to
        three cycles later. With both pointers at 11, the read side restarts at 0 against a
@@ -61,32 +69,41 @@ The findings are listed below.
      - high
      - The soft reset is held until the pclk side reports through a synchronizer that it is in
        reset, and both sides release with their pointers at zero (section 6.2).
-     - Bench run resets, a soft reset mid-row followed by a full frame
+     - Bench run resets (soft reset in mid-row, then a START at the first moment allowed and a
+       full frame checked) and bench run spi (soft reset with pclk stopped). Fully covered in
+       RTL simulation. The crossing itself is judged by the sign-off crossings check, which has
+       not run yet.
    * - R5
      - A high spi_cs_n reset the whole SPI frame logic. A write completes at the last sck edge,
        the clk side takes it 17 to 26 ns later, and spi_cs_n may rise 0 to 22 ns after that edge,
        so START, SOFT_RESET and BIST_START are lost or doubled.
      - high
-     - spi_cs_n resets only the bit counter and shift register. The request toggles and the
-       holding register are reset by rst_n alone.
-     - Bench runs resets (spi_cs_n rising 0 ns and 22 ns after the last edge) and spi
-       (back-to-back frames)
+     - spi_cs_n resets only the bit counter, the shift register and the MISO register. The
+       request toggles and the holding registers are reset by rst_n alone.
+     - Bench runs resets (spi_cs_n rising 0 ns and 22 ns after the last edge, frames cut
+       short), spi (back-to-back frames) and bist (BIST_START with spi_cs_n rising at 0 ns).
+       Fully covered.
    * - R6
      - A check exactly 32 columns after the scores reads the right-best word of column
        c - offset in the slot in which it is written, when the best index is 0. The two-port
        macro has no collision handling, so the valid flag is wrong.
      - medium
-     - The check runs 34 slots after the scores, at least one slot after the right-best write
-       (section 4.3).
-     - Bench run offsets (true disparity equal to the offset)
+     - The check runs 34 slots after the scores, at least one slot after the right-best write.
+       Each winner macro takes its read and its write of a slot in different fixed cycles, so
+       port B never reads in a cycle in which port A writes (section 4.3).
+     - Bench run offsets (true disparity equal to the offset). Partial: no run checks the port
+       cycles of the macros directly, and the kit's behavioural macro model has no collision
+       check.
    * - R7
      - At LANES = 2 a pixel takes 16 cycles, which fails a throughput goal written as
        14.65 Mpixel/s. A word's four sums were also registered at t+2 and t+3, which would move
        the write-back to t+4.
      - medium
-     - The goal is cycles per pixel times LANES, at most 32.08. At LANES = 2 all four sums of a
-       word are registered at t+2 (section 4.2).
-     - Goal lane_cycles_per_pixel in the locked limits, bench run workload at the chosen LANES
+     - The goal is cycles per pixel times LANES, at most 32.08. At either setting all four sums
+       of a word are registered at t+2, with the difference De - Dl formed a stage earlier
+       (section 3.2 and 4.2).
+     - Bench run workload at LANES = 2, cycles_per_pixel 15.993, or 31.99 against 32.08. Fully
+       covered at the chip's setting.
    * - R8
      - The throughput margin is 0.25%, and counting entering rows 0 and 1, a frame flush or a
        re-arm would fail it.
@@ -94,14 +111,15 @@ The findings are listed below.
      - The figure is taken over output rows 1 to H-2 of one frame, first to last word. The next
        frame is armed during the current one, and zero overhead per row is asserted.
      - Bench run workload (FIGURE cycles_per_pixel and FIGURE lanes), bench runs rows64 and
-       rows384
+       rows384. Fully covered.
    * - R9
      - The shift-mode SDC must time scan-in and scan-out against clk at 50 ns, and the locked
        port budgets had no shift-mode entry, so the sdc check could not pass.
      - medium
      - A shift-mode entry for pix_*, dep_* and scan_en with 20 ns input and output delays, 40%
-       of the shift period.
-     - Sign-off checks sdc and slack in mode shift, run record of the first whole sign-off run
+       of the shift period (specification, section 11.4).
+     - Not covered yet. The shift-mode constraints are written, but the sign-off sdc and slack
+       checks in mode shift need stitched chains and have no run record.
    * - R10
      - The SRAM inputs need about 1.0 ns of hold at the slow corner, with negative setup. A
        register at the pins launches in about 0.3 ns, so every data and address pin misses by
@@ -109,30 +127,40 @@ The findings are listed below.
      - medium
      - Every SRAM clock pin is on an early tap about 0.7 ns ahead of the register tree's mean,
        which also widens the read margin (section 11.3).
-     - Sign-off check slack at the slow and fast corners, hold-buffer count in the run record of
-       the first routed run
+     - Not covered yet. No clock tree has been built, so the tap exists only in the plan. Run
+       record *Placed timing* gives the read paths with ideal clocks (0.82 ns and 0.90 ns of
+       slack, estimates). Only a run with clock trees and a hold check at both corners can show
+       the fix.
    * - R11
      - A die of 2.85 mm left 8 um per side between the pads and a core of 2.19 mm, because the
        kit's pad ring takes 320 um per side with seal ring and bond pad.
      - medium
-     - Die of about 2.92 mm and a spine of 625 um before halos (section 11.5).
-     - Run record of the first floorplan, the floorplan check, and the outline goal at RTL
-       freeze
+     - The die leaves 362.9 um per side for the pad ring, the core ring and its gap. The die
+       grows to about 3.07 mm with the corrected cell area (section 11.5).
+     - Run record *First synthesis* (core 2,340 um and die 3,066 um at LANES = 2, estimates)
+       and run record *Placed timing* (die 3,115 um at LANES = 4), with the floorplan check on
+       the placed database. Partial: the outline at LANES = 2 has no placed run record, and the
+       final outline comes from a routed run.
    * - R12
      - The falling edge of the depth output pad is faster than its rising edge, so data launched
        with dclk misses hold against the forwarded clock by about 0.4 ns at both corners.
      - low
-     - Delay cells after the depth registers, at least 0.5 ns at the fast corner (section 11.4).
-     - Sign-off check slack, output hold in modes func and bist
+     - Two sg13g2_dlygate4sd3_1 after each depth register, 34 cells, about 0.5 ns at the fast
+       corner (section 11.4).
+     - Partial. The cells are in the RTL and survive the flow's buffer removal, but output hold
+       in modes func and bist has not been checked. Only a later run with the clock trees and
+       the fast corner can show the margin.
    * - R13
      - The locked cell count of 60,000 is twice the estimate of 30,000, and the size check
        allows 1.5 times that.
      - medium
-     - No change. The size bar is a ceiling at twice the estimate, because synthesis settings
-       alone move the count by half. The size of about 30,000 placed cells is held by the count
-       at the first synthesis and the LANES setting.
-     - Run record of the first synthesis and the sign-off check size. The planned size is
-       corrected only if the design is off it with LANES set.
+     - No change to the bar, which is a ceiling at twice the estimate, because synthesis
+       settings alone move the count by half. LANES = 2 is set because it comes nearest the
+       plan, and the planned size is corrected to about 40,000 cells, 0.77 mm2 before scan and
+       repair (section 3.1).
+     - Run record *First synthesis* (39,087 cells without buffers at LANES = 2, 46,073 at
+       LANES = 4). Run record *Placed timing* gives 53,443 placed cells at LANES = 2 before tie
+       sharing. The sign-off size check has not run yet.
    * - R14
      - Frames armed ahead at LANES = 4 and W = 64, every row 512 cycles after the previous one,
        which the pacing rule allows. A frame arrives in 64 H slots but takes 64 H + 34 to
@@ -144,7 +172,9 @@ The findings are listed below.
      - No flush slot runs when the first position of the next frame's row 0 is stored. That
        row's slots drain the winner as at a row boundary, and a flush in progress ends when the
        next row arrives (section 4.5).
-     - Bench run frames, many frames at W = 64 at full row pace with OVERFLOW staying 0
+     - Bench run frames (six frames at full row pace, OVERFLOW stays 0) and bench run offsets
+       (a frame starting during a flush). Partial: six frames at LANES = 2 do not reach the
+       thirteenth frame of the W = 384 case, so the lag bound rests on the rule of section 4.4.
    * - R15
      - The plan did not say when W, H and offset take effect. A host writes offset 32 and START
        during row 100 of a frame running at offset 0. Lanes that use the register outputs
@@ -152,10 +182,11 @@ The findings are listed below.
        stay wrong to the end of the frame while pixels are still marked valid. A new W also moves
        the row boundaries.
      - high
-     - START captures W, H and offset as one set. Each unit changes to it at the frame's first
-       position or slot, and the winner finishes the previous frame's last columns with the old
-       set (section 4.6).
-     - Bench run frames, offset and width written during a running frame
+     - START captures W, H and offset as one set, held per frame number in a table of four
+       entries. Each unit changes to it at the frame's first position or slot, and the winner
+       finishes the previous frame's last columns with the old set (section 4.6).
+     - Bench run frames (WIDTH and OFFSET written while a frame runs and one is armed). Fully
+       covered.
    * - R16
      - A dropped row at H = 480 left it open whether the row counts toward H. If only stored rows
        count, row 0 of the next frame becomes row 479 of this one and every later frame is one
@@ -163,7 +194,24 @@ The findings are listed below.
        and add the next frame's first row to this frame's sums. The buses carry no frame marker,
        and the host cannot tell how many depth words to expect.
      - medium
-     - Dropped rows count toward H in every unit. After the first drop no further row of the
-       frame is stored, the rest of its pairs are emitted as zeros so the pair count stays
-       (H-2) x W, and the next frame starts at its own row 0 after them (section 4.7).
-     - Bench run overflow, a damaged frame followed by a correct one
+     - Dropped rows count toward H in every unit, and no further row of the frame is stored.
+       Once the drop is known, the frame is given up after the entering row in process, its
+       stored rows are released, the winner is drained, and the rest of its pairs are emitted as
+       zeros, so the count stays (H-2) x W. The next frame's pairs follow in order
+       (section 4.7). This replaces the first rule, which processed every stored row before the
+       drop. A frame sent at burst rate then left the process side several rows behind, and the
+       next frame, sent at the legal pace, lost rows too, which failed bench run overflow at
+       LANES = 2.
+     - Bench run overflow (row 5 of a 64 x 8 frame dropped, exact pair count, blank from output
+       row 4 or earlier, FRAME_COUNT, OVERFLOW and its W1C, and an exact next frame sent during
+       the fill). Fully covered for one damaged frame.
+   * - R17
+     - A host that breaks the pacing rule over several whole frames can leave three or more
+       frames whose rows were all dropped waiting behind a fill. The row queue's end marker of
+       a further damaged frame can then be lost, that frame gives no pairs, and FRAME_RUNNING
+       stays 1 until a reset.
+     - low
+     - No fix. Only traffic that breaks the pacing rule for several whole frames reaches the
+       case, and a reset recovers from it. The limit is stated in *Baghlan-STM interface*,
+       section 6.4, and in the specification, section 4.7.
+     - Not covered. No testbench run reaches the case.

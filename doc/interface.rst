@@ -125,7 +125,8 @@ The left camera is the reference. Left pixel x matches right pixel x - d for dis
 
 The pixel bus timing at the pins is given below. The words of a row may come at the full pclk
 rate or with any number of idle cycles between them. The bus has no ready signal, and the chip
-takes every word.
+takes every word. The words cross into the core clock through a FIFO of 8 words, which the core
+side empties at up to one word per clk cycle, faster than the bus can fill it.
 
 ==========================================  ========  ========
 Parameter                                   Min       Max
@@ -150,9 +151,10 @@ armed frame if there is one. Otherwise words are discarded until the next START.
 --------------
 
 The first word of row r+1 must come no earlier than 32/LANES x W core cycles after the first
-word of row r. This holds across frame boundaries too. At LANES = 4 it is 8W cycles of 8.51 ns
-(68.08 W ns). A host timed by pclk at 10 ns meets it with 6.808 W pclk periods, rounded up (436
-at W = 64, 2,615 at W = 384).
+word of row r. This holds across frame boundaries too. At LANES = 2, the chip's setting, it is
+16W cycles of 8.51 ns (136.16 W ns). A host timed by pclk at 10 ns meets it with 13.616 W pclk
+periods, rounded up (872 at W = 64, 5,229 at W = 384). At LANES = 4 it is 8W cycles, or 6.808 W
+pclk periods rounded up. The host reads LANES from the ID register (section 5.2).
 
 Under this rule no row is ever dropped, whatever the spacing of words within a row and however
 many frames follow each other. A row whose first position finds no free row slot is dropped
@@ -178,7 +180,7 @@ Confidence   [15:0]    max(C_best, 0) >> 1, 0 when no best match exists
 ===========  ========  ==========================================================
 
 Border columns 0 and W-1 always give 0x0000, 0x0000. A damaged frame gives 0x0000, 0x0000 from
-its damaged rows on (section 6.4).
+its first blank output row to its end (section 6.4).
 
 3.2 Timing
 ----------
@@ -247,8 +249,8 @@ host samples the previous bit. spi_miso is 0 at every other time, during write f
 The clk side performs a write two to four clk cycles after the rising sck edge of bit 23. For a
 read it captures the register two to four clk cycles after the rising sck edge of bit 7, all 16
 bits in one clk cycle, and hands the value back to the sck side. The eight turnaround bits give
-it 300 ns at 20 MHz, about six times what it needs. If the value had not arrived by bit 15, the frame
-would return 0. A read has no side effect.
+it 300 ns at 20 MHz, about six times what it needs. If the value had not arrived by bit 15,
+the frame would return 0. A read has no side effect.
 
 A frame that ends before bit 23 (write) has no effect. A read frame may end at any bit.
 
@@ -287,7 +289,7 @@ after rst_n.
 ========  ===========  ===========  ===========================================
 Address   Name         Access       Value after rst_n
 ========  ===========  ===========  ===========================================
-0x00      ID           RO           0xB514 (LANES = 4), 0xB512 (LANES = 2)
+0x00      ID           RO           0xB512 (LANES = 2), 0xB514 (LANES = 4)
 0x01      CONTROL      WO           reads 0x0000
 0x02      STATUS       RO, W1C      0x0000
 0x03      WIDTH        RW           0x0180 (384)
@@ -307,7 +309,7 @@ Bits     Name           Value
 =======  =============  ==============================
 [15:8]   DEVICE         0xB5
 [7:4]    REVISION       1
-[3:0]    LANES          Number of disparity lanes, 4 or 2
+[3:0]    LANES          Number of disparity lanes, 2 (or 4)
 =======  =============  ==============================
 
 5.3 CONTROL (0x01)
@@ -379,8 +381,9 @@ Bits     Macro
 5.7 FRAME_COUNT (0x07)
 ----------------------
 
-FRAME_COUNT counts the frames whose last pair has been emitted (section 6.3), modulo 2^16. It
-is cleared by rst_n and by a soft reset.
+FRAME_COUNT counts the frames whose last pair has been emitted (section 6.3), modulo 2^16. A
+damaged frame counts after its last fill pair. FRAME_COUNT is cleared by rst_n and held at 0
+while SOFT_RESET_BUSY is 1.
 
 
 6 Frames
@@ -414,8 +417,9 @@ A START is ignored, and STATUS.START_IGNORED is set, in the cases below.
 FRAME_ARMED is 1 from an accepted START until the write side takes the frame. The write side
 takes an armed frame as soon as no frame is receiving, that is at once or when the receiving
 frame has counted its H rows. FRAME_RUNNING is 1 from the moment a frame is taken until the last
-pair of the last taken frame has been emitted. At most one frame is armed, one is receiving, and
-the one before may still be emitting its last pairs.
+pair of the last taken frame has been emitted. Under the pacing rule at most one frame is armed,
+one is receiving, and the one before may still be emitting its last pairs. After dropped rows
+the frames still to be emitted can number up to three (section 6.4).
 
 6.3 Frame end and count
 -----------------------
@@ -432,10 +436,19 @@ A row whose first position finds no free row slot is dropped, STATUS.OVERFLOW is
 frame is damaged. The rules below apply from the first dropped row r of a frame.
 
 * Every later row of that frame is counted and discarded, so the framing never slips.
-* Output rows 1 to r-2 are computed normally.
-* Output rows max(1, r-1) to H-2 give 0x0000, 0x0000 for every column, so the frame still gives
-  (H-2) x W pairs.
-* The next frame is not affected. Its processing starts after the damaged frame's last pair.
+* The frame is given up after the row that is being processed when the drop becomes known, and
+  its remaining output rows are blank. Output rows 1 to b-1 carry computed words, and output
+  rows b to H-2 give 0x0000, 0x0000 for every column, so the frame still gives (H-2) x W pairs.
+* The first blank row b lies between 1 and max(1, r-1), the first row that the drop spoils. It
+  depends on how far processing has come, so the host cannot predict it. A damaged frame whose
+  processing has not begun is blank from output row 1.
+* The frame is done, and FRAME_COUNT advances, after its last blank pair.
+* The next frame is not affected. Its pairs follow the damaged frame's last pair.
+
+A host that breaks the pacing rule over several whole frames can reach one case that these rules
+do not cover. If three or more frames whose rows were all dropped wait while a damaged frame is
+blanked, a further damaged frame can give no pairs at all, and FRAME_RUNNING then stays 1 until
+a reset.
 
 
 7 Memory BIST
@@ -445,10 +458,12 @@ A BIST run is started by writing CONTROL.BIST_START. The write is accepted only 
 or is armed and the BIST is not busy. Otherwise it is ignored and STATUS.START_IGNORED is set.
 Writes with several CONTROL bits follow section 9.
 An accepted BIST_START clears BIST_FAIL and BIST_DONE and sets BIST_BUSY. The run tests all
-twelve macros and ends within 0.1 ms. BIST_BUSY then returns to 0, BIST_DONE is set and
-BIST_FAIL holds a 1 for each failing macro.
+twelve macros, both ports of the two-port macros included, and takes about 10,260 clk cycles
+(87 us at 117.5 MHz). BIST_BUSY then returns to 0, BIST_DONE is set and BIST_FAIL holds a 1 for
+each failing macro.
 
-A START during the run is ignored. A soft reset leaves the run going. Pixel words are discarded
+A START during the run is ignored. A soft reset leaves the run going, and a BIST_START is
+accepted during a soft reset. Pixel words are discarded
 during the run, because no frame can be receiving, and the depth bus stays idle. The contents
 of the macros after a run do not matter for the next frame.
 
@@ -489,8 +504,10 @@ it is in reset.
      - The SPI target ignores sck.
 
 rst_n is asserted asynchronously and must be low for at least 20 ns. Each clock domain leaves
-reset synchronously to its own clock. A soft reset takes about four pclk and six clk periods and
-needs pclk running. SOFT_RESET_BUSY reads 1 throughout.
+reset synchronously to its own clock, two of its edges after rst_n rises. The SPI domain leaves
+it on sck edges, which is harmless because only spi_cs_n clears the SPI bit counter. A soft
+reset takes about six pclk and six clk periods and needs pclk running. SOFT_RESET_BUSY reads 1
+throughout, and every side is out of reset once it reads 0.
 
 8.2 First transfer after a reset
 --------------------------------
@@ -506,14 +523,16 @@ The first transfer that each port accepts after each reset is given below.
      - After a soft reset
      - After spi_cs_n rises
    * - Pixel bus
-     - Words at the first two rising pclk edges are dropped. From the fourth edge on every word
-       enters the pixel FIFO. It is kept once a frame is started (section 6.1).
+     - Words sampled at the first three rising pclk edges after rst_n rises are dropped. From
+       the fourth edge on every word enters the pixel FIFO, and it is kept once a frame is
+       started (section 6.1). If rst_n rises close to a pclk edge, the count can start one edge
+       later.
      - Every word sent after SOFT_RESET_BUSY has read 0 enters the pixel FIFO and is kept once a
        frame is started.
      - Not affected
    * - SPI
-     - The first frame whose spi_cs_n falls after rst_n has risen. A frame must not be in
-       progress while rst_n rises.
+     - The first frame whose spi_cs_n falls after rst_n has risen, however soon after. A frame
+       must not be in progress while rst_n rises.
      - Not affected
      - The next frame, after spi_cs_n has been high for 50 ns
    * - Depth bus
@@ -545,13 +564,14 @@ The outcome wherever two requests can meet on one address or resource is given b
      - The line memory takes one access per cycle. The write waits in a write buffer, and the
        lanes never read a column before it has been written. The order is fixed.
    * - An accumulator read and a write-back in one bank pair
-     - The write-back comes three cycles after its read and lands in the bank that the read
-       stream is not using, so a macro never sees both in one cycle. The next read of the word
-       is a row later and returns the written sum.
+     - A macro never sees both in one cycle. At LANES = 2 reads fall in odd and write-backs in
+       even cycles of a slot. At LANES = 4 the write-back, three cycles after its read, lands in
+       the bank that the read stream is not using. The next read of the word is a row later and
+       returns the written sum.
    * - A winner macro read on port B and written on port A
-     - Never at one address in one cycle. A check reads the words of its own row, and within a
-       slot its reads come before the slot's writes. A later row or frame writes the address
-       only after the check.
+     - Never in one cycle, whatever the addresses. Each macro takes its one read and one write
+       of a slot in different fixed cycles. A check reads the words of its own row, and a later
+       row or frame writes the address only after the check.
    * - An SPI write to WIDTH, HEIGHT or OFFSET while a frame runs
      - Taken at once. It changes only frames armed by a later START, and the running frame
        finishes with its own values.
@@ -565,8 +585,11 @@ The outcome wherever two requests can meet on one address or resource is given b
      - Ignored, and START_IGNORED is set.
    * - START while the BIST is busy
      - Ignored, and START_IGNORED is set.
-   * - SOFT_RESET with START or BIST_START in one write
-     - The soft reset is done. START and BIST_START are ignored and START_IGNORED is set.
+   * - SOFT_RESET with START in one write
+     - The soft reset is done. START is ignored and START_IGNORED is set.
+   * - SOFT_RESET with BIST_START in one write
+     - The soft reset is done. BIST_START is judged on its own as in section 7, against the
+       frame state before the soft reset.
    * - START and BIST_START in one write
      - START is taken first. If it is accepted, BIST_START is ignored and START_IGNORED is set.
        If it is ignored, BIST_START is judged on its own.
@@ -576,6 +599,8 @@ The outcome wherever two requests can meet on one address or resource is given b
      - Ignored, and START_IGNORED is set.
    * - A soft reset while the BIST runs
      - The BIST goes on.
+   * - BIST_START while a soft reset is in progress
+     - Accepted if no frame runs or is armed and the BIST is not busy.
    * - A W1C write and a new event on the same STATUS bit in one clk cycle
      - The bit stays set.
    * - spi_cs_n rises at the last rising sck edge of a write
@@ -583,9 +608,10 @@ The outcome wherever two requests can meet on one address or resource is given b
    * - Pixel words while no frame is receiving
      - Discarded.
    * - Pairs from the matcher while the depth bus is busy
-     - The depth FIFO holds at least 8 pairs. The bus drains one pair per 4 clk cycles, as fast
-       as the winner emits two pairs at a row end and twice its usual rate at LANES = 4, so no
-       pair is lost. The fill of a damaged frame waits for room in the FIFO.
+     - The depth FIFO holds 8 pairs, and the bus drains one pair per 4 clk cycles. The winner
+       emits one pair per slot (16 clk cycles at LANES = 2, 8 at LANES = 4) and two in the slot
+       that ends a row, so no pair is lost. The fill of a damaged frame, up to one pair per 4
+       clk cycles, waits while the FIFO holds more than six pairs.
 
 
 10 Test mode
@@ -595,4 +621,7 @@ test_mode is tied to 0 in normal operation and may change only while rst_n is lo
 clk clocks every domain with the divider bypassed, dclk carries clk, rst_n drives every reset
 directly, pix_data[15:0] is the scan-in of the 16 chains and dep_data[15:0] their scan-out.
 scan_en set to 1 shifts the chains at up to 20 MHz, with 20 ns input and output budgets on
-pix_data, dep_data and scan_en. The function of the other ports is not specified in test mode.
+pix_data, dep_data and scan_en. During shift rst_n must be high and spi_cs_n low, because
+spi_cs_n high clears the SPI bit counter, shift register and MISO register asynchronously and
+would stop them shifting. dep_valid is not part of the scan-out. The function of the other ports
+is not specified in test mode.

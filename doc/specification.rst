@@ -14,16 +14,16 @@ The main figures are listed below.
 
 =============================  ==================================================
 Core clock                     117.5 MHz, 8.51 ns
-Disparity lanes (LANES)        4, or 2 (parameter of baghlan_chip)
+Disparity lanes (LANES)        2 (parameter of baghlan_chip, 4 also legal)
 Matching rate                  32/LANES core cycles per pixel
-                               (14.69 Mpixel/s at LANES = 4)
+                               (16 cycles, 7.34 Mpixel/s at LANES = 2)
 Row width W                    64 to 384 pixels
 Frame height H                 3 to 4095 rows
 Disparities                    offset to offset + 31, offset 0 to 224
-Standard cells                 about 30,000 placed (estimate)
+Standard cells                 about 40,000 after synthesis (estimate)
 SRAM macros                    12
 Pads                           68 (44 signal, 24 supply)
-Die                            about 2.92 mm x 2.92 mm
+Die                            about 3.07 mm x 3.07 mm (estimate)
 =============================  ==================================================
 
 
@@ -52,13 +52,13 @@ The units are listed below in data-flow order. Each unit is one module in its ow
    * - Normalizer
      - ``normalizer``
      - clk
-     - Zero-mean, unit-energy vector of signed bytes from four 10-bit samples, one camera
-       pixel per 2 cycles or faster
+     - Zero-mean, unit-energy vector of signed bytes from four 10-bit samples, one pixel
+       position (two camera pixels) in four steps
    * - Line memory
      - ``line_memory``
      - clk
-     - Five row slots of normalized left and right pixels in 4 line SRAMs, write buffer, read
-       scheduling
+     - Five row slots of normalized left and right pixels in 4 line SRAMs, single-entry
+       write buffer, read scheduling
    * - Right windows
      - ``right_window`` (2)
      - clk
@@ -75,14 +75,18 @@ The units are listed below in data-flow order. Each unit is one module in its ow
      - ``winner``
      - clk
      - Best left match per column, best right match window, left-right check, output words
-   * - Sequencer
-     - ``match_control``
+   * - Row writer
+     - ``row_writer``
      - clk
-     - Slots, frame and row tags, stalls, flush, dropped-row fill
+     - Framing by count, row slot allocation, dropped rows, frame table, row queue
+   * - Sequencer
+     - ``match_control``, ``slot_tags``
+     - clk
+     - Slots, frame and row tags, stalls, flush, abandoned frames, dropped-row fill
    * - Depth output
      - ``depth_output``
      - clk, dclk_div
-     - Pair FIFO, depth bus registers, hold delay, forwarded clock
+     - Pair FIFO (8 pairs), word serializer, depth bus registers, hold delay cells
    * - SPI and registers
      - ``spi_target``, ``register_file``
      - sck, clk
@@ -90,15 +94,15 @@ The units are listed below in data-flow order. Each unit is one module in its ow
    * - Memory BIST
      - ``bist_controller``, ``bist_collar``
      - clk
-     - March C- through the SRAM BIST ports, one collar per SRAM pair
+     - March C- through the SRAM BIST ports, one collar for each of the six macro pairs
    * - Wrappers
-     - ``sram_*``, ``clock_gate``, ``clock_mux``, ``synchronizer``, ``reset_synchronizer``,
-       ``pad_*``, ``delay_line``
+     - ``sram_*``, ``clock_gate``, ``clock_mux``, ``clock_divider``, ``synchronizer``,
+       ``reset_synchronizer``, ``reset_control``, ``scan_mux``, ``pad_*``, ``delay_line``
      -
      - Kit cells and macros, used only behind these wrappers
 
 The module ``matcher`` holds the normalizer, line memory, right windows, lanes, accumulator
-memory, winner and sequencer. The core holds the matcher, the 12 SRAM wrappers, six BIST
+memory, winner, row writer and sequencer. The core holds the matcher, the 12 SRAM wrappers, six BIST
 collars, the BIST controller, pixel input, depth output, SPI target, register file, soft reset
 control, clock muxes, the clock divider, reset synchronizers and clock gates.
 
@@ -224,19 +228,53 @@ when there is no best left match. The output covers rows 1 to H-2 and columns 0 
 frame in raster order, (H-2) x W pairs. Border columns give 0x0000, 0x0000.
 
 
-3 Throughput
-============
+3 Lanes and throughput
+======================
 
-With LANES disparity lanes a pixel takes one slot of 32/LANES core cycles. At LANES = 4 this is
-8 cycles, 68.08 ns or 14.69 Mpixel/s. The locked goal is cycles_per_pixel x LANES <= 32.08,
-measured by the testbench over output rows 1 to H-2 of one frame from the first to the last of
-their words, which is 14.65 Mpixel/s at four lanes. The margin of 0.25% leaves no room for an
-overhead per row, so rows follow each other with none.
+3.1 LANES setting
+-----------------
+
+LANES is a parameter of ``baghlan_chip`` with the legal values 2 and 4. The chip is built with
+LANES = 2. The value was chosen at the first synthesis, which built the whole chip with all 12
+macros once for each value (run record *First synthesis*). Its figures are given below. They
+are counts after synthesis, before scan replacement, tie cells, clock trees and repair.
+
+==================================  ===========  ===========
+Figure                              LANES = 4    LANES = 2
+==================================  ===========  ===========
+Cells                               93,078       48,148
+Synthesis buffers                   47,005       9,061
+Cells without buffers               46,073       39,087
+Registers                           9,032        8,650
+Cell area without buffers           0.870 mm2    0.772 mm2
+==================================  ===========  ===========
+
+LANES = 2 comes nearest the planned size of about 30,000 cells, but it is still 30% above it.
+The planned size is therefore corrected to about 40,000 cells, or 0.77 mm2 of cell area before
+scan replacement and repair. The registers, about 8,700, become scan flops of about 64 um2 each
+and take over half of that area, and halving the lanes removes few of them. The core and die
+outline of section 11.5 follow from these figures.
+
+The testbench runs of section 12.1, the flow and the sign-off configuration use LANES = 2.
+LANES = 4 remains legal, and the RTL and the testbench follow it through the ID register, but
+it is tested only in scratch testbench runs outside the project's runs. The run records
+*Placed timing* and *BIST collars kept apart* were made mainly at LANES = 4, before the
+setting.
+
+3.2 Throughput
+--------------
+
+With LANES disparity lanes a pixel takes one slot of 32/LANES core cycles. At LANES = 2 this is
+16 cycles, 136.16 ns or 7.34 Mpixel/s, and at LANES = 4 it is 8 cycles or 14.69 Mpixel/s. The
+locked goal is cycles_per_pixel x LANES <= 32.08, measured by the testbench over output rows 1
+to H-2 of one frame from the first to the last of their words. At two lanes the goal is 16.04
+cycles per pixel (7.33 Mpixel/s), and bench run workload measures 15.993, which gives 31.99.
+The margin of 0.25% leaves no room for an overhead per row, so rows follow each other with none.
 
 The pixel bus carries a position in five 16-bit words at 100 MHz, 20 Mpixel/s at its peak,
 above the matching rate. The host keeps to the row pacing rule of *Baghlan-STM interface*,
-section 2.4, under which row r+1 starts no earlier than 32/LANES x W core cycles after row r. A
-row of W = 384 then takes 26.14 us and a frame of 384 x 480 takes 12.55 ms.
+section 2.4, under which row r+1 starts no earlier than 32/LANES x W core cycles after row r.
+At LANES = 2 a row of W = 384 then takes 52.29 us and a frame of 384 x 480 takes 25.10 ms.
 
 
 4 Pipeline
@@ -268,20 +306,25 @@ Edge    Action
 ======  ===================================================================
 t       Read of word k of column x in bank k mod 2
 t+1     Read register at the macro's pins takes A_DOUT
-t+2     S_new = S_old + De - Dl registered in the lane
+t+2     S_new = S_old + (De - Dl) registered in the lane
 t+3     S_new written to the same bank and address
 t+3     Three-column sum C registered
 ======  ===================================================================
 
-At LANES = 4 word k is read in cycle k of the slot, so the reads alternate between the two
-banks of a pair. The write-back, three cycles after its read, always lands in the bank that the
-read stream is not using. A slot has an even number of cycles and a stall lasts whole slots, so
-the alternation holds across slots and stalls. At LANES = 2 a word is read every other cycle.
-All four new sums of a word are still registered at t+2, because the dot products do not depend
-on the read and are formed ahead of it. The next read of the same word is a full row later.
+At LANES = 2 a word takes two cycles of the slot and is read in the second, so reads fall in
+odd cycles and every write-back, three cycles after its read, falls in an even cycle with no
+read. At LANES = 4 word k is read in cycle k of the slot, so the reads alternate between the two
+banks of a pair, and the write-back always lands in the bank that the read stream is not using.
+A slot has an even number of cycles and a stall lasts whole slots, so either pattern holds
+across slots and stalls. The next read of the same word is a full row later.
 
-The lanes form C(c = x-1) = S(x) + S(x-1) + S(x-2) as one 18-bit three-operand add from S_new
-and two history registers per disparity.
+All four new sums of a word are registered at t+2 at either setting. The dot products do not
+depend on the read, so the difference De - Dl of each disparity is formed and registered ahead
+of it, and the t+2 stage holds a single 16-bit addition. At LANES = 2 each lane forms the
+differences of two disparities of a word, one step apart.
+
+The lanes form C(c = x-1) = S(x) + S(x-1) + S(x-2) from S_new and a history register per
+disparity that holds S(x-1) + S(x-2). The history registers shift once per accumulator word.
 
 4.3 Winner timing
 -----------------
@@ -296,12 +339,22 @@ of c and then the right-best word of c - d_L on port B. The right-best word was 
 one slot earlier. The check of center W-2 also emits the border pixel W-1, so every row gives W
 pairs from W-1 checks.
 
-Neither winner macro is ever read and written at one address in one cycle, because the macros
-have no collision handling, and a check always reads the words of its own row. The next row
-writes the same left-best address W - 34 slots after the check has read it. The next write of a
-right-best address comes no earlier than the slot of the check that reads it. It falls in that
-same slot only at a frame boundary, when the new frame's offset is 0 and the old frame's d_L is
-W-3. Within a slot the check's reads are therefore issued before the slot's writes.
+The winner macros have no collision handling. Each macro takes one read on port B and one
+write on port A per slot, in fixed cycles counted from the slot's first word at the winner, and
+the two are never in the same cycle, whatever the addresses. The cycles are given below.
+
+=====  ==========================================================================
+Cycle  Access
+=====  ==========================================================================
+0      Left-best read of the checked center (port B). Right-best write of the
+       entry that left the window in the slot before (port A)
+2      Left-best write of the center scored in the slot before (port A)
+3      Right-best read at c - d_L for the checked center (port B)
+=====  ==========================================================================
+
+A check always reads the words of its own row. The next row writes the same left-best address
+W - 34 slots after the check has read it, and a right-best word is written in the slot after
+its entry leaves the window, before the check that reads it.
 
 4.4 Row slots
 -------------
@@ -312,6 +365,12 @@ leaving row of entering row r+3, or, for the last three rows of a frame, once th
 row has been read. Rows r-3 to r are in use while row r is entered, so the fifth slot takes row
 r+1 and absorbs up to one row of lag. Under the pacing rule the lag stays below one row, for any
 number of frames back to back, so no row is dropped.
+
+The row writer passes every stored row to the sequencer through a row queue of eight entries in
+arrival order. A damaged frame adds one marker entry after its last stored row. The line memory
+takes a written position through a single-entry write buffer, and the normalizer serves a
+position in four steps. Both rely on a position arriving at most once per five clk cycles, which
+the pixel input guarantees because it reads at most one word per clk cycle.
 
 4.5 Frame end
 -------------
@@ -328,9 +387,12 @@ flush, the flush ends and the row starts.
 4.6 Frame tags
 --------------
 
-START captures WIDTH, HEIGHT and OFFSET as one set for the frame it arms. The set, the row index
-and a damaged flag travel with the rows and slots. The write side changes to a new set at the
-frame's first position and the process side at its first slot. The winner finishes the previous
+START captures WIDTH, HEIGHT and OFFSET as one set for the frame it arms. Every frame carries a
+2-bit frame number, and its set and damaged flag are held in a table of four entries indexed by
+that number. The number and the row index travel with the rows and slots. The process side never
+runs four or more frames behind the write side, so the four entries keep every frame in flight
+apart. The write side changes to a new set at the frame's first position and the process side at
+its first slot. The winner finishes the previous
 frame's last columns with the previous frame's set. Writing the configuration registers during a
 frame therefore changes only frames armed later.
 
@@ -343,12 +405,32 @@ A row that finds no free slot is dropped. STATUS.OVERFLOW is set and the frame i
   slips.
 * After the first drop in a frame, at row r, no further row of that frame is stored. The rows
   are still counted and discarded.
-* The process side finishes the stored rows below r and drains the winner with flush slots. It
-  then emits the remaining pairs of the frame as 0x0000, 0x0000, which are output rows
-  max(1, r-1) to H-2, all W columns. The frame still gives (H-2) x W pairs.
-* The fill runs at up to one pair per 4 core cycles and waits while the depth FIFO has no room
-  for two pairs. The frame counts as done after its last fill pair, and the next frame's
-  processing starts after it.
+* Once the process side learns that the frame is damaged, it finishes the entering row in
+  process, so output rows stay whole, and gives the frame up. Its stored rows that are not yet
+  processed are released unprocessed.
+* The winner is drained as at any frame end, by flush slots or by the next frame's row 0 if its
+  first position is stored.
+* Every remaining pair of the frame is then emitted as 0x0000, 0x0000 (the fill). The fill
+  runs at up to one pair per 4 core cycles and waits while the depth FIFO holds more than six
+  of its eight pairs. The frame still gives (H-2) x W pairs and counts as done after its last
+  fill pair.
+* Output rows completed before the frame was given up keep their computed words. A damaged
+  frame that the process side has not started is never started, and its fill begins at output
+  row 1. The first blank output row is therefore at or before row max(1, r-1), the first row
+  that the drop spoils.
+* The next frame may be processed during the fill, but its first pair waits until the fill has
+  ended, so the pairs stay in frame order.
+
+The rule replaces an earlier one under which the process side processed every stored row below
+r and blanked the frame from output row r-1. A frame sent at burst rate then left the process
+side several rows behind, and the next frame, sent at the legal pace, lost rows as well. Bench
+run overflow failed at LANES = 2 with that rule and passes with this one.
+
+The rule has one known limitation. A damaged frame is closed by a marker entry in the row
+queue. If three or more frames whose rows were all dropped wait behind a fill, the marker of a
+further damaged frame can be lost. That frame then gives no pairs, and STATUS.FRAME_RUNNING
+stays 1 until a reset. Only a host that breaks the pacing rule over several whole frames can
+reach this case, and no testbench run covers it.
 
 
 5 Memories
@@ -384,8 +466,8 @@ of a read issued at edge t is valid after edge t+1. The instances are listed bel
 
 The address maps are given below. The line memory is one space of 2048 words, interleaved by
 column over its four macros, and takes at most one access per cycle. A slot needs four reads
-and at most 1.36 writes (one position per 50 ns at the pixel bus peak), well within its eight
-cycles at LANES = 4.
+and, at the pixel bus peak of one position per 50 ns, at most 2.72 writes in its 16 cycles at
+LANES = 2 (1.36 writes in 8 cycles at LANES = 4).
 
 .. list-table::
    :header-rows: 1
@@ -409,7 +491,8 @@ cycles at LANES = 4.
 
 The line memory uses 1920 of its 2048 words and the winner macros 384 of their 512 words. The
 accumulators are exactly full. No result depends on the contents of a macro before a frame, so
-the BIST may run between frames.
+the BIST may run between frames. The matcher keeps every functional enable of the macros low
+while no frame is running or armed.
 
 
 6 Clocks, resets and modes
@@ -433,18 +516,48 @@ dclk        output port dclk, from dclk_div         17.02 ns                   F
 ==========  ======================================  =========================  =========================
 
 The divider register in module ``clock_divider`` toggles on clk. In test_mode a clock mux
-selects clk instead, and the buffer instance u_dclk_buf drives the net dclk_div. The SDC defines
-the generated clock dclk_div on that buffer's output pin and dclk on the output port, because
-the port is driven from the same net through its pad.
+selects clk instead, and the buffer u_core.u_clock_divider.u_dclk_buf (sg13g2_buf_8) drives the
+net dclk_div. The SDC defines the generated clock dclk_div on that buffer's output pin X and dclk
+on the output port, because the port is driven from the same net through its pad. A generated
+clock on the divider register's own output would stop the clock tree builder. The depth output's
+word register changes only at clk edges at which dclk_div falls, so every path from clk to
+dclk_div is synchronous and has half a dclk_div period.
 
-The SRAM clock pins are fed from an early tap of the clk tree, about 0.7 ns ahead of the
-register tree's mean, for the SRAM input hold of section 11.3. Clock gates are sg13g2_slgcp_1
-behind ``clock_gate``. They gate the right windows, lanes and history registers between frames
-and the BIST logic outside a BIST run, and pass the clock in shift.
+The three clock muxes are sg13g2_mux2_2 cells (u_core.u_pclk_mux.u_cell,
+u_core.u_sck_mux.u_cell and u_core.u_clock_divider.u_test_mux.u_cell). Each is selected by
+test_mode, with clk on input A1. The SRAM clock pins are planned on an early tap of the clk
+tree, about 0.7 ns ahead of the register tree's mean, for the SRAM input hold of section 11.3.
+No clock tree has been built yet, so the tap is not in any run so far.
 
-The crossings are the pixel FIFO (Gray pointers, bounded at 8.5 ns), the SPI request toggles and
-their held data into clk, the read data back into sck (qualified by a synchronized response
-toggle), rst_n through the reset synchronizers, and the static test_mode.
+The clock gates are sg13g2_slgcp_1 cells behind ``clock_gate``, with scan_en as their test
+enable, so they pass the clock in shift. They are listed below.
+
+========================  ==================================  ===============================
+Instance                  Clocks                              Enabled
+========================  ==================================  ===============================
+u_matcher.u_lane_gate     Lanes and pipeline registers        While slots are in flight
+u_matcher.u_window_gate   Right window shift registers        When the windows shift
+u_matcher.u_history_gate  Lane history registers              When the history shifts
+u_matcher.u_best_gate     Winner's best right window          In the cycles of a winner word
+u_bist_clock_gate         BIST controller and collars         From BIST_START to the run end
+========================  ==================================  ===============================
+
+The clock domain crossings are listed below. Every other path stays inside one clock or runs
+from clk to the synchronous dclk_div.
+
+* Pixel FIFO pointers in Gray code, write pointer through u_pixel_input.u_write_sync into clk and
+  read pointer through u_pixel_input.u_read_sync into pclk. The FIFO storage is read in clk
+  without a synchronizer, because the pointers qualify it.
+* SPI write, read and response toggles, each through its own synchronizer, with the held data
+  that they qualify (write address, write data and read address from sck to clk, and the read
+  holding register from clk to sck).
+* Soft reset request through u_request_sync into pclk and acknowledge through
+  u_acknowledge_sync into clk.
+* rst_n, which reaches only the four reset synchronizers and the test_mode bypass muxes, and the
+  static test_mode.
+
+Every path between pclk, sck and clk, in either direction, has a maximum delay of 8.5 ns and no
+hold check in the constraints.
 
 6.2 Resets
 ----------
@@ -466,8 +579,11 @@ pointers at zero.
 #. The pclk side leaves reset and drops the acknowledge.
 #. The clk side leaves reset when it sees the acknowledge low.
 
-STATUS.SOFT_RESET_BUSY is 1 from the request until the clk side leaves reset. pclk must run for
-the handshake to complete. In test_mode the reset synchronizers are bypassed, and rst_n drives
+STATUS.SOFT_RESET_BUSY is 1 from the request until the clk side leaves reset, and FRAME_COUNT is
+held at 0 throughout. The clk side's unit reset follows one clk cycle after SOFT_RESET_BUSY
+falls, and the depth bus registers follow it through one dclk_div register, so every side is out
+of reset by the time a host reads SOFT_RESET_BUSY as 0. pclk must run for the handshake to
+complete. In test_mode the reset synchronizers are bypassed, and rst_n drives
 every reset directly. What each reset alone does at the ports is specified in
 *Baghlan-STM interface*, section 8.
 
@@ -486,7 +602,8 @@ shift   1          1        50 ns       Scan shift at 20 MHz
 ======  =========  =======  ==========  ==================================================
 
 In test_mode the clock muxes feed clk to the pclk, sck and dclk_div domains, the divider is
-bypassed, the reset synchronizers are bypassed, pix_data is scan-in and dep_data is scan-out.
+bypassed, the reset synchronizers and the soft reset holds are bypassed, pix_data is scan-in
+and dep_data is scan-out.
 
 
 7 Pads
@@ -595,8 +712,8 @@ sg13g2_buf_4. The pad instance names are the ones the flow queries.
 
 The core is square at 52% utilization with macros counted. The die adds the kit's pad ring of
 320 um per side (seal ring 70 um, bond pad 70 um, pad cell 180 um) and about 40 um per side for
-the core ring and its gap. The figures are derived in section 11.5. The core is about 2.19 mm on
-a side and the die about 2.92 mm.
+the core ring and its gap. The figures are derived in section 11.5. At LANES = 2 the core is
+about 2.34 mm on a side and the die about 3.07 mm (estimates from the first synthesis).
 
 8.2 Macro columns
 -----------------
@@ -622,18 +739,19 @@ at a 20 um power gap. The columns are given below, from south to north.
        below the clear corner
 
 A facing pair of 512x64 macros is 2 x 191.34 + 150 = 532.7 um high and the winner pair
-2 x 219.77 + 150 = 589.5 um. The west column's three pairs and one back gap take 1,618 um,
-which leaves about 575 um for the pixel input pocket. The east column's pairs and two back gaps
-reach 1,695 um, which leaves about 198 um for the depth output pocket below the clear corner at
-1,894 um. Halos reduce both pockets, and the heights are checked at the first floorplan.
+2 x 219.77 + 150 = 589.5 um. In a core of 2,340 um the west column's three pairs and one back
+gap take 1,618 um, which leaves about 722 um for the pixel input pocket. The east column's pairs
+and two back gaps reach 1,695 um, which leaves about 345 um for the depth output pocket below the
+clear corner at 2,040 um. Halos reduce both pockets. No run record gives the pocket heights of a
+LANES = 2 floorplan yet.
 
 8.3 Spine and clear corner
 --------------------------
 
-The spine between the columns is about 625 um wide before halos. It holds the normalizer near
-the line pairs, the right windows and lanes at mid-height between the accumulator pairs, the
-winner towards the east, and the SPI target, BIST controller and clock and reset logic near the
-south pads.
+The spine between the columns is about 771 um wide before halos in a core of 2,340 um. It holds
+the normalizer near the line pairs, the right windows and lanes at mid-height between the
+accumulator pairs, the winner towards the east, and the SPI target, BIST controller and clock
+and reset logic near the south pads.
 
 The northeast 300 um x 300 um square of the core has a placement blockage, a routing blockage on
 every layer and no grid, and receives only fill, so that a later mask revision can add a process
@@ -673,22 +791,39 @@ The estimates of section 11.6 size the grid.
 ---------
 
 The design has full scan with 16 chains. Scan-in is on pix_data[15:0] and scan-out on
-dep_data[15:0] through a test_mode multiplexer, and the chains shift at 20 MHz with scan_en
-high. Every register is a scan flop, the SRAM read registers included. Clock gates take scan_en
-as their test enable, so they pass the clock in shift. No chain ends on the first stage of a
-synchronizer.
+dep_data[15:0], and the chains shift at 20 MHz with test_mode and scan_en high, rst_n high and
+spi_cs_n low. spi_cs_n must be held low because it clears the SPI bit counter, shift register
+and MISO register asynchronously. Every register is a scan flop, the SRAM read registers
+included. Clock gates take scan_en as their test enable, so they pass the clock in shift. No
+chain ends on the first stage of a synchronizer.
+
+The RTL carries the scan ports but no chain. The core port scan_in[15:0] is wired to the
+pix_data pad nets and is unused inside the core. The net scan_out[15:0] is tied low and drives
+input A1 of the test_mode multiplexers u_core.g_scan_mux[i].u_mux.u_cell (sg13g2_mux2_1) in front
+of the dep_data pads. The back end connects the chain ends there after stitching. dep_valid has
+no multiplexer. The flow replaces every register with its scan twin before placement, but the
+chains are not stitched yet, and each scan input is tied to its own register's output until
+then (run record *Placed timing*).
 
 10.2 Memory BIST
 ----------------
 
 The BIST controller runs March C- (10 operations per address) on all twelve macros in parallel
-through their BIST ports, both ports of the two-port macros included. It is started by
-CONTROL.BIST_START and never runs while a frame runs or is armed. Each of the six collars makes
-its own addresses and patterns, so that only the functional buses cross the channel mouth. A
-collar compares the read data after the read register and keeps a sticky fail bit per macro.
-No access is made in the cycle before and after A_BIST_EN changes, as the macros require. A run
-takes about 10 x 512 operations per port and ends within 0.1 ms at 117.5 MHz. The status and fail
-bits are read over SPI.
+through their BIST ports. It is started by CONTROL.BIST_START and never starts while a frame
+runs or is armed. The run makes two passes of the whole March C- sequence. The first uses port A
+of the two-port macros and the second port B, and the single-port macros simply repeat the
+test. The data backgrounds are solid, every bit of a word 0 or every bit 1.
+
+Each of the six collars makes its own addresses and data, so that only the functional buses
+cross the channel mouth. The controller registers its commands, and each collar registers them
+again next to its macro pair, so the collars see the controller's commands two register stages
+after the controller. A collar compares the read data after the read register and keeps a
+sticky fail bit per macro. The BIST enable of the macros changes only with three idle cycles on
+either side, because the macros take no access in the cycle before or after it changes.
+
+A run takes about 10,260 clk cycles, about 87 us at 117.5 MHz. BIST_START clears BIST_DONE and
+the fail bits. The BIST logic runs on its own gated clock from BIST_START to the end of the run.
+The status and fail bits are read over SPI.
 
 
 11 Sizes and margins
@@ -737,7 +872,9 @@ corner is derived below from the kit's datasheets of the two macros.
      - 1.69
 
 About 1.0 ns remains without the early tap. No logic, BIST compare or multiplexer may sit
-between a macro output and its register.
+between a macro output and its register. The placed design of run record *Placed timing*
+(LANES = 4, ideal clocks, placement parasitics) had 0.82 ns (1P) and 0.90 ns (2P) of slack on
+these paths, which are estimates until the clock trees and routing are in.
 
 11.3 SRAM input hold
 --------------------
@@ -785,12 +922,15 @@ The port budgets count from the clock at the pin. The pad delays below are the k
      - Output delay 7.5 ns max, 0 ns min
      - Data and forwarded clock pass the same pad type, so their pad delays cancel to within
        0.2 ns. Setup has 17.02 - 7.5 - 0.25 = 9.27 ns for clock-to-output (about 0.4 ns), the
-       hold delay (up to 1.4 ns slow) and the insertion difference, about 7 ns of margin. For
+       hold delay (up to 1.2 ns slow) and the insertion difference, about 7 ns of margin. For
        hold the data pad's falling edge is 0.34 ns (fast) and 0.22 ns (slow) faster than the
        clock pad's rising edge (sg13g2_IOPadOut16mA), so hold misses by about 0.4 ns without
-       delay. The delay after the depth registers must be at least 0.5 ns at the fast corner,
-       which takes two sg13g2_dlygate4sd3_1 in series (about 0.3 ns each fast, 0.7 ns slow).
-       The hold margin is then about 0.15 ns fast and 0.9 ns slow (estimates).
+       delay. The delay after the depth registers must be at least 0.5 ns at the fast corner.
+       Each of the 17 outputs (dep_valid, dep_data) has two sg13g2_dlygate4sd3_1 in series,
+       34 cells in all, about 0.5 ns fast and 1.2 ns slow for the two. The cells carry keep,
+       and the flow protects them when it removes the synthesis buffers. The hold margin is
+       then about 0.1 ns fast and 0.8 ns slow (estimates from cell data, not yet from a hold
+       run).
    * - SPI (sck 50 ns)
      - Input and output delay 22 ns max, 0 ns min
      - Input setup has 50 - 22 - 0.25 = 27.75 ns for the input pad and register setup. Input
@@ -807,26 +947,33 @@ The port budgets count from the clock at the pin. The pad delays below are the k
 11.5 Core and die outline
 -------------------------
 
-The core outline is derived below. The cell area is an estimate after scan and repair, and the
-figures are fixed after the first synthesis.
+The core outline is derived below for LANES = 2 from the cell area and register count of the
+first synthesis (run record *First synthesis*), as the flow's floorplan stage derives it. Scan
+replacement adds about 15 um2 per register, and the clock trees and repair are taken as 15% of
+the cell area. The figures are estimates until a routed run measures the design.
 
 ==============================================  =============
 Item                                            Value
 ==============================================  =============
 10 x RM_IHPSG13_1P_512x64 (784.48 x 191.34 um)  1.501 mm2
 2 x RM_IHPSG13_2P_512x32 (685.49 x 219.77 um)   0.301 mm2
-Standard cells after scan and repair            0.70 mm2
-Total                                           2.50 mm2
-Core at 52% utilization                         4.81 mm2
-Core side                                       2.194 mm
-Pad ring, 2 x 320 um                            0.640 mm
-Core ring and gap, 2 x 40 um                    0.080 mm
-Die side                                        2.914 mm
+Cells after synthesis, buffers removed          0.772 mm2
+Scan replacement, 8,650 x 15 um2                0.130 mm2
+Clock trees and repair, 15% of the cells        0.135 mm2
+Total                                           2.839 mm2
+Core at 52% utilization                         5.460 mm2
+Core side, rounded up to whole rows             2.340 mm
+Pad ring and core ring, 2 x 362.9 um            0.726 mm
+Die side                                        3.066 mm
 ==============================================  =============
 
-The die is about 2.92 mm on a side. The longest pad row, 24 pads of 80 um on the east side,
-takes 1,920 um of the 2,274 um between the corner cells. The spine is 2,194 - 2 x 784.5 =
-625 um wide before halos.
+The die is about 3.07 mm on a side, against 2.92 mm in the plan, which assumed 0.70 mm2 of
+cells after scan and repair. The margin of 362.9 um per side holds the kit's pad ring of 320 um
+and about 40 um for the core ring and its gap, rounded up to a multiple of 30.24 um. At
+LANES = 4 the same derivation gives a core of 2,389 um and a die of 3,115 um, and the placed
+design of run record *Placed timing* at that setting reached 49.4% utilization with 55,838
+placed cells. The longest pad row, 24 pads of 80 um on the east side, takes 1,920 um of the
+2,426 um between the corner cells. The spine is 2,340 - 2 x 784.5 = 771 um wide before halos.
 
 11.6 Power and IR estimates
 ---------------------------
@@ -848,7 +995,7 @@ size the grid.
    * - 2 two-port macros at one access per port per cycle (47.61 uW/MHz per port)
      - 22.4 mW
      - 18.6 mA
-   * - Standard cells, about 8,000 registers (clock about 4 uW each) and the lane datapath
+   * - Standard cells, about 8,700 registers (clock about 4 uW each) and the lane datapath
      - 50 mW
      - 41.7 mA
    * - Workload total
@@ -890,8 +1037,10 @@ about double that, so the estimate is about 1% against the limit of 1.6%.
 -------------------
 
 The self-checking top-level testbench is written from this specification and the interface
-specification. It checks every depth word against the reference model's expected words, and a
-run passes when it ends with BENCH PASS. The runs are listed below.
+specification. It drives the chip through its pins, compares every depth word with the
+reference model's expected words, and a run passes when it ends with BENCH PASS. The runs are
+listed below, and their stimulus and checks are detailed in *Chip testbench*, sections 1 to 3.
+Every run reads LANES from the ID register and paces its rows from it.
 
 .. list-table::
    :header-rows: 1
@@ -901,45 +1050,58 @@ run passes when it ends with BENCH PASS. The runs are listed below.
      - Cases
      - What it shows
    * - workload
-     - workload
-     - The densest pattern set at W = 384 with rows at full pace. Prints FIGURE cycles_per_pixel
-       and FIGURE lanes (read from the ID register), which give the goal
-       lane_cycles_per_pixel <= 32.08. Gives the activity for power and IR.
+     - workload (384 x 6)
+     - The densest pattern set with rows at full pace and zero overhead per row. Prints FIGURE
+       cycles_per_pixel and FIGURE lanes, which give the goal lane_cycles_per_pixel <= 32.08,
+       and gives the activity for power and IR.
    * - rows64
-     - rows64
-     - Back-to-back rows at exactly the pacing rule at W = 64. Asserts zero overhead per row and
-       counts exactly (H-2) x W pairs in a single frame with no further word.
+     - rows64 (64 x 8)
+     - Back-to-back rows at exactly the pacing rule. Asserts zero overhead per row and counts
+       exactly (H-2) x W pairs in a single frame with no further word.
    * - rows384
-     - rows384
+     - rows384 (384 x 5)
      - The same at W = 384.
    * - gaps
-     - gaps
-     - A row with a 1 us gap in pix_valid and a late row. Every word matches.
+     - gaps (64 x 6)
+     - A row at 70 ns per position, 1 us gaps in pix_valid and two late rows. Every word
+       matches.
    * - offsets
      - offset_match, offset0, offset224, perfect
      - True disparity equal to the offset, offsets 0 and 224, and a perfect match whose
-       confidence word is the highest and does not wrap.
+       confidence words are the highest of the run, at 0x8000 or more, and do not wrap. The
+       frames are armed ahead, one starting during the previous frame's flush and one after it.
    * - frames
-     - frames
-     - Six frames back to back at full row pace, each armed during the previous one, with the
-       offset and the width written during a running frame. OVERFLOW stays 0 and every word
+     - frames (6 frames)
+     - Frames back to back at full row pace, each armed in row 1 of the previous one, with WIDTH
+       and OFFSET written while a frame runs and one is armed. OVERFLOW stays 0 and every word
        matches.
    * - overflow
-     - overflow
-     - Rows sent too close in the first frame. OVERFLOW is set, the damaged frame gives exactly
-       (H-2) x W pairs with zeros from the damaged row on, and the next frame is correct.
+     - overflow (2 frames of 64 x 8)
+     - The first frame's rows are sent with no pause, so row 5 is dropped. OVERFLOW is set and
+       clears by W1C. The damaged frame gives exactly (H-2) x W pairs, its expected words up to
+       the first blank output row and 0x0000 from that row to its end, and the first blank row
+       must be at or before output row 4. FRAME_COUNT is 1 after it. The second frame is sent at
+       the legal pace while the first is filled and must be exact.
    * - resets
-     - small
-     - rst_n mid-frame, soft reset mid-row and spi_cs_n rising 0 ns and 22 ns after the last
-       sck edge of a write, each followed by an access in the first cycle after the reset ends
-       and a full frame checked.
+     - small (5 frames)
+     - rst_n for 30 ns in mid-row, soft reset in mid-row, spi_cs_n rising 0 ns and 22 ns after
+       the last sck edge of a write, SPI frames cut short and SPI frames while rst_n is low. Each
+       reset is followed by an access at the first moment the interface specification allows,
+       and by a full frame checked.
    * - spi
-     - small
-     - Writes and reads of every register, back-to-back SPI frames, reads during a frame,
-       unmapped addresses and every START_IGNORED case.
+     - small (3 frames)
+     - Values after rst_n, every field, read-only and unmapped addresses, bits after bit 23,
+       every START_IGNORED case, W1C, reads during frames and a soft reset with pclk stopped.
    * - bist
-     - small
-     - BIST_START, BIST_DONE = 1 and BIST_FAIL = 0, and BIST_START during a frame ignored.
+     - small (3 frames)
+     - BIST_START during a frame, BIST with START, BIST_START and pixel words during the run,
+       combined CONTROL bits, a soft reset during the run and frames after the BIST. BIST_DONE
+       is set and BIST_FAIL stays 0.
+
+At LANES = 2 all ten runs pass, and run workload gives cycles_per_pixel 15.993, or 31.99
+against the goal. In run overflow at LANES = 2 the damaged frame is blank from output row 1.
+None of the runs checks the BIST fail bits with a faulty macro, which is left to the netlist
+check of section 12.2.
 
 12.2 Project checks
 -------------------
@@ -976,7 +1138,52 @@ below. Each must be shown to fail once on a bad input.
    * - Reference model
      - The arithmetic bounds of section 2.3 hold on the densest scene and on extreme inputs.
 
+The reference model's check and the floorplan check exist so far, the latter run on the placed
+database. The scan shift, four-state reset, BIST on the netlist, current density and skew
+checks need stitched chains, clock trees or a routed design, and none of them has run yet.
+
 The sign-off command checks the testbench on the RTL and the netlists, coverage, mutants,
 equivalence, clock-domain crossings, setup and hold in every mode at the slow and fast corners,
 port budgets, electrical limits, placement, routing, the power grid, static IR drop, DRC and
 LVS.
+
+12.3 Measured figures
+---------------------
+
+The figures measured so far are listed below with the run that made each. Every figure from a
+placed design rests on ideal clocks and placement parasitics, with no clock tree, hold check or
+routing, and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 26 34
+
+   * - Figure
+     - Value
+     - Run
+   * - Cells without buffers, LANES = 2 and 4
+     - 39,087 and 46,073
+     - Run record *First synthesis*
+   * - Cell area without buffers, LANES = 2 and 4
+     - 0.772 mm2 and 0.870 mm2
+     - Run record *First synthesis*
+   * - Core and die side at 52%, LANES = 2
+     - 2,340 um and 3,066 um (estimate)
+     - Run record *First synthesis*
+   * - Placed cells and utilization, LANES = 4
+     - 55,838 and 49.4% (estimate)
+     - Run record *Placed timing*
+   * - Worst setup slack in func, slow corner, LANES = 4
+     - -1.038 ns (estimate)
+     - Run record *Placed timing*
+   * - Worst setup slack in func, slow corner, LANES = 2
+     - -0.128 ns, one failing endpoint (estimate)
+     - Run record *Timing repair on legal positions*
+   * - cycles_per_pixel at LANES = 2
+     - 15.993 (31.99 against the goal of 32.08)
+     - Bench run workload
+   * - Power and IR drop
+     - Section 11.6 (estimates from typical data)
+     - No run yet
+
+The placed LANES = 2 design has no run record of its die, cell count or utilization yet.
