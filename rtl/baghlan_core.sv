@@ -217,12 +217,18 @@ module baghlan_core #(
   // Control interface
   // ---------------------------------------------------------------------------
 
+  logic spi_miso_data;
+
+  // MISO is held low in test mode, because the scan shift timing gives the
+  // SPI output no budget and the SPI is idle during test.
+  assign spi_miso = spi_miso_data & ~test_mode;
+
   spi_target u_spi_target (
     .sck           (sck_selected),
     .sck_reset_n   (sck_reset_n),
     .spi_cs_n      (spi_cs_n),
     .spi_mosi      (spi_mosi),
-    .spi_miso      (spi_miso),
+    .spi_miso      (spi_miso_data),
     .clk           (clk),
     .reset_n       (clk_reset_n),
     .write_valid   (write_valid),

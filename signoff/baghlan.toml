@@ -26,3 +26,29 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Files
+[files]
+synth = "build/flow/orfs/results/ihp-sg13g2/baghlan/base/1_2_yosys.v"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/bist.sdc"]
+
+# Pins held to the SDC's limits
+[[timing.macro_pin]]
+name   = ["u_pad_dep_data_*.u_cell/pad", "u_pad_dep_valid.u_cell/pad", "u_pad_dclk.u_cell/pad", "u_pad_spi_miso.u_cell/pad"]
+reason = "the output pads' Liberty capacitance limits lie below the 10 pF board load of the specification, which their tables cover"
+
+[[timing.macro_pin]]
+name   = ["u_core.u_line*.u_macro/A_DOUT*", "u_core.u_acc*.u_macro/A_DOUT*"]
+reason = "the single-port SRAM's Liberty gives A_DOUT a maximum capacitance of 6.4e-14 pF, a unit slip that no read register meets"

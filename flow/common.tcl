@@ -1,0 +1,44 @@
+# -----------------------------------------------------------------------------
+# common.tcl : views, thread count and stage loading
+# -----------------------------------------------------------------------------
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_2p_dir  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set build_dir    $::env(FLOW_BUILD)
+set sdc_file     [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/func.sdc"}]
+
+set_thread_count $::env(FLOW_THREADS)
+
+# Views
+set lef_files [list \
+  $platform_dir/lef/sg13g2_tech.lef \
+  $platform_dir/lef/sg13g2_stdcell.lef \
+  $platform_dir/lef/sg13g2_io.lef \
+  $platform_dir/lef/bondpad_70x70.lef \
+  $platform_dir/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $sram_2p_dir/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef]
+
+set liberty_files [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $build_dir/views/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $sram_2p_dir/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
+
+# Stage loading
+proc load_stage {odb} {
+  foreach liberty $::liberty_files {
+    read_liberty $liberty
+  }
+  read_db $::build_dir/$odb
+  read_sdc $::sdc_file
+  source $::platform_dir/setRC.tcl
+  set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+}
+
+proc tie_port {cell port} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  return $library/$cell/$port
+}

@@ -1,0 +1,160 @@
+# -----------------------------------------------------------------------------
+# grid.tcl : core ring, straps and SRAM grids
+# -----------------------------------------------------------------------------
+source flow/common.tcl
+load_stage 3_scan.odb
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# Straps stop at the clear corner's routing blockage.
+define_pdn_grid -name core_grid -voltage_domains CORE
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+  -core_offsets 4.5
+add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -followpins \
+  -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 3.0 -pitch 75.6 -offset 13.6 \
+  -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width 3.0 -pitch 75.6 -offset 13.6 \
+  -extend_to_core_ring
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
+
+# SRAM grids
+# Metal5 straps cross the SRAM's upright Metal4 supply pins (VDD! in the
+# periphery, VDDARRAY! over the array, VSS! throughout) every 12 um.
+define_pdn_grid -name sram_grid -macro -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} \
+  -voltage_domains CORE -halo 2.0 -grid_over_boundary
+add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.0 -pitch 12.0 -offset 4.0
+add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
+
+pdngen
+
+# Pad joints
+# Each core supply pad is joined to its ring by a 20 um strap. The VDD ring
+# is the outer one. VDD joints run on TopMetal2 to the pad's TopMetal2 pin.
+# VSS joints cross the VDD ring on the other top layer (TopMetal2 east and
+# west, TopMetal1 north and south) and reach the pad's TopMetal1 bus. Depths
+# count from the pad's inner edge.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set core [$block getCoreArea]
+set top_via [$tech findVia TopVia2EWNS]
+set um [ord::microns_to_dbu 1.0]
+
+proc ring_segment {net side} {
+  set core [[ord::get_db_block] getCoreArea]
+  set best {}
+  set length 0
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set outside [switch $side {
+        east  {expr {[$box xMin] > [$core xMax]}}
+        west  {expr {[$box xMax] < [$core xMin]}}
+        north {expr {[$box yMin] > [$core yMax]}}
+        south {expr {[$box yMax] < [$core yMin]}}
+      }]
+      set size [expr {max([$box getDX], [$box getDY])}]
+      if {$outside && $size > $length} {
+        set length $size
+        set best [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $best
+}
+
+proc via_array {wire x0 y0 x1 y1} {
+  set pitch [ord::microns_to_dbu 2.4]
+  set margin [ord::microns_to_dbu 1.2]
+  for {set x [expr {$x0 + $margin}]} {$x <= $x1 - $margin} {incr x $pitch} {
+    for {set y [expr {$y0 + $margin}]} {$y <= $y1 - $margin} {incr y $pitch} {
+      odb::dbSBox_create $wire $::top_via $x $y STRIPE
+    }
+  }
+}
+
+set joints 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "sg13g2_IOPadVdd"} {
+    set net [$block findNet VDD]
+    set depth {0 36}
+  } elseif {$master eq "sg13g2_IOPadVss"} {
+    set net [$block findNet VSS]
+    set depth {4 18}
+  } else {
+    continue
+  }
+  set pad [$inst getBBox]
+  if {[$pad xMin] >= [$core xMax]} {
+    set side east
+  } elseif {[$pad xMax] <= [$core xMin]} {
+    set side west
+  } elseif {[$pad yMin] >= [$core yMax]} {
+    set side north
+  } else {
+    set side south
+  }
+  lassign [ring_segment $net $side] ring_layer rx0 ry0 rx1 ry1
+  set half [expr {10 * $um}]
+  set near [expr {[lindex $depth 0] * $um}]
+  set far  [expr {[lindex $depth 1] * $um}]
+  switch $side {
+    east {
+      set center [expr {([$pad yMin] + [$pad yMax]) / 2}]
+      set joint [list $rx0 [expr {$center - $half}] [expr {[$pad xMin] + $far}] [expr {$center + $half}]]
+      set landing [list [expr {[$pad xMin] + $near}] [lindex $joint 1] [lindex $joint 2] [lindex $joint 3]]
+    }
+    west {
+      set center [expr {([$pad yMin] + [$pad yMax]) / 2}]
+      set joint [list [expr {[$pad xMax] - $far}] [expr {$center - $half}] $rx1 [expr {$center + $half}]]
+      set landing [list [lindex $joint 0] [lindex $joint 1] [expr {[$pad xMax] - $near}] [lindex $joint 3]]
+    }
+    north {
+      set center [expr {([$pad xMin] + [$pad xMax]) / 2}]
+      set joint [list [expr {$center - $half}] $ry0 [expr {$center + $half}] [expr {[$pad yMin] + $far}]]
+      set landing [list [lindex $joint 0] [expr {[$pad yMin] + $near}] [lindex $joint 2] [lindex $joint 3]]
+    }
+    south {
+      set center [expr {([$pad xMin] + [$pad xMax]) / 2}]
+      set joint [list [expr {$center - $half}] [expr {[$pad yMax] - $far}] [expr {$center + $half}] $ry1]
+      set landing [list [lindex $joint 0] [lindex $joint 1] [lindex $joint 2] [expr {[$pad yMax] - $near}]]
+    }
+  }
+  if {[$net getName] eq "VSS" && ($side eq "north" || $side eq "south")} {
+    set joint_layer TopMetal1
+  } else {
+    set joint_layer TopMetal2
+  }
+  set wire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $wire [$tech findLayer $joint_layer] {*}$joint STRIPE
+  if {$ring_layer ne $joint_layer} {
+    lassign $joint jx0 jy0 jx1 jy1
+    via_array $wire [expr {max($jx0, $rx0)}] [expr {max($jy0, $ry0)}] [expr {min($jx1, $rx1)}] \
+      [expr {min($jy1, $ry1)}]
+  }
+  if {[$net getName] eq "VSS" && $joint_layer eq "TopMetal2"} {
+    via_array $wire {*}$landing
+  }
+  incr joints
+}
+puts "grid: $joints pad joints"
+global_connect
+
+write_db $build_dir/4_grid.odb
