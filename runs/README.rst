@@ -1,0 +1,35 @@
+.. -----------------------------------------------------------------------------
+.. README.rst : table of the runs
+.. -----------------------------------------------------------------------------
+
+Runs
+====
+
+Each run that decided something has a record in this folder. The table below
+gives the stage each run reached and its figures. Timing is the slow corner
+(1.08 V, 125 C) in mission mode with 5% derates and 0.25 ns setup uncertainty.
+Runs up to placement have ideal clocks and placement parasitics, so their
+slack is an estimate of the routed figure. A dash means that the stage that
+gives the figure was not reached.
+
+==========================  ===========  =========  ========  ========  =========  ========  ===  ==================
+Record                      Commit       Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area
+==========================  ===========  =========  ========  ========  =========  ========  ===  ==================
+First synthesis, LANES 4    e76e0d5 (2)  synthesis  -         -         -          -         -    0.870 mm2 of cells
+First synthesis, LANES 2    e76e0d5 (2)  synthesis  -         -         -          -         -    0.772 mm2 of cells
+Collars kept apart, flat    e76e0d5 (2)  placement  -1.787    -5.84     -          -         -    die 3115 um
+Collars kept apart, kept    e76e0d5 (2)  placement  -0.602    -5.84     -          -         -    die 3115 um
+Repair order, repair first  7e3544d      placement  -0.384    -0.95     -          -         -    die 3055 um
+Placed timing               7e3544d      placement  -0.232    -0.38     -0.57 (1)  -         -    die 3055 um, 49.6%
+==========================  ===========  =========  ========  ========  =========  ========  ===  ==================
+
+(1) SRAM input hold with ideal clocks: 415 SRAM input pins miss by up to
+0.57 ns before the planned early clock tap and hold repair exist.
+
+(2) The RTL of that commit with the sequencer changes that commit bf601d9 then
+recorded; the records give the time of the RTL they read.
+
+The records are ``first_synthesis.rst`` (First synthesis),
+``collar_hierarchy.rst`` (BIST collars kept apart), ``repair_order.rst``
+(Repair after legalisation) and ``placed_timing.rst`` (Placed timing). The
+layout picture of the placed design is ``placed.png``.
