@@ -139,6 +139,7 @@ module baghlan_tb;
 
   // SPI host record
   real last_sck_edge = 0.0;
+  int  spi_frames    = 0;
 
   // ---------------------------------------------------------------------------
   // Clocks
@@ -350,7 +351,9 @@ module baghlan_tb;
   // spi_mosi changes 5 ns after each rising sck edge, which gives 45 ns of
   // setup where a change at the falling edge would give only 25 ns.
   // release_mode 0 raises spi_cs_n 50 ns after the last rising sck edge, 1 in
-  // the same time step as that edge, 2 release_ns after it.
+  // the same time step as that edge, 2 release_ns after it. The low phase
+  // before bit 12 is stretched by 0 to 6.6 ns from frame to frame, so that
+  // the sck edges meet clk at changing phases across the read turnaround.
   task automatic spi_frame(input logic [31:0] mosi_bits, input int bit_count,
                            input int release_mode, input real release_ns,
                            output logic [31:0] miso_bits);
@@ -387,7 +390,10 @@ module baghlan_tb;
       end
       sck = 1'b0;
       #(SCK_HALF);
+      if (i == 11 && spi_frames % 4 != 0)
+        #(2.2 * (spi_frames % 4));
     end
+    spi_frames++;
 
     spi_cs_n = 1'b1;
     #(2.0 * SCK_HALF);
@@ -675,7 +681,7 @@ module baghlan_tb;
 
   // A damaged frame matches its expected words up to an output row and is
   // 0x0000 from the start of that row to its end.
-  task automatic check_damaged(input int f, input int blank_expected);
+  task automatic check_damaged(input int f, input int blank_latest);
     int width;
     int height;
     int base;
@@ -697,9 +703,9 @@ module baghlan_tb;
     end
     // The process side may give up the frame before it reaches the dropped row,
     // so the blank rows can start earlier than the row the drop spoils.
-    if (first_blank > blank_expected)
-      fail($sformatf("damaged frame %0d: blank from output row %0d, expected from row %0d or earlier", f,
-                     first_blank, blank_expected));
+    if (first_blank > blank_latest)
+      fail($sformatf("damaged frame %0d: blank from output row %0d, expected from row %0d or earlier",
+                     f, first_blank, blank_latest));
     else
       note($sformatf("damaged frame %0d: output rows %0d to %0d blank", f, first_blank, height - 2));
 
@@ -848,22 +854,15 @@ module baghlan_tb;
   // The first frame's rows follow each other with no pause. Rows 0 to 4 fill
   // the five row slots, and row 5 comes 250 W ns after row 0, before entering
   // row 3 has been processed (4 x 32/LANES x W cycles) and has freed row 0.
-  // Row 5 is therefore the first dropped row, and output rows 4 to 6 are blank.
-  // The process side is left behind by the rows sent too close, so the second
-  // frame waits until the five stored rows and the flush are done, and then
-  // arrives while the first frame is filled.
+  // Row 5 is therefore the first dropped row, and the blank rows start at
+  // output row 4 or earlier. The second frame follows at the legal pace.
   task automatic run_overflow();
-    real second_start;
     load_case("overflow");
     frame_damaged[0] = 1'b1;
     start_first_frame(0);
     fork
       begin
         send_frame(0, 1'b0);
-        second_start = row_start[frame_first_row[0]]
-                  + real'((5 * frame_width[0] + FLUSH_SLOTS + 8) * slot) * clk_period;
-        if ($realtime < second_start)
-          #(second_start - $realtime);
         send_frame(1, 1'b1);
       end
       arm_next_frame(1);
