@@ -14,6 +14,8 @@ gives the figure was not reached.
 
 ==========================  ===========  =========  ========  ========  =========  ========  ===  ==================
 Record                      Commit       Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area
+Frame boundaries, drops
+Frame boundaries, flush
 ==========================  ===========  =========  ========  ========  =========  ========  ===  ==================
 First synthesis, LANES 4    e76e0d5 (2)  synthesis  -         -         -          -         -    0.870 mm2 of cells
 First synthesis, LANES 2    e76e0d5 (2)  synthesis  -         -         -          -         -    0.772 mm2 of cells
@@ -31,5 +33,6 @@ recorded; the records give the time of the RTL they read.
 
 The records are ``first_synthesis.rst`` (First synthesis),
 ``collar_hierarchy.rst`` (BIST collars kept apart), ``repair_order.rst``
-(Repair after legalisation) and ``placed_timing.rst`` (Placed timing). The
+(Repair after legalisation), ``placed_timing.rst`` (Placed timing) and
+``frame_boundaries.rst`` (Frame boundaries). The
 layout picture of the placed design is ``placed.png``.
