@@ -14,8 +14,6 @@ gives the figure was not reached.
 
 ==========================  ===========  =========  ========  ========  =========  ========  ===  ==================
 Record                      Commit       Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area
-Frame boundaries, drops
-Frame boundaries, flush
 ==========================  ===========  =========  ========  ========  =========  ========  ===  ==================
 First synthesis, LANES 4    e76e0d5 (2)  synthesis  -         -         -          -         -    0.870 mm2 of cells
 First synthesis, LANES 2    e76e0d5 (2)  synthesis  -         -         -          -         -    0.772 mm2 of cells
@@ -23,6 +21,8 @@ Collars kept apart, flat    e76e0d5 (2)  placement  -1.787    -5.84     -       
 Collars kept apart, kept    e76e0d5 (2)  placement  -0.602    -5.84     -          -         -    die 3115 um
 Repair order, repair first  7e3544d      placement  -0.384    -0.95     -          -         -    die 3055 um
 Placed timing               7e3544d      placement  -0.232    -0.38     -0.57 (1)  -         -    die 3055 um, 49.6%
+Frame boundaries, drops     bf601d9      bench      -         -         -          -         -    -
+Frame boundaries, flush     6184922      bench      -         -         -          -         -    -
 ==========================  ===========  =========  ========  ========  =========  ========  ===  ==================
 
 (1) SRAM input hold with ideal clocks: 415 SRAM input pins miss by up to
