@@ -13,7 +13,7 @@ all: bench flow-place
 
 # Function
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage --out build/signoff/bench
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only mutants --out build/signoff/mutants
@@ -22,6 +22,9 @@ include tests/cases/cases.mk
 
 # Physical flow
 include flow/flow.mk
+
+# Project checks
+include scripts/checks.mk
 
 early: $(FLOW_BUILD)/5_global.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_BUILD)/5_global.odb --out build/signoff/early

@@ -23,6 +23,7 @@ check-bist-netlist-bad     u_acc3 and u_best_right with a stuck cell    fails, b
 check-bist-final           final netlist                                fails, no final netlist yet
 check-scan-shift           netlist written from the stitched database   pass, 16 chains
 check-scan-shift-bad       same, chain 3 broken at position 200         fails, chain 3
+(scan_shift by hand)       netlist of a scratch clock tree              pass, 16 chains
 check-scan-shift           final netlist                                fails, no final netlist yet
 check-current-density      rehearsal files of the placed database       pass, worst 60.84% (not a measure)
 check-current-density-bad  same, VDD currents times 100                 fails
@@ -75,6 +76,14 @@ pix_data[i] delayed by the chain's length::
 With the scan input of chain 3 position 200 tied low, chain 3 gave 130
 mismatches and the other 15 none. spi_cs_n must be low during shift, because
 it clears the SPI bit counter and shift register in test mode too.
+
+The netlist of the scratch clock tree of section 4 passed as well. Its chains
+run behind clock buffers, which the kit's models pass in zero time. With the
+kit's models as shipped, 15 of its 16 chains gave 109 to 138 mismatches each,
+because a flop on a later branch took the new value of its neighbour. The
+scripts therefore simulate a copy of the models with 100 ps from clock to Q,
+with which every chain passed. The four-state and BIST runs passed on the
+netlist of the stitched database too.
 
 3 Current density
 -----------------

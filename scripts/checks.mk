@@ -1,0 +1,105 @@
+# -----------------------------------------------------------------------------
+# checks.mk : project checks and their failing inputs
+# -----------------------------------------------------------------------------
+FLOW_BUILD    ?= build/flow
+CHECK_BUILD   ?= build/checks
+CHECK_CASES    = tests/cases
+
+# Inputs
+SYNTH_NETLIST ?= $(FLOW_BUILD)/orfs/results/ihp-sg13g2/baghlan/base/1_2_yosys.v
+FINAL_NETLIST ?= $(FLOW_BUILD)/final.v
+SCAN_CHAINS   ?= $(FLOW_BUILD)/scan_chains.txt
+CLOCK_DB      ?= $(FLOW_BUILD)/9_scan_hold.odb
+CLOCK_SPEF    ?=
+PLACED_DB     ?= $(FLOW_BUILD)/6_placed.odb
+IR_RUN        ?= build/signoff/ir
+
+.PHONY: checks checks-bad check-four-state check-four-state-bad check-bist-netlist check-bist-final \
+  check-bist-netlist-bad check-scan-shift check-scan-shift-bad check-current-density \
+  check-current-density-bad check-clocks check-clocks-bad supply-maps
+
+checks: check-four-state check-bist-netlist check-bist-final check-scan-shift check-current-density check-clocks
+checks-bad: check-four-state-bad check-bist-netlist-bad check-scan-shift-bad check-current-density-bad \
+  check-clocks-bad
+
+# A bad case passes when its check exits non-zero and prints every line of
+# the case's expected file. Arguments: log, expected file, command.
+define expect_failure
+	mkdir -p $(dir $(1))
+	if $(3) > $(1) 2>&1; then cat $(1); echo "$(notdir $(1)): the check passed a faulty input"; exit 1; fi
+	while read -r line; do \
+	  grep -qF -- "$$line" $(1) || { cat $(1); echo "$(notdir $(1)): not reported: $$line"; exit 1; }; \
+	done < $(2)
+	echo "$(notdir $(1)): failed on the faulty input as expected"
+endef
+
+# ---------------------------------------------------------------------------
+# Four-state reset
+# ---------------------------------------------------------------------------
+check-four-state: $(SYNTH_NETLIST)
+	scripts/four_state rtl --work $(CHECK_BUILD)/four_state/rtl
+	scripts/four_state $(SYNTH_NETLIST) --work $(CHECK_BUILD)/four_state/synth
+
+# The depth bus valid register loses its reset in a copy of the netlist
+check-four-state-bad: $(SYNTH_NETLIST)
+	mkdir -p $(CHECK_BUILD)/four_state
+	python3 $(CHECK_CASES)/four_state/drop_reset.py $(SYNTH_NETLIST) u_core.u_depth_output.bus_valid \
+	  $(CHECK_BUILD)/four_state/bad_netlist.v
+	$(call expect_failure,$(CHECK_BUILD)/four_state_bad.log,$(CHECK_CASES)/four_state/expected.txt,\
+	  scripts/four_state $(CHECK_BUILD)/four_state/bad_netlist.v --work $(CHECK_BUILD)/four_state/bad)
+
+# ---------------------------------------------------------------------------
+# BIST on the netlist
+# ---------------------------------------------------------------------------
+check-bist-netlist: $(SYNTH_NETLIST)
+	scripts/bist_netlist $(SYNTH_NETLIST) --work $(CHECK_BUILD)/bist_netlist/synth
+
+check-bist-final:
+	scripts/bist_netlist $(FINAL_NETLIST) --work $(CHECK_BUILD)/bist_netlist/final
+
+# One single-port and one two-port macro get a cell stuck at 1
+check-bist-netlist-bad: $(SYNTH_NETLIST)
+	$(call expect_failure,$(CHECK_BUILD)/bist_netlist_u_acc3.log,$(CHECK_CASES)/bist_netlist/expected_u_acc3.txt,\
+	  scripts/bist_netlist $(SYNTH_NETLIST) --faulty u_acc3 --work $(CHECK_BUILD)/bist_netlist/u_acc3)
+	$(call expect_failure,$(CHECK_BUILD)/bist_netlist_u_best_right.log,$(CHECK_CASES)/bist_netlist/expected_u_best_right.txt,\
+	  scripts/bist_netlist $(SYNTH_NETLIST) --faulty u_best_right --work $(CHECK_BUILD)/bist_netlist/u_best_right)
+
+# ---------------------------------------------------------------------------
+# Scan shift
+# ---------------------------------------------------------------------------
+check-scan-shift:
+	scripts/scan_shift $(FINAL_NETLIST) $(SCAN_CHAINS) --work $(CHECK_BUILD)/scan_shift/final
+
+# Chain 3 loses its scan input at position 200 in a copy of the netlist
+check-scan-shift-bad:
+	mkdir -p $(CHECK_BUILD)/scan_shift
+	python3 $(CHECK_CASES)/scan_shift/break_chain.py $(FINAL_NETLIST) $(SCAN_CHAINS) 3 200 \
+	  $(CHECK_BUILD)/scan_shift/broken.v
+	$(call expect_failure,$(CHECK_BUILD)/scan_shift_bad.log,$(CHECK_CASES)/scan_shift/expected.txt,\
+	  scripts/scan_shift $(CHECK_BUILD)/scan_shift/broken.v $(SCAN_CHAINS) --work $(CHECK_BUILD)/scan_shift/broken)
+
+# ---------------------------------------------------------------------------
+# Current density and supply maps
+# ---------------------------------------------------------------------------
+check-current-density:
+	scripts/current_density $(IR_RUN) --work $(CHECK_BUILD)/current_density/run
+
+# Every VDD current of the run times 100
+check-current-density-bad:
+	python3 $(CHECK_CASES)/current_density/raise_current.py $(IR_RUN) $(CHECK_BUILD)/current_density/raised 100
+	$(call expect_failure,$(CHECK_BUILD)/current_density_bad.log,$(CHECK_CASES)/current_density/expected.txt,\
+	  scripts/current_density $(CHECK_BUILD)/current_density/raised --work $(CHECK_BUILD)/current_density/work)
+
+supply-maps:
+	scripts/supply_maps $(IR_RUN) --out runs --work $(CHECK_BUILD)/supply_maps
+
+# ---------------------------------------------------------------------------
+# Utilisation, skew and insertion delay
+# ---------------------------------------------------------------------------
+check-clocks:
+	scripts/clock_report $(CLOCK_DB) $(CLOCK_SPEF)
+
+# The placed database has no clock tree
+check-clocks-bad: $(PLACED_DB)
+	$(call expect_failure,$(CHECK_BUILD)/clock_report_bad.log,$(CHECK_CASES)/clock_report/expected.txt,\
+	  scripts/clock_report $(PLACED_DB))
