@@ -52,3 +52,11 @@ reason = "the output pads' Liberty capacitance limits lie below the 10 pF board 
 [[timing.macro_pin]]
 name   = ["u_core.u_line*.u_macro/A_DOUT*", "u_core.u_acc*.u_macro/A_DOUT*"]
 reason = "the single-port SRAM's Liberty gives A_DOUT a maximum capacitance of 6.4e-14 pF, a unit slip that no read register meets"
+
+# Power
+# The peak workload counts every SRAM at one access per cycle: the kit's typical
+# figures (91.42 uW/MHz for the single-port macro, 47.61 uW/MHz per port of the
+# two-port macro, both ports busy) at 117.5 MHz are added to each instance.
+[power]
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 10.74
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 11.19
