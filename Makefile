@@ -7,7 +7,7 @@ export TMPDIR := /tmp
 SIGNOFF_CONFIG = signoff/baghlan.toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all ci bench mutants early model-check cases cases-check help
+.PHONY: all ci bench mutants early
 
 all: bench flow-place
 
@@ -30,4 +30,4 @@ early: $(FLOW_BUILD)/5_global.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_BUILD)/5_global.odb --out build/signoff/early
 
 # Continuous integration
-ci: model-check cases-check bench mutants flow-ci early flow-check-global flow-check-bad
+ci: model-test cases-check bench mutants flow-ci early flow-check-global flow-check-bad

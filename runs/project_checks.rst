@@ -123,4 +123,4 @@ dclk_div   20         7.044 ns        7.250 ns    0.290 ns
 Utilisation was 50.56%, and the 28 SRAM clock pins led the clk registers'
 mean by 1.272 ns. The limits of the script (skew 0.35 ns, insertion 3.0 ns for
 clocks that enter at a port, SRAM lead 0.7 +/- 0.2 ns) are working values.
-The specification gives the lead alone.
+The specification gives a figure only for the SRAM clock lead.

@@ -3,9 +3,9 @@
 # -----------------------------------------------------------------------------
 PYTHON ?= python3
 
-.PHONY: model-check cases cases-check
+.PHONY: model-test cases cases-check
 
-model-check:
+model-test:
 	$(PYTHON) model/baghlan_model.py --check
 
 cases:
