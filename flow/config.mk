@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# config.mk : synthesis settings of the chip for the ORFS make flow
+# config.mk : ORFS synthesis settings of the chip
 # -----------------------------------------------------------------------------
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# supply_grid.py : supply currents, shapes and DC limits of a sign-off run
+# supply_grid.py : supply currents, shapes and DC limits
 # -----------------------------------------------------------------------------
 import csv
 import json

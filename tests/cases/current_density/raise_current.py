@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# raise_current.py : copy of a sign-off IR run with VDD currents raised
+# raise_current.py : IR run copy with raised VDD currents
 # -----------------------------------------------------------------------------
 import csv
 import shutil
