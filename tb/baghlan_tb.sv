@@ -19,6 +19,9 @@ module baghlan_tb;
   localparam real SHORT_RESET_NS = 30.0;
   localparam real START_TO_WORD  = 200.0;
   localparam real BIST_LIMIT_NS  = 100000.0;
+  localparam real SLOW_CLK_NS    = 40.0;
+
+  localparam int START_ATTEMPTS = 40;
 
   localparam int MAX_FRAMES    = 16;
   localparam int MAX_IN_WORDS  = 65536;
@@ -140,6 +143,12 @@ module baghlan_tb;
   // SPI host record
   real last_sck_edge = 0.0;
   int  spi_frames    = 0;
+  int  spi_hold_bit  = -1;
+  bit  spi_hold      = 1'b0;
+  bit  spi_holding   = 1'b0;
+
+  // forwarded clock record
+  int dclk_edges = 0;
 
   // ---------------------------------------------------------------------------
   // Clocks
@@ -311,6 +320,9 @@ module baghlan_tb;
     end
   end
 
+  always @(posedge dclk)
+    dclk_edges++;
+
   // The rest of an interrupted frame is skipped, so any later word is compared
   // with the next frame's first words.
   task automatic abandon_frame(input int f);
@@ -354,6 +366,8 @@ module baghlan_tb;
   // the same time step as that edge, 2 release_ns after it. The low phase
   // before bit 12 is stretched by 0 to 6.6 ns from frame to frame, so that
   // the sck edges meet clk at changing phases across the read turnaround.
+  // While spi_hold is set, sck stays low before the rising edge of bit
+  // spi_hold_bit.
   task automatic spi_frame(input logic [31:0] mosi_bits, input int bit_count,
                            input int release_mode, input real release_ns,
                            output logic [31:0] miso_bits);
@@ -367,6 +381,11 @@ module baghlan_tb;
     #(SCK_LEAD);
 
     for (int i = 0; i < bit_count; i++) begin
+      if (i == spi_hold_bit) begin
+        spi_holding = 1'b1;
+        wait (!spi_hold);
+        spi_holding = 1'b0;
+      end
       miso_bits = {miso_bits[30:0], spi_miso};
       sck = 1'b1;
       last_sck_edge = $realtime;
@@ -858,6 +877,8 @@ module baghlan_tb;
   // output row 4 or earlier. The second frame follows at the legal pace.
   task automatic run_overflow();
     load_case("overflow");
+    for (int i = 0; i < 4; i++)
+      load_case("small");
     frame_damaged[0] = 1'b1;
     start_first_frame(0);
     fork
@@ -879,11 +900,45 @@ module baghlan_tb;
     wait_frame_words(1);
     check_quiet(100);
     check_idle(2, "after the frame that follows the damaged one");
+
+    // Frames 2, 3 and 4 are sent with no pause. Frame 2 holds all five row
+    // slots while it is processed, so frame 3 finds none at its row 0 and is
+    // blank from output row 1. At LANES = 2 frame 4 arrives before a slot is
+    // free as well, and it is blanked after frame 3.
+    // Frame 5 starts two rows late, when frame 4's rows have freed the slots.
+    note("frames wholly dropped behind a frame sent with no pause");
+    frame_damaged[3] = 1'b1;
+    frame_damaged[4] = lanes == 2;
+    start_first_frame(2);
+    fork
+      begin
+        send_frame(2, 1'b0);
+        send_frame(3, 1'b0);
+        send_frame(4, 1'b0);
+        send_frame_late(5, 2 * frame_width[5]);
+      end
+      for (int f = 3; f <= 5; f++) begin
+        wait (sending_frame == f - 1);
+        start_frame(f);
+      end
+      begin
+        wait_frame_words(2);
+        wait_frame_words(3);
+        check_damaged(3, 1);
+        wait_frame_words(4);
+        if (frame_damaged[4])
+          check_damaged(4, 1);
+      end
+    join
+    wait_frame_words(5);
+    check_quiet(100);
+    check_status(STATUS_OVERFLOW, STATUS_FRAME_BITS, "after the wholly dropped frames");
+    check_register(ADDR_FRAME_COUNT, 16'd6, 16'hFFFF, "after the wholly dropped frames");
   endtask
 
   task automatic run_resets();
     int received;
-    for (int i = 0; i < 5; i++)
+    for (int i = 0; i < 6; i++)
       load_case("small");
 
     // chip reset in mid-frame
@@ -1007,6 +1062,50 @@ module baghlan_tb;
     #1.0;
     check_register(ADDR_WIDTH, 16'd384, 16'hFFFF, "WIDTH written while rst_n was low");
     check_register(ADDR_OFFSET, 16'd0, 16'hFFFF, "OFFSET after rst_n");
+
+    // test_mode changes only while rst_n is low. dep_data carries the scan
+    // chains in test mode, which differ between the RTL and a stitched
+    // netlist, so the depth bus is not judged there.
+    note("test_mode 1 with scan_en 0, then rst_n");
+    check_dclk(2, "with test_mode 0");
+    monitor_on = 1'b0;
+    rst_n = 1'b0;
+    #(SHORT_RESET_NS);
+    test_mode = 1'b1;
+    #(SHORT_RESET_NS);
+    rst_n = 1'b1;
+    #(4.0 * clk_period);
+    check_dclk(1, "with test_mode 1");
+    rst_n = 1'b0;
+    #(SHORT_RESET_NS);
+    test_mode = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    #1.0;
+    monitor_on = 1'b1;
+    check_status(16'h0000, 16'hFFFF, "first access after test mode and rst_n");
+    check_dclk(2, "after test mode and rst_n");
+    start_first_frame(5);
+    send_frame(5, 1'b1);
+    wait_frame_words(5);
+    check_quiet(100);
+    check_idle(1, "after the frame that follows test mode");
+  endtask
+
+  // Rising dclk edges in 64 clk periods, counted at the pin
+  task automatic check_dclk(input int divide, input string what);
+    int first_count;
+    int edges;
+    int expected;
+    first_count = dclk_edges;
+    #(64.0 * clk_period);
+    edges = dclk_edges - first_count;
+    expected = 64 / divide;
+    if (edges < expected - 1 || edges > expected + 1)
+      fail($sformatf("dclk %s: %0d rising edges in 64 clk periods, expected %0d", what, edges,
+                     expected));
+    else
+      note($sformatf("dclk %s: %0d rising edges in 64 clk periods", what, edges));
   endtask
 
   task automatic wait_soft_reset(input real timeout_us);
@@ -1024,8 +1123,10 @@ module baghlan_tb;
 
   task automatic run_spi();
     logic [31:0] unused;
+    real nominal_period;
+    bit accepted;
 
-    for (int i = 0; i < 3; i++)
+    for (int i = 0; i < 4; i++)
       load_case("small");
 
     note("register reset values and unmapped addresses");
@@ -1078,6 +1179,17 @@ module baghlan_tb;
     note("bits after bit 23 of a write are ignored");
     spi_frame({1'b0, ADDR_OFFSET, 16'h0021, 8'hFF}, 30, 0, 0.0, unused);
     check_register(ADDR_OFFSET, 16'h0021, 16'hFFFF, "OFFSET written by a 30-bit frame");
+
+    // At 25 MHz the clk side takes a write 80 to 160 ns after bit 23, so one
+    // to three more sck edges come before it.
+    note("bits after bit 23 with clk at 25 MHz");
+    nominal_period = clk_period;
+    clk_period = SLOW_CLK_NS;
+    spi_frame({1'b0, ADDR_OFFSET, 16'h0042, 8'hFF}, 32, 0, 0.0, unused);
+    spi_frame({1'b0, ADDR_WIDTH, 16'h0155, 8'h55}, 32, 0, 0.0, unused);
+    clk_period = nominal_period;
+    check_register(ADDR_OFFSET, 16'h0042, 16'hFFFF, "OFFSET written by a 32-bit frame at 25 MHz");
+    check_register(ADDR_WIDTH, 16'h0155, 16'hFFFF, "WIDTH written by a 32-bit frame at 25 MHz");
 
     note("START with fields out of range");
     configure(0);
@@ -1173,6 +1285,81 @@ module baghlan_tb;
     wait_frame_words(2);
     check_quiet(100);
     check_idle(1, "after the frame that follows the soft reset");
+
+    // Bit 23 of the START moves later by half a clk period per attempt, so the
+    // first START taken lands in the first clk cycles after the soft reset.
+    note("START at the end of a soft reset, after words sent during it");
+    accepted = 1'b0;
+    for (int attempt = 0; attempt < START_ATTEMPTS && !accepted; attempt++) begin
+      start_after_soft_reset(3, attempt * clk_period / 2.0, accepted);
+      if (accepted && attempt == 0)
+        fail("the first START was taken, so it missed the end of the soft reset");
+    end
+    if (!accepted) begin
+      fail($sformatf("no START taken in %0d attempts at the end of a soft reset", START_ATTEMPTS));
+    end
+    else begin
+      send_frame(3, 1'b1);
+      wait_frame_words(3);
+      check_quiet(100);
+      check_idle(1, "after the frame started at the end of a soft reset");
+    end
+  endtask
+
+  // pclk stops inside the soft reset after five words, with the pclk side in
+  // reset, so the soft reset waits. The START frame then stops before bit 23,
+  // pclk runs again, and bit 23 comes delay_ns after its first rising edge.
+  // The words must be dropped whether the START is taken or ignored.
+  task automatic start_after_soft_reset(input int f, input real delay_ns, output bit accepted);
+    logic [15:0] status;
+    real bit_23;
+
+    pclk_run = 1'b0;
+    #(4.0 * PCLK_HALF);
+    spi_write(ADDR_CONTROL, CONTROL_SOFT_RESET);
+
+    pclk_run = 1'b1;
+    for (int k = 0; k < 5; k++) begin
+      pix_valid = 1'b1;
+      pix_data = 16'(16'h0C3A + k * 16'h1357);
+      @(posedge pclk);
+      if (k == 4)
+        pclk_run = 1'b0;
+      @(negedge pclk);
+    end
+    drive_idle();
+    bus_free_time = $realtime;
+
+    spi_hold_bit = 23;
+    spi_hold = 1'b1;
+    fork
+      spi_write(ADDR_CONTROL, CONTROL_START);
+      begin
+        wait (spi_holding);
+        pclk_run = 1'b1;
+        @(posedge pclk);
+        #(delay_ns);
+        spi_hold = 1'b0;
+      end
+    join
+    spi_hold_bit = -1;
+    bit_23 = last_sck_edge;
+
+    spi_read(ADDR_STATUS, status);
+    accepted = status == STATUS_RUNNING;
+    if (accepted) begin
+      frame_start_issued[f] = 1'b1;
+      frame_start_time[f] = bit_23;
+      note($sformatf("START with bit 23 %0.1f ns after pclk restarts: taken", delay_ns));
+    end
+    else if (status == STATUS_IGNORED) begin
+      note($sformatf("START with bit 23 %0.1f ns after pclk restarts: ignored", delay_ns));
+      clear_ignored();
+    end
+    else begin
+      fail($sformatf("STATUS 0x%04h after a START at the end of a soft reset", status));
+      wait_soft_reset(5.0);
+    end
   endtask
 
   task automatic check_start_ignored(input string what);
@@ -1324,7 +1511,7 @@ module baghlan_tb;
       "gaps":     watchdog_us = 150.0;
       "offsets":  watchdog_us = 600.0;
       "frames":   watchdog_us = 450.0;
-      "overflow": watchdog_us = 250.0;
+      "overflow": watchdog_us = 380.0;
       default:    watchdog_us = 600.0;
     endcase
     watchdog_us = watchdog_us * slot / 8;
