@@ -23,10 +23,27 @@ set liberty_files [list \
   $build_dir/views/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
   $sram_2p_dir/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
 
+set fast_liberty_files [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $build_dir/views/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $sram_2p_dir/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
+
 # Stage loading
-proc load_stage {odb} {
-  foreach liberty $::liberty_files {
-    read_liberty $liberty
+# Stages that repair hold read the fast corner beside the slow one.
+proc load_stage {odb {corners slow}} {
+  if {$corners eq "slow"} {
+    foreach liberty $::liberty_files {
+      read_liberty $liberty
+    }
+  } else {
+    define_corners slow fast
+    foreach liberty $::liberty_files {
+      read_liberty -corner slow $liberty
+    }
+    foreach liberty $::fast_liberty_files {
+      read_liberty -corner fast $liberty
+    }
   }
   read_db $::build_dir/$odb
   read_sdc $::sdc_file

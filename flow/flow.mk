@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# flow.mk : make rules of the physical flow through placement
+# flow.mk : make rules of the physical flow and sign-off
 # -----------------------------------------------------------------------------
 FLOW_BUILD   ?= build/flow
 FLOW_THREADS ?= 8
@@ -28,8 +28,9 @@ OPENROAD = FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_NETLIST=$(
 # library whose unit is the pF, which stops repair_design (RSZ-0169). The flow
 # reads a copy with 0.064 pF.
 SRAM_1P_LIB = RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_1P_FAST_LIB = RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 
-$(FLOW_BUILD)/views/$(SRAM_1P_LIB): $(KIT_VIEWS)/lib/$(SRAM_1P_LIB)
+$(FLOW_BUILD)/views/RM_IHPSG13_1P_%.lib: $(KIT_VIEWS)/lib/RM_IHPSG13_1P_%.lib
 	mkdir -p $(dir $@)
 	sed 's/max_capacitance  *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
 
@@ -110,3 +111,106 @@ flow-picture: $(FLOW_BUILD)/6_placed.odb flow/picture.tcl flow/picture.py
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# -----------------------------------------------------------------------------
+# Back end
+# -----------------------------------------------------------------------------
+.PHONY: flow-stitch flow-cts flow-global-route flow-route flow-final flow-gds flow-views signoff
+
+$(FLOW_BUILD)/7_stitched.odb: $(FLOW_BUILD)/6_placed.odb flow/stitch.tcl
+	$(OPENROAD) flow/stitch.tcl > $(FLOW_BUILD)/7_stitched.log 2>&1 || (tail -20 $(FLOW_BUILD)/7_stitched.log; exit 1)
+
+flow-stitch: $(FLOW_BUILD)/7_stitched.odb
+
+$(FLOW_BUILD)/8_cts.odb: $(FLOW_BUILD)/7_stitched.odb flow/cts.tcl $(FLOW_CONSTRAINTS)
+	$(OPENROAD) flow/cts.tcl > $(FLOW_BUILD)/8_cts.log 2>&1 || (tail -20 $(FLOW_BUILD)/8_cts.log; exit 1)
+
+# Hold is repaired in mission mode at the slow and the fast corner, then in
+# shift mode at both, one session each.
+HOLD_STEPS = func:slow func:fast shift:slow shift:fast
+
+$(FLOW_BUILD)/9_hold.odb: $(FLOW_BUILD)/8_cts.odb $(FLOW_BUILD)/views/$(SRAM_1P_FAST_LIB) flow/hold.tcl
+	rm -f $(FLOW_BUILD)/9_hold.log
+	from=8_cts.odb; step=0; \
+	for hold in $(HOLD_STEPS); do \
+	  step=$$((step + 1)); to=hold_$$step.odb; \
+	  FLOW_SDC=constraints/$${hold%:*}.sdc FLOW_CORNER=$${hold#*:} FLOW_FROM=$$from FLOW_TO=$$to \
+	    $(OPENROAD) flow/hold.tcl >> $(FLOW_BUILD)/9_hold.log 2>&1 || { tail -20 $(FLOW_BUILD)/9_hold.log; exit 1; }; \
+	  from=$$to; \
+	done; \
+	mv $(FLOW_BUILD)/$$from $@ && rm -f $(FLOW_BUILD)/hold_*.odb
+
+flow-cts: $(FLOW_BUILD)/9_hold.odb
+
+$(FLOW_BUILD)/10_global_route.odb: $(FLOW_BUILD)/9_hold.odb flow/global_route.tcl
+	$(OPENROAD) flow/global_route.tcl > $(FLOW_BUILD)/10_global_route.log 2>&1 || (tail -20 $(FLOW_BUILD)/10_global_route.log; exit 1)
+
+$(FLOW_BUILD)/11_routed.odb: $(FLOW_BUILD)/10_global_route.odb flow/route.tcl
+	$(OPENROAD) flow/route.tcl > $(FLOW_BUILD)/11_routed.log 2>&1 || (tail -20 $(FLOW_BUILD)/11_routed.log; exit 1)
+
+flow-global-route: $(FLOW_BUILD)/10_global_route.odb
+flow-route: $(FLOW_BUILD)/11_routed.odb
+
+$(FLOW_BUILD)/12_final.odb: $(FLOW_BUILD)/11_routed.odb flow/final.tcl
+	$(OPENROAD) flow/final.tcl > $(FLOW_BUILD)/12_final.log 2>&1 || (tail -20 $(FLOW_BUILD)/12_final.log; exit 1)
+
+flow-final: $(FLOW_BUILD)/12_final.odb
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+# The layout is streamed from the final DEF with the kit's layer map. The LEF
+# paths in the layer table are absolute, because KLayout takes relative ones
+# from the DEF's folder and would drop the vias of a DEF streamed elsewhere.
+GDS_BUILD   = $(FLOW_BUILD)/gds
+FINAL_DEF   = $(FLOW_BUILD)/final/baghlan_chip.def
+FINAL_GDS   = $(FLOW_BUILD)/baghlan_chip.gds
+KLAYOUT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+GDS_LEFS    = $(KIT_VIEWS)/lef/sg13g2_tech.lef $(KIT_VIEWS)/lef/sg13g2_stdcell.lef $(KIT_VIEWS)/lef/sg13g2_io.lef \
+              $(KIT_VIEWS)/lef/bondpad_70x70.lef $(KIT_VIEWS)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+              $(SRAM_2P_VIEW)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+GDS_CELLS   = $(KIT_VIEWS)/gds/sg13g2_stdcell.gds $(KIT_VIEWS)/gds/sg13g2_io.gds $(KIT_VIEWS)/gds/bondpad_70x70.gds \
+              $(KIT_VIEWS)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(SRAM_2P_VIEW)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+
+$(FINAL_DEF): $(FLOW_BUILD)/12_final.odb
+
+$(GDS_BUILD)/klayout.lyt: $(KIT_VIEWS)/sg13g2.lyt
+	mkdir -p $(GDS_BUILD)
+	sed -e 's|<lef-files></lef-files>|$(foreach lef,$(GDS_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	  -e 's|<map-file>sg13g2.map</map-file>|<map-file>$(KIT_VIEWS)/sg13g2.map</map-file>|' $< > $@
+
+# The kit's SRAM layouts hold empty tap, edge and corner cells of the bit
+# array, which the merge would otherwise count as missing.
+$(GDS_BUILD)/merged.gds: $(FINAL_DEF) $(GDS_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='RM_IHPSG13_(1P|2P)_BITKIT_.*' klayout -zz -rd design_name=baghlan_chip -rd in_def=$(FINAL_DEF) -rd in_files="$(GDS_CELLS)" \
+	  -rd seal_file="" -rd out_file=$(@:.gds=_part.gds) -rd tech_file=$(GDS_BUILD)/klayout.lyt \
+	  -rd layer_map=$(KIT_VIEWS)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(GDS_BUILD)/merge.log 2>&1 \
+	  || (tail -20 $(GDS_BUILD)/merge.log; exit 1)
+	mv $(@:.gds=_part.gds) $@
+
+# The seal ring takes the die's full size, read from the DEF.
+$(GDS_BUILD)/sealed.gds: $(GDS_BUILD)/merged.gds
+	size=$$(awk '/^DIEAREA/ {print $$7 / 1000.0; exit}' $(FINAL_DEF)); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KLAYOUT_KIT)/tech/scripts/sealring.py \
+	  -rd width=$$size -rd height=$$size -rd input=$< -rd output=$(@:.gds=_part.gds) > $(GDS_BUILD)/seal.log 2>&1 \
+	  || (tail -20 $(GDS_BUILD)/seal.log; exit 1)
+	mv $(@:.gds=_part.gds) $@
+
+$(FINAL_GDS): $(GDS_BUILD)/sealed.gds flow/fill.py
+	klayout -zz -rd input=$< -rd output=$(@:.gds=_part.gds) -rd seal_ring=70 -r flow/fill.py > $(GDS_BUILD)/fill.log 2>&1 \
+	  || (tail -20 $(GDS_BUILD)/fill.log; exit 1)
+	mv $(@:.gds=_part.gds) $@
+
+flow-gds: $(FINAL_GDS)
+
+# -----------------------------------------------------------------------------
+# Hand-off views and sign-off
+# -----------------------------------------------------------------------------
+VIEWS_DIR = build/views
+
+flow-views: $(FINAL_GDS) flow/views.tcl
+	FLOW_VIEWS=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl > $(FLOW_BUILD)/views.log 2>&1 || (tail -20 $(FLOW_BUILD)/views.log; exit 1)
+	cp $(FINAL_GDS) $(VIEWS_DIR)/baghlan_chip.gds
+
+signoff: $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/full

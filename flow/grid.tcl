@@ -89,6 +89,52 @@ proc via_array {wire x0 y0 x1 y1} {
   }
 }
 
+# The straps of one supply run out to its ring across the other supply's
+# joints, so a joint keeps only the widest part of its width that stays 2 um
+# clear of the other supply's shapes on its layer.
+proc clear_joint {joint net layer side} {
+  lassign $joint x0 y0 x1 y1
+  set across [expr {$side eq "north" || $side eq "south"}]
+  set low  [expr {$across ? $x0 : $y0}]
+  set high [expr {$across ? $x1 : $y1}]
+  set gap [ord::microns_to_dbu 2.0]
+  set other [[ord::get_db_block] findNet [expr {[$net getName] eq "VSS" ? "VDD" : "VSS"}]]
+  set blocked {}
+  foreach wire [$other getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+        continue
+      }
+      if {[$box xMax] + $gap <= $x0 || [$box xMin] - $gap >= $x1 ||
+          [$box yMax] + $gap <= $y0 || [$box yMin] - $gap >= $y1} {
+        continue
+      }
+      if {$across} {
+        lappend blocked [list [expr {[$box xMin] - $gap}] [expr {[$box xMax] + $gap}]]
+      } else {
+        lappend blocked [list [expr {[$box yMin] - $gap}] [expr {[$box yMax] + $gap}]]
+      }
+    }
+  }
+  set best [list $low $low]
+  set start $low
+  foreach span [lsort -integer -index 0 $blocked] {
+    lassign $span from to
+    if {$from - $start > [lindex $best 1] - [lindex $best 0]} {
+      set best [list $start $from]
+    }
+    set start [expr {max($start, $to)}]
+  }
+  if {$high - $start > [lindex $best 1] - [lindex $best 0]} {
+    set best [list $start $high]
+  }
+  lassign $best low high
+  if {$across} {
+    return [list $low $y0 $high $y1]
+  }
+  return [list $x0 $low $x1 $high]
+}
+
 set joints 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -142,6 +188,11 @@ foreach inst [$block getInsts] {
   } else {
     set joint_layer TopMetal2
   }
+  set joint [clear_joint $joint $net $joint_layer $side]
+  lassign $joint jx0 jy0 jx1 jy1
+  lassign $landing lx0 ly0 lx1 ly1
+  set landing [list [expr {max($lx0, $jx0)}] [expr {max($ly0, $jy0)}] [expr {min($lx1, $jx1)}] \
+    [expr {min($ly1, $jy1)}]]
   set wire [odb::dbSWire_create $net ROUTED]
   odb::dbSBox_create $wire [$tech findLayer $joint_layer] {*}$joint STRIPE
   if {$ring_layer ne $joint_layer} {

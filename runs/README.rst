@@ -23,6 +23,9 @@ Repair order, repair first  7e3544d      placement  -0.384    -0.95     -       
 Placed timing               7e3544d      placement  -0.232    -0.38     -0.57 (1)  -         -    die 3055 um, 49.6%
 Frame boundaries, drops     bf601d9      bench      -         -         -          -         -    -
 Frame boundaries, flush     6184922      bench      -         -         -          -         -    -
+First layout, clock trees   6184922      hold       -0.136    -         0.030      -         -    die 3059 um
+First layout, global route  6184922      groute     -0.538    -0.68     0.051      0         -    die 3059 um
+First layout, sign-off (3)  6184922      GDS        -2.460    -18.39    -0.856     0         211  die 3059 um, 51.3%
 ==========================  ===========  =========  ========  ========  =========  ========  ===  ==================
 
 (1) SRAM input hold with ideal clocks: 415 SRAM input pins miss by up to
@@ -31,8 +34,14 @@ Frame boundaries, flush     6184922      bench      -         -         -       
 (2) The RTL of that commit with the sequencer changes that commit bf601d9 then
 recorded; the records give the time of the RTL they read.
 
+(3) The sign-off row gives sign-off's own extraction and timing, with hold at
+its worst corner; the rows above it are the flow's estimates with propagated
+clocks. Its DRC column counts the deck's markers that sign-off does not set
+aside, without the front-end rules of the extra rule set, which had not
+finished when the table was written.
+
 The records are ``first_synthesis.rst`` (First synthesis),
 ``collar_hierarchy.rst`` (BIST collars kept apart), ``repair_order.rst``
 (Repair after legalisation), ``placed_timing.rst`` (Placed timing) and
-``frame_boundaries.rst`` (Frame boundaries). The
-layout picture of the placed design is ``placed.png``.
+``frame_boundaries.rst`` (Frame boundaries) and ``first_layout.rst`` (First
+layout). The layout picture of the placed design is ``placed.png``.

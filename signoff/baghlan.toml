@@ -30,6 +30,8 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # Files
 [files]
 synth = "build/flow/orfs/results/ihp-sg13g2/baghlan/base/1_2_yosys.v"
+odb   = "build/flow/12_final.odb"
+gds   = "build/flow/baghlan_chip.gds"
 
 # Modes
 [[mode]]
@@ -60,3 +62,44 @@ reason = "the single-port SRAM's Liberty gives A_DOUT a maximum capacitance of 6
 [power]
 macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 10.74
 macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 11.19
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_pixel_input.read_binary[3]", "u_core.u_pixel_input.read_gray", "u_core.u_pixel_input.write_binary[3]", "u_core.u_pixel_input.write_gray", "u_core.u_reset_control.acknowledge", "u_core.u_reset_control.request", "u_core.u_spi_target.read_toggle", "u_core.u_spi_target.response_toggle", "u_core.u_spi_target.write_toggle"]
+reason = "Gray pointers of the pixel FIFO (the top binary bit equals the top Gray bit and synthesis merges them), the soft reset handshake and the SPI request and response toggles, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "bist"]
+reason = "the chip reset reaches only the reset synchronizers of the four domains"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_pixel_input.storage"]
+to     = ["u_core.u_pixel_input.pos_data"]
+reason = "FIFO words, read only after the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi_target.write_address", "u_core.u_spi_target.write_data"]
+reason = "held SPI write, taken by the core after the synchronized write toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi_target.read_address"]
+to     = ["u_core.u_spi_target.read_hold"]
+reason = "held SPI read address, taken by the core after the synchronized read toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi_target.read_hold"]
+to     = ["u_core.u_spi_target.shift", "u_core.u_spi_target.spi_miso"]
+reason = "held read data, loaded into the sck shift register only after the synchronized response toggle changes, eight turnaround bits after the request"
+
+# Scan added by the back end
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+stage  = "layout"
+reason = "scan chains are stitched after placement; in mission mode scan_en and test_mode are low"
