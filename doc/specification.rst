@@ -1138,9 +1138,13 @@ below. Each must be shown to fail once on a bad input.
    * - Reference model
      - The arithmetic bounds of section 2.3 hold on the densest scene and on extreme inputs.
 
-The reference model's check and the floorplan check exist so far, the latter run on the placed
-database. The scan shift, four-state reset, BIST on the netlist, current density and skew
-checks need stitched chains, clock trees or a routed design, and none of them has run yet.
+Every check exists as a make target with a bad input that it is seen to fail on. The four-state
+and BIST checks pass on the RTL and the synthesised netlist, and a stuck SRAM cell sets its
+macro's fail bit. The scan shift check passes on a netlist written from the stitched database
+of the first layout (16 chains of 534 or 535 flops). The current density check and the IR and
+current-density maps wait for the current files of a whole sign-off run, and the clock report's
+limits for skew and insertion delay are working values, since this specification gives a figure
+only for the SRAM clock lead.
 
 The sign-off command checks the testbench on the RTL and the netlists, coverage, mutants,
 equivalence, clock-domain crossings, setup and hold in every mode at the slow and fast corners,
