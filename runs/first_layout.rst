@@ -35,15 +35,15 @@ registers, so buffers were added ahead of each SRAM until it lay 0.7 ns ahead
 of the register mean, as the plan asks. The table below gives the latencies
 before and after routing (slow corner; placement estimate, then extracted).
 
-==================  =========  ==================  ==================
-Clock               Registers  Placed mean (range)  Routed mean (range)
-==================  =========  ==================  ==================
-clk                 8,311      3.63 (3.19-4.40)    2.33 (1.88-2.56)
-clk, SRAM pins      28 pins    2.92 (2.88-2.99)    1.61 (1.48-1.69)
-pclk                166        2.08 (2.03-2.64)    1.47 (1.46-1.58)
-sck                 61         1.26 (1.26-1.27)    0.90 (0.90-0.90)
-dclk_div            20         6.30 (6.21-6.50)    3.94 (3.94-3.95)
-==================  =========  ==================  ==================
+==============  =========  ===================  ===================
+Clock           Registers  Placed mean (range)  Routed mean (range)
+==============  =========  ===================  ===================
+clk             8,311      3.63 (3.19-4.40)     2.33 (1.88-2.56)
+clk, SRAM pins  28 pins    2.92 (2.88-2.99)     1.61 (1.48-1.69)
+pclk            166        2.08 (2.03-2.64)     1.47 (1.46-1.58)
+sck             61         1.26 (1.26-1.27)     0.90 (0.90-0.90)
+dclk_div        20         6.30 (6.21-6.50)     3.94 (3.94-3.95)
+==============  =========  ===================  ===================
 
 The gated branches of ``clk`` (lanes, windows, history, best and BIST) get
 trees of their own, which the builder does not balance closely against the
@@ -161,3 +161,19 @@ pins in place of one chain for two SRAMs.
 
 Not covered here: the kit's strict antenna deck on the SRAM pins (no diodes
 were placed beside them), and timing closure, which this pass did not aim at.
+
+Declarations after the run
+--------------------------
+
+The whole run ended without a verdict: it was stopped with the rest of the
+back-end work while the extra rule set was still running, after LVS had
+passed. The crossing schemes and the scan entry were then added to the
+configuration, and the checks that read them were run alone on the same
+layout (``--only crossings,equiv`` and ``--only rtl``). Crossings and
+equivalence pass, apart from their pending rows, which were then removed. The
+RTL comparison passes outputs and macro inputs, and 72 of 8,348 next states
+in the winner's right-best window still differ::
+
+    fail registers: 72 of 8348 registers' next states differ from the RTL:
+        u_core.u_matcher.u_winner.entry_index[1][0], ...
+    note: 428 registers of the RTL have no partner: u_core.u_depth_output.head[23], ...
