@@ -93,22 +93,14 @@ module accumulator_memory #(
   assign acc_din = {6{new_word}};
 
   // ---------------------------------------------------------------------------
-  // Read data, zero when the word was not read
+  // Read data
   // ---------------------------------------------------------------------------
-  logic [3:1][5:0] read_select;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_select <= '0;
-    end else begin
-      read_select <= {read_select[2:1], read_now ? (6'b000001 << macro) : 6'b000000};
-    end
-  end
-
+  // The banks' read registers hold zero after a cycle without a read, and one
+  // bank at most is read at a time.
   always_comb begin
     old_word = '0;
     for (int m = 0; m < 6; m++) begin
-      old_word = old_word | (acc_rdata[m] & {64{read_select[3][m]}});
+      old_word = old_word | acc_rdata[m];
     end
   end
 

@@ -413,7 +413,9 @@ module baghlan_core #(
   );
 
   // Accumulator banks
-  sram_512x64 u_acc0 (
+  sram_512x64 #(
+    .CLEAR_UNREAD (1'b1)
+  ) u_acc0 (
     .clk       (clk),
     .men       (acc_men[0]),
     .wen       (acc_wen[0]),
@@ -429,7 +431,9 @@ module baghlan_core #(
     .bist_din  (pair_bist_din[2])
   );
 
-  sram_512x64 u_acc1 (
+  sram_512x64 #(
+    .CLEAR_UNREAD (1'b1)
+  ) u_acc1 (
     .clk       (clk),
     .men       (acc_men[1]),
     .wen       (acc_wen[1]),
@@ -445,7 +449,9 @@ module baghlan_core #(
     .bist_din  (pair_bist_din[2])
   );
 
-  sram_512x64 u_acc2 (
+  sram_512x64 #(
+    .CLEAR_UNREAD (1'b1)
+  ) u_acc2 (
     .clk       (clk),
     .men       (acc_men[2]),
     .wen       (acc_wen[2]),
@@ -461,7 +467,9 @@ module baghlan_core #(
     .bist_din  (pair_bist_din[3])
   );
 
-  sram_512x64 u_acc3 (
+  sram_512x64 #(
+    .CLEAR_UNREAD (1'b1)
+  ) u_acc3 (
     .clk       (clk),
     .men       (acc_men[3]),
     .wen       (acc_wen[3]),
@@ -477,7 +485,9 @@ module baghlan_core #(
     .bist_din  (pair_bist_din[3])
   );
 
-  sram_512x64 u_acc4 (
+  sram_512x64 #(
+    .CLEAR_UNREAD (1'b1)
+  ) u_acc4 (
     .clk       (clk),
     .men       (acc_men[4]),
     .wen       (acc_wen[4]),
@@ -493,7 +503,9 @@ module baghlan_core #(
     .bist_din  (pair_bist_din[4])
   );
 
-  sram_512x64 u_acc5 (
+  sram_512x64 #(
+    .CLEAR_UNREAD (1'b1)
+  ) u_acc5 (
     .clk       (clk),
     .men       (acc_men[5]),
     .wen       (acc_wen[5]),

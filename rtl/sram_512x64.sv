@@ -1,7 +1,9 @@
 // -----------------------------------------------------------------------------
 // sram_512x64.sv : single-port 512x64 SRAM with read register
 // -----------------------------------------------------------------------------
-module sram_512x64 (
+module sram_512x64 #(
+  parameter bit CLEAR_UNREAD = 1'b0
+) (
   input  logic        clk,
   input  logic        men,
   input  logic        wen,
@@ -41,8 +43,17 @@ module sram_512x64 (
     .A_BIST_BM   ({64{1'b1}})
   );
 
+  // Read register
+  // With CLEAR_UNREAD the register loads zero in cycles after no read, so a
+  // bank's read data can be ORed with its neighbours' without a select.
+  logic read_done;
+
   always_ff @(posedge clk) begin
-    rdata <= dout;
+    read_done <= bist_en ? (bist_men && bist_ren) : (men && ren);
+  end
+
+  always_ff @(posedge clk) begin
+    rdata <= (CLEAR_UNREAD && !read_done) ? '0 : dout;
   end
 
 endmodule
