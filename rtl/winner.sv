@@ -138,9 +138,11 @@ module winner (
   // The 32 entries rotate one word of four per step, so the word at the head
   // always holds the entries of the word being scored. Each word goes back
   // shifted by one entry, which moves the window one column per slot.
+  // The windows are packed, which synthesis keeps as one named register per
+  // bit. As unpacked arrays they became a memory with merged words.
   logic [31:0]             entry_valid;
-  logic signed [17:0]      entry_score [32];
-  logic [4:0]              entry_index [32];
+  logic [31:0][17:0]       entry_score;
+  logic [31:0][4:0]        entry_index;
   logic                    carry_valid;
   logic signed [17:0]      carry_score;
   logic [4:0]              carry_index;
@@ -152,7 +154,7 @@ module winner (
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      if (candidate_valid[m] && (!entry_valid[m] || candidate_score[m] > entry_score[m])) begin
+      if (candidate_valid[m] && (!entry_valid[m] || candidate_score[m] > $signed(entry_score[m]))) begin
         updated_valid[m] = 1'b1;
         updated_score[m] = candidate_score[m];
         updated_index[m] = candidate_index[m];
