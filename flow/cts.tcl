@@ -31,29 +31,78 @@ estimate_parasitics -placement
 source flow/latency.tcl
 report_latencies tree
 
+# Clock fanout
+# The tree builder can leave a tree net with more than the kit's eight sinks
+# (the SPI clock's root drove 16). Such a net's loads are split by position
+# into groups of eight at most, each behind a buffer of its own.
+set split 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {[llength $loads] <= 8 || [llength $loads] > 64} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [lmap load $group {lindex $load 2}]] \
+      -buffer_name clock_split_$split -net_name clock_split_$split
+    incr split
+  }
+}
+puts "cts: $split buffers split clock nets over the fanout limit"
+
 # SRAM clock tap
 # The SRAM inputs need about 1.0 ns of hold at the slow corner, so their clock
 # pins are clocked 0.7 ns ahead of the core registers' mean. The tree builder
-# puts the SRAMs on a macro tree that comes out earlier still, so buffers are
-# added ahead of each SRAM's clock pins until it lies near that target.
+# puts the SRAMs on a macro tree that comes out earlier still. Each SRAM gets
+# a strong buffer of its own beside its clock pins, because one weak buffer
+# for two SRAMs gave 1.3 ns of slew there, which doubles the SRAM's hold time.
+# Delay cells and buffers ahead of it then bring the pins near the target.
 set sram_lead 0.7
+
+# insert_buffer appends a number to the names it is given, so a new stage is
+# found as the driver of the pin that it feeds.
+proc tap_input {load} {
+  set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+  return [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+}
+
 set target [expr {[mean [dict get [register_latencies] clk]] - $sram_lead}]
 set taps 0
-set leaf_nets [lsort -unique [lmap pin [sram_clock_pins] {get_full_name [get_nets -of_objects $pin]}]]
-foreach leaf $leaf_nets {
-  set pins [get_pins -of_objects [get_nets $leaf] -filter "lib_pin_name =~ *CLK && direction == input"]
-  set pins [lsearch -all -inline -glob [lmap pin $pins {get_full_name $pin}] *.u_macro/*]
-  set net $leaf
+foreach sram [get_cells -filter "is_memory" *] {
+  set pins [get_pins -of_objects $sram -filter "lib_pin_name =~ *CLK && direction == input"]
+  set net [get_nets -of_objects [lindex $pins 0]]
+  foreach pin [lrange $pins 1 end] {
+    set other [get_nets -of_objects $pin]
+    if {[get_full_name $other] ne [get_full_name $net]} {
+      disconnect_pin $other $pin
+      connect_pin $net $pin
+    }
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $pins \
+    -buffer_name sram_tap_$taps -net_name sram_clock_$taps
+  set stage_input [tap_input [lindex $pins 0]]
+  incr taps
   for {set stage 0} {$stage < 12} {incr stage} {
-    set arrival [mean [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
-    if {$arrival > $target - 0.08} {
+    set gap [expr {$target - [mean [lmap pin $pins {get_property $pin arrival_max_rise}]]}]
+    if {$gap < 0.08} {
       break
     }
-    insert_buffer -buffer_cell sg13g2_buf_2 -net $net -load_pins [get_pins $pins] \
-      -buffer_name sram_tap_$taps -net_name sram_clock_$taps
-    set net [get_nets -of_objects [get_pins [lindex $pins 0]]]
+    set cell [expr {$gap > 0.4 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+    insert_buffer -buffer_cell $cell -load_pins $stage_input -buffer_name sram_tap_$taps -net_name sram_clock_$taps
+    set stage_input [tap_input $stage_input]
     incr taps
-    estimate_parasitics -placement
   }
 }
 puts [format "cts: SRAM tap target %.3f ns, %d buffers added" $target $taps]

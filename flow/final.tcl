@@ -2,7 +2,7 @@
 # final.tcl : final database, DEF, netlist and routed timing
 # -----------------------------------------------------------------------------
 source flow/common.tcl
-load_stage 11_routed.odb
+load_stage 12_eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
@@ -12,7 +12,7 @@ file mkdir $build_dir/final
 
 # The database and DEF are written before extraction, which drops the
 # router's patches.
-write_db $build_dir/12_final.odb
+write_db $build_dir/13_final.odb
 write_def $build_dir/final/baghlan_chip.def
 write_verilog $build_dir/final.v
 

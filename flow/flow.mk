@@ -23,6 +23,17 @@ OPENROAD = FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_NETLIST=$(
 .PHONY: flow-synth flow-floorplan flow-place flow-timing flow-ci flow-check flow-check-global \
   flow-check-bad flow-picture flow-clean
 
+# Content stamps
+# A stage is redone when the content of a committed input changes, not its
+# date, so a build folder kept from an earlier checkout stays valid. Each
+# stamp holds a file's checksum and is rewritten only when that changes.
+STAMPS  = $(FLOW_BUILD)/stamps
+stamped = $(patsubst %,$(STAMPS)/%.sum,$(1))
+
+.PHONY: FORCE
+$(STAMPS)/%.sum: % FORCE
+	@mkdir -p $(@D); sha256sum $< > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Views
 # The kit's 1P SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a
 # library whose unit is the pF, which stops repair_design (RSZ-0169). The flow
@@ -43,39 +54,40 @@ $(FLOW_BUILD)/kit_stubs.v:
 	  read_verilog -lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v; \
 	  write_verilog -blackboxes $@"
 
-$(FLOW_NETLIST): $(FLOW_BUILD)/kit_stubs.v flow/config.mk flow/synth_macros.tcl $(FLOW_SOURCES) $(wildcard design.json)
+$(FLOW_NETLIST): $(FLOW_BUILD)/kit_stubs.v $(call stamped,design.json flow/config.mk flow/synth_macros.tcl $(FLOW_SOURCES))
+	rm -f $(FLOW_RESULTS)/1_*
 	$(ORFS) $(CURDIR)/$@ > $(FLOW_BUILD)/synth.log 2>&1 || (tail -20 $(FLOW_BUILD)/synth.log; exit 1)
 
 flow-synth: $(FLOW_NETLIST)
 
 # Stages
-$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_NETLIST) $(FLOW_BUILD)/views/$(SRAM_1P_LIB) flow/floorplan.tcl flow/common.tcl $(FLOW_CONSTRAINTS)
+$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_NETLIST) $(FLOW_BUILD)/views/$(SRAM_1P_LIB) $(call stamped,flow/floorplan.tcl flow/common.tcl $(FLOW_CONSTRAINTS))
 	$(OPENROAD) flow/floorplan.tcl > $(FLOW_BUILD)/1_floorplan.log 2>&1 || (tail -20 $(FLOW_BUILD)/1_floorplan.log; exit 1)
 
-$(FLOW_BUILD)/2_macros.odb: $(FLOW_BUILD)/1_floorplan.odb flow/macros.tcl
+$(FLOW_BUILD)/2_macros.odb: $(FLOW_BUILD)/1_floorplan.odb $(call stamped,flow/macros.tcl)
 	$(OPENROAD) flow/macros.tcl > $(FLOW_BUILD)/2_macros.log 2>&1 || (tail -20 $(FLOW_BUILD)/2_macros.log; exit 1)
 
-$(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/2_macros.odb flow/scan.tcl
+$(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/2_macros.odb $(call stamped,flow/scan.tcl)
 	$(OPENROAD) flow/scan.tcl > $(FLOW_BUILD)/3_scan.log 2>&1 || (tail -20 $(FLOW_BUILD)/3_scan.log; exit 1)
 
-$(FLOW_BUILD)/4_grid.odb: $(FLOW_BUILD)/3_scan.odb flow/grid.tcl
+$(FLOW_BUILD)/4_grid.odb: $(FLOW_BUILD)/3_scan.odb $(call stamped,flow/grid.tcl)
 	$(OPENROAD) flow/grid.tcl > $(FLOW_BUILD)/4_grid.log 2>&1 || (tail -20 $(FLOW_BUILD)/4_grid.log; exit 1)
 
-$(FLOW_BUILD)/5_global.odb: $(FLOW_BUILD)/4_grid.odb flow/global_place.tcl
+$(FLOW_BUILD)/5_global.odb: $(FLOW_BUILD)/4_grid.odb $(call stamped,flow/global_place.tcl)
 	$(OPENROAD) flow/global_place.tcl > $(FLOW_BUILD)/5_global.log 2>&1 || (tail -20 $(FLOW_BUILD)/5_global.log; exit 1)
 
-$(FLOW_BUILD)/6_placed.odb: $(FLOW_BUILD)/5_global.odb flow/detail_place.tcl
+$(FLOW_BUILD)/6_placed.odb: $(FLOW_BUILD)/5_global.odb $(call stamped,flow/detail_place.tcl)
 	$(OPENROAD) flow/detail_place.tcl > $(FLOW_BUILD)/6_placed.log 2>&1 || (tail -20 $(FLOW_BUILD)/6_placed.log; exit 1)
 
 flow-floorplan: $(FLOW_BUILD)/4_grid.odb
 flow-place: $(FLOW_BUILD)/6_placed.odb
 
 # Reports and checks
-flow-timing: $(FLOW_BUILD)/6_placed.odb flow/timing.tcl
+flow-timing: $(FLOW_BUILD)/6_placed.odb $(call stamped,flow/timing.tcl)
 	$(OPENROAD) flow/timing.tcl 2>&1 | tee $(FLOW_BUILD)/timing.log
 
 # CI runs the flow through global placement and audits it in every mode.
-flow-ci: $(FLOW_BUILD)/5_global.odb flow/audit.tcl
+flow-ci: $(FLOW_BUILD)/5_global.odb $(call stamped,flow/audit.tcl)
 	failed=0; \
 	for mode in func shift bist; do \
 	  FLOW_ODB=5_global.odb FLOW_MODE=$$mode $(OPENROAD) flow/audit.tcl > $(FLOW_BUILD)/audit_$$mode.log 2>&1 \
@@ -93,7 +105,7 @@ flow-check-global: $(FLOW_BUILD)/5_global.odb
 # The check must fail on a database with known faults, each of them reported.
 FLOORPLAN_CASE = tests/cases/floorplan
 
-flow-check-bad: $(FLOW_BUILD)/5_global.odb $(FLOORPLAN_CASE)/bad_floorplan.tcl $(FLOORPLAN_CASE)/expected.txt
+flow-check-bad: $(FLOW_BUILD)/5_global.odb $(call stamped,$(FLOORPLAN_CASE)/bad_floorplan.tcl $(FLOORPLAN_CASE)/expected.txt)
 	FLOORPLAN_GOOD=$(FLOW_BUILD)/5_global.odb FLOORPLAN_BAD=$(FLOW_BUILD)/bad_floorplan.odb \
 	  openroad -exit -no_init -no_splash $(FLOORPLAN_CASE)/bad_floorplan.tcl > $(FLOW_BUILD)/bad_floorplan.log 2>&1
 	if scripts/check_floorplan $(FLOW_BUILD)/bad_floorplan.odb > $(FLOW_BUILD)/check_bad.log 2>&1; then \
@@ -103,7 +115,7 @@ flow-check-bad: $(FLOW_BUILD)/5_global.odb $(FLOORPLAN_CASE)/bad_floorplan.tcl $
 	done < $(FLOORPLAN_CASE)/expected.txt
 	echo "check_floorplan failed on the faulty database as expected"
 
-flow-picture: $(FLOW_BUILD)/6_placed.odb flow/picture.tcl flow/picture.py
+flow-picture: $(FLOW_BUILD)/6_placed.odb $(call stamped,flow/picture.tcl flow/picture.py)
 	FLOW_ODB=6_placed.odb FLOW_SHAPES=$(FLOW_BUILD)/placed_shapes.txt $(OPENROAD) flow/picture.tcl \
 	  > $(FLOW_BUILD)/picture.log 2>&1
 	klayout -zz -rd shapes_file=$(FLOW_BUILD)/placed_shapes.txt -rd png_file=runs/placed.png -r flow/picture.py \
@@ -115,21 +127,21 @@ flow-clean:
 # -----------------------------------------------------------------------------
 # Back end
 # -----------------------------------------------------------------------------
-.PHONY: flow-stitch flow-cts flow-global-route flow-route flow-final flow-gds flow-views signoff
+.PHONY: flow-stitch flow-cts flow-global-route flow-route flow-eco flow-final flow-gds flow-views signoff
 
-$(FLOW_BUILD)/7_stitched.odb: $(FLOW_BUILD)/6_placed.odb flow/stitch.tcl
+$(FLOW_BUILD)/7_stitched.odb: $(FLOW_BUILD)/6_placed.odb $(call stamped,flow/stitch.tcl)
 	$(OPENROAD) flow/stitch.tcl > $(FLOW_BUILD)/7_stitched.log 2>&1 || (tail -20 $(FLOW_BUILD)/7_stitched.log; exit 1)
 
 flow-stitch: $(FLOW_BUILD)/7_stitched.odb
 
-$(FLOW_BUILD)/8_cts.odb: $(FLOW_BUILD)/7_stitched.odb flow/cts.tcl $(FLOW_CONSTRAINTS)
+$(FLOW_BUILD)/8_cts.odb: $(FLOW_BUILD)/7_stitched.odb $(call stamped,flow/cts.tcl $(FLOW_CONSTRAINTS))
 	$(OPENROAD) flow/cts.tcl > $(FLOW_BUILD)/8_cts.log 2>&1 || (tail -20 $(FLOW_BUILD)/8_cts.log; exit 1)
 
 # Hold is repaired in mission mode at the slow and the fast corner, then in
 # shift mode at both, one session each.
 HOLD_STEPS = func:slow func:fast shift:slow shift:fast
 
-$(FLOW_BUILD)/9_hold.odb: $(FLOW_BUILD)/8_cts.odb $(FLOW_BUILD)/views/$(SRAM_1P_FAST_LIB) flow/hold.tcl
+$(FLOW_BUILD)/9_hold.odb: $(FLOW_BUILD)/8_cts.odb $(FLOW_BUILD)/views/$(SRAM_1P_FAST_LIB) $(call stamped,flow/hold.tcl)
 	rm -f $(FLOW_BUILD)/9_hold.log
 	from=8_cts.odb; step=0; \
 	for hold in $(HOLD_STEPS); do \
@@ -142,19 +154,34 @@ $(FLOW_BUILD)/9_hold.odb: $(FLOW_BUILD)/8_cts.odb $(FLOW_BUILD)/views/$(SRAM_1P_
 
 flow-cts: $(FLOW_BUILD)/9_hold.odb
 
-$(FLOW_BUILD)/10_global_route.odb: $(FLOW_BUILD)/9_hold.odb flow/global_route.tcl
+$(FLOW_BUILD)/10_global_route.odb: $(FLOW_BUILD)/9_hold.odb $(call stamped,flow/global_route.tcl)
 	$(OPENROAD) flow/global_route.tcl > $(FLOW_BUILD)/10_global_route.log 2>&1 || (tail -20 $(FLOW_BUILD)/10_global_route.log; exit 1)
 
-$(FLOW_BUILD)/11_routed.odb: $(FLOW_BUILD)/10_global_route.odb flow/route.tcl
+$(FLOW_BUILD)/11_routed.odb: $(FLOW_BUILD)/10_global_route.odb $(call stamped,flow/route.tcl)
 	$(OPENROAD) flow/route.tcl > $(FLOW_BUILD)/11_routed.log 2>&1 || (tail -20 $(FLOW_BUILD)/11_routed.log; exit 1)
 
 flow-global-route: $(FLOW_BUILD)/10_global_route.odb
 flow-route: $(FLOW_BUILD)/11_routed.odb
 
-$(FLOW_BUILD)/12_final.odb: $(FLOW_BUILD)/11_routed.odb flow/final.tcl
-	$(OPENROAD) flow/final.tcl > $(FLOW_BUILD)/12_final.log 2>&1 || (tail -20 $(FLOW_BUILD)/12_final.log; exit 1)
+# ECO
+# Sign-off extracts the routed database, and the repair reads that slow-corner
+# extraction, because the flow's own parasitics underrated the long nets by
+# up to 2 ns of delay on the first layout.
+ECO_PARASITICS = $(FLOW_BUILD)/eco_parasitics
+ECO_CORNER     = slow_1p08V_125C
 
-flow-final: $(FLOW_BUILD)/12_final.odb
+$(FLOW_BUILD)/12_eco.odb: $(FLOW_BUILD)/11_routed.odb $(call stamped,flow/eco.tcl)
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D flow=$(FLOW_BUILD) -D layout=11_routed -j $(FLOW_THREADS) --out $(ECO_PARASITICS) \
+	  > $(FLOW_BUILD)/12_eco_parasitics.log 2>&1 || (tail -20 $(FLOW_BUILD)/12_eco_parasitics.log; exit 1)
+	FLOW_FROM=11_routed.odb FLOW_TO=12_eco.odb FLOW_SPEF=$(ECO_PARASITICS)/parasitics/$(ECO_CORNER).spef \
+	  $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/12_eco.log 2>&1 || (tail -20 $(FLOW_BUILD)/12_eco.log; exit 1)
+
+flow-eco: $(FLOW_BUILD)/12_eco.odb
+
+$(FLOW_BUILD)/13_final.odb: $(FLOW_BUILD)/12_eco.odb $(call stamped,flow/final.tcl)
+	$(OPENROAD) flow/final.tcl > $(FLOW_BUILD)/13_final.log 2>&1 || (tail -20 $(FLOW_BUILD)/13_final.log; exit 1)
+
+flow-final: $(FLOW_BUILD)/13_final.odb
 
 # -----------------------------------------------------------------------------
 # GDS
@@ -172,7 +199,7 @@ GDS_LEFS    = $(KIT_VIEWS)/lef/sg13g2_tech.lef $(KIT_VIEWS)/lef/sg13g2_stdcell.l
 GDS_CELLS   = $(KIT_VIEWS)/gds/sg13g2_stdcell.gds $(KIT_VIEWS)/gds/sg13g2_io.gds $(KIT_VIEWS)/gds/bondpad_70x70.gds \
               $(KIT_VIEWS)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(SRAM_2P_VIEW)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
 
-$(FINAL_DEF): $(FLOW_BUILD)/12_final.odb
+$(FINAL_DEF): $(FLOW_BUILD)/13_final.odb
 
 $(GDS_BUILD)/klayout.lyt: $(KIT_VIEWS)/sg13g2.lyt
 	mkdir -p $(GDS_BUILD)
@@ -196,7 +223,7 @@ $(GDS_BUILD)/sealed.gds: $(GDS_BUILD)/merged.gds
 	  || (tail -20 $(GDS_BUILD)/seal.log; exit 1)
 	mv $(@:.gds=_part.gds) $@
 
-$(FINAL_GDS): $(GDS_BUILD)/sealed.gds flow/fill.py
+$(FINAL_GDS): $(GDS_BUILD)/sealed.gds $(call stamped,flow/fill.py)
 	klayout -zz -rd input=$< -rd output=$(@:.gds=_part.gds) -rd seal_ring=70 -r flow/fill.py > $(GDS_BUILD)/fill.log 2>&1 \
 	  || (tail -20 $(GDS_BUILD)/fill.log; exit 1)
 	mv $(@:.gds=_part.gds) $@
@@ -208,7 +235,7 @@ flow-gds: $(FINAL_GDS)
 # -----------------------------------------------------------------------------
 VIEWS_DIR = build/views
 
-flow-views: $(FINAL_GDS) flow/views.tcl
+flow-views: $(FINAL_GDS) $(call stamped,flow/views.tcl)
 	FLOW_VIEWS=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl > $(FLOW_BUILD)/views.log 2>&1 || (tail -20 $(FLOW_BUILD)/views.log; exit 1)
 	cp $(FINAL_GDS) $(VIEWS_DIR)/baghlan_chip.gds
 

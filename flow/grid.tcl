@@ -79,14 +79,91 @@ proc ring_segment {net side} {
   return $best
 }
 
-proc via_array {wire x0 y0 x1 y1} {
-  set pitch [ord::microns_to_dbu 2.4]
-  set margin [ord::microns_to_dbu 1.2]
-  for {set x [expr {$x0 + $margin}]} {$x <= $x1 - $margin} {incr x $pitch} {
-    for {set y [expr {$y0 + $margin}]} {$y <= $y1 - $margin} {incr y $pitch} {
-      odb::dbSBox_create $wire $::top_via $x $y STRIPE
+# TopVia2 cuts of a net
+proc top_via_cuts {net} {
+  set cuts {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {[[$via getTopLayer] getName] ne "TopMetal2"} {
+        continue
+      }
+      lassign [$box getViaXY] x y
+      foreach shape [$via getBoxes] {
+        if {[[$shape getTechLayer] getName] eq "TopVia2"} {
+          lappend cuts [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
+            [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]]
+        }
+      }
     }
   }
+  return $cuts
+}
+
+# Row start on the TopVia2 pitch
+proc first_cut {low high reference} {
+  set cut [ord::microns_to_dbu 0.9]
+  set pitch [ord::microns_to_dbu 1.96]
+  if {$reference ne ""} {
+    return [expr {$reference - ($reference - $low) / $pitch * $pitch}]
+  }
+  set count [expr {($high - $low - $cut) / $pitch + 1}]
+  set start [expr {$low + ($high - $low - $cut - ($count - 1) * $pitch) / 2}]
+  set grid [$::tech getManufacturingGrid]
+  return [expr {$start / $grid * $grid}]
+}
+
+# pdngen has already put TopVia2 arrays where the straps cross the ring, and
+# cuts laid over them merge or stand closer than 1.06 um (TV2.a, TV2.b). The
+# joint's cuts are kept in step with the cuts found there, and a site too
+# close to one of them is skipped.
+proc via_array {wire x0 y0 x1 y1} {
+  set cut [ord::microns_to_dbu 0.9]
+  set pitch [ord::microns_to_dbu 1.96]
+  set space [expr {$pitch - $cut}]
+  set enclosure [ord::microns_to_dbu 0.5]
+  set left   [expr {$x0 + $enclosure}]
+  set bottom [expr {$y0 + $enclosure}]
+  set right  [expr {$x1 - $enclosure}]
+  set top    [expr {$y1 - $enclosure}]
+  set net [[$wire getNet] getName]
+
+  set near {}
+  foreach box $::cuts($net) {
+    lassign $box cx0 cy0 cx1 cy1
+    if {$cx1 + $space > $left && $cx0 - $space < $right && $cy1 + $space > $bottom && $cy0 - $space < $top} {
+      lappend near $box
+    }
+  }
+  lassign [lindex $near 0] reference_x reference_y
+
+  set placed 0
+  for {set x [first_cut $left $right $reference_x]} {$x + $cut <= $right} {incr x $pitch} {
+    for {set y [first_cut $bottom $top $reference_y]} {$y + $cut <= $top} {incr y $pitch} {
+      set free 1
+      foreach box $near {
+        lassign $box cx0 cy0 cx1 cy1
+        set dx [expr {max(0, $cx0 - $x - $cut, $x - $cx1)}]
+        set dy [expr {max(0, $cy0 - $y - $cut, $y - $cy1)}]
+        if {$dx * $dx + $dy * $dy < $space * $space} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        odb::dbSBox_create $wire $::top_via [expr {$x + $cut / 2}] [expr {$y + $cut / 2}] STRIPE
+        lappend ::cuts($net) [list $x $y [expr {$x + $cut}] [expr {$y + $cut}]]
+        incr placed
+      }
+    }
+  }
+  return $placed
 }
 
 # The straps of one supply run out to its ring across the other supply's
@@ -135,7 +212,10 @@ proc clear_joint {joint net layer side} {
   return [list $x0 $low $x1 $high]
 }
 
+set cuts(VDD) [top_via_cuts [$block findNet VDD]]
+set cuts(VSS) [top_via_cuts [$block findNet VSS]]
 set joints 0
+set vias 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq "sg13g2_IOPadVdd"} {
@@ -197,15 +277,15 @@ foreach inst [$block getInsts] {
   odb::dbSBox_create $wire [$tech findLayer $joint_layer] {*}$joint STRIPE
   if {$ring_layer ne $joint_layer} {
     lassign $joint jx0 jy0 jx1 jy1
-    via_array $wire [expr {max($jx0, $rx0)}] [expr {max($jy0, $ry0)}] [expr {min($jx1, $rx1)}] \
-      [expr {min($jy1, $ry1)}]
+    incr vias [via_array $wire [expr {max($jx0, $rx0)}] [expr {max($jy0, $ry0)}] [expr {min($jx1, $rx1)}] \
+      [expr {min($jy1, $ry1)}]]
   }
   if {[$net getName] eq "VSS" && $joint_layer eq "TopMetal2"} {
-    via_array $wire {*}$landing
+    incr vias [via_array $wire {*}$landing]
   }
   incr joints
 }
-puts "grid: $joints pad joints"
+puts "grid: $joints pad joints, $vias joint vias"
 global_connect
 
 write_db $build_dir/4_grid.odb

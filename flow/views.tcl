@@ -2,7 +2,7 @@
 # views.tcl : hand-off views of the final layout
 # -----------------------------------------------------------------------------
 source flow/common.tcl
-load_stage 12_final.odb
+load_stage 13_final.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set views_dir $::env(FLOW_VIEWS)

@@ -4,6 +4,12 @@
 include = "signoff/baghlan.limits.toml"
 design  = "design.json"
 
+# The layout that is judged: the flow's build folder and the stage's database
+# (13_final at sign-off)
+[vars]
+flow   = "build/flow"
+layout = "13_final"
+
 # Corners
 [[corner]]
 name      = "slow_1p08V_125C"
@@ -29,9 +35,9 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 # Files
 [files]
-synth = "build/flow/orfs/results/ihp-sg13g2/baghlan/base/1_2_yosys.v"
-odb   = "build/flow/12_final.odb"
-gds   = "build/flow/baghlan_chip.gds"
+synth = "${flow}/orfs/results/ihp-sg13g2/baghlan/base/1_2_yosys.v"
+odb   = "${flow}/${layout}.odb"
+gds   = "${flow}/baghlan_chip.gds"
 
 # Modes
 [[mode]]
@@ -103,3 +109,10 @@ reason = "held read data, loaded into the sck shift register only after the sync
 hold   = { scan_en = 0, test_mode = 0 }
 stage  = "layout"
 reason = "scan chains are stitched after placement; in mission mode scan_en and test_mode are low"
+
+# Decks
+# The deck's extra rule set runs on one core and had not finished after an
+# hour on this 3 mm die. Above 10,000 cells a release leaves it out, and so
+# does every run here; the run prints that it was left out.
+[decks]
+extra_rules = false
