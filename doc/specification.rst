@@ -439,7 +439,9 @@ reach this case, and no testbench run covers it.
 All twelve macros are kit macros, instantiated only in the wrappers ``sram_512x64`` and
 ``sram_2p_512x32``. A_DLY and B_DLY are tied high, the bit masks are tied to all ones and
 A_BIST_CLK is tied to A_CLK. Each wrapper registers the macro's output at the pins, so the data
-of a read issued at edge t is valid after edge t+1. The instances are listed below.
+of a read issued at edge t is valid after edge t+1. The accumulator banks' read registers load
+zero after a cycle without a read, functional or BIST, so the matcher ORs the six banks' read
+data with no select. The instances are listed below.
 
 .. list-table::
    :header-rows: 1

@@ -239,5 +239,10 @@ flow-views: $(FINAL_GDS) $(call stamped,flow/views.tcl)
 	FLOW_VIEWS=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl > $(FLOW_BUILD)/views.log 2>&1 || (tail -20 $(FLOW_BUILD)/views.log; exit 1)
 	cp $(FINAL_GDS) $(VIEWS_DIR)/baghlan_chip.gds
 
+# The whole sign-off, then the project's own checks on its results. Both run
+# to the end, and the target fails if either failed.
 signoff: $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/full
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory -k checks supply-maps || status=1; \
+	exit $$status

@@ -124,6 +124,44 @@ foreach unit $units {
 }
 lappend chains $band
 
+# Clock boundaries in a chain
+# A chain link between two clocks that mission mode does not relate (pclk,
+# sck and the divided depth clock) is still timed there, because the scan
+# data pin's checks do not depend on scan_en, and such a link left a hold
+# miss of 4.6 ns between sck and dclk_div that no delay could mend. Where a
+# unit would follow one of another such clock, the next unit of clk is moved
+# in between. Links to and from clk are bounded by the crossing constraints.
+proc unit_clock {members} {
+  return [dict get $::domain [string map {\\ ""} [[lindex $members 0] getName]]]
+}
+
+proc clocks_clash {from to} {
+  return [expr {$from ne $to && $from ni {clk none} && $to ni {clk none}}]
+}
+
+proc separate_clocks {sequence} {
+  for {set k 0} {$k < [llength $sequence] - 1} {incr k} {
+    set from [unit_clock [lrange [lindex $sequence $k] end end]]
+    set to [unit_clock [lindex $sequence $k+1]]
+    if {![clocks_clash $from $to]} {
+      continue
+    }
+    for {set m [expr {$k + 2}]} {$m < [llength $sequence]} {incr m} {
+      set unit [lindex $sequence $m]
+      if {[unit_clock $unit] eq "clk" && [unit_clock [lrange $unit end end]] eq "clk"} {
+        break
+      }
+    }
+    if {$m == [llength $sequence]} {
+      error "stitch: no clk unit left to part $from from $to"
+    }
+    set sequence [linsert [lreplace $sequence $m $m] [expr {$k + 1}] $unit]
+    incr ::separated
+  }
+  return $sequence
+}
+
+set separated 0
 set orders {}
 set chain 0
 foreach band $chains {
@@ -134,19 +172,21 @@ foreach band $chains {
     set along [expr {$strip % 2 ? -$y : $y}]
     lappend keyed [list $strip $along $members]
   }
-  set order {}
+  set sequence {}
   foreach unit [lindex $heads $chain] {
-    lappend order {*}[lindex $unit 2]
+    lappend sequence [lindex $unit 2]
   }
   foreach unit [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend order {*}[lindex $unit 2]
+    lappend sequence [lindex $unit 2]
   }
-  lappend orders $order
+  lappend orders [concat {*}[separate_clocks $sequence]]
   incr chain
 }
 
 # Connections
 # The supply nets are dont_touch, which would stop the removal of a tie cell.
+puts "stitch: $separated units moved to part unrelated clocks"
+
 set tie_cells 0
 set supplies [list [$block findNet VDD] [$block findNet VSS]]
 foreach net $supplies {

@@ -9,10 +9,11 @@ CHECK_CASES    = tests/cases
 SYNTH_NETLIST ?= $(FLOW_BUILD)/orfs/results/ihp-sg13g2/baghlan/base/1_2_yosys.v
 FINAL_NETLIST ?= $(FLOW_BUILD)/final.v
 SCAN_CHAINS   ?= $(FLOW_BUILD)/scan_chains.txt
-CLOCK_DB      ?= $(FLOW_BUILD)/9_hold.odb
-CLOCK_SPEF    ?=
+SIGNOFF_RUN   ?= build/signoff/full
+CLOCK_DB      ?= $(FLOW_BUILD)/13_final.odb
+CLOCK_SPEF    ?= $(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef
 PLACED_DB     ?= $(FLOW_BUILD)/6_placed.odb
-IR_RUN        ?= build/signoff/ir
+IR_RUN        ?= $(SIGNOFF_RUN)
 
 .PHONY: checks checks-bad check-four-state check-four-state-bad check-bist-netlist check-bist-final \
   check-bist-netlist-bad check-scan-shift check-scan-shift-bad check-current-density \
