@@ -2,26 +2,30 @@
 # eco.tcl : repair on sign-off's extracted parasitics
 # -----------------------------------------------------------------------------
 source flow/common.tcl
-load_stage $::env(FLOW_FROM)
+set step $::env(FLOW_ECO_STEP)
+set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
+if {$step eq "setup"} {
+  load_stage $::env(FLOW_FROM) both
+} else {
+  if {$corner eq "fast"} {
+    set liberty_files $fast_liberty_files
+  }
+  load_stage $::env(FLOW_FROM)
+}
 foreach net {VDD VSS} {
   [[ord::get_db_block] findNet $net] setDoNotTouch 0
 }
 set ::clock_tree_built 1
 read_sdc $sdc_file
-
-# Sign-off parasitics
-# The routed nets carry the parasitics that sign-off extracted from this
-# database. Nets that the repair adds or changes are estimated from their
-# global routes.
-read_spef $::env(FLOW_SPEF)
-puts "eco: before repair"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-# Snapshot
 set block [ord::get_db_block]
+
+proc report_state {stage} {
+  puts "eco: $stage"
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
+  report_worst_slack -min -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
 
 proc cell_places {block} {
   set places [dict create]
@@ -44,67 +48,149 @@ proc net_pins {block} {
   return $pins
 }
 
-set places_before [cell_places $block]
-set pins_before [net_pins $block]
-
-# Repair
-# Slew and capacitance are repaired with the test controls free, as in every
-# earlier stage, and setup with mission mode set.
-remove_fillers
-global_route -start_incremental
-set test_controls [get_ports {test_mode scan_en}]
-unset_case_analysis $test_controls
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 $test_controls
-repair_timing -setup -setup_margin 0.10 -max_passes 10
-detailed_placement
-
-# Touched nets
 # A net loses its detailed wires where its pins changed or one of its cells
 # was added, moved or resized, so that the router connects it afresh.
-set places_after [cell_places $block]
-set touched {}
-dict for {name pins} [net_pins $block] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    dict set touched $name 1
-    continue
-  }
-  foreach pin $pins {
-    set cell [lindex $pin 0]
-    if {![dict exists $places_before $cell] || [dict get $places_before $cell] ne [dict get $places_after $cell]} {
+proc remove_touched_wires {block places_before pins_before} {
+  set places_after [cell_places $block]
+  set touched {}
+  dict for {name pins} [net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
       dict set touched $name 1
-      break
+      continue
+    }
+    foreach pin $pins {
+      set cell [lindex $pin 0]
+      if {![dict exists $places_before $cell] || [dict get $places_before $cell] ne [dict get $places_after $cell]} {
+        dict set touched $name 1
+        break
+      }
     }
   }
-}
-set rewired 0
-foreach name [dict keys $touched] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rewired
+  set removed 0
+  foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
   }
+  puts "eco: [dict size $touched] nets touched, $removed wires removed"
 }
-puts "eco: [dict size $touched] nets touched, $rewired wires removed"
-global_route -end_incremental -congestion_report_file $build_dir/12_eco_congestion.rpt
 
-# Routing
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fill_cells
-global_connect
-set route_options [list -output_drc $build_dir/12_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_options
-if {[check_antennas] > 0} {
+# -----------------------------------------------------------------------------
+# Repair steps
+# -----------------------------------------------------------------------------
+# The routed nets carry the parasitics that sign-off extracted from the routed
+# database. Nets that an earlier step added or changed are estimated.
+if {$step ne "route"} {
+  if {$step eq "setup"} {
+    read_spef -corner slow $::env(FLOW_SPEF_SLOW)
+    read_spef -corner fast $::env(FLOW_SPEF_FAST)
+  } else {
+    read_spef $::env(FLOW_SPEF_[string toupper $corner])
+  }
+  report_state "$step, $corner, before repair"
+  set places_before [cell_places $block]
+  set pins_before [net_pins $block]
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 3
+  global_route -start_incremental
+}
+
+if {$step eq "setup"} {
+  # Hold delay cells on setup paths
+  # Hold repair before routing left delay cells on paths that now miss setup,
+  # where the routed clocks give the hold check room to spare. Such a cell
+  # becomes a plain buffer, and is put back where the worst hold slack
+  # through it would fall below 0.05 ns.
+  set delay_cells {}
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0.0 -group_path_count 2000] {
+    foreach point [get_property $path points] {
+      set cell [lindex [get_cells -quiet -of_objects [get_property $point pin]] 0]
+      if {[catch {get_property $cell ref_name} master]} {
+        continue
+      }
+      set name [get_full_name $cell]
+      if {[string match sg13g2_dlygate* $master] && [string match hold* $name]} {
+        dict set delay_cells $name $master
+      }
+    }
+  }
+  set trimmed 0
+  dict for {name master} $delay_cells {
+    set output [get_pins $name/X]
+    if {[get_property $output slack_min] < 0.6} {
+      continue
+    }
+    replace_cell $name sg13g2_buf_1
+    if {[get_property $output slack_min] < 0.05} {
+      replace_cell $name $master
+    } else {
+      incr trimmed
+    }
+  }
+  puts "eco: [dict size $delay_cells] hold delay cells on failing setup paths, $trimmed made buffers"
+
+  # Clock leaf slew
+  # Some tree nets reach registers 500 um away, with 0.25 pF of wire on a
+  # single buffer. Their far loads get a buffer of their own.
+  set far_loads {}
+  set far_nets {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*" *] \
+      -filter "lib_pin_name == CLK"] {
+    if {[get_property $pin slew_max] > 0.18} {
+      set net [get_nets -of_objects $pin]
+      dict set far_nets [get_full_name $net] $net
+      dict lappend far_loads [get_full_name $net] $pin
+    }
+  }
+  dict for {name pins} $far_loads {
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [dict get $far_nets $name] -load_pins $pins \
+      -buffer_name clock_leaf -net_name clock_leaf
+  }
+  puts "eco: [dict size $far_loads] clock nets with slow far loads buffered"
+
+  # Slew, capacitance and setup
+  # Slew and capacitance are repaired with the test controls free, as in
+  # every earlier stage, and setup with mission mode set.
+  set test_controls [get_ports {test_mode scan_en}]
+  unset_case_analysis $test_controls
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 $test_controls
+  repair_timing -setup -setup_margin 0.10 -max_passes 10
+}
+
+if {$step eq "hold"} {
+  repair_timing -hold -hold_margin 0.05
+}
+
+if {$step ne "route"} {
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/12_eco_congestion.rpt
+  remove_touched_wires $block $places_before $pins_before
+  report_state "$step, $corner, after repair"
+}
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+if {$step eq "route"} {
+  set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   filler_placement $fill_cells
   global_connect
+  set route_options [list -output_drc $build_dir/12_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
   detailed_route {*}$route_options
-  check_antennas
+  if {[check_antennas] > 0} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 3
+    filler_placement $fill_cells
+    global_connect
+    detailed_route {*}$route_options
+    check_antennas
+  }
+  if {![design_is_routed]} {
+    error "eco: nets left unrouted"
+  }
+  check_placement -verbose
 }
-if {![design_is_routed]} {
-  error "eco: nets left unrouted"
-}
-check_placement -verbose
 
 write_db $build_dir/$::env(FLOW_TO)

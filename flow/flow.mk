@@ -164,17 +164,34 @@ flow-global-route: $(FLOW_BUILD)/10_global_route.odb
 flow-route: $(FLOW_BUILD)/11_routed.odb
 
 # ECO
-# Sign-off extracts the routed database, and the repair reads that slow-corner
-# extraction, because the flow's own parasitics underrated the long nets by
-# up to 2 ns of delay on the first layout.
+# Sign-off extracts the routed database, and the repair reads that extraction
+# at the slow and the fast corner, because the flow's own parasitics
+# underrated the long nets by up to 2 ns of delay on the first layout.
 ECO_PARASITICS = $(FLOW_BUILD)/eco_parasitics
-ECO_CORNER     = slow_1p08V_125C
+
+# One session repairs slew, capacitance and setup with both corners loaded,
+# one session for each mode and corner repairs hold, and the last routes the
+# nets that the others touched.
+ECO_SPEF = FLOW_SPEF_SLOW=$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef \
+  FLOW_SPEF_FAST=$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
+ECO_HOLD_STEPS = func:fast shift:fast func:slow shift:slow
 
 $(FLOW_BUILD)/12_eco.odb: $(FLOW_BUILD)/11_routed.odb $(call stamped,flow/eco.tcl)
-	signoff run $(SIGNOFF_CONFIG) --only parasitics -D flow=$(FLOW_BUILD) -D layout=11_routed -j $(FLOW_THREADS) --out $(ECO_PARASITICS) \
-	  > $(FLOW_BUILD)/12_eco_parasitics.log 2>&1 || (tail -20 $(FLOW_BUILD)/12_eco_parasitics.log; exit 1)
-	FLOW_FROM=11_routed.odb FLOW_TO=12_eco.odb FLOW_SPEF=$(ECO_PARASITICS)/parasitics/$(ECO_CORNER).spef \
-	  $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/12_eco.log 2>&1 || (tail -20 $(FLOW_BUILD)/12_eco.log; exit 1)
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D flow=$(FLOW_BUILD) -D layout=11_routed -j $(FLOW_THREADS) \
+	  --out $(ECO_PARASITICS) > $(FLOW_BUILD)/12_eco_parasitics.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/12_eco_parasitics.log; exit 1)
+	FLOW_ECO_STEP=setup FLOW_FROM=11_routed.odb FLOW_TO=eco_setup.odb $(ECO_SPEF) \
+	  $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/12_eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/12_eco.log; exit 1; }
+	from=eco_setup.odb; step=0; \
+	for hold in $(ECO_HOLD_STEPS); do \
+	  step=$$((step + 1)); to=eco_hold_$$step.odb; \
+	  FLOW_ECO_STEP=hold FLOW_SDC=constraints/$${hold%:*}.sdc FLOW_CORNER=$${hold#*:} FLOW_FROM=$$from FLOW_TO=$$to \
+	    $(ECO_SPEF) $(OPENROAD) flow/eco.tcl >> $(FLOW_BUILD)/12_eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/12_eco.log; exit 1; }; \
+	  from=$$to; \
+	done; \
+	FLOW_ECO_STEP=route FLOW_FROM=$$from FLOW_TO=12_eco.odb \
+	  $(OPENROAD) flow/eco.tcl >> $(FLOW_BUILD)/12_eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/12_eco.log; exit 1; }
+	rm -f $(FLOW_BUILD)/eco_setup.odb $(FLOW_BUILD)/eco_hold_*.odb
 
 flow-eco: $(FLOW_BUILD)/12_eco.odb
 
