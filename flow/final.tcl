@@ -10,6 +10,21 @@ global_connect
 check_placement -verbose
 file mkdir $build_dir/final
 
+# Names
+# insert_buffer numbers its cells and nets from separate counters, so a net
+# can take a cell's name. Yosys reads a netlist into one name space, so such
+# a net is renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from cells"
+
 # The database and DEF are written before extraction, which drops the
 # router's patches.
 write_db $build_dir/13_final.odb

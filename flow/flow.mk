@@ -127,7 +127,8 @@ flow-clean:
 # -----------------------------------------------------------------------------
 # Back end
 # -----------------------------------------------------------------------------
-.PHONY: flow-stitch flow-cts flow-global-route flow-route flow-eco flow-final flow-gds flow-views signoff
+.PHONY: flow-stitch flow-cts flow-global-route flow-route flow-eco flow-final flow-gds flow-layout-picture \
+  flow-views signoff
 
 $(FLOW_BUILD)/7_stitched.odb: $(FLOW_BUILD)/6_placed.odb $(call stamped,flow/stitch.tcl)
 	$(OPENROAD) flow/stitch.tcl > $(FLOW_BUILD)/7_stitched.log 2>&1 || (tail -20 $(FLOW_BUILD)/7_stitched.log; exit 1)
@@ -246,6 +247,11 @@ $(FINAL_GDS): $(GDS_BUILD)/sealed.gds $(call stamped,flow/fill.py)
 	mv $(@:.gds=_part.gds) $@
 
 flow-gds: $(FINAL_GDS)
+
+# Picture of the sealed layout, without fill
+flow-layout-picture: $(GDS_BUILD)/sealed.gds $(call stamped,flow/gds_picture.py)
+	klayout -zz -rd gds_file=$< -rd png_file=runs/layout.png -r flow/gds_picture.py \
+	  > $(GDS_BUILD)/picture.log 2>&1 || (tail -20 $(GDS_BUILD)/picture.log; exit 1)
 
 # -----------------------------------------------------------------------------
 # Hand-off views and sign-off
