@@ -1140,13 +1140,14 @@ below. Each must be shown to fail once on a bad input.
    * - Reference model
      - The arithmetic bounds of section 2.3 hold on the densest scene and on extreme inputs.
 
-Every check exists as a make target with a bad input that it is seen to fail on. The four-state
-and BIST checks pass on the RTL and the synthesised netlist, and a stuck SRAM cell sets its
-macro's fail bit. The scan shift check passes on a netlist written from the stitched database
-of the first layout (16 chains of 534 or 535 flops). The current density check and the IR and
-current-density maps wait for the current files of a whole sign-off run, and the clock report's
-limits for skew and insertion delay are working values, since this specification gives a figure
-only for the SRAM clock lead.
+Every check exists as a make target with a bad input that it is seen to fail on. On the second
+layout (run record *Closing pass*) the four-state check passes on the RTL and the synthesised
+netlist, the BIST and scan shift checks pass on the final netlist (16 chains of 534 or 535
+flops), and a stuck SRAM cell sets its macro's fail bit. The clock report meets the utilization
+target and the SRAM clock lead, and misses its limits for skew and insertion delay, which are
+working values, since this specification gives a figure only for the SRAM clock lead. The
+current density check and the IR and current-density maps read the current files of the whole
+sign-off run on that layout.
 
 The sign-off command checks the testbench on the RTL and the netlists, coverage, mutants,
 equivalence, clock-domain crossings, setup and hold in every mode at the slow and fast corners,
@@ -1192,4 +1193,36 @@ routing, and is an estimate.
      - Section 11.6 (estimates from typical data)
      - No run yet
 
-The placed LANES = 2 design has no run record of its die, cell count or utilization yet.
+The second layout (run record *Closing pass*) gives the figures of the frozen RTL at LANES = 2,
+listed below. Its timing and electrical figures stand in that record and in the sign-off
+pending list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 26 34
+
+   * - Figure
+     - Value
+     - Run
+   * - Cells after synthesis, without buffers, flops
+     - 46,810, 38,466, 8,546
+     - Run record *Closing pass*, floorplan stage
+   * - Cell and macro area after synthesis
+     - 0.757 mm2 and 1.802 mm2
+     - Run record *Closing pass*, floorplan stage
+   * - Core side, die side and die area at 52%
+     - 2,332.26 um, 3,059 um, 9,357,481 um2
+     - Run record *Closing pass*, floorplan stage
+   * - Utilization of the final database
+     - 51.06%
+     - Run record *Closing pass*, clock report
+
+12.4 RTL freeze
+---------------
+
+The RTL is frozen at commit 8c9ce41, the RTL of the second layout. Its last two changes were
+asked for by reports: the accumulator read path of the placed timing, and the RTL comparison
+of the first layout, which synthesis had made fail by turning the winner's right-best window
+into a memory. From the freeze on, an RTL change needs a reason from a report, a review or a
+failing test. The outline of the frozen RTL at 52% utilization is a core of 2,332.26 um and a
+die of 3,059 um square (9,357,481 um2), from the floorplan stage of that layout.

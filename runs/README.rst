@@ -26,6 +26,13 @@ Frame boundaries, flush     6184922      bench      -         -         -       
 First layout, clock trees   6184922      hold       -0.136    -         0.030      -         -    die 3059 um
 First layout, global route  6184922      groute     -0.538    -0.68     0.051      0         -    die 3059 um
 First layout, sign-off (3)  6184922      GDS        -2.460    -18.39    -0.856     0         211  die 3059 um, 51.3%
+Closing pass, synthesis     8c9ce41      synthesis  -         -         -          -         -    0.757 mm2 of cells
+Closing pass, clock trees   8c9ce41      cts        0.015     0.00      -3.161     -         -    die 3059 um
+Closing pass, hold repair   8c9ce41      hold       0.002     -         0.039      -         -    die 3059 um
+Closing pass, global route  8c9ce41      groute     -0.229    -0.29     0.070      0         -    die 3059 um
+Closing pass, routed (3)    8c9ce41      route      -2.798    -29.86    -0.290     0         -    die 3059 um
+Closing pass, ECO (4)       8c9ce41      eco        -0.511    -0.79     0.104      0         -    die 3059 um
+Closing pass, sign-off (3)  8c9ce41      GDS        -0.844    -3.19     -0.093     0         DRC  die 3059 um, 51.06%
 ==========================  ===========  =========  ========  ========  =========  ========  ===  ==================
 
 (1) SRAM input hold with ideal clocks: 415 SRAM input pins miss by up to
@@ -40,8 +47,15 @@ clocks. Its DRC column counts the deck's markers that sign-off does not set
 aside, without the front-end rules of the extra rule set, which had not
 finished when the table was written.
 
+(4) The flow's own reading on sign-off's extraction of the routed database,
+with the nets that the ECO changed estimated from placement; the row below it
+is sign-off's reading of the final layout. The closing pass's layout figures
+come from the flow of commit 5936dcd.
+
 The records are ``first_synthesis.rst`` (First synthesis),
 ``collar_hierarchy.rst`` (BIST collars kept apart), ``repair_order.rst``
 (Repair after legalisation), ``placed_timing.rst`` (Placed timing) and
-``frame_boundaries.rst`` (Frame boundaries) and ``first_layout.rst`` (First
-layout). The layout picture of the placed design is ``placed.png``.
+``frame_boundaries.rst`` (Frame boundaries), ``first_layout.rst`` (First
+layout) and ``closing_pass.rst`` (Closing pass). The layout pictures are
+``placed.png`` (first placed design) and ``layout.png`` (sealed GDS of the
+closing pass, without fill).

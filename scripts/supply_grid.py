@@ -80,7 +80,11 @@ def run_power_mw(run):
     figures.update((report.get("checks", {}).get("power", {}) or {}).get("figures") or {})
     if "power_mw" not in figures:
         raise GridError(f"{path} states no power_mw")
-    return float(figures["power_mw"])
+    value = figures["power_mw"]
+    # A check's own figures carry their value in a table
+    if isinstance(value, dict):
+        value = value.get("value")
+    return float(value)
 
 
 def read_rows(path, columns):

@@ -10,50 +10,54 @@ starts the memory BIST. The specification is [doc/specification.rst](doc/specifi
 the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review table is
 [doc/design_review.rst](doc/design_review.rst).
 
-<img src="runs/placed.png" width="360" alt="Placed design: pad ring, two SRAM columns, logic in the spine, clear corner at the northeast">
+<img src="runs/layout.png" width="420" alt="Second layout: pad ring, two SRAM columns, logic in the spine, clear corner at the northeast">
 
 ## Targets
 
 The table below gives each target of the specification against the measured result and the
-run that measured it. The layout figures come from the first layout (record First layout in
-runs/), made from the RTL of commit 6184922 and committed with commit f933a36; the bench and
-mutant figures are from commit f57d685. The design is **not signed off**: the first whole
-sign-off run still misses timing, electrical limits and some DRC rules, and its DRC extra rules
-had not finished. Every miss stands in
-signoff/pending with its figure.
+run that measured it. The layout figures come from the second layout (record Closing pass in
+runs/), built from the RTL of commit 8c9ce41, the RTL freeze, with the flow of commit 5936dcd.
+The design is **not signed off**: the whole sign-off run on that layout still misses setup,
+hold, some electrical limits, antenna and DRC rules. Every miss stands in signoff/pending with
+its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function | bit-exact to the reference model | 10 of 10 bench runs pass on the RTL, every depth word checked; gate simulation of the synthesised and final netlists passes | `make bench`; first whole sign-off run |
+| Function | bit-exact to the reference model | 10 of 10 bench runs pass on the RTL, every depth word checked; gate simulation of the synthesised and final netlists passes | whole sign-off run, second layout |
 | Throughput | cycles per pixel x LANES at most 32.08 | 15.993 x 2 = 31.99 | bench run workload |
-| Size | about 30,000 placed cells (an estimate) | 38,144 cells at synthesis without buffers, 46,629 at placement, LANES = 2 | First synthesis, Placed timing |
-| Setup, 8.51 ns at slow, 1.08 V, 125 C with OCV | met in every mode | -2.46 ns, 30 endpoints (func and bist) | First layout, sign-off |
-| Hold, 50 ps uncertainty | met at every corner | -0.86 ns slow, -0.15 ns fast, 63 endpoints at SRAM inputs | First layout, sign-off |
-| Utilisation | 52%, square core | 51.3% routed, core 2328 um, die 3059 um | First layout |
+| Size | about 30,000 placed cells (an estimate) | 46,810 cells at synthesis, 38,466 without buffers, 8,546 flops, LANES = 2 | Closing pass, floorplan stage |
+| Setup, 8.51 ns at slow, 1.08 V, 125 C with OCV | met in every mode | -0.844 ns, 11 endpoints (func and bist) | Closing pass, sign-off |
+| Hold, 50 ps uncertainty | met at every corner | -0.093 ns slow, -0.092 typical, -0.082 fast, 3 to 5 endpoints | Closing pass, sign-off |
+| Utilisation | 52%, square core | 51.06% routed, core 2,332.26 um, die 3,059 um | Closing pass, clock report |
 | Clear corner | 300 um at the northeast, no cells, wires or grid | met | `make flow-check-global` |
-| Static IR drop | 2% at 1.25 x peak power (locked 1.6% at the workload power) | passes (sign-off ir check) | First layout, sign-off |
-| Current density | 70% of the technology LEF's DC limit | not measured yet: the check waits for the run's current files | `make check-current-density` |
-| LVS | no error | passes, 26 of 26 items | First layout, sign-off |
-| DRC with seal ring and fill | no marker | 211 markers: TopVia2 and TopMetal2 at VSS pad joints, metal density | First layout, sign-off |
-| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 17 of 20 | `make mutants` |
-| Coverage | 90% of lines and branches | passes | `make bench` |
-| Crossings, equivalence | every crossing listed, final netlist equal to the synthesised one | pass | `signoff run ... --only crossings,equiv` on the first layout |
+| Static IR drop | 2% at 1.25 x peak power (locked 1.6% at the workload power) | passes (sign-off ir, 210.5 mW workload) | Closing pass, sign-off |
+| Current density | 70% of the technology LEF's DC limit | 130.6% worst, 22 wires and vias over (pad joint cuts, ring corners, 15 Metal1 rails) | `make check-current-density` on the whole run |
+| Clock skew and insertion | working values 0.35 ns and 3.0 ns; SRAM lead 0.7 ns | clk skew 1.775 ns, insertion up to 4.427 ns; SRAM lead 0.721 ns | `make check-clocks` on the whole run's extraction |
+| LVS | no error | passes, 26 of 26 items | Closing pass, sign-off |
+| DRC with seal ring and fill | no marker | front and back end clean (898 Pad.fR markers of the kit's pads, not counted); density: Metal2 28.3% global (35%), 6 Metal2 and 4 Metal3 windows under 25%; extra rules left out, as at a release | Closing pass, sign-off |
+| Antenna | no violation | 4 nets (worst ratio 502.55 on Metal3) | Closing pass, sign-off |
+| Scan shift, BIST, four-state | pass | pass on the final netlist (scan, BIST) and the RTL and synthesised netlist (four-state) | `make checks` |
+| Equivalence, RTL comparison, crossings | pass | pass | Closing pass, sign-off |
+| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 17 of 20 | whole sign-off run, second layout |
+| Coverage | 90% of lines and branches | passes | whole sign-off run, second layout |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review documents; the reference model and the
-bench's cases; the full RTL at LANES = 2 (LANES = 4 remains legal); the self-checking bench
-with ten runs and its answers to the surviving mutants; one SDC per mode; the flow from
-synthesis through floorplan with the pad ring, SRAM columns, clear corner, power grid, scan,
-clock trees, hold repair, routing, fill, seal ring and GDS; the project's own checks (floorplan,
-four-state, BIST on the netlist, scan shift, current density, clocks), each with its failing bad
-input; CI.
+bench's cases; the full RTL at LANES = 2 (LANES = 4 remains legal), frozen at commit 8c9ce41;
+the self-checking bench with ten runs and its answers to the surviving mutants; one SDC per
+mode; the flow from synthesis through floorplan, pad ring, SRAM columns, clear corner, power
+grid, scan, clock trees, hold repair, routing, an ECO stage on sign-off's own extraction, fill,
+seal ring and GDS; a whole sign-off run in every mode and corner on that GDS; the project's own
+checks (floorplan, four-state, BIST on the netlist, scan shift, current density, clocks), each
+with its failing bad input; CI.
 
-Open: setup and hold closure and the electrical limits on the routed design, the DRC markers at
-the VSS pad joints and the metal density, the RTL comparison of the final netlist (crossings and
-equivalence pass with the declarations added after the first whole run, in a run of those checks
-alone), the verdict of the DRC extra rules, the current
-density measurement and the IR and current-density maps, and RTL freeze. The locked routing
+Open: setup (-0.844 ns) and hold (-0.093 ns) closure, slew and capacitance on a few long nets,
+four antenna nets, clock pin slew on four BIST registers, metal density (Metal2 and Metal3),
+current density at the pad joints, and the clock report's skew and insertion delay, each in
+signoff/pending with its figure. The flow's placement and global-route parasitics give 1.1 to 1.9 times
+less wire capacitance than sign-off's extraction, so the stages before the ECO repair too little;
+calibrating the flow's layer RC to sign-off's extraction is the next step. The locked routing
 limit counts the chip's ports, which are the bond pads' TopMetal2 pins, as signals above
 Metal5; that row stays pending. Runs and their records are in [runs/](runs/README.rst).
 
@@ -70,7 +74,9 @@ The test command is `make ci`, which `.ci/run` calls. It checks the model and th
 cases, runs the bench, coverage and the mutants through `signoff`, takes the chip through global
 placement with its constraint, macro and supply audit, runs `signoff run --early` on the placed
 database, and runs the floorplan check on it and on its bad input. `make signoff` rebuilds the
-chip to GDS and runs the whole sign-off; it takes hours and runs outside CI.
+chip to GDS, runs the whole sign-off and then the project's checks on its results; it takes
+hours and runs outside CI. Stages are redone when the content of a committed input changes,
+not its date, so a build folder kept from an earlier checkout stays valid.
 
 | Command | What it does |
 |---|---|
@@ -79,11 +85,13 @@ chip to GDS and runs the whole sign-off; it takes hours and runs outside CI.
 | `make cases` | regenerates tests/cases from the model |
 | `make flow-place` | synthesis to the placed database in build/flow |
 | `make flow-timing` | slow-corner path report of the placed database |
-| `make flow-gds` | scan, clock trees, routing, fill, seal ring and GDS in build/flow |
-| `make signoff` | rebuilds to GDS and runs the whole sign-off |
+| `make flow-gds` | scan, clock trees, routing, the ECO on sign-off's extraction, fill, seal ring and GDS in build/flow |
+| `make flow-eco` | the ECO stage alone, from the routed database |
+| `make signoff` | rebuilds to GDS, runs the whole sign-off, then the project checks and supply maps |
 | `make checks` | the project's own checks; `make checks-bad` shows each failing on its bad input |
 | `make flow-views` | hand-off views in build/views |
 | `make flow-picture` | draws runs/placed.png |
+| `make flow-layout-picture` | draws runs/layout.png from the sealed GDS |
 
 ## Layout of the repository
 
