@@ -59,3 +59,9 @@ The records are ``first_synthesis.rst`` (First synthesis),
 layout) and ``closing_pass.rst`` (Closing pass). The layout pictures are
 ``placed.png`` (first placed design) and ``layout.png`` (sealed GDS of the
 closing pass, without fill).
+
+``signoff.csv`` holds the main figures of the closing pass's whole sign-off
+run. It is written by ``signoff run signoff/baghlan.toml --record`` (here with
+``--only size,placement,routing,power,slack,goals`` on the same layout), and
+the sign-off's record check holds later runs to it. The whole run itself was
+made before the file existed, so its record check failed for want of it.
