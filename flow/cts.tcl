@@ -4,80 +4,542 @@
 source flow/common.tcl
 load_stage 7_stitched.odb
 
+set block [ord::get_db_block]
+source flow/latency.tcl
+
 # Supply nets
 # Placement marks the net of every port dont_touch, the supplies too, which
 # would stop repair from resizing a cell.
 foreach net {VDD VSS} {
-  [[ord::get_db_block] findNet $net] setDoNotTouch 0
+  [$block findNet $net] setDoNotTouch 0
 }
 
-# Clock trees
-# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold eight
-# sinks at most.
-set_wire_rc -clock -layer Metal4
-clock_tree_synthesis \
-  -sink_clustering_enable \
-  -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-  -root_buf sg13g2_buf_16 \
-  -repair_clock_nets
+# Helpers
+proc microns {dbu} {
+  return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
 
-set ::clock_tree_built 1
-read_sdc $sdc_file
-estimate_parasitics -placement
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [microns $x] [microns $y]]
+}
 
-source flow/latency.tcl
-report_latencies tree
-
-# Clock fanout
-# The tree builder can leave a tree net with more than the kit's eight sinks
-# (the SPI clock's root drove 16). Such a net's loads are split by position
-# into groups of eight at most, each behind a buffer of its own.
-set split 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set loads {}
+proc sink_box {net} {
+  set box {}
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
     }
+    lassign [pin_location $iterm] x y
+    if {$box eq ""} {
+      set box [list $x $y $x $y]
+    }
+    lassign $box x0 y0 x1 y1
+    set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
   }
-  if {[llength $loads] <= 8 || [llength $loads] > 64} {
-    continue
-  }
-  set loads [lsort -integer -index 0 $loads]
-  set groups [expr {([llength $loads] + 7) / 8}]
-  set size [expr {([llength $loads] + $groups - 1) / $groups}]
-  for {set first 0} {$first < [llength $loads]} {incr first $size} {
-    set group [lrange $loads $first [expr {$first + $size - 1}]]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [lmap load $group {lindex $load 2}]] \
-      -buffer_name clock_split_$split -net_name clock_split_$split
-    incr split
-  }
+  return $box
 }
-puts "cts: $split buffers split clock nets over the fanout limit"
-
-# SRAM clock tap
-# The SRAM inputs need about 1.0 ns of hold at the slow corner, so their clock
-# pins are clocked 0.7 ns ahead of the core registers' mean. The tree builder
-# puts the SRAMs on a macro tree that comes out earlier still. Each SRAM gets
-# a strong buffer of its own beside its clock pins, because one weak buffer
-# for two SRAMs gave 1.3 ns of slew there, which doubles the SRAM's hold time.
-# Delay cells and buffers ahead of it then bring the pins near the target.
-set sram_lead 0.7
 
 # insert_buffer appends a number to the names it is given, so a new stage is
 # found as the driver of the pin that it feeds.
-proc tap_input {load} {
+proc stage_input {load} {
   set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
   return [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
 }
 
+proc add_stage {cell name loads location} {
+  insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+    -buffer_name $name -net_name $name
+  return [stage_input [lindex $loads 0]]
+}
+
+# Cells made in the database are seen by the timer only once its network is
+# rebuilt, which drops the constraints, so they are read again.
+proc refresh_network {} {
+  sta::network_changed
+  read_sdc $::sdc_file
+  estimate_parasitics -placement
+}
+
+proc db_net {pin} {
+  return [[sta::sta_to_db_pin $pin] getNet]
+}
+
+proc centroid {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [pin_location [sta::sta_to_db_pin $pin]] pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $pins]}]
+    set y [expr {$y + $pin_y / [llength $pins]}]
+  }
+  return [list $x $y]
+}
+
+# The buffer is made in the database. Buffers that insert_buffer placed
+# inside the BIST collars' hierarchy were left untimed, with no slew at their
+# pins, and the slew passes repeated on the same pins.
+proc buffer_loads {pins master name} {
+  set block [ord::get_db_block]
+  set source [db_net [lindex $pins 0]]
+  set index [llength [$block getInsts]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$index]
+  set net [odb::dbNet_create $block ${name}_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm X] connect $net
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign [centroid $pins] x y
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  return ${name}_$index
+}
+
+# Pins within the radius of a group's first pin join that group
+proc neighbours {pins radius} {
+  set groups {}
+  foreach pin $pins {
+    lassign [pin_location [sta::sta_to_db_pin $pin]] x y
+    set found 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] seed_x seed_y members
+      if {abs($x - $seed_x) + abs($y - $seed_y) < $radius} {
+        lset groups $index [list $seed_x $seed_y [concat $members [list $pin]]]
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      lappend groups [list $x $y [list $pin]]
+    }
+  }
+  return [lmap group $groups {lindex $group 2}]
+}
+
+# A stage at the far end of a route, and repeaters back along it every step
+# um, vertical leg first. Returns the input of the stage at the start.
+proc add_route {name loads from to step} {
+  set input [add_stage sg13g2_buf_16 $name $loads $to]
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set segments [expr {max(1, int(ceil($length / $step)))}]
+  for {set segment 1} {$segment <= $segments} {incr segment} {
+    set distance [expr {$length * $segment / $segments}]
+    set horizontal [expr {abs($x1 - $x0)}]
+    if {$distance <= $horizontal} {
+      set point [list [expr {$x1 + ($x0 > $x1 ? $distance : -$distance)}] $y1]
+    } else {
+      set rest [expr {$distance - $horizontal}]
+      set point [list $x0 [expr {$y1 + ($y0 > $y1 ? $rest : -$rest)}]]
+    }
+    set input [add_stage sg13g2_buf_16 ${name}_repeater [list $input] $point]
+  }
+  return $input
+}
+
+# SRAM channels
+# Two SRAMs of a column that face each other across a gap of 50 to 300 um
+# form a channel, where placement puts their read and address registers.
+set channels {}
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+foreach lower $macros {
+  foreach upper $macros {
+    set gap [microns [expr {[$upper yMin] - [$lower yMax]}]]
+    set x0 [microns [expr {max([$lower xMin], [$upper xMin])}]]
+    set x1 [microns [expr {min([$lower xMax], [$upper xMax])}]]
+    if {$gap > 50 && $gap < 300 && $x1 - $x0 > 100} {
+      lappend channels [list $x0 [microns [$lower yMax]] $x1 [microns [$upper yMin]]]
+    }
+  }
+}
+
+proc channel_index {location} {
+  lassign $location x y
+  set index 0
+  foreach channel $::channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
+
+# Clock sinks
+set channel_sinks [dict create]
+set clock_net [$block findNet clk_core]
+set free {}
+set memories {}
+set gates {}
+set others {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  set master [[$inst getMaster] getName]
+  if {[$inst getName] eq {u_core.u_clock_divider.dclk_high$_DFF_PN0_}} {
+    set divider_pin $pin
+  } elseif {[string match sg13g2_sdf* $master] && [channel_index [pin_location $iterm]] >= 0} {
+    dict lappend channel_sinks [channel_index [pin_location $iterm]] $pin
+  } elseif {[string match sg13g2_sdf* $master]} {
+    lappend free $pin
+  } elseif {[[$inst getMaster] isBlock]} {
+    lappend memories $pin
+  } elseif {$master eq "sg13g2_slgcp_1"} {
+    lappend gates $inst
+  } else {
+    lappend others $pin
+  }
+}
+puts "cts: [llength $free] free registers, [llength [concat {*}[dict values $channel_sinks]]] registers in [dict size $channel_sinks] SRAM channels, [llength $memories] SRAM clock pins, [llength $gates] clock gates, [llength $others] multiplexer inputs"
+
+# Clock gates
+# Each gate is placed at the center of its registers, where the tree builder
+# roots the gated tree, so that no trunk is built between gate and tree.
+set gated_nets {}
+set gated_sinks [dict create]
+foreach gate $gates {
+  set net [[$gate findITerm GCLK] getNet]
+  lappend gated_nets $net
+  dict set gated_sinks [$gate getName] [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+  lassign [sink_box $net] x0 y0 x1 y1
+  set x [ord::microns_to_dbu [expr {($x0 + $x1) / 2.0}]]
+  set y [ord::microns_to_dbu [expr {($y0 + $y1) / 2.0}]]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts [format "cts: %s placed at (%.0f %.0f) for %d registers" [$gate getName] [microns $x] [microns $y] [llength [$net getITerms]]]
+}
+
+# Divider
+# Placement buffered the divider output's fanout with a chain of buf_1 cells
+# and left the test multiplexer at its end, 1.2 ns into the dclk_div clock.
+# The multiplexer is moved onto the register output itself.
+set divider [$block findInst {u_core.u_clock_divider.dclk_high$_DFF_PN0_}]
+set divider_mux [$block findInst u_core.u_clock_divider.u_test_mux.u_cell]
+set divider_output [[$divider findITerm Q] getNet]
+set mux_input [$divider_mux findITerm A0]
+if {[$mux_input getNet] ne $divider_output} {
+  $mux_input disconnect
+  $mux_input connect $divider_output
+}
+set divided_sinks [get_pins -of_objects [get_nets dclk_core] -filter "direction == input && is_clock"]
+
+# Trunk
+# The clk pad is in the south pad row at x = 993 um. The trunk climbs the spine
+# between the macro columns to a hub near the core's center, one sg13g2_buf_16
+# every 350 to 400 um.
+set hub {1520 1350}
+set trunk_points [list {1180 400} {1300 720} {1410 1030} $hub]
+set loads [concat $free {*}[dict values $channel_sinks] $memories $others $divider_pin [lmap gate $gates {get_pins [$gate getName]/CLK}]]
+set index 0
+foreach point $trunk_points {
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+    -location $point -buffer_name clock_trunk_$index -net_name clock_trunk_$index
+  incr index
+}
+
+# Divider tap
+# The divider's own path (clock to output, test multiplexer, dclk_buf and its
+# tree) is about 1.9 ns, so its clock is taken from the first trunk stage,
+# which is early enough for the dclk_div registers to reach clk's mean.
+set divider_input [add_stage sg13g2_buf_16 clock_divider_tap [list $divider_pin] [pin_location [sta::sta_to_db_pin $divider_pin]]]
+set divider_input [add_stage sg13g2_buf_16 clock_divider_tap [list $divider_input] {1700 800}]
+set trunk_net [get_nets -of_objects [get_pins clock_trunk_0*/X]]
+disconnect_pin [get_nets -of_objects $divider_input] $divider_input
+connect_pin $trunk_net $divider_input
+
+# Hub
+# Hand-placed stages are sg13g2_buf_16, outside the tree builder's buffer list,
+# because the builder skips a net that one of its own buffers already drives.
+set free_input [add_stage sg13g2_buf_16 clock_free_root $free $hub]
+set memory_input [add_stage sg13g2_buf_16 clock_memory_root $memories $hub]
+set feeds {}
+foreach pin $others {
+  lappend feeds [add_stage sg13g2_buf_8 clock_mux_feed [list $pin] [pin_location [sta::sta_to_db_pin $pin]]]
+}
+set gate_inputs [dict create]
+foreach gate $gates {
+  set pin [get_pins [$gate getName]/CLK]
+  dict set gate_inputs [$gate getName] [add_stage sg13g2_buf_16 clock_gate_feed [list $pin] [pin_location [$gate findITerm CLK]]]
+}
+add_stage sg13g2_buf_16 clock_hub_gates [dict values $gate_inputs] $hub
+add_stage sg13g2_buf_16 clock_hub_test $feeds $hub
+
+# Channel branches
+# The registers of an SRAM channel lie in a row between the macros, where the
+# free tree's branch points fall on the macros. Its last hop to them ran up to
+# 600 um, which made them both the earliest and the latest clk registers. Each
+# channel gets a tree of its own, rooted at the channel's center and reached
+# from the hub by repeaters along the spine and the channel.
+set channel_inputs [dict create]
+set channel_nets {}
+dict for {channel pins} $channel_sinks {
+  set center [centroid $pins]
+  dict set channel_inputs $channel [add_route clock_channel_$channel $pins $hub $center 380]
+  lappend channel_nets [db_net [lindex $pins 0]]
+}
+
+detailed_placement
+
+# Clock trees
+set tree_nets [concat [db_net [lindex $free 0]] [db_net [lindex $memories 0]] $gated_nets $channel_nets \
+  [$block findNet u_core.pclk_selected] [$block findNet u_core.sck_selected] [$block findNet dclk_core]]
+set tree_nets [lmap net $tree_nets {$net getName}]
+puts "cts: trees on $tree_nets"
+clock_tree_synthesis \
+  -clk_nets [join $tree_nets " "] \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 350 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_8 \
+  -repair_clock_nets
+
+# Tree fanout
+# The tree builder can leave a branch buffer driving 16 leaf buffers, twice
+# the kit's fanout limit. Such a buffer is cloned at its own level, and each
+# copy drives the half of the loads beside it, so no stage is added.
+proc clone_wide_drivers {} {
+  set block [ord::get_db_block]
+  set clones 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    set inst [$driver getInst]
+    set source [[$inst findITerm A] getNet]
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first $size} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set name "[$inst getName]_clone_$first"
+      set clone [odb::dbInst_create $block [$inst getMaster] $name]
+      set clone_net [odb::dbNet_create $block "[$net getName]_clone_$first"]
+      $clone_net setSigType CLOCK
+      [$clone findITerm A] connect $source
+      [$clone findITerm X] connect $clone_net
+      set x 0
+      set y 0
+      foreach load $group {
+        set x [expr {$x + [lindex $load 0] / [llength $group]}]
+        set y [expr {$y + [lindex $load 1] / [llength $group]}]
+        [lindex $load 2] disconnect
+        [lindex $load 2] connect $clone_net
+      }
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      incr clones
+    }
+  }
+  return $clones
+}
+puts "cts: [clone_wide_drivers] tree buffers cloned for fanout"
+detailed_placement
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+report_latencies tree
+
+proc arrivals {pins} {
+  return [lmap pin $pins {get_property $pin arrival_max_rise}]
+}
+
+proc report_branch {name pins} {
+  set values [lsort -real [arrivals $pins]]
+  puts [format "cts: branch %-36s %5d sinks, mean %.3f min %.3f max %.3f ns" $name [llength $values] \
+    [mean $values] [lindex $values 0] [lindex $values end]]
+}
+
+proc report_branches {} {
+  report_branch free $::free
+  dict for {channel pins} $::channel_sinks {
+    report_branch $channel $pins
+  }
+  dict for {gate pins} $::gated_sinks {
+    report_branch $gate $pins
+  }
+  report_branch divided $::divided_sinks
+}
+
+# Clock pin slew
+# Sinks that the tree builder reaches with a long unbuffered wire get a
+# buffer beside each group of them. The check is repeated until every
+# register, gate and SRAM clock pin is within the limit.
+proc clock_pins {} {
+  return [concat [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*" *] -filter "lib_pin_name == CLK"] \
+    [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1" *] -filter "lib_pin_name == CLK"] \
+    [sram_clock_pins]]
+}
+
+proc repair_clock_slew {limit} {
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set slow_sinks [dict create]
+    foreach pin [clock_pins] {
+      if {[get_property $pin slew_max] > $limit} {
+        dict lappend slow_sinks [[db_net $pin] getName] $pin
+      }
+    }
+    if {[dict size $slow_sinks] == 0} {
+      break
+    }
+    set groups [concat {*}[lmap pins [dict values $slow_sinks] {neighbours $pins 100}]]
+    foreach group $groups {
+      buffer_loads $group sg13g2_buf_8 clock_slew
+    }
+    puts "cts: slew pass $pass, [llength $groups] buffers on [dict size $slow_sinks] clock nets above $limit ns"
+    detailed_placement
+    refresh_network
+  }
+}
+
+proc report_clock_slew {limit} {
+  set worst 0.0
+  set count 0
+  foreach pin [clock_pins] {
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $limit} {
+      incr count
+    }
+  }
+  puts [format "cts: %d clock pins above %.3f ns, largest slew %.3f ns" $count $limit $worst]
+}
+
+set slew_limit 0.12
+repair_clock_slew $slew_limit
+report_clock_slew $slew_limit
+
+# Late sinks of the small clocks
+# The reset synchronizers of pclk and dclk_div sit beside the reset control
+# in the spine, up to 1 mm from the rest of their registers, and the tree
+# builder reaches them from a leaf with a long wire. Each such group gets a
+# leaf of its own, fed from its tree's root net by repeaters, and is
+# delayed to its clock's mean in the branch balance below.
+proc clock_registers {clock} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*" *] -filter "lib_pin_name == CLK"] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] > 0 && [get_name [lindex $clocks 0]] eq $clock} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set late_groups {}
+foreach {clock root} {pclk u_core.pclk_selected dclk_div dclk_core} {
+  set pins [clock_registers $clock]
+  set limit [expr {[mean [arrivals $pins]] + 0.15}]
+  set late [lmap pin $pins {expr {[get_property $pin arrival_max_rise] > $limit ? $pin : [continue]}}]
+  foreach group [neighbours $late 150] {
+    lappend late_groups $clock $root $group
+  }
+  puts "cts: $clock [llength $late] late registers moved to leaves of their own"
+}
+
+foreach {clock root group} $late_groups {
+  foreach pin $group {
+    disconnect_pin [get_nets -of_objects $pin] $pin
+    connect_pin [get_nets $root] $pin
+  }
+}
+estimate_parasitics -placement
+
+set late_leaves {}
+foreach {clock root group} $late_groups {
+  set root_location [pin_location [sta::sta_to_db_pin [get_pins -of_objects [get_nets $root] -filter "direction == output"]]]
+  lappend late_leaves $clock [add_route clock_leaf_$clock $group $root_location [centroid $group] 380] $group
+}
+detailed_placement
+estimate_parasitics -placement
+
+repair_clock_slew $slew_limit
+
+# Branch balance
+# The free tree and the gated trees are built apart, so the earlier branches
+# are delayed at their roots to the mean of the latest one.
+proc delay_branch {input sinks target} {
+  set stages 0
+  while {$stages < 12} {
+    set gap [expr {$target - [mean [arrivals $sinks]]}]
+    if {$gap < 0.06} {
+      break
+    }
+    set cell [expr {$gap > 0.6 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_4"}]
+    insert_buffer -buffer_cell $cell -load_pins $input -location [pin_location [sta::sta_to_db_pin $input]] \
+      -buffer_name clock_delay -net_name clock_delay
+    set input [stage_input $input]
+    incr stages
+  }
+  return $stages
+}
+
+set branch_target [mean [arrivals $free]]
+foreach pins [concat [dict values $gated_sinks] [dict values $channel_sinks]] {
+  set branch_target [expr {max($branch_target, [mean [arrivals $pins]])}]
+}
+set delays [delay_branch $free_input $free $branch_target]
+dict for {gate pins} $gated_sinks {
+  incr delays [delay_branch [dict get $gate_inputs $gate] $pins $branch_target]
+}
+dict for {channel pins} $channel_sinks {
+  incr delays [delay_branch [dict get $channel_inputs $channel] $pins $branch_target]
+}
+puts [format "cts: branches delayed to %.3f ns with %d cells" $branch_target $delays]
+detailed_placement
+estimate_parasitics -placement
+
+# Divided clock
+# The divider's clock is delayed until the dclk_div registers land on the
+# mean of the clk registers, so the crossing between them has no skew.
+set clock_mean [mean [dict get [register_latencies] clk]]
+set delays [delay_branch $divider_input $divided_sinks $clock_mean]
+puts [format "cts: divider delayed to %.3f ns with %d cells" $clock_mean $delays]
+detailed_placement
+estimate_parasitics -placement
+
+foreach {clock input pins} $late_leaves {
+  set others [lmap pin [clock_registers $clock] {expr {$pin in $pins ? [continue] : $pin}}]
+  set delays [delay_branch $input $pins [mean [arrivals $others]]]
+  puts "cts: $clock leaf of [llength $pins] registers delayed with $delays cells"
+}
+detailed_placement
+estimate_parasitics -placement
+report_branches
+report_latencies balance
+
+# SRAM clock tap
+# The SRAM inputs need about 1.0 ns of hold at the slow corner, so their clock
+# pins are clocked 0.7 ns ahead of the core registers' mean. Each SRAM gets
+# a strong buffer of its own beside its clock pins, because one weak buffer
+# for two SRAMs gave 1.3 ns of slew there, which doubles the SRAM's hold time.
+# Delay cells and buffers ahead of it then bring the pins near the target.
+set sram_lead 0.7
 set target [expr {[mean [dict get [register_latencies] clk]] - $sram_lead}]
 set taps 0
 foreach sram [get_cells -filter "is_memory" *] {
@@ -88,20 +550,22 @@ foreach sram [get_cells -filter "is_memory" *] {
     if {[get_full_name $other] ne [get_full_name $net]} {
       disconnect_pin $other $pin
       connect_pin $net $pin
+      estimate_parasitics -placement
     }
   }
-  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $pins \
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $pins -location [pin_location [sta::sta_to_db_pin [lindex $pins 0]]] \
     -buffer_name sram_tap_$taps -net_name sram_clock_$taps
-  set stage_input [tap_input [lindex $pins 0]]
+  set stage_input [stage_input [lindex $pins 0]]
   incr taps
   for {set stage 0} {$stage < 12} {incr stage} {
-    set gap [expr {$target - [mean [lmap pin $pins {get_property $pin arrival_max_rise}]]}]
+    set gap [expr {$target - [mean [arrivals $pins]]}]
     if {$gap < 0.08} {
       break
     }
     set cell [expr {$gap > 0.4 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
-    insert_buffer -buffer_cell $cell -load_pins $stage_input -buffer_name sram_tap_$taps -net_name sram_clock_$taps
-    set stage_input [tap_input $stage_input]
+    insert_buffer -buffer_cell $cell -load_pins $stage_input -location [pin_location [sta::sta_to_db_pin $stage_input]] \
+      -buffer_name sram_tap_$taps -net_name sram_clock_$taps
+    set stage_input [stage_input $stage_input]
     incr taps
   }
 }
@@ -109,6 +573,18 @@ puts [format "cts: SRAM tap target %.3f ns, %d buffers added" $target $taps]
 detailed_placement
 estimate_parasitics -placement
 report_latencies tap
+repair_clock_slew $slew_limit
+report_clock_slew $slew_limit
+
+# Clock fanout
+set wide 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] > 9} {
+    puts "cts: clock net [$net getName] drives [expr {[llength [$net getITerms]] - 1}] pins"
+    incr wide
+  }
+}
+puts "cts: $wide clock nets above the fanout limit of 8"
 
 # Timing repair
 # The test controls are free while slew and fanout are repaired, as in
@@ -126,6 +602,8 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 report_latencies final
+report_branches
+report_clock_slew $slew_limit
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

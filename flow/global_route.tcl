@@ -26,13 +26,23 @@ unset_case_analysis $test_controls
 repair_design
 set_case_analysis 0 $test_controls
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/10_congestion_repair.rpt
+
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.0 -max_passes 10
 repair_timing -hold -hold_margin 0.05
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/10_congestion_repair.rpt
+global_route -end_incremental -allow_congestion
+
+# Final global route
+# Incremental passes after repair reroute only the nets that repair touched,
+# around the others' routes. With the trunk tree such a pass ended with
+# overflow (GRT-0115, cells not located), and the detailed router then
+# refused the guides that it had written (DRT-0352), although a full route of
+# the same placement had no overflow. The guides are therefore written by
+# one full route of the repaired placement, which must end without overflow.
+global_route -congestion_report_file $build_dir/10_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
