@@ -77,6 +77,70 @@ proc remove_touched_wires {block places_before pins_before} {
   return [dict size $touched]
 }
 
+# Electrical misses on extracted loads
+# repair_design sizes its buffers on its own Steiner estimate of a net, so
+# it leaves nets whose extracted load is over a limit while the estimate is
+# under it: a route that detours round an SRAM (u_line2 A_DIN[29]: 0.339 pF
+# on a buffer 15 um from the pin, slew 0.717 ns against 0.595), or a read
+# register's Q pin on a long net (0.36 pF against 0.3). Each such pin is
+# mended directly: a load pin over its slew limit gets a buffer of its own
+# beside it, and a driver over its capacitance limit is sized up if it is a
+# buffer or an inverter, or else gets a buffer beside it for all its loads.
+# Pad pins are left out, because their limits are the pads' own and the
+# board load stands for them; so are clock nets, which the tree owns.
+proc check_violators {kind} {
+  sta::redirect_string_begin
+  report_check_types -$kind -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] && ![string match u_pad_* $name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+proc pin_location {pin} {
+  lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+  if {!$found} {
+    error "eco: no shape for pin $pin"
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc mend_electrical {prefix} {
+  set count 0
+  set done_nets [dict create]
+  foreach name [check_violators max_capacitance] {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set net_name [get_full_name $net]
+    if {[dict exists $done_nets $net_name] || [sta::is_clock $pin]} { continue }
+    dict set done_nets $net_name 1
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size] && $size < 8} {
+      replace_cell [get_full_name $cell] sg13g2_${kind}_8
+    } else {
+      insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [pin_location $name] \
+        -buffer_name ${prefix}_cap -net_name ${prefix}_cap
+    }
+    incr count
+  }
+  foreach name [check_violators max_slew] {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "input"} { continue }
+    set net [get_nets -of_objects $pin]
+    if {[sta::is_clock $pin]} { continue }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins [list $pin] -location [pin_location $name] \
+      -buffer_name ${prefix}_slew -net_name ${prefix}_slew
+    incr count
+  }
+  puts "eco: $count electrical misses mended on extracted loads"
+}
+
 # -----------------------------------------------------------------------------
 # Repair steps
 # -----------------------------------------------------------------------------
@@ -159,6 +223,7 @@ if {$step eq "setup"} {
   set test_controls [get_ports {test_mode scan_en}]
   unset_case_analysis $test_controls
   repair_design -slew_margin 10 -cap_margin 10
+  mend_electrical eco$::env(FLOW_ECO_ROUND)
   set_case_analysis 0 $test_controls
   repair_timing -setup -setup_margin 0.05 -max_passes 10
 }

@@ -171,9 +171,9 @@ flow-route: $(FLOW_BUILD)/11_routed.odb
 # the nets that those sessions touched. The rounds stop when one touches no
 # net.
 ECO_WORK = $(FLOW_BUILD)/eco
-ECO_ROUNDS = 3
+ECO_ROUNDS = 4
 ECO_HOLD_STEPS = func:fast shift:fast func:slow shift:slow
-ECO_RUN = FLOW_ECO_WORK=$(ECO_WORK) $(OPENROAD) flow/eco.tcl >> $(FLOW_BUILD)/12_eco.log 2>&1 \
+ECO_RUN = FLOW_ECO_WORK=$(ECO_WORK) FLOW_ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl >> $(FLOW_BUILD)/12_eco.log 2>&1 \
   || { tail -20 $(FLOW_BUILD)/12_eco.log; exit 1; }
 
 $(FLOW_BUILD)/12_eco.odb: $(FLOW_BUILD)/11_routed.odb $(call stamped,flow/eco.tcl)
