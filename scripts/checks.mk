@@ -19,12 +19,12 @@ IR_RUN        ?= $(SIGNOFF_RUN)
 .PHONY: checks checks-bad check-four-state check-four-state-bad check-bist-netlist check-bist-final \
   check-bist-netlist-bad check-bist-timed check-bist-timed-bad check-scan-shift check-scan-shift-bad \
   check-current-density check-current-density-bad check-clocks check-clocks-bad supply-maps check-layers \
-  check-layers-placed check-layers-bad
+  check-layers-placed check-layers-bad check-slack-correlation check-slack-correlation-bad
 
 checks: check-four-state check-bist-netlist check-bist-final check-bist-timed check-scan-shift \
-  check-current-density check-clocks check-layers
+  check-current-density check-clocks check-layers check-slack-correlation
 checks-bad: check-four-state-bad check-bist-netlist-bad check-bist-timed-bad check-scan-shift-bad \
-  check-current-density-bad check-clocks-bad check-layers-bad
+  check-current-density-bad check-clocks-bad check-layers-bad check-slack-correlation-bad
 
 # A bad case passes when its check exits non-zero and prints every line of
 # the case's expected file. Arguments: log, expected file, command.
@@ -172,3 +172,25 @@ check-layers-bad: $(FINAL_DB) $(PLACED_DB)
 	  scripts/check_layers $(LAYERS_WORK)/missing.odb)
 	$(call expect_failure,$(LAYERS_WORK)/unrouted.log,$(CHECK_CASES)/layers/expected_unrouted.txt,\
 	  scripts/check_layers --routed $(PLACED_DB))
+
+# ---------------------------------------------------------------------------
+# Routed slack against sign-off
+# ---------------------------------------------------------------------------
+SIGNOFF_OUT ?= $(SIGNOFF_RUN)
+SLACK_WORK  ?= $(CHECK_BUILD)/slack_correlation
+
+check-slack-correlation:
+	scripts/slack_correlation $(FLOW_BUILD) $(SIGNOFF_OUT) --threads 2 --work $(SLACK_WORK)
+
+# Sign-off slacks 0.2 ns higher, a setup row without its startpoint and a
+# missing table. The first case reuses the check's SPEF.
+check-slack-correlation-bad:
+	python3 $(CHECK_CASES)/slack_correlation/bad_table.py $(SIGNOFF_OUT) $(SLACK_WORK)/shifted --shift 0.2
+	$(call expect_failure,$(SLACK_WORK)/shifted.log,$(CHECK_CASES)/slack_correlation/expected.txt,\
+	  scripts/slack_correlation $(FLOW_BUILD) $(SLACK_WORK)/shifted --threads 2 --work $(SLACK_WORK))
+	python3 $(CHECK_CASES)/slack_correlation/bad_table.py $(SIGNOFF_OUT) $(SLACK_WORK)/unparsed --truncate
+	$(call expect_failure,$(SLACK_WORK)/unparsed.log,$(CHECK_CASES)/slack_correlation/expected_unparsed.txt,\
+	  scripts/slack_correlation $(FLOW_BUILD) $(SLACK_WORK)/unparsed --threads 2 --work $(SLACK_WORK))
+	rm -rf $(SLACK_WORK)/missing
+	$(call expect_failure,$(SLACK_WORK)/missing.log,$(CHECK_CASES)/slack_correlation/expected_missing.txt,\
+	  scripts/slack_correlation $(FLOW_BUILD) $(SLACK_WORK)/missing --threads 2 --work $(SLACK_WORK))
