@@ -287,9 +287,6 @@ Slew and capacitance, slow     11 pins over slew (SRAM inputs, 0.717 ns    Third
                                (398 fF against 300)
 Clock skew and insertion       clk skew 1.632 ns, insertion up to          Clock report on the
                                4.652 ns (budgets 0.35 and 3.6 ns)          third layout's run
-Density rules and LVS          Not finished on the third layout when this  Third layout, decks
-                               was written; LVS passed on the second
-                               layout
 Depth bus in the timing        No arc for dep_valid, dep_data or dclk      make views
 models
 Mode of the timing models      Mission mode only. test_mode and scan_en    make views

@@ -60,8 +60,8 @@ come from the flow of commit 5936dcd.
 (5) RTL of commit 8c9ce41. The ECO rows give the flow's own extraction of
 the routed database at the start of the round, before its repair.
 
-(6) Front end, back end and wells without a marker that sign-off counts;
-density and LVS had not finished when the table was written.
+(6) Every rule clean in a DRC-only run, density included, and LVS passing
+(26 of 26 items) in the decks run.
 
 The records are ``first_synthesis.rst`` (First synthesis),
 ``collar_hierarchy.rst`` (BIST collars kept apart), ``repair_order.rst``

@@ -92,8 +92,10 @@ Mutants, all / control              28 of 30 / 17 of 20       30 of 30 / 19 of 2
 
 The decks run ended its front-end, back-end and well rules with no marker
 that sign-off counts: the back end holds the same 898 Pad.fR markers of the
-kit's pad cells as the second layout. Its density rules and LVS had not
-finished when this record was written, and the extra rules are left out, as
+kit's pad cells as the second layout. LVS passed in that run (26 of 26
+items, 3,893 s). Its density rules had not finished when the run was stopped,
+and a DRC-only run of the same GDS (``build/signoff/flow4_drc``, 3,489 s)
+then passed every rule, density included. The extra rules are left out, as
 at a release.
 
 The clock report (``scripts/clock_report`` with the run's slow extraction)

@@ -21,11 +21,10 @@ The table below gives each target of the specification against the measured resu
 run that measured it. The layout figures come from the third layout (record Third layout in
 runs/), built from the RTL of commit 8c9ce41, the RTL freeze, with the flow of commit 8ddca95,
 whose flow folder is unchanged up to commit bc65913. Its sign-off ran in two parts on the same
-layout, every check but the decks (build/signoff/flow4_main) and the DRC and LVS decks
-(build/signoff/flow4_decks). The design is **not signed off**: clock pin slew, slew and
-capacitance on a few nets and the project's clock budgets still miss, the density rules and LVS
-of this layout had not finished at the landing, and every open item stands in signoff/pending
-with its figure and cause.
+layout, every check but the decks (build/signoff/flow4_main), LVS (build/signoff/flow4_decks)
+and DRC (build/signoff/flow4_drc). The design is **not signed off**: clock pin slew, slew and
+capacitance on a few nets and the project's clock budgets still miss, and every open item stands
+in signoff/pending with its figure and cause.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -43,8 +42,8 @@ with its figure and cause.
 | Clock pin slew | 150 ps at typical | 206 ps on 4 of 8,546 pins | Third layout, sign-off |
 | Slew and capacitance | Liberty's limits | 11 slew pins (slow), 17 capacitance pins (slow), 5 (typical), 1 (fast) | Third layout, sign-off |
 | Antenna | no violation | none | Third layout, sign-off |
-| LVS | no error | not finished at the landing (passed on the second layout, 26 of 26 items) | Third layout, decks run |
-| DRC with seal ring and fill | no marker | front end, back end and wells clean (898 Pad.fR markers of the kit's pads, not counted by sign-off, as on the second layout); the density rules had not finished at the landing; extra rules left out, as at a release | Third layout, decks run |
+| LVS | no error | 26 of 26 items pass | Third layout, decks run |
+| DRC with seal ring and fill | no marker | every rule clean, density included (898 Pad.fR markers of the kit's pads, not counted by sign-off, as on the second layout); extra rules left out, as at a release | Third layout, DRC run |
 | Scan shift, BIST, four-state | pass | pass on the final netlist (scan, BIST with slow and fast delays) and the RTL and synthesised netlist (four-state) | `make checks` |
 | Equivalence, RTL comparison, crossings | pass | pass | Third layout, sign-off |
 | Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 19 of 20 with the observed bench; 93.3% and 90% with the main bench alone, as at a release | Third layout, sign-off |
@@ -66,8 +65,7 @@ Open, each in signoff/pending with its figure and cause: the clock trees miss th
 skew and insertion budgets and the clock pin slew limit on 4 pins, because the flow keeps the
 earlier tree (the trunk tree of run record Clock trees met the slew limit and came nearer the
 budgets at placement, but its layout did not route); slew and capacitance on a few long nets
-that the ECO's last round repaired on estimated routes; the density rules and LVS of the third
-layout, which had not finished when this was written. The whole sign-off ran in two parts,
+that the ECO's last round repaired on estimated routes. The whole sign-off ran in three parts,
 and no run from an empty build folder at a single commit was made. Runs and their records are in
 [runs/](runs/README.rst).
 
@@ -77,8 +75,7 @@ Release 1.0 is the third layout, from the RTL of commit 8c9ce41 and the flow of 
 with the repository as of the commit that adds this section, and it is **not signed off**. Its
 figures are those of the table above, and its open rows are those of signoff/pending: clock pin
 slew (206 ps on 4 pins), slew and capacitance (11 and 17 pins at the slow corner), the clock
-budgets of the clock report (clk skew 1.632 ns, insertion 4.652 ns), and the density rules and
-LVS, which had not finished. The release bars (`signoff run --release`) were not run, since they allow nothing open. The
+budgets of the clock report (clk skew 1.632 ns, insertion 4.652 ns). DRC and LVS pass. The release bars (`signoff run --release`) were not run, since they allow nothing open. The
 hand-off views were read back on the second layout, and those of the third layout have not been
 written. A `make signoff` from a fresh clone has not been made.
 
