@@ -201,6 +201,119 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "cts: [llength $free] free registers, [llength [concat {*}[dict values $channel_sinks]]] registers in [dict size $channel_sinks] SRAM channels, [llength $memories] SRAM clock pins, [llength $gates] clock gates, [llength $others] multiplexer inputs"
 
+# Gate clones
+# The BIST collars and controller lie in groups up to 1.8 mm apart. One tree
+# behind the BIST gate reached them with leaf wires of up to 700 um and gave
+# both the earliest and the latest clk registers. The gate is copied for each
+# group that lies apart, the copy keeps the enable and test enable, and each
+# copy is reached from the hub by repeaters like a channel root. The window
+# and lane gates' registers spread over 1.2 mm and are split the same way.
+# The group nearest the hub stays with the gate itself.
+proc pin_box {pins} {
+  set box {}
+  foreach pin $pins {
+    lassign [pin_location [sta::sta_to_db_pin $pin]] x y
+    if {$box eq ""} {
+      set box [list $x $y $x $y]
+    }
+    lassign $box x0 y0 x1 y1
+    set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+  }
+  return $box
+}
+
+proc box_span {box} {
+  lassign $box x0 y0 x1 y1
+  return [expr {$x1 - $x0 + $y1 - $y0}]
+}
+
+proc merge_boxes {first second} {
+  lassign $first x0 y0 x1 y1
+  lassign $second u0 v0 u1 v1
+  return [list [expr {min($x0, $u0)}] [expr {min($y0, $v0)}] [expr {max($x1, $u1)}] [expr {max($y1, $v1)}]]
+}
+
+# Groups of pins merged pairwise while the merged box spans no more than the
+# given half perimeter. Single pins then join the nearest group.
+proc clusters {pins span} {
+  set groups [lmap group [neighbours $pins 100] {list [pin_box $group] $group}]
+  while {1} {
+    set best {}
+    for {set first 0} {$first < [llength $groups]} {incr first} {
+      for {set second [expr {$first + 1}]} {$second < [llength $groups]} {incr second} {
+        set box [merge_boxes [lindex $groups $first 0] [lindex $groups $second 0]]
+        set size [box_span $box]
+        if {$size <= $span && ($best eq "" || $size < [lindex $best 0])} {
+          set best [list $size $first $second $box]
+        }
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best size first second box
+    set members [concat [lindex $groups $first 1] [lindex $groups $second 1]]
+    set groups [lreplace $groups $second $second]
+    lset groups $first [list $box $members]
+  }
+  set large [lmap group $groups {expr {[llength [lindex $group 1]] >= 2 ? $group : [continue]}}]
+  foreach group $groups {
+    if {[llength [lindex $group 1]] >= 2} {
+      continue
+    }
+    lassign [centroid [lindex $group 1]] x y
+    set nearest 0
+    set distance {}
+    for {set index 0} {$index < [llength $large]} {incr index} {
+      lassign [centroid [lindex $large $index 1]] u v
+      set length [expr {abs($x - $u) + abs($y - $v)}]
+      if {$distance eq "" || $length < $distance} {
+        set nearest $index
+        set distance $length
+      }
+    }
+    lset large $nearest [list [merge_boxes [lindex $large $nearest 0] [lindex $group 0]] \
+      [concat [lindex $large $nearest 1] [lindex $group 1]]]
+  }
+  return [lmap group $large {lindex $group 1}]
+}
+
+set hub {1520 1350}
+set clone_sinks [dict create]
+foreach {name span} {u_core.u_bist_clock_gate.u_cell 600 u_core.u_matcher.u_lane_gate.u_cell 700
+                     u_core.u_matcher.u_window_gate.u_cell 700} {
+  set gate [$block findInst $name]
+  set net [[$gate findITerm GCLK] getNet]
+  set pins [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+  set groups [lsort -real -index 0 [lmap group [clusters $pins $span] {
+    lassign [centroid $group] x y
+    list [expr {abs($x - [lindex $hub 0]) + abs($y - [lindex $hub 1])}] $group
+  }]]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set clone [odb::dbInst_create $block [$gate getMaster] ${name}_clone_$index]
+    set clone_net [odb::dbNet_create $block [$net getName]_clone_$index]
+    $clone_net setSigType CLOCK
+    foreach term {CLK GATE SCE} {
+      [$clone findITerm $term] connect [[$gate findITerm $term] getNet]
+    }
+    [$clone findITerm GCLK] connect $clone_net
+    foreach pin [lindex $group 1] {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    lassign [centroid [lindex $group 1]] x y
+    $clone setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $clone setPlacementStatus PLACED
+    dict set clone_sinks ${name}_clone_$index [lindex $group 1]
+    puts [format "cts: %s_clone_%d placed at (%.0f %.0f) for %d registers" $name $index $x $y [llength [lindex $group 1]]]
+  }
+}
+sta::network_changed
+read_sdc $sdc_file
+
 # Clock gates
 # Each gate is placed at the center of its registers, where the tree builder
 # roots the gated tree, so that no trunk is built between gate and tree.
@@ -232,19 +345,27 @@ if {[$mux_input getNet] ne $divider_output} {
 }
 set divided_sinks [get_pins -of_objects [get_nets dclk_core] -filter "direction == input && is_clock"]
 
+# SRAM clock pins are taken off the clock until the trees are built. On
+# the pad's net they made the tree builder buffer its long wire, 0.2 ns
+# ahead of the trunk.
+foreach pin $memories {
+  [sta::sta_to_db_pin $pin] disconnect
+}
+
 # Trunk
 # The clk pad is in the south pad row at x = 993 um. The trunk climbs the spine
 # between the macro columns to a hub near the core's center, one sg13g2_buf_16
 # every 350 to 400 um.
-set hub {1520 1350}
 set trunk_points [list {1180 400} {1300 720} {1410 1030} $hub]
-set loads [concat $free {*}[dict values $channel_sinks] $memories $others $divider_pin [lmap gate $gates {get_pins [$gate getName]/CLK}]]
+set loads [concat $free {*}[dict values $channel_sinks] $others $divider_pin [lmap gate $gates {get_pins [$gate getName]/CLK}] \
+  [lmap clone [dict keys $clone_sinks] {get_pins $clone/CLK}]]
 set index 0
 foreach point $trunk_points {
   insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
     -location $point -buffer_name clock_trunk_$index -net_name clock_trunk_$index
   incr index
 }
+set hub_net_name [[db_net [lindex $loads 0]] getName]
 
 # Divider tap
 # The divider's own path (clock to output, test multiplexer, dclk_buf and its
@@ -259,8 +380,6 @@ connect_pin $trunk_net $divider_input
 # Hub
 # Hand-placed stages are sg13g2_buf_16, outside the tree builder's buffer list,
 # because the builder skips a net that one of its own buffers already drives.
-set free_input [add_stage sg13g2_buf_16 clock_free_root $free $hub]
-set memory_input [add_stage sg13g2_buf_16 clock_memory_root $memories $hub]
 set feeds {}
 foreach pin $others {
   lappend feeds [add_stage sg13g2_buf_8 clock_mux_feed [list $pin] [pin_location [sta::sta_to_db_pin $pin]]]
@@ -279,18 +398,66 @@ add_stage sg13g2_buf_16 clock_hub_test $feeds $hub
 # 600 um, which made them both the earliest and the latest clk registers. Each
 # channel gets a tree of its own, rooted at the channel's center and reached
 # from the hub by repeaters along the spine and the channel.
-set channel_inputs [dict create]
 set channel_nets {}
 dict for {channel pins} $channel_sinks {
   set center [centroid $pins]
-  dict set channel_inputs $channel [add_route clock_channel_$channel $pins $hub $center 380]
+  add_route clock_channel_$channel $pins $hub $center 380
   lappend channel_nets [db_net [lindex $pins 0]]
 }
+
+# Free regions
+# The free registers span the whole core, and one tree over them spread
+# from 0.2 ns before to 0.17 ns after its mean. They are split into regions
+# of at most 700 um half perimeter, each with a root and tree of its own,
+# reached from the hub like a channel.
+set index 0
+foreach pins [clusters $free 700] {
+  add_route clock_region_$index $pins $hub [centroid $pins] 380
+  dict set channel_sinks region_$index $pins
+  lappend channel_nets [db_net [lindex $pins 0]]
+  incr index
+}
+puts "cts: free registers in $index regions"
+
+# Gate clone branches
+dict for {clone pins} $clone_sinks {
+  set location [pin_location [[$block findInst $clone] findITerm CLK]]
+  add_route clock_clone_route [list [get_pins $clone/CLK]] $hub $location 380
+  dict set gated_sinks $clone $pins
+  lappend gated_nets [db_net [lindex $pins 0]]
+}
+
+# Hub fanout
+# Every branch takes an sg13g2_buf_16 input at the hub, which gave the last
+# trunk stage 27 loads and 0.3 ns of slew. That stage is copied so that no
+# copy drives more than eight.
+set hub_net [$block findNet $hub_net_name]
+set hub_driver [[$hub_net getFirstOutput] getInst]
+set hub_loads [lmap iterm [$hub_net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+set size [expr {int(ceil([llength $hub_loads] / ceil([llength $hub_loads] / 8.0)))}]
+for {set first $size} {$first < [llength $hub_loads]} {incr first $size} {
+  set copy [odb::dbInst_create $block [$hub_driver getMaster] "[$hub_driver getName]_copy_$first"]
+  set copy_net [odb::dbNet_create $block "[$hub_net getName]_copy_$first"]
+  [$copy findITerm A] connect [[$hub_driver findITerm A] getNet]
+  [$copy findITerm X] connect $copy_net
+  foreach iterm [lrange $hub_loads $first [expr {$first + $size - 1}]] {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation [ord::microns_to_dbu [lindex $hub 0]] [ord::microns_to_dbu [lindex $hub 1]]
+  $copy setPlacementStatus PLACED
+}
+sta::network_changed
+read_sdc $sdc_file
 
 detailed_placement
 
 # Clock trees
-set tree_nets [concat [db_net [lindex $free 0]] [db_net [lindex $memories 0]] $gated_nets $channel_nets \
+set branch_nets [dict create]
+dict for {branch pins} [dict merge $gated_sinks $channel_sinks] {
+  dict set branch_nets $branch [[db_net [lindex $pins 0]] getName]
+}
+set tree_nets [concat $gated_nets $channel_nets \
   [$block findNet u_core.pclk_selected] [$block findNet u_core.sck_selected] [$block findNet dclk_core]]
 set tree_nets [lmap net $tree_nets {$net getName}]
 puts "cts: trees on $tree_nets"
@@ -307,7 +474,9 @@ clock_tree_synthesis \
 # Tree fanout
 # The tree builder can leave a branch buffer driving 16 leaf buffers, twice
 # the kit's fanout limit. Such a buffer is cloned at its own level, and each
-# copy drives the half of the loads beside it, so no stage is added.
+# copy drives the half of the loads beside it, so no stage is added. Behind a
+# clock gate the copies would load the gate's weak output, so an
+# sg13g2_buf_16 is put between the gate and the buffer first.
 proc clone_wide_drivers {} {
   set block [ord::get_db_block]
   set clones 0
@@ -331,6 +500,20 @@ proc clone_wide_drivers {} {
     }
     set inst [$driver getInst]
     set source [[$inst findITerm A] getNet]
+    set source_driver [$source getFirstOutput]
+    if {$source_driver ne "NULL" && [[[$source_driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+      set gate_driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "[$inst getName]_driver"]
+      set gate_net [odb::dbNet_create $block "[$net getName]_driver"]
+      $gate_net setSigType CLOCK
+      [$gate_driver findITerm A] connect $source
+      [$gate_driver findITerm X] connect $gate_net
+      [$inst findITerm A] disconnect
+      [$inst findITerm A] connect $gate_net
+      lassign [$source_driver getAvgXY] found x y
+      $gate_driver setLocation $x $y
+      $gate_driver setPlacementStatus PLACED
+      set source $gate_net
+    }
     set loads [lsort -integer -index 0 $loads]
     set groups [expr {([llength $loads] + 7) / 8}]
     set size [expr {([llength $loads] + $groups - 1) / $groups}]
@@ -359,6 +542,20 @@ proc clone_wide_drivers {} {
 }
 puts "cts: [clone_wide_drivers] tree buffers cloned for fanout"
 detailed_placement
+
+# SRAM clock pins
+# Every SRAM's clock pins face a channel, so they are fed from that
+# channel's root, which arrives at 2.35 to 2.6 ns. A tree of their own from
+# the hub reached them at up to 2.97 ns, too late for the lead.
+foreach pin $memories {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [pin_location $iterm] x y
+  set channel [expr {max([channel_index [list $x [expr {$y - 5}]]], [channel_index [list $x [expr {$y + 5}]]])}]
+  if {$channel < 0} {
+    error "cts: SRAM clock pin [get_full_name $pin] faces no channel"
+  }
+  $iterm connect [$block findNet [dict get $branch_nets $channel]]
+}
 
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -479,11 +676,14 @@ detailed_placement
 estimate_parasitics -placement
 
 repair_clock_slew $slew_limit
+report_branches
 
 # Branch balance
 # The free tree and the gated trees are built apart, so the earlier branches
-# are delayed at their roots to the mean of the latest one.
-proc delay_branch {input sinks target} {
+# are delayed to the mean of the latest one. The delay cells go in front of
+# each tree's root buffer, not at the hub, because a lighter hub net made
+# every branch about 0.1 ns earlier and left the delayed ones late.
+proc delay_branch {input sinks target {generated 0}} {
   set stages 0
   while {$stages < 12} {
     set gap [expr {$target - [mean [arrivals $sinks]]}]
@@ -491,24 +691,29 @@ proc delay_branch {input sinks target} {
       break
     }
     set cell [expr {$gap > 0.6 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_4"}]
-    insert_buffer -buffer_cell $cell -load_pins $input -location [pin_location [sta::sta_to_db_pin $input]] \
+    insert_buffer -buffer_cell $cell -load_pins $input -location [pin_location [sta::sta_to_db_pin [lindex $input 0]]] \
       -buffer_name clock_delay -net_name clock_delay
-    set input [stage_input $input]
+    set input [stage_input [lindex $input 0]]
+    if {$generated} {
+      sta::update_generated_clks
+    }
     incr stages
   }
   return $stages
 }
 
-set branch_target [mean [arrivals $free]]
+set branch_target 0.0
 foreach pins [concat [dict values $gated_sinks] [dict values $channel_sinks]] {
   set branch_target [expr {max($branch_target, [mean [arrivals $pins]])}]
 }
-set delays [delay_branch $free_input $free $branch_target]
-dict for {gate pins} $gated_sinks {
-  incr delays [delay_branch [dict get $gate_inputs $gate] $pins $branch_target]
+proc tree_root {branch} {
+  set pins [get_pins -of_objects [get_nets [dict get $::branch_nets $branch]] -filter "direction == input"]
+  return [lmap pin $pins {expr {[get_property [get_cells -of_objects $pin] is_memory] ? [continue] : $pin}}]
 }
-dict for {channel pins} $channel_sinks {
-  incr delays [delay_branch [dict get $channel_inputs $channel] $pins $branch_target]
+
+set delays 0
+dict for {branch pins} [dict merge $gated_sinks $channel_sinks] {
+  incr delays [delay_branch [tree_root $branch] $pins $branch_target]
 }
 puts [format "cts: branches delayed to %.3f ns with %d cells" $branch_target $delays]
 detailed_placement
@@ -516,9 +721,11 @@ estimate_parasitics -placement
 
 # Divided clock
 # The divider's clock is delayed until the dclk_div registers land on the
-# mean of the clk registers, so the crossing between them has no skew.
+# mean of the clk registers, so the crossing between them has no skew. The
+# timer keeps a generated clock's latency until it is told to update it, so
+# it is updated after every stage.
 set clock_mean [mean [dict get [register_latencies] clk]]
-set delays [delay_branch $divider_input $divided_sinks $clock_mean]
+set delays [delay_branch $divider_input $divided_sinks $clock_mean 1]
 puts [format "cts: divider delayed to %.3f ns with %d cells" $clock_mean $delays]
 detailed_placement
 estimate_parasitics -placement
@@ -528,6 +735,106 @@ foreach {clock input pins} $late_leaves {
   set delays [delay_branch $input $pins [mean [arrivals $others]]]
   puts "cts: $clock leaf of [llength $pins] registers delayed with $delays cells"
 }
+detailed_placement
+estimate_parasitics -placement
+
+# Late registers
+# A register that the tree reaches through a long leaf wire and a slew
+# buffer comes up to 0.25 ns after the clk mean. Each group of them is taken
+# off its leaf and reached by repeaters from the first net up its clock path
+# that is early enough, and is then delayed to the mean. Only nets that an
+# sg13g2_buf_8 or sg13g2_buf_16 drives with fewer than eight loads are
+# taken, because a route head on a delay cell's output made a whole tree
+# late.
+proc feed_late_registers {clock margin} {
+  set pins [lmap pin [clock_registers $clock] {expr {$pin eq $::divider_pin ? [continue] : $pin}}]
+  set target [mean [arrivals $pins]]
+  set late [dict create]
+  foreach pin $pins {
+    if {[get_property $pin arrival_max_rise] > $target + $margin} {
+      dict lappend late [[db_net $pin] getName] $pin
+    }
+  }
+  set feeds {}
+  foreach group [concat {*}[lmap pins [dict values $late] {neighbours $pins 100}]] {
+    lassign [centroid $group] x1 y1
+    set net [db_net [lindex $group 0]]
+    set source ""
+    for {set level 0} {$level < 8} {incr level} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set input [[$driver getInst] findITerm A]
+      set input_pin [get_pins [string map {/ \\/} [[$driver getInst] getName]]/A]
+      set net [$input getNet]
+      set source_driver [$net getFirstOutput]
+      if {$source_driver eq "NULL" || ![regexp {^sg13g2_buf_(8|16)$} [[[$source_driver getInst] getMaster] getName]]
+          || [llength [$net getITerms]] > 8} {
+        continue
+      }
+      lassign [pin_location $source_driver] x0 y0
+      set route [expr {0.2 + 0.0004 * (abs($x1 - $x0) + abs($y1 - $y0))}]
+      if {[get_property $input_pin arrival_max_rise] + $route < $target + 0.02} {
+        set source $net
+        break
+      }
+    }
+    if {$source eq ""} {
+      continue
+    }
+    foreach pin $group {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $source
+    }
+    lappend feeds $group [list $x0 $y0]
+  }
+  estimate_parasitics -placement
+  set routes {}
+  foreach {group from} $feeds {
+    lappend routes [add_route clock_late $group $from [centroid $group] 380] $group
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set delays 0
+  foreach {input group} $routes {
+    incr delays [delay_branch $input $group $target]
+  }
+  puts [format "cts: %d groups of late %s registers fed from earlier nets, %d delay cells" \
+    [expr {[llength $routes] / 2}] $clock $delays]
+}
+feed_late_registers clk 0.1
+
+# Early registers
+# A register that its tree reaches well before the clk mean, such as one
+# beside the tree's root, gets a buffer of its own with the early registers
+# near it, and the check is repeated for those still early. The divider is
+# clocked early on purpose and is left out.
+proc delay_early_registers {clock margin} {
+  set buffers 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set pins [lmap pin [clock_registers $clock] {expr {$pin eq $::divider_pin ? [continue] : $pin}}]
+    set limit [expr {[mean [arrivals $pins]] - $margin}]
+    set early [dict create]
+    foreach pin $pins {
+      if {[get_property $pin arrival_max_rise] < $limit} {
+        dict lappend early [[db_net $pin] getName] $pin
+      }
+    }
+    if {[dict size $early] == 0} {
+      break
+    }
+    foreach group [concat {*}[lmap pins [dict values $early] {neighbours $pins 100}]] {
+      buffer_loads $group sg13g2_buf_2 clock_early
+      incr buffers
+    }
+    detailed_placement
+    refresh_network
+  }
+  return $buffers
+}
+puts "cts: [delay_early_registers clk 0.1] buffers on early clk registers"
 detailed_placement
 estimate_parasitics -placement
 report_branches
@@ -570,6 +877,7 @@ foreach sram [get_cells -filter "is_memory" *] {
   }
 }
 puts [format "cts: SRAM tap target %.3f ns, %d buffers added" $target $taps]
+
 detailed_placement
 estimate_parasitics -placement
 report_latencies tap
