@@ -169,9 +169,10 @@ flow-route: $(FLOW_BUILD)/11_routed.odb
 # kit's rules at both corners, repairs slew, capacitance and setup at the
 # slow corner, then hold in one session for each mode and corner, and routes
 # the nets that those sessions touched. The rounds stop when one touches no
-# net.
+# net. Two rounds are kept because each round's routing, with its antenna
+# passes, takes 30 to 50 minutes, and sign-off judges the last one.
 ECO_WORK = $(FLOW_BUILD)/eco
-ECO_ROUNDS = 4
+ECO_ROUNDS = 2
 ECO_HOLD_STEPS = func:fast shift:fast func:slow shift:slow
 ECO_RUN = FLOW_ECO_WORK=$(ECO_WORK) FLOW_ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl >> $(FLOW_BUILD)/12_eco.log 2>&1 \
   || { tail -20 $(FLOW_BUILD)/12_eco.log; exit 1; }
@@ -261,9 +262,11 @@ flow-layout-picture: $(GDS_BUILD)/sealed.gds $(call stamped,flow/gds_picture.py)
 # Sign-off
 # -----------------------------------------------------------------------------
 # The whole sign-off, then the project's own checks on its results. Both run
-# to the end, and the target fails if either failed.
+# to the end, and the target fails if either failed. SIGNOFF_FLAGS passes
+# options such as --record (rewrite runs/signoff.csv from this run) to it.
+SIGNOFF_FLAGS ?=
 signoff: $(FINAL_GDS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RUN) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN) || status=1; \
 	$(MAKE) --no-print-directory -k FLOW_BUILD=$(FLOW_BUILD) SIGNOFF_RUN=$(SIGNOFF_RUN) checks supply-maps || status=1; \
 	exit $$status
