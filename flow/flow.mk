@@ -169,10 +169,10 @@ flow-route: $(FLOW_BUILD)/11_routed.odb
 # kit's rules at both corners, repairs slew, capacitance and setup at the
 # slow corner, then hold in one session for each mode and corner, and routes
 # the nets that those sessions touched. The rounds stop when one touches no
-# net. Two rounds are kept because each round's routing, with its antenna
-# passes, takes 30 to 50 minutes, and sign-off judges the last one.
+# net. Three rounds are kept because each round's routing, with its antenna
+# passes, takes 10 to 50 minutes, and sign-off judges the last one.
 ECO_WORK = $(FLOW_BUILD)/eco
-ECO_ROUNDS = 2
+ECO_ROUNDS = 3
 ECO_HOLD_STEPS = func:fast shift:fast func:slow shift:slow
 ECO_RUN = FLOW_ECO_WORK=$(ECO_WORK) FLOW_ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl >> $(FLOW_BUILD)/12_eco.log 2>&1 \
   || { tail -20 $(FLOW_BUILD)/12_eco.log; exit 1; }

@@ -140,6 +140,164 @@ none, but detailed routing then refused the guides::
 
 The congested cells were not located, and the repeater and hub placement of
 this tree is the first suspect, because the same stage scripts with the
-earlier tree routed without overflow. The flow keeps the earlier tree
-(commit 7c8e931) until a routed run of this one passes. Its script stands in
-commit c669f98.
+earlier tree routed without overflow. The flow kept the earlier tree
+(commit 7c8e931) until a routed run of this one passed (section 6). Its script
+stands in commit c669f98.
+
+6 Trunk tree routed
+-------------------
+
+The incremental global route pass after repair_design had ended with
+overflow (GRT-0115 in the stage log), and the detailed router refused the
+guides that it had written. A full global route of the same repaired
+placement had no overflow on any layer, so the global route stage now runs
+its incremental passes with congestion allowed and writes the guides by one
+full route at its end, which must end without overflow (commit 13960a4).
+With that stage the trunk tree routes. In build/flow8 (flow of commit
+0132df8, seven threads) an incremental pass still reported GRT-0115, the
+final route ended with no overflow on any layer, and detailed routing ended
+with no violation.
+
+7 Gate copies and free regions
+------------------------------
+
+The trunk tree still missed the clk budgets at placement: skew 0.458 ns and
+latest register 3.725 ns in build/flow8/9_hold.odb. The clock tree stage's
+branch report and the clock check's earliest and latest registers give four
+causes:
+
+* The BIST gate's 156 registers lie in groups up to 1.8 mm apart. The one
+  tree behind the gate spread from 3.244 to 3.696 ns, and its registers in
+  u_bist_best and u_bist_acc01 were the latest clk registers of the check.
+  The window and lane gates' registers spread over 1.2 mm, and their trees
+  from 3.246 to 3.647 ns and from 3.355 to 3.634 ns.
+* The free tree, one tree over 2,093 registers across the core, spread from
+  3.285 to 3.649 ns.
+* The delay cells that balance the branches were put at the hub. Each one
+  made the hub net lighter, so every branch not yet delayed came earlier,
+  and the delayed ones ended late.
+* A tree buffer cloned for fanout behind a clock gate loaded the gate's
+  weak output with both copies.
+
+The clock tree stage of commit 32f2634 copies the BIST, lane and window
+gates for each group of their registers that lies apart (groups merged
+pairwise up to 600 um half perimeter for the BIST gate, 700 um for the
+others). Each copy keeps the clock, enable and test enable of its gate and
+is reached from the hub by repeaters like a channel root. The free
+registers are split into 18 regions of at most 700 um half perimeter, each
+with a root and tree of its own. Delay cells go in front of each tree's root
+buffer instead of at the hub, and the divider's delay loop updates the
+generated clocks after each cell (it added none in either run below). An
+sg13g2_buf_16 is put between a gate and a tree buffer that is cloned behind
+it, the hub's last trunk stage is copied so that no copy drives more than
+eight branches, and the SRAM clock pins are fed from the root of the
+channel that they face.
+
+Both runs start from the same stitched database (build/flow8 and
+build/flow9, with identical 7_stitched.odb at seven threads). The placement
+figures are scripts/clock_report on 9_hold.odb at the slow corner with the
+placement estimate. The routed figures are scripts/clock_report on
+11_routed.odb with the flow's own slow extraction of that database (the
+first ECO round's SPEF, the kit's OpenRCX rules), read with the net names
+set apart from cell names as section 8 explains. Clock cells count every
+cell other than a register or macro that drives a net marked as clock, on
+9_hold.odb. Hold buffers are the hold stage's four steps.
+
+==============================================  ==============  ==============
+Figure                                          Trunk tree      Gate copies
+==============================================  ==============  ==============
+clk skew, placement                             0.458 ns        0.219 ns
+clk registers, latest, placement                3.725 ns        3.476 ns
+SRAM clock lead, placement                      0.720 ns        0.692 ns
+pclk skew, placement                            0.227 ns        0.226 ns
+dclk_div skew, placement                        0.335 ns        0.335 ns
+clock_report, placement                         FAIL (2)        PASS
+clk skew, routed                                0.552 ns        0.441 ns
+clk registers, latest, routed                   3.194 ns        3.069 ns
+SRAM clock lead, routed                         0.534 ns        0.700 ns
+pclk skew, routed                               0.216 ns        0.186 ns
+dclk_div skew, routed                           0.303 ns        0.307 ns
+clock_report, routed                            FAIL (1)        FAIL (1)
+Clock cells                                     1,789           2,037
+Gate copies                                     0               22
+Hold buffers, hold stage                        581             308
+Global route overflow, final route              0               0
+Detailed routing violations                     0               0
+==============================================  ==============  ==============
+
+The gate copies are named after their gate with _clone_N, which the mode
+constraints do not name. In bist mode the case analysis holds the enable of
+the BIST gate itself at 1. Its copies keep a clock gating check on the same
+enable, as in func mode, which is the stricter check. The flow takes the gate
+copies from commit 32f2634.
+
+8 Placement estimate against extraction
+---------------------------------------
+
+The routed skew is twice the placement figure, and the insertion 0.4 ns
+lower. The first reading of the routed extraction also gave 1,001 warnings
+such as::
+
+    [WARNING STA-1652] build/flow9/routed_check/slow.spef line 293726, pin clock_leaf_dclk_div_repeater13934:6 not found.
+
+insert_buffer numbers its cells and nets from separate counters, and the
+clock tree and ECO stages give it the same name for both, so 325 clock nets
+of the routed database (repeater routes, delay cells, slew buffers) share
+their name with a cell. OpenSTA then reads a node name:N of such a net as
+pin N of the cell, and drops the node with the resistors that meet it. The
+final stage already renames every such net (``final: N nets renamed apart
+from cells`` in its log) before the database that sign-off extracts is
+written, so sign-off and the project's checks on the final database read
+every node. The ECO rounds read their own extraction before that renaming,
+so their repairs see those 325 nets without their wire resistance. This is
+open: the clock tree and ECO stages must name their nets apart. The figures
+of this record were read with the nets and the SPEF renamed apart (no
+STA-1652 warning); the raw reading gave clk skew 0.463 ns (gate copies) and
+0.556 ns (trunk tree).
+
+Each branch's registers were then read on build/flow9/11_routed.odb once
+with the placement estimate of the flow's wire values and once with the
+extraction (a script run by hand; each register is assigned to the first
+tree root above it). Within a branch the registers stay close under both,
+and only the seventh lane gate copy (2.809 to 3.069 ns) and the second
+window gate copy (2.779 to 2.923 ns) spread more than 0.14 ns after routing.
+The branch means are what move. With the estimate they lie from 3.352 to
+3.552 ns, with the extraction from 2.641 to 3.024 ns. The estimate is later
+than the extraction by 0.478 ns on the window gate's own branch beside the
+hub and by 0.71 to 0.74 ns on SRAM channels 0, 3 and 4, whose roots are
+reached by repeaters along the spine and the channel. The stage balances the
+branches on the estimate, so what the estimate gets wrong on each branch's
+route and tree is left as skew after routing.
+
+9 Branch balance on the extraction, trial
+-----------------------------------------
+
+A trial script, run by hand on a copy of build/flow9/11_routed.odb, put a
+delay cell in front of the root of each branch whose extracted mean lay more
+than 0.073 ns (half the smallest cell step) before a target of 2.881 ns. The
+target is the lowest at which the predicted skew is within 10 ps of its
+floor, set by the two branches that spread on their own. The cells were
+placed beside the roots, the touched nets were routed like an ECO round, and
+the result was extracted again with the kit's rules. The table below gives
+both databases at the slow corner (func mode), read with the names apart.
+
+==============================================  ==============  ==============
+Figure                                          11_routed       Balanced
+==============================================  ==============  ==============
+clk skew                                        0.441 ns        0.290 ns
+clk insertion, earliest / latest                2.628 / 3.069   2.779 / 3.069
+SRAM clock lead                                 0.700 ns        0.650 ns
+pclk skew                                       0.186 ns        0.186 ns
+clock_report                                    FAIL            PASS
+Setup WNS, slow                                 -0.070 ns       -0.067 ns
+Hold WNS, slow / fast                           0.037 / -0.033  0.070 / 0.002
+Cells added                                     0               22
+Detailed routing violations                     0               0
+==============================================  ==============  ==============
+
+The 22 cells are sg13g2_buf_4 (10), sg13g2_buf_2 (9) and sg13g2_buf_1 (3),
+and the 22 branches came within -29 to +14 ps of the prediction after
+routing. Shift mode, the ECO repairs after the cells, DRC, LVS and sign-off
+were not run on the balanced database. The step is not yet a stage of the
+flow: the fourth layout was built without it, and it belongs after the ECO
+rounds, once the clock tree and ECO stages name their nets apart.
