@@ -29,8 +29,10 @@ if {[catch {read_spef $views_dir/baghlan_chip_$suffix.spef} message]} {
 }
 
 # Drivers without a wire are expected on the ports and pad pins, which meet
-# their bond pads by abutment, on the tree builder's load cells and on tie
-# cells whose loads are gone. Any other unannotated driver fails the read.
+# their bond pads by abutment, on the tree builder's load cells and on
+# cells whose loads are gone (tie cells, and clock slew buffers whose
+# registers the clock tree stage moved to leaves of their own). Any other
+# unannotated driver fails the read.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation match unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation match partial]} {
@@ -38,10 +40,17 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation match unannotated] ||
   exit 1
 }
 set others {}
+set unloaded 0
 foreach line [split $annotation "\n"] {
   set driver [string trim $line]
   if {$driver eq "" || [string match Found* $driver] || [string first / $driver] < 0 ||
       [regexp {^clkload\d+/|/L_(LO|HI)$|^u_pad_\w+\.u_cell/pad$} $driver]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins -quiet $driver]]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0 &&
+      [llength [get_ports -quiet -of_objects $net]] == 0} {
+    incr unloaded
     continue
   }
   lappend others $driver
@@ -60,4 +69,4 @@ with_output_to_variable hold { report_worst_slack -min -digits 3 }
 set setup [lindex $setup end]
 set hold [lindex $hold end]
 puts "views: baghlan_chip_$suffix.spef read with baghlan_chip.v, $unannotated drivers without a\
-  wire (ports, pad pins, tree loads, tie cells), func setup $setup ns, hold $hold ns"
+  wire (ports, pad pins, tree loads, and $unloaded cells without a load), func setup $setup ns, hold $hold ns"
