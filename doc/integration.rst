@@ -25,10 +25,10 @@ IOVDD   3.3 V    3.0 to 3.6 V     6     West 1, east 2, south 2, north 1
 IOVSS   0 V                       6     West 1, east 2, south 2, north 1
 ======  =======  ===============  ====  ==================================
 
-The sign-off run of the third layout (run record *Third layout*) measured 210.6 mW for the
-workload at the typical corner, 134.4 mW of it in the SRAMs, and a static IR drop of 0.714% on
-VDD (8.6 mV) and 0.650% on VSS. Shared equally, each VDD pad then carries about 29 mA (estimate).
-At 1.25 times that power the worst supply wire or via stands at 55.6% of its DC limit with all
+The sign-off run of the fourth layout (run record *Fourth layout*) measured 211.6 mW for the
+workload at the typical corner, 134.4 mW of it in the SRAMs, and a static IR drop of 0.758% on
+VDD (9.1 mV) and 0.686% on VSS. Shared equally, each VDD pad then carries about 29 mA (estimate).
+At 1.25 times that power the worst supply wire or via stands at 55.8% of its DC limit with all
 six pairs bonded. Every VDD and VSS pad must be bonded, because no case with fewer pads has been
 analysed.
 
@@ -64,15 +64,15 @@ test_mode the synchronizers are bypassed and rst_n drives every reset directly.
 
 Three clocks enter through input pads, and the depth bus carries its own forwarded clock. The
 clocks are listed below. The insertion delay is the mean arrival at the registers at the slow
-corner in the whole sign-off run of the second layout.
+corner in the whole sign-off run of the fourth layout.
 
 ========  ========  ===================================  =================  ==========
 Clock     Pad       Frequency                            Relation           Insertion
 ========  ========  ===================================  =================  ==========
-clk       South 5   117.5 MHz (8.51 ns in the SDC)       Core, all SRAMs    3.245 ns
-pclk      West 12   Up to 100 MHz                        Asynchronous       1.795 ns
-sck       South 7   Up to 20 MHz, low when idle          Asynchronous       1.148 ns
-dclk_div            58.75 MHz                            clk divided by 2   6.954 ns
+clk       South 5   117.5 MHz (8.51 ns in the SDC)       Core, all SRAMs    2.660 ns
+pclk      West 12   Up to 100 MHz                        Asynchronous       1.458 ns
+sck       South 7   Up to 20 MHz, low when idle          Asynchronous       1.016 ns
+dclk_div            58.75 MHz                            clk divided by 2   2.645 ns
 dclk      East 13   58.75 MHz, output                    Forwards dclk_div
 ========  ========  ===================================  =================  ==========
 
@@ -224,8 +224,8 @@ A monitor placed there must keep to the rules below.
 
 ``make views`` writes the hand-off views from the final database and the signed-off GDS into
 build/views (VIEWS_DIR), and reads each one back in the same target. The views are listed below.
-The read-back results below were made at commit 8940c58 on the second layout's final database.
-The views of the third layout have not been written yet.
+The read-back results below were made at commit 13a34fb on the fourth layout's final database
+(build/flow10).
 
 ==================================  =========================================================
 View                                Contents and source
@@ -256,20 +256,22 @@ View                    Reader          Result
 ======================  ==============  ======================================================
 LEF and Liberty         OpenROAD        3,059 x 3,059 um, 48 pins in the abstract and in each
                                         model, 48 arc sets in each model
-Netlists                Yosys           244,333 cells in both, every cell defined in the
+Netlists                Yosys           243,298 cells in both, every cell defined in the
                                         netlist without supply pins
-SPEF with the netlist   OpenSTA         No driver partly annotated. 639 drivers without a wire
+SPEF with the netlist   OpenSTA         No driver partly annotated. 541 drivers without a wire
                                         (ports and pad pins, which meet their bond pads by
-                                        abutment, 580 clock tree load cells and 15 unloaded tie
-                                        cells). Mission mode: setup -0.844, 2.271 and 3.438 ns,
-                                        hold -0.093, -0.092 and -0.082 ns (slow, typical, fast)
+                                        abutment, the clock tree's load cells, 15 tie cells
+                                        and 9 clock slew buffers without a load). Mission
+                                        mode: setup 0.104, 2.734 and 3.776 ns, hold 0.184,
+                                        0.077 and 0.032 ns (slow, typical, fast)
 GDS                     KLayout         One top cell baghlan_chip, outline equal to the LEF,
                                         seal ring present
 ======================  ==============  ======================================================
 
-The slack that OpenSTA reads from the views equals that of the whole sign-off run at every
-corner, and the total wire capacitance of each SPEF (615.99, 549.99 and 483.99 pF) equals
-sign-off's.
+The slack that OpenSTA reads from the views at the slow corner equals the flow's own reading of
+the final database (setup 0.104 ns, hold 0.184 ns). The nine clock slew buffers without a load
+drove registers that the clock tree stage later moved to leaves of their own, and were left in
+place. They cost area and clock power only, and are listed in section 9.
 
 
 9 Known limitations
@@ -278,15 +280,18 @@ sign-off's.
 The layout is not signed off. Its open items and those of the views are listed below, with the
 run that measured each.
 
-=============================  ==========================================  ======================
+=============================  ==========================================  ========================
 Limitation                     Figure                                      Run
-=============================  ==========================================  ======================
-Clock pin slew, typical        206 ps against 150 ps, 4 of 8,546 pins      Third layout, sign-off
-Slew and capacitance, slow     11 pins over slew (SRAM inputs, 0.717 ns    Third layout, sign-off
-                               against 0.595), 17 over capacitance
-                               (398 fF against 300)
-Clock skew and insertion       clk skew 1.632 ns, insertion up to          Clock report on the
-                               4.652 ns (budgets 0.35 and 3.6 ns)          third layout's run
+=============================  ==========================================  ========================
+Port skew in shift mode        1.635 ns against 1.5 ns at slow, on the     Fourth layout, sign-off
+                               divider's register alone
+Slew, slow                     2 pins over (one weak driver of a long      Fourth layout, sign-off
+                               net and the buffer at its load, 3.33 ns
+                               against 2.507 ns)
+Clock skew                     clk skew 0.586 ns against 0.35 ns           Clock report on the
+                               (specification section 11.7)                fourth layout's run
+Clock slew buffers             9 buffers without a load on the clock       make views
+                               trees
 Depth bus in the timing        No arc for dep_valid, dep_data or dclk      make views
 models
 Mode of the timing models      Mission mode only. test_mode and scan_en    make views
@@ -296,7 +301,7 @@ Abstract                       The TopMetal2 obstruction covers the bond   make 
 Netlist without supply pins    The bond pads of the supply pads name VDD,  make views
                                VSS, IOVDD and IOVSS, which are not ports
                                of that netlist
-=============================  ==========================================  ======================
+=============================  ==========================================  ========================
 
 The depth bus has no arc in the models because write_timing_model relates an output only to a
 port on which its clock is defined, and dclk_div is defined inside the chip. The forwarded clock

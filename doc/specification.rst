@@ -1315,6 +1315,29 @@ extraction, the rebuilt power grid and ECO rounds. Its sign-off figures are list
      - 51.15%
      - Run record *Third layout*, sign-off
 
+The fourth layout (run record *Fourth layout*) is built from the same RTL with the gate-copy
+clock trees and three ECO rounds. Its sign-off figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 26 34
+
+   * - Figure
+     - Value
+     - Run
+   * - Worst setup and hold slack, every mode and corner
+     - +0.104 ns and +0.032 ns
+     - Run record *Fourth layout*, sign-off
+   * - Workload power at the typical corner
+     - 211.6 mW (134.4 mW in the SRAMs)
+     - Run record *Fourth layout*, sign-off
+   * - Static IR drop, VDD and VSS
+     - 0.758% and 0.686%
+     - Run record *Fourth layout*, sign-off
+   * - Utilization of the final database
+     - 50.82%
+     - Run record *Fourth layout*, sign-off
+
 12.4 RTL freeze
 ---------------
 

@@ -38,6 +38,10 @@ Third layout, global route  8ddca95 (5)  groute     -0.277    -0.28     0.084   
 Third layout, ECO round 1   8ddca95 (5)  eco        -0.569    -2.31     -0.219     0         -    die 3059 um
 Third layout, ECO round 3   8ddca95 (5)  eco        -0.515    -1.77     -0.016     0         -    die 3059 um
 Third layout, sign-off (3)  8ddca95 (5)  GDS        0.063     0.00      0.045      0         (6)  die 3059 um, 51.15%
+Fourth layout, global rte   b23b3e1 (5)  groute     -0.140    -0.35     0.145      0         -    die 3059 um
+Fourth layout, ECO round 1  b23b3e1 (5)  eco        -0.131    -0.24     -0.115     0         -    die 3059 um
+Fourth layout, ECO round 3  b23b3e1 (5)  eco        -1.033    -6.22     0.188      0         -    die 3059 um
+Fourth layout, sign-off     b23b3e1 (5)  GDS        0.104     0.00      0.032      0         0    die 3059 um, 50.82%
 ==========================  ===========  =========  ========  ========  =========  ========  ===  ==================
 
 (1) SRAM input hold with ideal clocks: 415 SRAM input pins miss by up to
@@ -58,7 +62,9 @@ is sign-off's reading of the final layout. The closing pass's layout figures
 come from the flow of commit 5936dcd.
 
 (5) RTL of commit 8c9ce41. The ECO rows give the flow's own extraction of
-the routed database at the start of the round, before its repair.
+the routed database at the start of the round, before its repair. The
+fourth layout's sign-off row is sign-off's own figures, like (3), from one
+whole run with DRC and LVS.
 
 (6) Every rule clean in a DRC-only run, density included, and LVS passing
 (26 of 26 items) in the decks run.
@@ -70,14 +76,13 @@ The records are ``first_synthesis.rst`` (First synthesis),
 layout), ``closing_pass.rst`` (Closing pass), ``rc_calibration.rst`` (Wire RC
 calibration), ``power_grid.rst`` (Power grid current density),
 ``clock_trees.rst`` (Clock trees), ``bist_netlist.rst`` (BIST on the final
-netlist) and ``third_layout.rst`` (Third layout). The layout pictures are
-``placed.png`` (first placed design) and ``layout.png`` (sealed GDS of the
-third layout, without fill), and ``ir_drop.png`` and ``current_density.png``
-are the third layout's supply maps.
+netlist), ``third_layout.rst`` (Third layout), ``slack_correlation.rst``
+(Slack correlation) and ``fourth_layout.rst`` (Fourth layout). The layout
+pictures are ``placed.png`` (first placed design) and ``layout.png`` (sealed
+GDS of the fourth layout, without fill), and ``ir_drop.png`` and
+``current_density.png`` are the fourth layout's supply maps.
 
-``signoff.csv`` holds the main figures of the third layout's sign-off run.
-It is written by ``signoff run signoff/baghlan.toml --record`` (here with
-``--only lock,design,bench,size,placement,routing,power,slack,goals,exceptions,constrained``
-on the same layout), and the sign-off's record check holds later runs to it.
-The third layout's main run was made before the file was rewritten, so its
-record check failed against the second layout's figures.
+``signoff.csv`` holds the main figures of the fourth layout's sign-off run.
+It was written by that run itself (``make signoff SIGNOFF_FLAGS=--record``),
+so that run's record check wrote the file and compared nothing; later runs
+are held to it.
