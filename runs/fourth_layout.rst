@@ -9,10 +9,12 @@ The fourth layout was built with the frozen RTL of commit 8c9ce41 and the
 flow of commit b23b3e1, at seven threads, from an empty build folder
 (``build/flow10``). Synthesis, placement, the clock trees, routing and the
 first two ECO rounds ran in one ``make flow-gds`` at commit 32f2634, whose
-flow differs from b23b3e1 only in the number of ECO rounds. That build was
-stopped after the third round's extraction, and the third round was then run
-with the recipe's own commands on a copy of the folder, so the database is
-the one that ``make`` gives at commit b23b3e1. The whole sign-off then ran
+stage scripts equal b23b3e1's and whose recipe set four ECO rounds. That
+build was stopped for time after the third round's extraction, the two-round
+layout was kept as ``build/flow9``, and the third round was run with the
+recipe's own commands on a copy of the folder. The database is therefore the
+one that ``make`` gives at commit b23b3e1 by construction; that was not shown
+by a second build. The whole sign-off then ran
 as one ``make signoff`` on that folder (``build/signoff/flow10``, -j 12).
 
 Changes from the third layout
@@ -53,10 +55,11 @@ Round  Extracted setup     After setup repair  Nets touched  Hold buffers
 3      -1.033 / -6.221     +0.072              50            1
 =====  ==================  ==================  ============  ============
 
-The second round's repair_design added fanout buffers on
-u_match_control.step_select[0], whose tree feeds the right windows' select
-logic through sg13g2_buf_1 stages. After routing they carried up to 0.30 pF
-at 1.5 ns of slew, and the path ended in an sg13g2_nand4_1 driving 0.127 pF::
+The ECO rounds' repair_design added fanout buffers (fanout14627 and
+fanout14810) on u_match_control.step_select[0], whose tree feeds the right
+windows' select logic through sg13g2_buf_1 stages. After the second round's
+routing they carried up to 0.30 pF at 1.5 ns of slew, and the path ended in
+an sg13g2_nand4_1 driving 0.127 pF::
 
     Startpoint: u_core.u_matcher.u_match_control.step_select[0]$_DFFE_PN0P_
     Endpoint: u_core.u_matcher.u_right_enter.selected[45]$_DFF_P_
@@ -147,6 +150,9 @@ and the run's results::
     check_layers: pass, no signal or clock wiring above Metal5
     slack_correlation: PASS, the 100 worst sign-off setup endpoints lie within 0.100 ns of the flow
 
+``make checks-bad`` on the same build then saw every check fail on its bad
+input, as expected (16 cases).
+
 The supply maps (``ir_drop.png`` and ``current_density.png``) read the run's
 current files at 1.25 times its workload power. That power, 211.6 mW at the
 typical corner, comes from the bench's workload activity on the final
@@ -169,4 +175,7 @@ was stopped after the second round and finished by hand with the recipe's
 commands, as described above. The layout of two rounds (``build/flow9``) was
 judged by sign-off up to the decks and failed setup (-1.032 ns, 8 endpoints),
 slew (2 pins), capacitance (2 pins) and the divider's port skew; that run was
-stopped when the third round's layout was ready.
+stopped when the third round's layout was ready. The release bars
+(``signoff run --release``) and a ``make signoff`` from a fresh clone were
+not run. Shift and bist mode were not timed by the flow's own checks of the
+final database, only by sign-off.
