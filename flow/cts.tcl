@@ -49,7 +49,7 @@ proc stage_input {load} {
 
 proc add_stage {cell name loads location} {
   insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
-    -buffer_name $name -net_name $name
+    -buffer_name $name -net_name ${name}_net
   return [stage_input [lindex $loads 0]]
 }
 
@@ -84,7 +84,7 @@ proc buffer_loads {pins master name} {
   set source [db_net [lindex $pins 0]]
   set index [llength [$block getInsts]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$index]
-  set net [odb::dbNet_create $block ${name}_$index]
+  set net [odb::dbNet_create $block ${name}_${index}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $source
   [$buffer findITerm X] connect $net
@@ -362,7 +362,7 @@ set loads [concat $free {*}[dict values $channel_sinks] $others $divider_pin [lm
 set index 0
 foreach point $trunk_points {
   insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
-    -location $point -buffer_name clock_trunk_$index -net_name clock_trunk_$index
+    -location $point -buffer_name clock_trunk_$index -net_name clock_trunk_${index}_net
   incr index
 }
 set hub_net_name [[db_net [lindex $loads 0]] getName]
@@ -461,6 +461,12 @@ set tree_nets [concat $gated_nets $channel_nets \
   [$block findNet u_core.pclk_selected] [$block findNet u_core.sck_selected] [$block findNet dclk_core]]
 set tree_nets [lmap net $tree_nets {$net getName}]
 puts "cts: trees on $tree_nets"
+
+# The tree root nets are kept for the ECO stage's branch balance, which
+# finds each register's branch as the first of these nets up its clock path.
+set file [open $build_dir/8_clock_roots.txt w]
+puts $file [join $tree_nets "\n"]
+close $file
 clock_tree_synthesis \
   -clk_nets [join $tree_nets " "] \
   -sink_clustering_enable \
@@ -692,7 +698,7 @@ proc delay_branch {input sinks target {generated 0}} {
     }
     set cell [expr {$gap > 0.6 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_4"}]
     insert_buffer -buffer_cell $cell -load_pins $input -location [pin_location [sta::sta_to_db_pin [lindex $input 0]]] \
-      -buffer_name clock_delay -net_name clock_delay
+      -buffer_name clock_delay -net_name clock_delay_net
     set input [stage_input [lindex $input 0]]
     if {$generated} {
       sta::update_generated_clks
@@ -893,6 +899,40 @@ foreach net [$block getNets] {
   }
 }
 puts "cts: $wide clock nets above the fanout limit of 8"
+
+# Unloaded clock buffers
+# Moving late registers to earlier nets can leave a slew buffer of an
+# earlier pass with no load. Such buffers, and any chain that fed only them,
+# are removed.
+proc remove_unloaded_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set unloaded {}
+    foreach inst [$block getInsts] {
+      set output [$inst findITerm X]
+      if {$output eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [$output getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1
+          && [llength [$net getBTerms]] == 0} {
+        lappend unloaded $inst $net
+      }
+    }
+    if {[llength $unloaded] == 0} {
+      break
+    }
+    foreach {inst net} $unloaded {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  return $removed
+}
+puts "cts: [remove_unloaded_clock_buffers] clock buffers without a load removed"
+refresh_network
 
 # Timing repair
 # The test controls are free while slew and fanout are repaired, as in

@@ -83,9 +83,10 @@ proc remove_touched_wires {block places_before pins_before} {
 # under it: a route that detours round an SRAM (u_line2 A_DIN[29]: 0.339 pF
 # on a buffer 15 um from the pin, slew 0.717 ns against 0.595), or a read
 # register's Q pin on a long net (0.36 pF against 0.3). Each such pin is
-# mended directly: a load pin over its slew limit gets a buffer of its own
-# beside it, and a driver over its capacitance limit is sized up if it is a
-# buffer or an inverter, or else gets a buffer beside it for all its loads.
+# mended directly: a driver over its capacitance limit, or over its slew
+# limit, is sized up if it is a buffer or an inverter, or else gets a buffer
+# beside it for all its loads, and a load pin over its slew limit on a net
+# whose driver is within it gets a buffer of its own beside it.
 # Pad pins are left out, because their limits are the pads' own and the
 # board load stands for them; so are clock nets, which the tree owns.
 proc check_violators {kind} {
@@ -125,17 +126,46 @@ proc mend_electrical {prefix} {
       replace_cell [get_full_name $cell] sg13g2_${kind}_8
     } else {
       insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [pin_location $name] \
-        -buffer_name ${prefix}_cap -net_name ${prefix}_cap
+        -buffer_name ${prefix}_cap -net_name ${prefix}_cap_net
     }
     incr count
   }
-  foreach name [check_violators max_slew] {
+  # A slow driver output, or a load pin whose net's driver output is itself
+  # slow, is mended at the driver: a buffer or inverter is sized up, and any
+  # other cell gets a buffer beside it for all its loads, since a buffer at
+  # a load would leave the driver on the long net (u_bist_acc01: 3.33 ns
+  # against 2.507 ns at a NAND output, after a load buffer).
+  set slew_pins [check_violators max_slew]
+  foreach name $slew_pins {
     set pin [get_pins $name]
-    if {[get_property $pin direction] ne "input"} { continue }
-    set net [get_nets -of_objects $pin]
     if {[sta::is_clock $pin]} { continue }
+    set net [get_nets -of_objects $pin]
+    set net_name [get_full_name $net]
+    if {[dict exists $done_nets $net_name]} { continue }
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [string match u_pad_* [get_full_name $driver]]} { continue }
+    if {[get_full_name $driver] ni $slew_pins && [get_property $pin direction] eq "input"} {
+      continue
+    }
+    dict set done_nets $net_name 1
+    set cell [get_cells -of_objects $driver]
+    if {[regexp {^sg13g2_(buf|inv)_(\d+)$} [get_property $cell ref_name] -> kind size] && $size < 8} {
+      replace_cell [get_full_name $cell] sg13g2_${kind}_8
+    } else {
+      insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [pin_location [get_full_name $driver]] \
+        -buffer_name ${prefix}_drive -net_name ${prefix}_drive_net
+    }
+    incr count
+  }
+  # A load pin over its limit on a net whose driver is within it gets a
+  # buffer of its own beside it.
+  foreach name $slew_pins {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "input" || [sta::is_clock $pin]} { continue }
+    set net [get_nets -of_objects $pin]
+    if {[dict exists $done_nets [get_full_name $net]]} { continue }
     insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins [list $pin] -location [pin_location $name] \
-      -buffer_name ${prefix}_slew -net_name ${prefix}_slew
+      -buffer_name ${prefix}_slew -net_name ${prefix}_slew_net
     incr count
   }
   puts "eco: $count electrical misses mended on extracted loads"
@@ -162,6 +192,10 @@ if {$step ne "route"} {
   set pins_before [net_pins $block]
   remove_fillers
   global_route -start_incremental
+}
+
+if {$step eq "balance"} {
+  source flow/balance.tcl
 }
 
 if {$step eq "setup"} {
@@ -200,7 +234,11 @@ if {$step eq "setup"} {
 
   # Clock leaf slew
   # Some tree nets reach registers 500 um away, with 0.25 pF of wire on a
-  # single buffer. Their far loads get a buffer of their own.
+  # single buffer. The buffer driving such a net is sized up, which makes
+  # every register on it earlier, where a buffer of their own made the far
+  # registers 0.22 ns later than the rest and set the clk skew. A driver
+  # that is already the largest buffer, or no buffer, gets a buffer for its
+  # far loads as before.
   set far_loads {}
   set far_nets {}
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*" *] \
@@ -211,11 +249,19 @@ if {$step eq "setup"} {
       dict lappend far_loads [get_full_name $net] $pin
     }
   }
+  set sized 0
   dict for {name pins} $far_loads {
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [dict get $far_nets $name] -load_pins $pins \
-      -buffer_name clock_leaf -net_name clock_leaf
+    set net [dict get $far_nets $name]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    if {[regexp {^sg13g2_buf_(\d+)$} [get_property $driver ref_name] -> size] && $size < 16} {
+      replace_cell [get_full_name $driver] [expr {$size < 8 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+      incr sized
+    } else {
+      insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $pins \
+        -buffer_name clock_leaf -net_name clock_leaf_net
+    }
   }
-  puts "eco: [dict size $far_loads] clock nets with slow far loads buffered"
+  puts "eco: [dict size $far_loads] clock nets with slow far loads, $sized drivers sized up"
 
   # Slew, capacitance and setup
   # Slew and capacitance are repaired with the test controls free, as in

@@ -168,22 +168,29 @@ flow-route: $(FLOW_BUILD)/11_routed.odb
 # Repair rounds on the routed database. Each round extracts it with the
 # kit's rules at both corners, repairs slew, capacitance and setup at the
 # slow corner, then hold in one session for each mode and corner, and routes
-# the nets that those sessions touched. The rounds stop when one touches no
-# net. Three rounds are kept because each round's routing, with its antenna
-# passes, takes 10 to 50 minutes, and sign-off judges the last one.
+# the nets that those sessions touched. From the second round on, a balance
+# step first delays the early clk branches, and the divider, on the
+# extraction (flow/balance.tcl); the first round's clock leaf sizing is
+# extracted by then. The rounds stop when one touches no net. Four rounds
+# are kept because each round's routing, with its antenna passes, takes 10
+# to 50 minutes, and sign-off judges the last one.
 ECO_WORK = $(FLOW_BUILD)/eco
-ECO_ROUNDS = 3
+ECO_ROUNDS = 4
 ECO_HOLD_STEPS = func:fast shift:fast func:slow shift:slow
 ECO_RUN = FLOW_ECO_WORK=$(ECO_WORK) FLOW_ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl >> $(FLOW_BUILD)/12_eco.log 2>&1 \
   || { tail -20 $(FLOW_BUILD)/12_eco.log; exit 1; }
 
-$(FLOW_BUILD)/12_eco.odb: $(FLOW_BUILD)/11_routed.odb $(call stamped,flow/eco.tcl)
+$(FLOW_BUILD)/12_eco.odb: $(FLOW_BUILD)/11_routed.odb $(call stamped,flow/eco.tcl flow/balance.tcl flow/latency.tcl)
 	rm -rf $(ECO_WORK) $(FLOW_BUILD)/12_eco.log; mkdir -p $(ECO_WORK)
 	cp $(FLOW_BUILD)/11_routed.odb $(FLOW_BUILD)/eco_routed.odb
 	for round in $$(seq $(ECO_ROUNDS)); do \
 	  echo "eco: round $$round" >> $(FLOW_BUILD)/12_eco.log; rm -f $(ECO_WORK)/touched; \
 	  FLOW_ECO_STEP=extract FLOW_FROM=eco_routed.odb $(ECO_RUN); \
-	  FLOW_ECO_STEP=setup FLOW_FROM=eco_routed.odb FLOW_TO=eco_setup.odb $(ECO_RUN); \
+	  from=eco_routed.odb; \
+	  if [ $$round -gt 1 ]; then \
+	    FLOW_ECO_STEP=balance FLOW_FROM=eco_routed.odb FLOW_TO=eco_balance.odb $(ECO_RUN); from=eco_balance.odb; \
+	  fi; \
+	  FLOW_ECO_STEP=setup FLOW_FROM=$$from FLOW_TO=eco_setup.odb $(ECO_RUN); \
 	  from=eco_setup.odb; step=0; \
 	  for hold in $(ECO_HOLD_STEPS); do \
 	    step=$$((step + 1)); to=eco_hold_$$step.odb; \
@@ -197,7 +204,7 @@ $(FLOW_BUILD)/12_eco.odb: $(FLOW_BUILD)/11_routed.odb $(call stamped,flow/eco.tc
 	  FLOW_ECO_STEP=route FLOW_FROM=$$from FLOW_TO=eco_routed.odb $(ECO_RUN); \
 	done
 	mv $(FLOW_BUILD)/eco_routed.odb $@
-	rm -f $(FLOW_BUILD)/eco_setup.odb $(FLOW_BUILD)/eco_hold_*.odb
+	rm -f $(FLOW_BUILD)/eco_balance.odb $(FLOW_BUILD)/eco_setup.odb $(FLOW_BUILD)/eco_hold_*.odb
 
 flow-eco: $(FLOW_BUILD)/12_eco.odb
 
