@@ -1043,8 +1043,9 @@ the core edge and has a via stack of its own net every 37.8 um.
 11.7 Clock tree budgets
 -----------------------
 
-The clock budgets below hold at the slow corner with the placement estimate of the wires that
-the clock check uses. The check judges every clock by them.
+The clock budgets below hold at the slow corner, with the wires that the clock check reads:
+the placement estimate before routing and the slow extraction after it. The check judges every
+clock by them; the divider's clock pin is judged by sign-off's port skew check in shift mode.
 
 .. list-table::
    :header-rows: 1
@@ -1062,11 +1063,22 @@ the clock check uses. The check judges every clock by them.
    * - clk insertion, latest register
      - 3.6 ns
      - See the breakdown below.
-   * - dclk_div registers against the clk mean
-     - Within the clk skew
+   * - dclk_div registers against the clk registers
+     - Mean inside the clk window
      - Paths from clk to dclk_div have half a dclk_div period (8.51 ns) for setup, like any clk
-       path, and their hold is checked at the same clk edge. The dclk_div registers must therefore
-       lie inside the clk registers' skew window, which sets the tap of the divider's clock.
+       path, and their hold is checked at the same clk edge. The dclk_div registers' mean must
+       therefore lie inside the clk registers' skew window (earliest to latest clk register),
+       which sets the tap of the divider's clock.
+   * - Divider clock pin against the clk mean
+     - At most 1.3 ns early
+     - In shift mode scan enable reaches every register, so the divider's register is a port
+       register, held by sign-off's port skew limit to 1.5 ns (3% of the 50 ns shift period)
+       from the clk registers' mean. 0.2 ns is kept for the ECO rounds after the balance step.
+       The divider's own path to its registers (clock to output, test multiplexer, dclk buffer
+       and tree) must then stay under about 1.3 ns, so that the two budgets meet: it took
+       1.72 ns on the fourth layout, with the dclk buffer 300 um from the multiplexer and three
+       dclk_div registers in the spine, and the clock tree stage now places the buffer beside
+       the multiplexer and those registers beside the divider.
    * - SRAM clock lead
      - 0.7 +/- 0.2 ns
      - Section 11.3. At 0.5 ns A_ADDR needs about 0.07 ns of hold repair. At 0.9 ns the paths

@@ -13,7 +13,8 @@
 # wrote), and every branch whose mean lies below a common target gets cells
 # in front of its root driver. The divider's register, which the tree taps
 # early so that the dclk_div registers land near the clk mean, is delayed
-# until it lies within the port skew limit of the clk mean.
+# until it lies within the port skew limit of the clk mean, or until the
+# dclk_div registers reach the clk mean.
 source flow/latency.tcl
 set dbu [$block getDbUnitsPerMicron]
 
@@ -351,20 +352,31 @@ if {$retyped > 0} {
 # and the port skew limit of 1.5 ns counts from the mean of the clk
 # registers. The divider's register is delayed until it lies within 1.3 ns of
 # the predicted mean, which leaves 0.2 ns for the later rounds. The
-# dclk_div registers move with it.
+# dclk_div registers move with it. Where their mean lies further before the
+# clk mean, the divider is delayed by that much instead (specification,
+# clock tree budgets: the dclk_div registers within the clk window).
 set after [predicted_means]
 set mean_after [summary after $after]
-set divider_arrival [expr {[get_property $divider_pin arrival_max_rise] + \
-  ([dict exists $chains divider] ? [lindex [dict get $root_pins divider] 4] : 0.0)}]
-set divider_need [expr {$mean_after - 1.3 - $divider_arrival}]
-if {$divider_need > 0.0} {
-  build_chain divider [expr {$divider_need + $smallest_step / 2.0}]
+set divided_arrivals [lmap pin [all_registers -clock [get_clocks dclk_div] -clock_pins] {
+  get_property $pin arrival_max_rise
+}]
+set divided_mean [mean $divided_arrivals]
+set divider_arrival [get_property $divider_pin arrival_max_rise]
+set port_need [expr {$mean_after - 1.3 - $divider_arrival}]
+set divided_need [expr {$mean_after - $divided_mean}]
+puts [format "balance: divider clock pin at %.3f ns, dclk_div register mean %.3f ns; %.3f ns needed for the port skew limit, %.3f ns to reach the clk mean" \
+  $divider_arrival $divided_mean $port_need $divided_need]
+set divider_need [expr {$port_need > 0.0 ? max($port_need + $smallest_step / 2.0, $divided_need) : $divided_need}]
+if {$divider_need >= $smallest_step / 2.0} {
+  build_chain divider $divider_need
   detailed_placement
   new_net_loads
-  set divider_arrival [expr {[get_property $divider_pin arrival_max_rise] + [lindex [dict get $root_pins divider] 4]}]
+  set shift [root_shift divider]
+  set divider_arrival [expr {$divider_arrival + $shift}]
+  set divided_mean [expr {$divided_mean + $shift}]
 }
-puts [format "balance: divider clock pin at %.3f ns, %.3f ns before the clk mean of %.3f ns" \
-  $divider_arrival [expr {$mean_after - $divider_arrival}] $mean_after]
+puts [format "balance: divider clock pin at %.3f ns, %.3f ns before the clk mean of %.3f ns; dclk_div register mean %.3f ns" \
+  $divider_arrival [expr {$mean_after - $divider_arrival}] $mean_after $divided_mean]
 
 # -----------------------------------------------------------------------------
 # Results

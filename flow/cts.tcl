@@ -345,6 +345,36 @@ if {[$mux_input getNet] ne $divider_output} {
 }
 set divided_sinks [get_pins -of_objects [get_nets dclk_core] -filter "direction == input && is_clock"]
 
+# Divided clock placement
+# The placer left the dclk_div buffer 300 um from the test multiplexer, and
+# the dclk_div reset synchronizer and the reset control's depth register in
+# the spine, 1 mm from the depth output's registers beside the divider. The
+# dclk_div tree then spanned the core, and the divider's own path to its
+# registers took 1.72 ns at the slow corner on the fourth layout's
+# extraction. That path sets how far the divider's clock pin lies before
+# the clk mean, which the port skew limit holds to 1.5 ns in shift mode
+# (every register is a port register there). The buffer goes beside the
+# multiplexer, and each dclk_div register more than 800 um from the divider
+# goes beside it, so the tree stays local.
+lassign [$divider_mux getLocation] mux_x mux_y
+set dclk_buffer [$block findInst u_core.u_clock_divider.u_dclk_buf]
+$dclk_buffer setLocation [expr {$mux_x + [[$divider_mux getMaster] getWidth]}] $mux_y
+lassign [$divider getLocation] divider_x divider_y
+set moved 0
+foreach pin $divided_sinks {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {abs($x - $divider_x) + abs($y - $divider_y) > [ord::microns_to_dbu 800]} {
+    $inst setLocation $divider_x [expr {$divider_y - [ord::microns_to_dbu 10]}]
+    incr moved
+  }
+}
+detailed_placement
+puts "cts: dclk_div buffer placed beside the test multiplexer, $moved far dclk_div registers moved beside the divider"
+
 # SRAM clock pins are taken off the clock until the trees are built. On
 # the pad's net they made the tree builder buffer its long wire, 0.2 ns
 # ahead of the trunk.
@@ -689,7 +719,7 @@ report_branches
 # are delayed to the mean of the latest one. The delay cells go in front of
 # each tree's root buffer, not at the hub, because a lighter hub net made
 # every branch about 0.1 ns earlier and left the delayed ones late.
-proc delay_branch {input sinks target {generated 0}} {
+proc delay_branch {input sinks target} {
   set stages 0
   while {$stages < 12} {
     set gap [expr {$target - [mean [arrivals $sinks]]}]
@@ -700,9 +730,6 @@ proc delay_branch {input sinks target {generated 0}} {
     insert_buffer -buffer_cell $cell -load_pins $input -location [pin_location [sta::sta_to_db_pin [lindex $input 0]]] \
       -buffer_name clock_delay -net_name clock_delay_net
     set input [stage_input [lindex $input 0]]
-    if {$generated} {
-      sta::update_generated_clks
-    }
     incr stages
   }
   return $stages
@@ -728,11 +755,28 @@ estimate_parasitics -placement
 # Divided clock
 # The divider's clock is delayed until the dclk_div registers land on the
 # mean of the clk registers, so the crossing between them has no skew. The
-# timer keeps a generated clock's latency until it is told to update it, so
-# it is updated after every stage.
+# timer does not update a generated clock's latency after a stage is added
+# in front of its divider (twelve stages went in for a 0.35 ns gap), so the
+# gap is measured once and the stages are counted at the divider's clock
+# pin, which the dclk_div registers follow.
 set clock_mean [mean [dict get [register_latencies] clk]]
-set delays [delay_branch $divider_input $divided_sinks $clock_mean 1]
-puts [format "cts: divider delayed to %.3f ns with %d cells" $clock_mean $delays]
+set divider_gap [expr {$clock_mean - [mean [arrivals $divided_sinks]]}]
+set divider_start [get_property $divider_pin arrival_max_rise]
+set delays 0
+while {$delays < 12} {
+  set left [expr {$divider_gap - ([get_property $divider_pin arrival_max_rise] - $divider_start)}]
+  if {$left < 0.06} {
+    break
+  }
+  set cell [expr {$left > 0.6 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_4"}]
+  insert_buffer -buffer_cell $cell -load_pins $divider_input \
+    -location [pin_location [sta::sta_to_db_pin [lindex $divider_input 0]]] \
+    -buffer_name clock_delay -net_name clock_delay_net
+  set divider_input [stage_input [lindex $divider_input 0]]
+  incr delays
+}
+puts [format "cts: divider delayed by %.3f ns with %d cells, for a gap of %.3f ns to the clk mean of %.3f ns" \
+  [expr {[get_property $divider_pin arrival_max_rise] - $divider_start}] $delays $divider_gap $clock_mean]
 detailed_placement
 estimate_parasitics -placement
 

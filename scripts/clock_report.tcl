@@ -11,6 +11,7 @@ set lead_target       [expr {double($::env(CLOCK_SRAM_LEAD_NS))}]
 set lead_tolerance    [expr {double($::env(CLOCK_SRAM_LEAD_TOLERANCE_NS))}]
 set fanout_limit      $::env(CLOCK_MAX_FANOUT)
 set misses 0
+set windows [dict create]
 
 proc miss {text} {
   incr ::misses
@@ -148,6 +149,7 @@ foreach clock [all_clocks] {
   set latest [lindex $register_arrivals end]
   set skew [expr {$latest - $earliest}]
   set register_mean [mean $register_arrivals]
+  dict set windows $name [list $earliest $latest $register_mean [get_property $clock is_generated]]
   puts [format "clock_report: %-9s %5d registers, insertion mean %.3f min %.3f max %.3f ns, skew %.3f ns" \
     $name [llength $register_arrivals] $register_mean $earliest $latest $skew]
   puts [format "clock_report: %-9s %5d sinks, SRAM clock pins included, spread %.3f ns" \
@@ -182,6 +184,28 @@ foreach clock [all_clocks] {
     if {abs($lead - $lead_target) > $lead_tolerance} {
       miss [format "%s SRAM clock pins lead the registers by %.3f ns, outside %.2f +/- %.2f ns" \
         $name $lead $lead_target $lead_tolerance]
+    }
+  }
+}
+
+# Divided clocks against clk
+# Paths from clk into a clock divided from it are checked for hold at the
+# same clk edge, so the divided clock's registers are held to the clk
+# registers' window by their mean (specification, clock tree budgets).
+if {![dict exists $windows clk]} {
+  miss "clk has no registers"
+} else {
+  lassign [dict get $windows clk] clk_earliest clk_latest clk_mean
+  dict for {name window} $windows {
+    lassign $window earliest latest register_mean generated
+    if {!$generated} {
+      continue
+    }
+    puts [format "clock_report: %-9s register mean %.3f ns, %+.3f ns from the clk mean, clk window %.3f to %.3f ns" \
+      $name $register_mean [expr {$register_mean - $clk_mean}] $clk_earliest $clk_latest]
+    if {$register_mean < $clk_earliest || $register_mean > $clk_latest} {
+      miss [format "%s register mean %.3f ns outside the clk window %.3f to %.3f ns" \
+        $name $register_mean $clk_earliest $clk_latest]
     }
   }
 }
