@@ -25,9 +25,9 @@ IOVDD   3.3 V    3.0 to 3.6 V     6     West 1, east 2, south 2, north 1
 IOVSS   0 V                       6     West 1, east 2, south 2, north 1
 ======  =======  ===============  ====  ==================================
 
-The sign-off run of the fourth layout (run record *Fourth layout*) measured 211.6 mW for the
-workload at the typical corner, 134.4 mW of it in the SRAMs, and a static IR drop of 0.758% on
-VDD (9.1 mV) and 0.686% on VSS. Shared equally, each VDD pad then carries about 29 mA (estimate).
+The sign-off run of the fifth layout (run record *Fifth layout*) measured 211.5 mW for the
+workload at the typical corner, 134.4 mW of it in the SRAMs (an estimate from their typical
+Liberty), and a static IR drop of 0.759% on VDD (9.1 mV) and 0.684% on VSS. Shared equally, each VDD pad then carries about 29 mA (estimate).
 At 1.25 times that power the worst supply wire or via stands at 55.8% of its DC limit with all
 six pairs bonded. Every VDD and VSS pad must be bonded, because no case with fewer pads has been
 analysed.
@@ -64,15 +64,15 @@ test_mode the synchronizers are bypassed and rst_n drives every reset directly.
 
 Three clocks enter through input pads, and the depth bus carries its own forwarded clock. The
 clocks are listed below. The insertion delay is the mean arrival at the registers at the slow
-corner in the whole sign-off run of the fourth layout.
+corner in the whole sign-off run of the fifth layout.
 
 ========  ========  ===================================  =================  ==========
 Clock     Pad       Frequency                            Relation           Insertion
 ========  ========  ===================================  =================  ==========
-clk       South 5   117.5 MHz (8.51 ns in the SDC)       Core, all SRAMs    2.660 ns
-pclk      West 12   Up to 100 MHz                        Asynchronous       1.458 ns
-sck       South 7   Up to 20 MHz, low when idle          Asynchronous       1.016 ns
-dclk_div            58.75 MHz                            clk divided by 2   2.645 ns
+clk       South 5   117.5 MHz (8.51 ns in the SDC)       Core, all SRAMs    2.840 ns
+pclk      West 12   Up to 100 MHz                        Asynchronous       1.451 ns
+sck       South 7   Up to 20 MHz, low when idle          Asynchronous       1.027 ns
+dclk_div            58.75 MHz                            clk divided by 2   2.856 ns
 dclk      East 13   58.75 MHz, output                    Forwards dclk_div
 ========  ========  ===================================  =================  ==========
 
@@ -224,8 +224,8 @@ A monitor placed there must keep to the rules below.
 
 ``make views`` writes the hand-off views from the final database and the signed-off GDS into
 build/views (VIEWS_DIR), and reads each one back in the same target. The views are listed below.
-The read-back results below were made at commit 13a34fb on the fourth layout's final database
-(build/flow10).
+The read-back results below were made at commit 3888a5b on the fifth layout's final database
+(build/flow11).
 
 ==================================  =========================================================
 View                                Contents and source
@@ -249,49 +249,42 @@ baghlan_chip_bist.sdc
 The timing models are written with set_driving_cell left out of the SDC, because
 write_timing_model would count the board's sg13g2_buf_4 into every arc of an input, and the
 host adds its own driver. Each read-back that the target makes is given below with its result
-on the second layout.
+on the fifth layout.
 
 ======================  ==============  ======================================================
 View                    Reader          Result
 ======================  ==============  ======================================================
 LEF and Liberty         OpenROAD        3,059 x 3,059 um, 48 pins in the abstract and in each
                                         model, 48 arc sets in each model
-Netlists                Yosys           243,298 cells in both, every cell defined in the
+Netlists                Yosys           243,221 cells in both, every cell defined in the
                                         netlist without supply pins
-SPEF with the netlist   OpenSTA         No driver partly annotated. 541 drivers without a wire
+SPEF with the netlist   OpenSTA         No driver partly annotated. 532 drivers without a wire
                                         (ports and pad pins, which meet their bond pads by
-                                        abutment, the clock tree's load cells, 15 tie cells
-                                        and 9 clock slew buffers without a load). Mission
-                                        mode: setup 0.104, 2.734 and 3.776 ns, hold 0.184,
-                                        0.077 and 0.032 ns (slow, typical, fast)
+                                        abutment, and the clock tree's load cells); no cell
+                                        without a load. Mission mode: setup 0.003, 2.313 and
+                                        3.499 ns, hold 0.137, 0.085 and 0.050 ns (slow,
+                                        typical, fast)
 GDS                     KLayout         One top cell baghlan_chip, outline equal to the LEF,
                                         seal ring present
 ======================  ==============  ======================================================
 
-The slack that OpenSTA reads from the views at the slow corner equals the flow's own reading of
-the final database (setup 0.104 ns, hold 0.184 ns). The nine clock slew buffers without a load
-drove registers that the clock tree stage later moved to leaves of their own, and were left in
-place. They cost area and clock power only, and are listed in section 9.
+The slack that OpenSTA reads from the views equals sign-off's at each corner (setup 0.003 ns
+and hold 0.137 ns at slow, hold 0.050 ns at fast). The clock tree stage now removes clock
+buffers that are left without a load (nine remained on the fourth layout).
 
 
 9 Known limitations
 ===================
 
-The layout is not signed off. Its open items and those of the views are listed below, with the
-run that measured each.
+The fifth layout passed sign-off with nothing pending (SIGNOFF PASS). The limits of the layout
+and of the views that remain are listed below, with the run that measured each.
 
 =============================  ==========================================  ========================
 Limitation                     Figure                                      Run
 =============================  ==========================================  ========================
-Port skew in shift mode        1.635 ns against 1.5 ns at slow, on the     Fourth layout, sign-off
-                               divider's register alone
-Slew, slow                     2 pins over (one weak driver of a long      Fourth layout, sign-off
-                               net and the buffer at its load, 3.33 ns
-                               against 2.507 ns)
-Clock skew                     clk skew 0.586 ns against 0.35 ns           Clock report on the
-                               (specification section 11.7)                fourth layout's run
-Clock slew buffers             9 buffers without a load on the clock       make views
-                               trees
+Setup margin                   +0.003 ns at slow in func and bist mode     Fifth layout, sign-off
+                               (repair margin 0.05 ns on an estimate; the
+                               last ECO routing took it back)
 Depth bus in the timing        No arc for dep_valid, dep_data or dclk      make views
 models
 Mode of the timing models      Mission mode only. test_mode and scan_en    make views

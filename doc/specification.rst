@@ -1350,6 +1350,36 @@ clock trees and three ECO rounds. Its sign-off figures are listed below.
      - 50.82%
      - Run record *Fourth layout*, sign-off
 
+The fifth layout (run record *Fifth layout*) is built from the same RTL with the clock branch
+balance step in the ECO rounds, the divided clock kept beside its divider, and four ECO rounds.
+Its sign-off ended SIGNOFF PASS with nothing pending. Its figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 26 34
+
+   * - Figure
+     - Value
+     - Run
+   * - Worst setup and hold slack, every mode and corner
+     - +0.003 ns and +0.050 ns
+     - Run record *Fifth layout*, sign-off
+   * - Port skew in shift mode, slow corner
+     - 1.160 ns (limit 1.5 ns)
+     - Run record *Fifth layout*, sign-off
+   * - clk register skew and insertion, slow corner
+     - 0.225 ns, 2.881 to 3.106 ns
+     - Run record *Fifth layout*, clock report on the sign-off extraction
+   * - Workload power at the typical corner
+     - 211.5 mW (134.4 mW in the SRAMs, an estimate)
+     - Run record *Fifth layout*, sign-off
+   * - Static IR drop, VDD and VSS
+     - 0.759% and 0.684%
+     - Run record *Fifth layout*, sign-off
+   * - Utilization of the final database
+     - 50.82%
+     - Run record *Fifth layout*, sign-off
+
 12.4 RTL freeze
 ---------------
 

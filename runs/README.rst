@@ -42,6 +42,10 @@ Fourth layout, global rte   b23b3e1 (5)  groute     -0.140    -0.35     0.145   
 Fourth layout, ECO round 1  b23b3e1 (5)  eco        -0.131    -0.24     -0.115     0         -    die 3059 um
 Fourth layout, ECO round 3  b23b3e1 (5)  eco        -1.033    -6.22     0.188      0         -    die 3059 um
 Fourth layout, sign-off     b23b3e1 (5)  GDS        0.104     0.00      0.032      0         0    die 3059 um, 50.82%
+Fifth layout, global route  3888a5b (5)  groute     -0.060    -0.18     0.147      0         -    die 3059 um
+Fifth layout, ECO round 1   3888a5b (5)  eco        -0.182    -0.28     0.087      0         -    die 3059 um
+Fifth layout, ECO round 4   3888a5b (5)  eco        0.009     0.00      0.140      0         -    die 3059 um
+Fifth layout, sign-off      3888a5b (5)  GDS        0.003     0.00      0.050      0         0    die 3059 um, 50.82%
 ==========================  ===========  =========  ========  ========  =========  ========  ===  ==================
 
 (1) SRAM input hold with ideal clocks: 415 SRAM input pins miss by up to
@@ -63,8 +67,8 @@ come from the flow of commit 5936dcd.
 
 (5) RTL of commit 8c9ce41. The ECO rows give the flow's own extraction of
 the routed database at the start of the round, before its repair. The
-fourth layout's sign-off row is sign-off's own figures, like (3), from one
-whole run with DRC and LVS.
+fourth and fifth layouts' sign-off rows are sign-off's own figures, like (3),
+each from one whole run with DRC and LVS.
 
 (6) Every rule clean in a DRC-only run, density included, and LVS passing
 (26 of 26 items) in the decks run.
@@ -77,12 +81,13 @@ layout), ``closing_pass.rst`` (Closing pass), ``rc_calibration.rst`` (Wire RC
 calibration), ``power_grid.rst`` (Power grid current density),
 ``clock_trees.rst`` (Clock trees), ``bist_netlist.rst`` (BIST on the final
 netlist), ``third_layout.rst`` (Third layout), ``slack_correlation.rst``
-(Slack correlation) and ``fourth_layout.rst`` (Fourth layout). The layout
-pictures are ``placed.png`` (first placed design) and ``layout.png`` (sealed
-GDS of the fourth layout, without fill), and ``ir_drop.png`` and
-``current_density.png`` are the fourth layout's supply maps.
+(Slack correlation), ``fourth_layout.rst`` (Fourth layout) and
+``fifth_layout.rst`` (Fifth layout). The layout pictures are ``placed.png``
+(first placed design) and ``layout.png`` (sealed GDS of the fifth layout,
+without fill), and ``ir_drop.png`` and ``current_density.png`` are the fifth
+layout's supply maps.
 
-``signoff.csv`` holds the main figures of the fourth layout's sign-off run.
+``signoff.csv`` holds the main figures of the fifth layout's sign-off run.
 It was written by that run itself (``make signoff SIGNOFF_FLAGS=--record``),
 so that run's record check wrote the file and compared nothing; later runs
 are held to it.

@@ -298,6 +298,63 @@ Detailed routing violations                     0               0
 The 22 cells are sg13g2_buf_4 (10), sg13g2_buf_2 (9) and sg13g2_buf_1 (3),
 and the 22 branches came within -29 to +14 ps of the prediction after
 routing. Shift mode, the ECO repairs after the cells, DRC, LVS and sign-off
-were not run on the balanced database. The step is not yet a stage of the
-flow: the fourth layout was built without it, and it belongs after the ECO
-rounds, once the clock tree and ECO stages name their nets apart.
+were not run on the balanced database. The fourth layout was built without
+the step; section 10 gives the stage that the flow took from it.
+
+
+10 Branch balance as an ECO step, and the divided clock
+-------------------------------------------------------
+
+The trial of section 9 became flow/balance.tcl, the first step of ECO rounds
+two to four (commit 4fedbf3, changed in 3888a5b). It reads the list of tree
+root nets that the clock tree stage now writes (8_clock_roots.txt), assigns
+each clk register to the first root up its clock path, and delays the early
+branches to the target as in section 9. Three further changes came with it:
+
+* The clock tree and ECO stages give inserted cells and their nets distinct
+  names, so the ECO rounds read every node of their own extraction. On the
+  fourth layout, 325 to 352 clock nets had shared a name with a cell and lost
+  their wire resistance there (more than 1,000 STA-1652 warnings).
+* The ECO's clock leaf step sizes up the buffer that drives a slow leaf
+  net, where it used to add a buffer for the far loads; those buffers had
+  made the latest registers 0.22 ns later than the rest.
+* Port skew. In shift mode scan enable reaches every register, so the
+  divider's register is a port register, and sign-off held it to 1.5 ns
+  from the clk mean. On the fourth layout it lay 1.635 ns early, because
+  its own path to the dclk_div registers took 1.72 ns at the slow corner
+  (sign-off's extraction): clock to output 0.29 ns, test multiplexer
+  0.30 ns, the dclk buffer 0.30 ns (placed 300 um from the multiplexer,
+  0.246 pF), then four tree stages for 20 registers, three of which lay in
+  the spine 1 mm away. The clock tree stage now places the dclk buffer
+  beside the multiplexer and those three registers beside the divider, and
+  counts the divider's delay at its clock pin, since the timer did not
+  update the generated clock's latency after a stage in front of the
+  divider. The balance step then delays the divider until its clock pin
+  lies within 1.3 ns of the clk mean, or until the dclk_div registers'
+  mean reaches the clk mean, whichever needs more.
+
+The clock tree stage was run on the fourth layout's stitched database with
+these changes (placement estimate, slow corner):
+
+==============================================  ==============  ==============
+Figure                                          Before          After
+==============================================  ==============  ==============
+clk register latency mean                       3.324 ns        3.313 ns
+Divider clock pin before the clk mean           1.760 ns        1.330 ns
+dclk_div register latency mean                  3.475 ns        3.382 ns
+dclk_div register spread                        0.336 ns        0.120 ns
+Divider delay cells                             0               3
+Clock buffers without a load removed            -               14
+Hold WNS at the end of the stage                -1.292 ns       -0.823 ns
+==============================================  ==============  ==============
+
+The balance step was run once on a copy of the fourth layout's ECO
+database (build/flow10/12_eco.odb), with the flow's own slow extraction of
+it. It predicted a clk skew of 0.405 ns against 0.586 ns, with 11 branch
+cells and one sg13g2_dlygate4sd3_1 in front of the divider's tap, which put
+the divider's clock pin 1.154 ns before the predicted clk mean of 2.779 ns
+(it arrived at 0.897 ns before the step, on this extraction). The floor of 0.40 ns is set by one lane clock
+gate copy whose registers spread from 2.657 to 3.058 ns, the late ones
+behind an ECO clock leaf buffer; the leaf sizing above answers that cause
+for the next layout. These are predictions on an estimate of the new nets,
+not routed figures; the fifth layout gives the routed ones.

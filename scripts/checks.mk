@@ -137,10 +137,20 @@ supply-maps:
 check-clocks:
 	scripts/clock_report $(CLOCK_DB) $(CLOCK_SPEF)
 
-# The placed database has no clock tree
-check-clocks-bad: $(PLACED_DB)
+# The placed database has no clock tree. The final database with the
+# divider clocked at the clk pad puts the dclk_div registers before the clk
+# window (placement estimate).
+check-clocks-bad: $(PLACED_DB) $(CLOCK_DB)
 	$(call expect_failure,$(CHECK_BUILD)/clock_report_bad.log,$(CHECK_CASES)/clock_report/expected.txt,\
 	  scripts/clock_report $(PLACED_DB))
+	mkdir -p $(CHECK_BUILD)/clock_report_bad
+	CLOCK_GOOD=$(CLOCK_DB) CLOCK_BAD=$(CHECK_BUILD)/clock_report_bad/early_divider.odb \
+	  openroad -exit -no_init -no_splash $(CHECK_CASES)/clock_report/early_divider.tcl \
+	  > $(CHECK_BUILD)/clock_report_bad/early_divider.log 2>&1 \
+	  || { tail -20 $(CHECK_BUILD)/clock_report_bad/early_divider.log; exit 1; }
+	$(call expect_failure,$(CHECK_BUILD)/clock_report_early_divider.log,\
+	  $(CHECK_CASES)/clock_report/expected_early_divider.txt,\
+	  scripts/clock_report $(CHECK_BUILD)/clock_report_bad/early_divider.odb)
 
 # ---------------------------------------------------------------------------
 # Signal layers

@@ -10,7 +10,7 @@ starts the memory BIST. The specification is [doc/specification.rst](doc/specifi
 the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review table is
 [doc/design_review.rst](doc/design_review.rst).
 
-<img src="runs/layout.png" width="420" alt="Fourth layout: pad ring, two SRAM columns, logic in the spine, clear corner at the northeast">
+<img src="runs/layout.png" width="420" alt="Fifth layout: pad ring, two SRAM columns, logic in the spine, clear corner at the northeast">
 
 The pad list is [doc/pad_list.rst](doc/pad_list.rst) and the integration notes are
 [doc/integration.rst](doc/integration.rst).
@@ -18,36 +18,37 @@ The pad list is [doc/pad_list.rst](doc/pad_list.rst) and the integration notes a
 ## Targets
 
 The table below gives each target of the specification against the measured result and the
-run that measured it. The layout figures come from the fourth layout (record Fourth layout in
-runs/), built from an empty build folder with the RTL of commit 8c9ce41, the RTL freeze, and
-the flow of commit b23b3e1. The whole sign-off ran as one `make signoff` on that layout
-(build/signoff/flow10) and ended **SIGNOFF OPEN**: every check passed but two, which stand in
-signoff/pending at that run with their figure and cause, so the design is **not signed off**. The project's
-checks ran in the same target.
+run that measured it. The layout figures come from the fifth layout (record Fifth layout in
+runs/), built with the RTL of commit 8c9ce41, the RTL freeze, and the flow of commit 3888a5b, in
+one uninterrupted `make signoff` from an empty build folder at that commit (build/flow11). Its
+whole sign-off (build/signoff/flow11) ended **SIGNOFF PASS** with signoff/pending empty, and the
+project's checks ran in the same target: four-state, BIST (synthesised, final, final with slow and fast delays), scan shift,
+current density, clocks, signal layers and slack correlation all pass, and the target ended with
+exit status 0.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function | bit-exact to the reference model | 10 of 10 bench runs pass on the RTL, every depth word checked; gate simulation of the synthesised and final netlists passes (20 of 20) | Fourth layout, sign-off |
+| Function | bit-exact to the reference model | 10 of 10 bench runs pass on the RTL, every depth word checked; gate simulation of the synthesised and final netlists passes (20 of 20) | Fifth layout, sign-off |
 | Throughput | cycles per pixel x LANES at most 32.08 | 15.993 x 2 = 31.99 | bench run workload |
-| Size | about 30,000 placed cells (an estimate) | 46,854 cells at synthesis, 38,425 logic cells, 8,546 flops, 50,667 placed; LANES = 2 | Fourth layout, sign-off |
-| Setup, 8.51 ns at slow, 1.08 V, 125 C with OCV | met in every mode | +0.104 ns (func and bist), +18.52 ns (shift) | Fourth layout, sign-off |
-| Hold, 50 ps uncertainty | met at every corner | +0.184 ns slow, +0.077 typical, +0.032 fast | Fourth layout, sign-off |
-| Utilisation | 52%, square core | 50.82% routed, core 2,332.32 x 2,332.26 um, die 3,059 um (9.357 mm2, goal at most 9.36 mm2) | Fourth layout, sign-off |
+| Size | about 30,000 placed cells (an estimate) | 46,854 cells at synthesis, 38,425 logic cells, 8,546 flops, 50,657 placed; LANES = 2 | Fifth layout, sign-off |
+| Setup, 8.51 ns at slow, 1.08 V, 125 C with OCV | met in every mode | +0.003 ns (func and bist), +18.48 ns (shift) | Fifth layout, sign-off |
+| Hold, 50 ps uncertainty | met at every corner | +0.137 ns slow, +0.085 typical, +0.050 fast | Fifth layout, sign-off |
+| Utilisation | 52%, square core | 50.82% routed, core 2,332.32 x 2,332.26 um, die 3,059 um (9.357 mm2, goal at most 9.36 mm2) | Fifth layout, sign-off |
 | Clear corner | 300 um at the northeast, no cells, wires or grid | met | `make flow-check-global` |
 | Signal layers | Metal1 to Metal5 | met, no signal or clock wire above Metal5, the 44 port pins on their bond pads | `make check-layers` on the final database |
-| Static IR drop | 2% at 1.25 x peak power (locked 1.6% at the workload power) | 0.758% VDD, 0.686% VSS at 211.6 mW | Fourth layout, sign-off |
+| Static IR drop | 2% at 1.25 x peak power (locked 1.6% at the workload power) | 0.759% VDD, 0.684% VSS at 211.5 mW | Fifth layout, sign-off |
 | Current density | 70% of the technology LEF's DC limit | 55.8% worst (VSS TopVia1), none over 70% | `make check-current-density` on the run |
-| Clock budgets | clk skew 0.35 ns, insertion 3.6 ns (specification section 11.7), SRAM lead 0.7 ns | clk skew 0.586 ns, insertion up to 3.212 ns (mean 2.820); pclk 0.185, dclk_div 0.307 ns; SRAM lead 0.700 ns | `make check-clocks` on the run's extraction |
-| Clock pin slew | 150 ps at typical | 114 ps worst, none over | Fourth layout, sign-off |
-| Port skew | port registers within 3% of the period of their clock's mean arrival (1.5 ns in shift mode) | 1.635 ns in shift mode at slow, on the divider's register alone (1.029 typical, 0.697 fast) | Fourth layout, sign-off |
-| Slew and capacitance | Liberty's limits | 2 slew pins at slow (one weak driver of a long net and the ECO buffer at its load, 3.33 ns against 2.507); no capacitance pin over | Fourth layout, sign-off |
-| Antenna | no violation | none | Fourth layout, sign-off |
-| LVS | no error | 26 of 26 items pass | Fourth layout, sign-off |
-| DRC with seal ring and fill | no marker | every rule clean, density included (898 Pad.fR markers of the kit's pads, not counted by sign-off); extra rules left out, as at a release | Fourth layout, sign-off |
+| Clock budgets | clk skew 0.35 ns, insertion 3.6 ns, SRAM lead 0.7 +/- 0.2 ns, dclk_div mean inside the clk window (specification section 11.7) | clk skew 0.225 ns, insertion 2.881 to 3.106 ns (mean 3.009); SRAM lead 0.649 ns; pclk skew 0.227, dclk_div 0.131 ns, dclk_div mean 0.018 ns after clk's | `make check-clocks` on the run's extraction |
+| Clock pin slew | 150 ps at typical | 133 ps worst, none over | Fifth layout, sign-off |
+| Port skew | port registers within 3% of the period of their clock's mean arrival (1.5 ns in shift mode) | 1.160 ns in shift mode at slow, on the divider's register (0.742 typical, 0.514 fast) | Fifth layout, sign-off |
+| Slew and capacitance | Liberty's limits | no pin over at any corner | Fifth layout, sign-off |
+| Antenna | no violation | none | Fifth layout, sign-off |
+| LVS | no error | 26 of 26 items pass | Fifth layout, sign-off |
+| DRC with seal ring and fill | no marker | every rule clean, density included; extra rules left out, as at a release | Fifth layout, sign-off |
 | Scan shift, BIST, four-state | pass | pass: scan shift through all 16 chains of the final netlist, BIST on the synthesised and final netlists and on the final netlist with slow and fast delays, four-state on the RTL and the synthesised netlist | `make checks` in `make signoff` |
-| Equivalence, RTL comparison, crossings | pass | pass | Fourth layout, sign-off |
-| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 19 of 20 with the observed bench; 93.3% and 90% with the main bench alone, as at a release | Fourth layout, sign-off |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches | Fourth layout, sign-off |
+| Equivalence, RTL comparison, crossings | pass | pass | Fifth layout, sign-off |
+| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 19 of 20 with the observed bench; 93.3% and 90% with the main bench alone, as at a release | Fifth layout, sign-off |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches | Fifth layout, sign-off |
 
 ## What is closed and what is open
 
@@ -55,49 +56,37 @@ Closed: the specification, interface, review, pad list and integration documents
 model and the bench's cases; the full RTL at LANES = 2 (LANES = 4 remains legal), frozen at
 commit 8c9ce41; the self-checking bench with its observed bench and the answers to the surviving
 mutant; one SDC per mode; the flow from synthesis through floorplan, pad ring, SRAM columns,
-clear corner, power grid, scan, clock trees with gate copies, hold repair, routing, three ECO
-rounds on the flow's own extraction, fill, seal ring and GDS; setup, hold, clock pin slew,
-capacitance, antenna, DRC and LVS on the fourth layout; current density and IR drop; hand-off
-views at three corners with read-back; the project's own checks (floorplan, four-state, BIST on
-the netlist with and without delays, scan shift, current density, clocks, signal layers, slack
-correlation, pad list), each with its failing bad input; CI.
+clear corner, power grid, scan, clock trees with gate copies, hold repair, routing, four ECO
+rounds on the flow's own extraction with a clock branch balance step, fill, seal ring and GDS;
+the whole sign-off of the fifth layout (SIGNOFF PASS, signoff/pending empty); current density
+and IR drop; hand-off views at three corners with read-back; the project's own checks
+(floorplan, four-state, BIST on the netlist with and without delays, scan shift, current
+density, clocks, signal layers, slack correlation, pad list), each with its failing bad input;
+CI.
 
-Open on the fourth layout (its run ended SIGNOFF OPEN with these rows in signoff/pending):
+Open: the release bars (`signoff run --release`) on the fifth layout, whose run had not ended
+when this was written; nothing else is pending.
 
-* Port skew in shift mode (1.635 ns against 1.5 ns). The divider's register
-  u_clock_divider.dclk_high is clocked from the clock trunk at 1.02 ns so that the dclk_div
-  registers land on the clk mean, and in shift mode it is a scan register on a port path.
-* Slew on one net (3.33 ns against 2.507 ns at slow). The ECO mended a slew miss at a load pin
-  with a buffer beside that pin, which does not help when the weak driver of a long net is itself
-  slow.
-* The project's clock report: clk skew 0.586 ns against 0.35 ns on the final database. The
-  clock tree stage balances its branch roots on the placement estimate, which is later than the
-  extraction by 0.48 to 0.74 ns depending on the branch, and the ECO rounds' clock leaf buffers
-  added 0.22 ns at the latest registers.
-
-The flow of commit 4fedbf3 answers each at its cause, and the fifth layout is being built from
-it; signoff/pending is empty for that run, and none of the fixes has a sign-off result yet. The
-ECO rounds two to four start with a balance step on the routed extraction (flow/balance.tcl),
-which delays the early clk branches to a common target and the divider's tap until its clock
-pin lies within 1.3 ns of the clk mean; on the fourth layout's ECO database it predicted a clk
-skew of 0.405 ns (from 0.586) and put the divider 1.154 ns before the clk mean (an estimate on
-the flow's extraction, not a sign-off figure). A slew miss whose driver is itself slow is now
-mended at the driver, and the ECO's clock leaf step sizes the leaf driver up instead of adding a
-stage. Inserted clock cells and their nets now take distinct names, so the ECO rounds read
-every node of their own extraction, and clock buffers left without a load are removed at the
-end of the clock tree stage (13 on the fourth layout's stitched database).
-
-Runs and their records are in [runs/](runs/README.rst).
+Weaknesses found and listed: the setup margin of the fifth layout is 3 ps at the slow corner in
+func and bist mode, on u_match_control.step_select[3] to u_right_leave.selected[14], whose single
+register drives the right windows' select logic through a buffer tree (the ECO rounds repair to
+a 0.05 ns margin on an estimate of the nets that they touch, and the last round's routing took
+it back); the clk tree carries 50 balance cells and
+the clock tree stage's delay cells in front of its branch roots, so the clk mean is 3.01 ns and
+clock power 24.7 mW; the dclk_div tree was judged on the clock report only, which holds its
+registers' mean, not each register, to the clk window. The fourth layout's records (runs/) keep
+the misses that these fixes answer. Runs and their records are in [runs/](runs/README.rst).
 
 ## Release
 
-Release 1.0 is the fourth layout, from the RTL of commit 8c9ce41 and the flow of commit b23b3e1,
-with the repository as of the commit that adds this section, and it is **not signed off**. Its
-figures are those of the table above, and its open rows were those of signoff/pending at that run: port skew
-of the divider's register in shift mode (1.635 ns), slew on one net (3.33 ns) and the clock
-report's clk skew (0.586 ns against 0.35 ns). DRC and LVS pass. The release bars (`signoff run --release`) were not run, since they allow
-nothing open. The hand-off views of this layout were written and read back at commit 13a34fb.
-A `make signoff` from a fresh clone has not been made.
+Release 1.0 is the fifth layout, from the RTL of commit 8c9ce41 and the flow of commit 3888a5b,
+with the repository as of the commit that adds this section. Its whole sign-off passed (SIGNOFF
+PASS, nothing pending) and its project checks pass. The release bars (`signoff run --release`)
+were started on it and had not ended when this was written. The hand-off views of this layout
+were written and read back at commit 3888a5b (build/views11), and the pad list, layout picture
+and supply maps were regenerated from it. A `make signoff` from a fresh clone has not been
+made; the one that built the fifth layout ran in a checkout of commit 3888a5b with an empty
+build folder.
 
 ## Tools
 
