@@ -64,8 +64,8 @@ and IR drop; hand-off views at three corners with read-back; the project's own c
 density, clocks, signal layers, slack correlation, pad list), each with its failing bad input;
 CI.
 
-Open: the release bars (`signoff run --release`) on the fifth layout, whose run had not ended
-when this was written; nothing else is pending.
+Open: nothing is pending. The release bars (`signoff run --release`) also passed on the fifth
+layout.
 
 Weaknesses found and listed: the setup margin of the fifth layout is 3 ps at the slow corner in
 func and bist mode, on u_match_control.step_select[3] to u_right_leave.selected[14], whose single
@@ -79,10 +79,13 @@ the misses that these fixes answer. Runs and their records are in [runs/](runs/R
 
 ## Release
 
-Release 1.0 is the fifth layout, from the RTL of commit 8c9ce41 and the flow of commit 3888a5b,
-with the repository as of the commit that adds this section. Its whole sign-off passed (SIGNOFF
-PASS, nothing pending) and its project checks pass. The release bars (`signoff run --release`)
-were started on it and had not ended when this was written. The hand-off views of this layout
+Release 1.1 is the fifth layout, from the RTL of commit 8c9ce41 and the flow of commit 3888a5b,
+with the repository as of the commit that adds this section. It replaces release 1.0, the fourth
+layout, which was not signed off. Its whole sign-off passed (SIGNOFF
+PASS, nothing pending) and its project checks pass. The release bars (`signoff run --release`,
+build/signoff/flow11_release, -j 8) ended SIGNOFF PASS with 30 checks passed, the record check
+among them (every figure within runs/signoff.csv), and mutants at 93.3% and 90% with the design's
+own bench alone. The hand-off views of this layout
 were written and read back at commit 3888a5b (build/views11), and the pad list, layout picture
 and supply maps were regenerated from it. A `make signoff` from a fresh clone has not been
 made; the one that built the fifth layout ran in a checkout of commit 3888a5b with an empty
@@ -101,8 +104,8 @@ The test command is `make ci`, which `.ci/run` calls. It checks the model and th
 cases (and their bad case), runs the bench, coverage and the mutants through `signoff`, takes
 the chip through global placement with its constraint, macro and supply audit, runs `signoff run
 --early` on the placed database, runs the floorplan check on it and on its bad input, and the
-signal layer check on the detailed placement. A clean clone of commit 37bb419 passed it here in
-12 minutes. `make signoff` rebuilds the
+signal layer check on the detailed placement. A clean clone of commit 019d727 passed it here in
+18 minutes, beside other runs. `make signoff` rebuilds the
 chip to GDS, runs the whole sign-off and then the project's checks on its results; it takes
 hours and runs outside CI. Stages are redone when the content of a committed input changes,
 not its date, so a build folder kept from an earlier checkout stays valid.
