@@ -23,11 +23,16 @@ proc overlaps {box x0 y0 x1 y1} {
 # Cells and SRAMs over the core, as the sign-off counts it. The core is sized
 # for 52% once the clock tree and repair are in, so no stage may exceed it,
 # and a figure ten points below means a core larger than the design needs.
+# Fill cells (CORE_SPACER) are not counted, so that a routed and filled
+# database reads the same figure as the sign-off.
 set limit 52.0
 set floor 42.0
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   if {[$master isCore] || [$master isBlock]} {
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
   }

@@ -19,10 +19,10 @@ IR_RUN        ?= $(SIGNOFF_RUN)
 .PHONY: checks checks-bad check-four-state check-four-state-bad check-bist-netlist check-bist-final \
   check-bist-netlist-bad check-bist-timed check-bist-timed-bad check-scan-shift check-scan-shift-bad \
   check-current-density check-current-density-bad check-clocks check-clocks-bad supply-maps check-layers \
-  check-layers-placed check-layers-bad check-slack-correlation check-slack-correlation-bad
+  check-layers-placed check-layers-bad check-slack-correlation check-slack-correlation-bad check-floorplan
 
 checks: check-four-state check-bist-netlist check-bist-final check-bist-timed check-scan-shift \
-  check-current-density check-clocks check-layers check-slack-correlation
+  check-current-density check-clocks check-layers check-slack-correlation check-floorplan
 checks-bad: check-four-state-bad check-bist-netlist-bad check-bist-timed-bad check-scan-shift-bad \
   check-current-density-bad check-clocks-bad check-layers-bad check-slack-correlation-bad
 
@@ -155,6 +155,11 @@ check-clocks-bad: $(PLACED_DB) $(CLOCK_DB)
 # ---------------------------------------------------------------------------
 # Signal layers
 # ---------------------------------------------------------------------------
+# Floorplan and scan targets on the final database (the faulty case is
+# flow-check-bad in flow/flow.mk)
+check-floorplan: $(FINAL_DB)
+	scripts/check_floorplan $(FINAL_DB)
+
 check-layers: $(FINAL_DB)
 	scripts/check_layers --routed $(FINAL_DB)
 

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# bad_floorplan.tcl : placed database with three floorplan faults
+# bad_floorplan.tcl : placed database with four floorplan faults
 # -----------------------------------------------------------------------------
 read_db $::env(FLOORPLAN_GOOD)
 set block [ord::get_db_block]
@@ -31,5 +31,14 @@ lassign [$first getLocation] x0 y0
 lassign [$second getLocation] x1 y1
 $first setLocation $x1 $y1
 $second setLocation $x0 $y0
+
+# Unconnected inverters worth 4% of the core area, which take the utilisation
+# over its limit of 52%
+set inverter [[ord::get_db] findMaster sg13g2_inv_16]
+set extra [expr {0.04 * [$core dx] * [$core dy]}]
+set count [expr {int(ceil($extra / ([$inverter getWidth] * double([$inverter getHeight]))))}]
+for {set i 0} {$i < $count} {incr i} {
+  odb::dbInst_create $block $inverter bad_utilisation_$i
+}
 
 write_db $::env(FLOORPLAN_BAD)
