@@ -285,6 +285,10 @@ Limitation                     Figure                                      Run
 Setup margin                   +0.003 ns at slow in func and bist mode     Fifth layout, sign-off
                                (repair margin 0.05 ns on an estimate; the
                                last ECO routing took it back)
+Antenna ratio, stricter        Two nets into the SRAM u_line0 (A_ADDR[4],  Kit's antenna deck with
+reading                        A_DIN[57]) at 203.7 and 203.4 against 200   the diffusion counted
+                               when a diffusion protects only the layers   per layer, on the
+                               that join it; sign-off's check passes       fifth layout's GDS
 Depth bus in the timing        No arc for dep_valid, dep_data or dclk      make views
 models
 Mode of the timing models      Mission mode only. test_mode and scan_en    make views

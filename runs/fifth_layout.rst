@@ -196,6 +196,35 @@ faults``. The record check compared every figure with runs/signoff.csv, and
 the mutant check counted the design's own bench alone (28 of 30 and 18 of
 20, 93.3% and 90%).
 
+Antennas in the stricter reading
+--------------------------------
+
+Sign-off's antenna check passed (no violation). The kit's antenna deck counts
+a net's protecting diffusion at every metal layer once any layer joins it, so
+a copy of the deck that counts the diffusion at a layer only where that layer
+or a lower one joins it (the reading that ``signoff help closing``
+gives) was run once on this layout's sealed GDS (``build/flow11/gds/sealed.gds``,
+KLayout in batch mode, 4 threads, 56 minutes). It reported two nets, both into
+the SRAM ``u_core.u_line0.u_macro``, with no other rule over:
+
+==================  ==============================  =========================  =====
+Pin                 Metal1 + Metal2 + Metal3        Router's own reading       Limit
+==================  ==============================  =========================  =====
+A_ADDR[4]           0.91 + 64.86 + 137.96 = 203.7   141.75 at Metal3           200
+A_DIN[57]           0.91 + 159.59 + 42.93 = 203.4   193.25 at Metal3           200
+==================  ==============================  =========================  =====
+
+The router's check (``check_antennas -net ... -verbose`` on the final
+database) counts the metal that the flow draws but not the metal inside the
+SRAM that the macro's LEF gives as ANTENNAPARTIALMETALAREA (1.794 um2 of
+Metal2 on A_DIN[57]; 10.6 um2 of Metal2 and 1.5 um2 of Metal3 on the address
+pins, for a gate of 0.2 um2), which adds about 10 and 62 to the ratio.
+Both nets stand 2% over the limit of 200, inside the 220 that ``signoff help
+closing`` accepts for this reading. The flow repairs antennas after
+detailed routing without a ratio margin; a margin there (or a diode beside
+each SRAM input whose net runs long on Metal3) would clear them, and is not
+in this layout.
+
 Not checked
 -----------
 

@@ -74,7 +74,11 @@ a 0.05 ns margin on an estimate of the nets that they touch, and the last round'
 it back); the clk tree carries 50 balance cells and
 the clock tree stage's delay cells in front of its branch roots, so the clk mean is 3.01 ns and
 clock power 24.7 mW; the dclk_div tree was judged on the clock report only, which holds its
-registers' mean, not each register, to the clk window. The fourth layout's records (runs/) keep
+registers' mean, not each register, to the clk window; in the kit's antenna deck read with a
+diffusion protecting only the layers that join it (run once on the fifth layout's GDS, record
+Fifth layout), two nets into the SRAM u_line0 stand at a ratio of 203.7 and 203.4 against 200,
+since the router's antenna check leaves the macro's own pin metal out (sign-off's antenna check
+passes). The fourth layout's records (runs/) keep
 the misses that these fixes answer. Runs and their records are in [runs/](runs/README.rst).
 
 ## Release
