@@ -46,6 +46,7 @@ Fifth layout, global route  3888a5b (5)  groute     -0.060    -0.18     0.147   
 Fifth layout, ECO round 1   3888a5b (5)  eco        -0.182    -0.28     0.087      0         -    die 3059 um
 Fifth layout, ECO round 4   3888a5b (5)  eco        0.009     0.00      0.140      0         -    die 3059 um
 Fifth layout, sign-off      3888a5b (5)  GDS        0.003     0.00      0.050      0         0    die 3059 um, 50.82%
+Fifth layout, fresh clone   f5827fc (7)  GDS        0.003     0.00      0.050      0         0    die 3059 um, 50.82%
 ==========================  ===========  =========  ========  ========  =========  ========  ===  ==================
 
 (1) SRAM input hold with ideal clocks: 415 SRAM input pins miss by up to
@@ -72,6 +73,12 @@ each from one whole run with DRC and LVS.
 
 (6) Every rule clean in a DRC-only run, density included, and LVS passing
 (26 of 26 items) in the decks run.
+
+(7) One ``make signoff`` from a fresh clone of commit f5827fc (the fifth
+layout's RTL and flow) with an empty build folder: its final database is the
+fifth layout's, byte for byte, and 112 of its 113 sign-off figures are equal
+(the RTL simulation's run time differs); record *Fifth layout*, section
+*Rebuild from a fresh clone*.
 
 The records are ``first_synthesis.rst`` (First synthesis),
 ``collar_hierarchy.rst`` (BIST collars kept apart), ``repair_order.rst``

@@ -225,10 +225,39 @@ detailed routing without a ratio margin; a margin there (or a diode beside
 each SRAM input whose net runs long on Metal3) would clear them, and is not
 in this layout.
 
+Rebuild from a fresh clone
+--------------------------
+
+A fresh ``git clone`` of commit f5827fc (the flow and RTL of the fifth
+layout, unchanged since commit 3888a5b), with its build folder empty, ran
+``make signoff FLOW_THREADS=7 SIGNOFF_THREADS=12`` once, in 5 h 16 min (synthesis
+to GDS in 3 h 43 min, sign-off in 1 h 05 min, project checks in 28 min), beside
+the stricter antenna run for its first hour. Its final database is byte for
+byte the fifth layout's (``13_final.odb``), and its sealed GDS holds the same
+layout (``strmcmp`` exit 0; the files differ only in the date in the GDS
+header). Its sign-off ended ``SIGNOFF PASS baghlan: 30 passed; not
+applicable: frozen, rebuilt, levels, faults``: the 29 checks of the fifth
+layout's run and the record check, which compared its 16 recorded figures
+with runs/signoff.csv and found each within its tolerance. Of the run's 113
+figures in report.json, 112 equal the fifth layout's; the one that differs is
+the RTL simulation's run time (3.98 s and 4.41 s). Every item of every other check
+has the same status and text as in the fifth layout's run, apart from the
+build folder's name (that run wrote runs/signoff.csv, so its record check
+had nothing to compare). The project checks in the same target
+(four-state, BIST on the synthesised and final netlists and with slow and
+fast delays, scan shift through all 16 chains, current density 55.77%, clock
+report, signal layers, slack correlation) all passed, and the target exited
+0. The floorplan check, run on its final database afterwards, passes too.
+
+The README's table of targets was read against this run, figure by figure:
+each measured figure in it equals this run's.
+
 Not checked
 -----------
 
-A ``make signoff`` from a fresh clone was not run: the build ran in a
-checkout of commit 3888a5b with an empty build folder. The floorplan check
-holds the clear corner on the placed database and was not run on the final
-one.
+The release bars (``signoff run --release``) ran on the fifth layout's own
+build, not on the fresh clone's; the two final databases are the same file.
+The floorplan check was run on the final database later, at commit 3728512
+(``scripts/check_floorplan`` on ``13_final.odb`` of both builds, now part
+of ``make checks``): utilisation 50.8%, clear corner, 68 pads in the specification's
+order, 12 SRAMs, signal layers and 16 scan chains of 8,546 flops pass.

@@ -24,7 +24,11 @@ one uninterrupted `make signoff` from an empty build folder at that commit (buil
 whole sign-off (build/signoff/flow11) ended **SIGNOFF PASS** with signoff/pending empty, and the
 project's checks ran in the same target: four-state, BIST (synthesised, final, final with slow and fast delays), scan shift,
 current density, clocks, signal layers and slack correlation all pass, and the target ended with
-exit status 0.
+exit status 0. One `make signoff` from a fresh clone of commit f5827fc (same RTL and flow), with
+an empty build folder, then rebuilt the same layout (its final database equal byte for byte)
+and ended SIGNOFF PASS with 30 checks passed, the record check among them; every figure in the
+table below was read against that run and equals it (record Fifth layout, section Rebuild from
+a fresh clone).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -84,16 +88,17 @@ the misses that these fixes answer. Runs and their records are in [runs/](runs/R
 ## Release
 
 Release 1.1 is the fifth layout, from the RTL of commit 8c9ce41 and the flow of commit 3888a5b,
-with the repository as of the commit that adds this section. It replaces release 1.0, the fourth
-layout, which was not signed off. Its whole sign-off passed (SIGNOFF
-PASS, nothing pending) and its project checks pass. The release bars (`signoff run --release`,
-build/signoff/flow11_release, -j 8) ended SIGNOFF PASS with 30 checks passed, the record check
-among them (every figure within runs/signoff.csv), and mutants at 93.3% and 90% with the design's
-own bench alone. The hand-off views of this layout
+released at commit f5827fc. It replaces release 1.0, the fourth layout, which was not signed
+off. Its whole sign-off passed (SIGNOFF PASS, nothing pending) and its project checks pass. The
+release bars (`signoff run --release`, build/signoff/flow11_release, -j 8) ended SIGNOFF PASS
+with 30 checks passed, the record check among them (every figure within runs/signoff.csv), and
+mutants at 93.3% and 90% with the design's own bench alone. The hand-off views of this layout
 were written and read back at commit 3888a5b (build/views11), and the pad list, layout picture
-and supply maps were regenerated from it. A `make signoff` from a fresh clone has not been
-made; the one that built the fifth layout ran in a checkout of commit 3888a5b with an empty
-build folder.
+and supply maps were regenerated from it. One `make signoff` from a fresh clone of commit
+f5827fc, with an empty build folder, rebuilt it and passed (SIGNOFF PASS, project checks
+all passing, exit 0, 5 h 16 min). Later commits change the project checks and the records only, not the RTL,
+constraints or flow: the floorplan check now leaves fill out of its utilisation and runs on the
+final database in `make checks` (50.8%, pass, on the fifth layout's final database).
 
 ## Tools
 
