@@ -113,8 +113,8 @@ The test command is `make ci`, which `.ci/run` calls. It checks the model and th
 cases (and their bad case), runs the bench, coverage and the mutants through `signoff`, takes
 the chip through global placement with its constraint, macro and supply audit, runs `signoff run
 --early` on the placed database, runs the floorplan check on it and on its bad input, and the
-signal layer check on the detailed placement. A clean clone of commit 019d727 passed it here in
-18 minutes, beside other runs. `make signoff` rebuilds the
+signal layer check on the detailed placement. A clean clone of commit c143bae passed it here in
+18 minutes (1,050 s). `make signoff` rebuilds the
 chip to GDS, runs the whole sign-off and then the project's checks on its results; it takes
 hours and runs outside CI. Stages are redone when the content of a committed input changes,
 not its date, so a build folder kept from an earlier checkout stays valid.
