@@ -6,6 +6,9 @@ export TMPDIR := /tmp
 
 SIGNOFF_CONFIG = signoff/baghlan.toml
 SIGNOFF_THREADS ?= 8
+# Jobs of release 1.1's sign-off while revision 2's ECO runs beside it at
+# eight threads, so that the two keep to the machine's 15 cores
+SIGNOFF_BESIDE_THREADS ?= 7
 
 .PHONY: all ci bench mutants early
 
@@ -39,7 +42,8 @@ views: views-release r2-views
 # Sign-off of release 1.1 and revision 2
 # Release 1.1 is built to its final database, and revision 2's sources and
 # synthesis are made, one after the other. Release 1.1's GDS and sign-off
-# then run beside revision 2's ECO and sign-off. The revision's make takes
+# (at SIGNOFF_BESIDE_THREADS jobs) then run beside revision 2's ECO and
+# sign-off. The revision's make takes
 # the release's final database and its own netlist as made, so that the two
 # never check the same content stamps at once.
 .PHONY: signoff
@@ -47,7 +51,7 @@ signoff:
 	$(MAKE) --no-print-directory $(FLOW_BUILD)/13_final.odb r2-sources r2-synth
 	mkdir -p $(R2_FLOW)
 	status=0; \
-	$(MAKE) --no-print-directory signoff-release & release=$$!; \
+	$(MAKE) --no-print-directory signoff-release SIGNOFF_THREADS=$(SIGNOFF_BESIDE_THREADS) & release=$$!; \
 	$(MAKE) --no-print-directory -o $(FLOW_BUILD)/13_final.odb -o $(R2_NETLIST) r2-signoff \
 	  > $(R2_FLOW)/signoff.log 2>&1 || status=1; \
 	wait $$release || status=1; \

@@ -76,7 +76,10 @@ Fanout buffers                   A release net that the new loads take past the 
 
 The new registers join scan chain 1 after cfg_offset[0]. Release cells are locked during each
 legalisation and kept from resizing, and only nets that the revision added or joined are open to
-repair. After the edit and its incremental routing, up to three repair rounds run on the flow's
-own extraction, and a mend step buffers the new loads of a release net that the extraction still
-finds over a limit. The stage is ``make r2-final``, its steps run at eight threads, and its build
-folder is build/r2/flow. The run that built it is recorded in *Revision 2 ECO* (runs/).
+repair. After the edit, a first repair runs on the placement estimate, before any detailed
+route, so that the rounds after it have little left. After the incremental routing, up to three
+repair rounds run on the flow's own extraction. Each round first buffers the new loads of a
+release net that the extraction finds over its capacitance or slew limit (the mend step), then
+repairs setup and hold, and routes only if it changed a net; the rounds stop at the first that
+changes nothing. A last mend on the final routing routes only if it buffers a net. The stage is
+``make r2-final``, its steps run at eight threads, and its build folder is build/r2/flow. The run that built it is recorded in *Revision 2 ECO* (runs/).

@@ -507,8 +507,16 @@ if {$step eq "extract"} {
   exit
 }
 
+# Before the first detailed route the revision's nets have no wires, so the
+# repair reads every net on the placement estimate (R2_ESTIMATE = 1); after
+# it, on the extraction of the routed database.
+set estimate [expr {[info exists ::env(R2_ESTIMATE)] && $::env(R2_ESTIMATE)}]
 if {$step in {"setup" "hold"}} {
-  read_spef [expr {$corner eq "fast" ? $spef_fast : $spef_slow}]
+  if {$estimate} {
+    estimate_parasitics -placement
+  } else {
+    read_spef [expr {$corner eq "fast" ? $spef_fast : $spef_slow}]
+  }
   report_state "$step, $corner, before repair"
   set release [release_cells]
   set open_nets [dict create]
@@ -633,6 +641,9 @@ if {$step eq "mend"} {
   global_route -end_incremental -congestion_report_file $build_dir/r2_mend_congestion.rpt
   remove_touched_wires $places_before $pins_before
   puts "r2: [dict size $mended] nets mended"
+  set file [open $work/mended.txt w]
+  puts $file [dict size $mended]
+  close $file
 }
 
 # -----------------------------------------------------------------------------

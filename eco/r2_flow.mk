@@ -24,7 +24,7 @@ R2_OPENROAD = FLOW_BUILD=$(R2_FLOW) FLOW_THREADS=$(R2_THREADS) R2_WORK=$(R2_WORK
   openroad -exit -no_init -no_splash
 R2_RUN = $(R2_OPENROAD) eco/r2_eco.tcl >> $(R2_FLOW)/r2_eco.log 2>&1 || { tail -20 $(R2_FLOW)/r2_eco.log; exit 1; }
 
-.PHONY: r2-logic r2-edit r2-route r2-repair r2-mend r2-final r2-gds r2-signoff r2-checks r2-pad-list r2-bench r2-views
+.PHONY: r2-logic r2-edit r2-early r2-route r2-repair r2-mend r2-final r2-gds r2-signoff r2-checks r2-pad-list r2-bench r2-views
 
 # Logic
 # The revision's logic is mapped on its own to the slow corner's cells,
@@ -49,40 +49,70 @@ $(R2_FLOW)/r2_edit.odb: $(FLOW_BUILD)/13_final.odb $(R2_WORK)/r2_logic.cells $(c
 	cp $(FLOW_BUILD)/13_final.odb $(R2_FLOW)/r1_final.odb
 	R2_STEP=edit R2_CHAINS_IN=$(FLOW_BUILD)/scan_chains.txt FLOW_FROM=r1_final.odb FLOW_TO=r2_edit.odb $(R2_RUN)
 
-$(R2_FLOW)/r2_routed.odb: $(R2_FLOW)/r2_edit.odb
-	R2_STEP=route FLOW_FROM=r2_edit.odb FLOW_TO=r2_routed.odb $(R2_RUN)
+# The repair steps: setup at the slow corner, then hold in each mode and
+# corner of R2_HOLD_STEPS, from the database in $$from to r2_step.odb.
+r2_repair_steps = \
+	  R2_STEP=setup FLOW_FROM=$$from FLOW_TO=r2_step.odb $(R2_RUN); \
+	  for hold in $(R2_HOLD_STEPS); do \
+	    R2_STEP=hold FLOW_SDC=constraints/$${hold%:*}.sdc FLOW_CORNER=$${hold\#*:} FLOW_FROM=r2_step.odb \
+	      FLOW_TO=r2_step.odb $(R2_RUN); \
+	  done
+
+# A first repair on the placement estimate, before the first detailed route,
+# so that the rounds on the extraction start with little left to repair and
+# each detailed route that they save (about 25 minutes) is not run.
+$(R2_FLOW)/r2_early.odb: $(R2_FLOW)/r2_edit.odb
+	echo "r2: repair on the placement estimate" >> $(R2_FLOW)/r2_eco.log; rm -f $(R2_WORK)/touched.txt
+	from=r2_edit.odb; export R2_ESTIMATE=1; $(r2_repair_steps)
+	mv $(R2_FLOW)/r2_step.odb $@
+
+$(R2_FLOW)/r2_routed.odb: $(R2_FLOW)/r2_early.odb
+	R2_STEP=route FLOW_FROM=r2_early.odb FLOW_TO=r2_routed.odb $(R2_RUN)
 
 # Repair rounds as in release 1.1's post-route repair, on the nets that the
-# revision opened only. The rounds stop when one touches no net.
+# revision opened only. Each round first mends, on the extraction, a release
+# net that the new loads take over its capacitance or slew limit (the
+# resizer sizes its own buffers on an estimate, and the net stays over the
+# limit once routed), and extracts again if it did. The rounds stop when one
+# touches no net.
 $(R2_FLOW)/r2_repaired.odb: $(R2_FLOW)/r2_routed.odb
 	cp $(R2_FLOW)/r2_routed.odb $(R2_FLOW)/r2_round.odb
 	for round in $$(seq $(R2_ROUNDS)); do \
-	  echo "r2: round $$round" >> $(R2_FLOW)/r2_eco.log; rm -f $(R2_WORK)/touched.txt; \
+	  echo "r2: round $$round" >> $(R2_FLOW)/r2_eco.log; rm -f $(R2_WORK)/touched.txt $(R2_WORK)/mended.txt; \
 	  R2_STEP=extract FLOW_FROM=r2_round.odb $(R2_RUN); \
-	  R2_STEP=setup FLOW_FROM=r2_round.odb FLOW_TO=r2_step.odb $(R2_RUN); \
-	  for hold in $(R2_HOLD_STEPS); do \
-	    R2_STEP=hold FLOW_SDC=constraints/$${hold%:*}.sdc FLOW_CORNER=$${hold#*:} FLOW_FROM=r2_step.odb \
-	      FLOW_TO=r2_step.odb $(R2_RUN); \
-	  done; \
+	  R2_STEP=mend FLOW_FROM=r2_round.odb FLOW_TO=r2_mend.odb $(R2_RUN); \
+	  if [ "$$(cat $(R2_WORK)/mended.txt)" -eq 0 ]; then \
+	    from=r2_round.odb; \
+	  else \
+	    from=r2_mend.odb; R2_STEP=extract FLOW_FROM=r2_mend.odb $(R2_RUN); \
+	  fi; \
+	  $(r2_repair_steps); \
 	  touched=$$(awk '{sum += $$3} END {print sum + 0}' $(R2_WORK)/touched.txt); \
 	  echo "r2: round $$round touched $$touched nets" >> $(R2_FLOW)/r2_eco.log; \
 	  [ "$$touched" -eq 0 ] && break; \
 	  R2_STEP=route FLOW_FROM=r2_step.odb FLOW_TO=r2_round.odb $(R2_RUN); \
 	done
 	mv $(R2_FLOW)/r2_round.odb $@
-	rm -f $(R2_FLOW)/r2_step.odb
+	rm -f $(R2_FLOW)/r2_step.odb $(R2_FLOW)/r2_mend.odb
 
-# Loads that the repair's estimate left over a limit on the extraction
+# The same mend on the last round's routing. With nothing to mend, the
+# repaired database goes on as it is.
 $(R2_FLOW)/r2_mended.odb: $(R2_FLOW)/r2_repaired.odb
 	R2_STEP=extract FLOW_FROM=r2_repaired.odb $(R2_RUN)
+	rm -f $(R2_WORK)/mended.txt
 	R2_STEP=mend FLOW_FROM=r2_repaired.odb FLOW_TO=r2_mend.odb $(R2_RUN)
-	R2_STEP=route FLOW_FROM=r2_mend.odb FLOW_TO=r2_mended.odb $(R2_RUN)
+	if [ "$$(cat $(R2_WORK)/mended.txt)" -eq 0 ]; then \
+	  echo "r2: nothing mended, no routing" >> $(R2_FLOW)/r2_eco.log; cp $(R2_FLOW)/r2_repaired.odb $@; \
+	else \
+	  R2_STEP=route FLOW_FROM=r2_mend.odb FLOW_TO=r2_mended.odb $(R2_RUN); \
+	fi
 	rm -f $(R2_FLOW)/r2_mend.odb
 
 $(R2_FINAL_DB): $(R2_FLOW)/r2_mended.odb
 	R2_STEP=final FLOW_FROM=r2_mended.odb $(R2_RUN)
 
 r2-edit: $(R2_FLOW)/r2_edit.odb
+r2-early: $(R2_FLOW)/r2_early.odb
 r2-route: $(R2_FLOW)/r2_routed.odb
 r2-repair: $(R2_FLOW)/r2_repaired.odb
 r2-mend: $(R2_FLOW)/r2_mended.odb
@@ -105,19 +135,30 @@ R2_CHECK_BUILD      = build/checks/r2
 r2-bench: r2-sources
 	signoff run $(R2_SIGNOFF) -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/r2_bench
 
+# The revision's checks that read only its databases and netlists run beside
+# its sign-off; those that read the sign-off run follow it.
+R2_CHECK_MAKE = $(MAKE) --no-print-directory -k -o $(R2_NETLIST) -o $(R2_FLOW)/13_final.odb -o $(R2_FINAL_DB) \
+  FLOW_BUILD=$(R2_FLOW) SYNTH_NETLIST=$(R2_NETLIST) FINAL_NETLIST=$(R2_FLOW)/final.v \
+  SCAN_CHAINS=$(R2_FLOW)/scan_chains.txt SIGNOFF_RUN=$(R2_SIGNOFF_RUN) FINAL_DB=$(R2_FINAL_DB) \
+  CLOCK_DB=$(R2_FINAL_DB) DESIGN_FILE=eco/design.json CHECK_BUILD=$(R2_CHECK_BUILD)
+
 r2-signoff: r2-gds
+	mkdir -p $(R2_CHECK_BUILD)
 	status=0; \
 	signoff run $(R2_SIGNOFF) -D flow=$(R2_FLOW) -D release=$(FLOW_BUILD) -j $(R2_SIGNOFF_THREADS) $(R2_SIGNOFF_FLAGS) \
-	  --out $(R2_SIGNOFF_RUN) || status=1; \
-	$(MAKE) --no-print-directory -k -o $(FLOW_BUILD)/13_final.odb -o $(R2_NETLIST) r2-checks || status=1; \
+	  --out $(R2_SIGNOFF_RUN) > $(R2_CHECK_BUILD)/signoff.log 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory -o $(FLOW_BUILD)/13_final.odb -o $(R2_NETLIST) r2-pad-list || status=1; \
+	$(R2_CHECK_MAKE) checks-db || status=1; \
+	wait $$run || status=1; \
+	cat $(R2_CHECK_BUILD)/signoff.log; \
+	$(R2_CHECK_MAKE) checks-run || status=1; \
 	exit $$status
 
 # The release's checks on the revision's database, netlists, chains and
-# sign-off run, with its own RTL for the four-state check
+# sign-off run, with its own RTL for the four-state check. Make builds
+# neither release 1.1's flow nor the ECO in the revision's folder here.
 r2-checks: r2-pad-list
-	$(MAKE) --no-print-directory -k -o $(R2_NETLIST) FLOW_BUILD=$(R2_FLOW) SYNTH_NETLIST=$(R2_NETLIST) \
-	  FINAL_NETLIST=$(R2_FLOW)/final.v SCAN_CHAINS=$(R2_FLOW)/scan_chains.txt SIGNOFF_RUN=$(R2_SIGNOFF_RUN) \
-	  FINAL_DB=$(R2_FINAL_DB) CLOCK_DB=$(R2_FINAL_DB) DESIGN_FILE=eco/design.json CHECK_BUILD=$(R2_CHECK_BUILD) checks
+	$(R2_CHECK_MAKE) checks
 
 # The pinout is unchanged: the revision's pad list equals the committed one
 # below its generated header.

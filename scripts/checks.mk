@@ -17,13 +17,20 @@ FINAL_DB      ?= $(FLOW_BUILD)/13_final.odb
 IR_RUN        ?= $(SIGNOFF_RUN)
 DESIGN_FILE   ?= design.json
 
-.PHONY: checks checks-bad check-four-state check-four-state-bad check-bist-netlist check-bist-final \
+.PHONY: checks checks-db checks-run checks-bad check-four-state check-four-state-bad check-bist-netlist check-bist-final \
   check-bist-netlist-bad check-bist-timed check-bist-timed-bad check-scan-shift check-scan-shift-bad \
   check-current-density check-current-density-bad check-clocks check-clocks-bad supply-maps check-layers \
   check-layers-placed check-layers-bad check-slack-correlation check-slack-correlation-bad check-floorplan
 
-checks: check-four-state check-bist-netlist check-bist-final check-bist-timed check-scan-shift \
-  check-current-density check-clocks check-layers check-slack-correlation check-floorplan
+# The checks on the databases and netlists alone, and those that also read
+# the sign-off run (its parasitics, supply currents and slacks)
+CHECKS_DB  = check-four-state check-bist-netlist check-bist-final check-bist-timed check-scan-shift \
+  check-layers check-floorplan
+CHECKS_RUN = check-current-density check-clocks check-slack-correlation
+
+checks: $(CHECKS_DB) $(CHECKS_RUN)
+checks-db: $(CHECKS_DB)
+checks-run: $(CHECKS_RUN)
 checks-bad: check-four-state-bad check-bist-netlist-bad check-bist-timed-bad check-scan-shift-bad \
   check-current-density-bad check-clocks-bad check-layers-bad check-slack-correlation-bad
 
