@@ -336,7 +336,8 @@ Scan chain 1                554 flops, the 20 new registers after cfg_offset[0];
 Ports, pads, pin timing     Unchanged
 ==========================  ==================================================================
 
-The ECO added 165 cells and moved, removed or resized none (record *Revision 2 ECO*). Its
+The ECO added 165 cells and moved, removed or resized none (record *Revision 2 ECO*, the run
+of commit 08c3e76). Its
 sign-off passed with the figures below, beside release 1.1's. Power and drop are estimates, on the
 SRAMs' typical Liberty.
 
@@ -344,14 +345,18 @@ SRAMs' typical Liberty.
 Figure                         Release 1.1         Revision 2
 =============================  ==================  ==================
 Setup, slow, func              +0.003 ns           +0.003 ns
-Hold, slow, typical, fast      +0.137, +0.085,     +0.139, +0.086,
-                               +0.050 ns           +0.047 ns
+Hold, slow, typical, fast      +0.137, +0.085,     +0.137, +0.085,
+                               +0.050 ns           +0.048 ns
 Utilisation                    50.82%              50.87%
 Workload power                 211.5 mW            211.7 mW
 Static IR drop, VDD            0.759%              0.759%
-Current density, worst         55.77%              55.85%
+Current density, worst         55.77%              55.84%
 =============================  ==================  ==================
 
-Revision 2 goes out as release 1.2. Its sign-off ran on the ECO of the fifth layout's own build,
-and the one rebuild of both releases from an empty build folder has not been made yet.
+Revision 2 goes out as release 1.2. Its sign-off and its release bars (``signoff run --release``,
+SIGNOFF PASS, 31 passed) ran on the ECO made by the stage's make target at commit 08c3e76 on the
+fifth layout's own build. The one ``make signoff`` that rebuilds both releases from an empty
+build folder (commit 08c3e76, 2 h 12 min) gave SIGNOFF PASS for both and rebuilt release 1.1's
+final database byte for byte, but exited 2 because the supply maps could not be drawn without
+matplotlib, so release 1.2 is not yet released.
 

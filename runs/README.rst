@@ -47,7 +47,8 @@ Fifth layout, ECO round 1   3888a5b (5)  eco        -0.182    -0.28     0.087   
 Fifth layout, ECO round 4   3888a5b (5)  eco        0.009     0.00      0.140      0         -    die 3059 um
 Fifth layout, sign-off      3888a5b (5)  GDS        0.003     0.00      0.050      0         0    die 3059 um, 50.82%
 Fifth layout, fresh clone   f5827fc (7)  GDS        0.003     0.00      0.050      0         0    die 3059 um, 50.82%
-Revision 2 ECO, sign-off    3d4dd1d (8)  GDS        0.003     0.00      0.047      0         0    die 3059 um, 50.87%
+Revision 2 ECO, first run   3d4dd1d (8)  GDS        0.003     0.00      0.047      0         0    die 3059 um, 50.87%
+Revision 2 ECO, sign-off    08c3e76 (8)  GDS        0.003     0.00      0.048      0         0    die 3059 um, 50.87%
 ==========================  ===========  =========  ========  ========  =========  ========  ===  ==================
 
 (1) SRAM input hold with ideal clocks: 415 SRAM input pins miss by up to
@@ -82,8 +83,12 @@ fifth layout's, byte for byte, and 112 of its 113 sign-off figures are equal
 *Rebuild from a fresh clone*.
 
 (8) Revision 2's ECO stage (``eco/``) of that commit on the fifth layout's
-final database (``build/flow11``), in ``build/r2/flow``; sign-off with
-``signoff/baghlan_r2.toml`` ended SIGNOFF PASS (record *Revision 2 ECO*).
+final database (``build/flow11``); sign-off with ``signoff/baghlan_r2.toml``
+ended SIGNOFF PASS (record *Revision 2 ECO*). The first run (commit 3d4dd1d,
+``build/r2/flow``) ran the stage's steps by their own commands and routed
+five times; the second (commit 08c3e76, ``build/r2n/flow``) ran the stage's
+make target, with the repair before routing and the mend step in each
+round, and routed three times. The second is revision 2's layout.
 
 The records are ``first_synthesis.rst`` (First synthesis),
 ``collar_hierarchy.rst`` (BIST collars kept apart), ``repair_order.rst``
@@ -104,4 +109,5 @@ layout's supply maps.
 It was written by that run itself (``make signoff SIGNOFF_FLAGS=--record``),
 so that run's record check wrote the file and compared nothing; later runs
 are held to it. The rows named baghlan_r2 were written the same way by
-revision 2's sign-off run (record *Revision 2 ECO*).
+revision 2's first sign-off run (commit 3d4dd1d); the second run's figures
+lie within its record check's bar of them (record *Revision 2 ECO*).

@@ -8,14 +8,30 @@ Revision 2 ECO
 Revision 2 adds the CONF_MIN register and the confidence threshold of
 *Baghlan-STM interface*, section 5.8, to release 1.1's final database
 (``build/flow11/13_final.odb``, the fifth layout) by the scripted stage of
-``eco/r2_flow.mk`` at eight threads, in ``build/r2/flow``. The patch is
-``eco/rtl.patch``: a CONF_MIN register in the register file, read at 0x08,
-REVISION 2, and the valid bit written into the depth output FIFO ANDed with
-confidence >= CONF_MIN. The patched RTL, synthesised with release 1.1's
-settings (``make r2-synth``), has 739 cells more than release 1.1's
-synthesis (47,629 against 46,890), 20 of them registers: CONF_MIN and the
-SPI write data bits [15:12], which release 1.1 lacks because no register
-read them.
+``eco/r2_flow.mk`` at eight threads. The patch is ``eco/rtl.patch``: a
+CONF_MIN register in the register file, read at 0x08, REVISION 2, and the
+valid bit written into the depth output FIFO ANDed with confidence >=
+CONF_MIN. The patched RTL, synthesised with release 1.1's settings
+(``make r2-synth``), has 739 cells more than release 1.1's synthesis (47,629
+against 46,890), 20 of them registers: CONF_MIN and the SPI write data bits
+[15:12], which release 1.1 lacks because no register read them.
+
+The figures below come from one run of the stage's make target at commit
+08c3e76, in ``build/r2n/flow``, on the fifth layout's own build:
+
+::
+
+    make -o build/flow11/13_final.odb -o build/r2/synth/orfs/results/ihp-sg13g2/baghlan/base/1_2_yosys.v \
+      FLOW_BUILD=build/flow11 R2_FLOW=build/r2n/flow R2_SIGNOFF_RUN=build/signoff/r2n \
+      R2_CHECK_BUILD=build/checks/r2n SIGNOFF_THREADS=12 r2-signoff
+
+This is the second phase of ``make signoff`` (ECO, GDS, sign-off and the
+project's checks) with release 1.1's final database and the revision's
+synthesis taken as made, which the top target also does. It ran beside
+another job of seven threads. The round loop was changed once while the run
+stood in round 1 (the mend step moved into the rounds, below); make then
+went on from the first detailed route's database, which the change leaves
+as it was.
 
 Steps
 -----
@@ -30,26 +46,41 @@ Release nets that the new loads take past the fanout limit of 8 drive them
 through buffers of their own (the clk and sck resets, a scan enable and
 pair_confidence[6]). Release cells are locked in every legalisation and kept
 from sizing, and only nets that the revision added or joined are open to
-repair. Three repair rounds on the flow's own extraction and a mend step
-followed, each with incremental routing.
+repair. The edit's database was byte for byte the one that the first run of
+the stage (commit 3d4dd1d, below) made from the same input.
 
 ==========================  =====================================================
 Step                        Result
 ==========================  =====================================================
 Edit                        133 cells and 9 fanout buffers added, 230 nets
-                            touched
-Route                       clean after antenna repair, 44 minutes
-Round 1                     repair_design: 8 buffers for 4 fanout and 2
-                            capacitance misses. Hold in shift mode at fast:
-                            write_data[15] to cfg_conf_min[0] SCD, -0.072 ns,
-                            repaired. 38 nets touched
-Round 2                     a repair buffer with 9 loads, 1 buffer; 2 nets
-Round 3                     setup -0.125 ns at storage[4][31] after round 2's
-                            routing, one new cell sized up; 2 nets
-Mend                        pair_confidence[14] at 0.306 pF on the extraction
-                            (limit 0.3): its 2 new loads behind a buffer beside
-                            the register
+                            touched, 1 minute
+Repair on the placement     6 buffers for two new nets of fanout 24 and 16; 2
+estimate                    hold buffers in shift mode at fast; 12 nets, 5
+                            minutes
+Route                       12 antenna nets repaired and routed again, clean, 33
+                            minutes
+Round 1                     Mend: pair_confidence[14] at 0.31 pF on the
+                            extraction (limit 0.30), its 2 new loads behind a
+                            buffer beside the register. 1 buffer for
+                            pair_confidence[10] at fanout 9; 11 hold buffers in
+                            shift mode at fast; 26 nets, routed (2 antenna nets
+                            repaired)
+Round 2                     Mend: pair_confidence[12] at 0.31 pF after round 1's
+                            routing, the same answer; 1 hold buffer in shift
+                            mode at fast; 4 nets, routed
+Round 3                     nothing to mend or repair, no routing
+Last mend                   nothing to mend, no routing
+Final and GDS               9 minutes
 ==========================  =====================================================
+
+The stage took 1 h 40 min from the edit to the final database, 1 h 30 min of
+it without the round 1 that was stopped for the change. The first run of the
+stage (commit 3d4dd1d) routed five times, in about three hours: with no
+repair before the first route, round 1 had 38 nets to repair, and
+repair_design took pair_confidence[14] back over its limit in every round,
+since it sizes its buffer on its own estimate of the net; a separate mend
+step with its own route answered it at the end. The mend step now runs at
+the start of each round, on the round's extraction.
 
 Misses on the way
 -----------------
@@ -70,27 +101,33 @@ leaves with a free sink, and the edit step buffers release nets past the
 fanout limit itself. Release cells on an open net's loads stay open to
 buffering in front of them, but not to sizing. An earlier leaf search also
 took a balance step's buffer that holds back one register of the clk reset
-synchronizer as a leaf (*Baghlan-STM design review*, R27); the search now takes only the
-tree builder's leaves. repair_design judges a net on its own estimate, so
-pair_confidence[14] stayed over its capacitance limit on the extraction
-through all three rounds; the mend step answers that on the extraction.
+synchronizer as a leaf (*Baghlan-STM design review*, R27); the search now
+takes only the tree builder's leaves.
+
+The make target ``r2-checks`` ran the release's checks in the revision's
+folder with that folder as FLOW_BUILD and without taking its final
+databases as made, so make would have rebuilt release 1.1's flow from
+synthesis inside ``build/r2/flow`` and then the ECO on top of it (seen in a
+dry run of its command; the first run of the stage had run the checks by
+their own commands). The checks now run with the revision's final database
+and the folder's 13_final.odb taken as made.
 
 Timing before and after
 -----------------------
 
 Sign-off's slack of release 1.1 (record *Fifth layout*) and of the ECO's
-final database (``build/signoff/r2``) is given below in ns, with sign-off's
+final database (``build/signoff/r2n``) is given below in ns, with sign-off's
 extraction at each corner. bist mode equals func mode in both.
 
 ======  =======  ===============  ===============  ===============  ===============
 Mode    Corner   Setup, 1.1       Setup, rev. 2    Hold, 1.1        Hold, rev. 2
 ======  =======  ===============  ===============  ===============  ===============
-func    slow     0.003            0.003            0.137            0.139
-func    typical  2.313            2.313            0.085            0.086
-func    fast     3.499            3.499            0.050            0.047
-shift   slow     18.476           18.475           0.137            0.139
-shift   typical  22.886           22.885           0.085            0.086
-shift   fast     25.250           25.249           0.050            0.047
+func    slow     0.003            0.003            0.137            0.137
+func    typical  2.313            2.313            0.085            0.085
+func    fast     3.499            3.499            0.050            0.048
+shift   slow     18.476           18.475           0.137            0.137
+shift   typical  22.886           22.885           0.085            0.085
+shift   fast     25.250           25.249           0.050            0.048
 ======  =======  ===============  ===============  ===============  ===============
 
 The worst setup path is release 1.1's own (step_select[3] to
@@ -107,51 +144,110 @@ Figure                   Release 1.1     Revision 2
 Cells added              -               165
 Cells moved, removed,    -               0, 0, 0
 resized
-Nets rerouted            -               540
-Placed cells             50,657          50,844
+Nets rerouted            -               520
+Placed cells             50,657          50,837
 Utilisation              50.82%          50.87%
 Power (workload)         211.54 mW       211.66 mW
 Static IR drop, VDD      0.759%          0.759%
+Current density, worst   55.77%          55.84%
 =======================  ==============  ==============
+
+Power and drop are estimates on the SRAMs' typical Liberty, as in release
+1.1.
 
 Sign-off and checks
 -------------------
 
 The whole sign-off of the ECO's final database (``signoff run
-signoff/baghlan_r2.toml -D flow=build/r2/flow -D release=build/flow11 -j 12
---record``, at commit 3d4dd1d) ended:
+signoff/baghlan_r2.toml -D flow=build/r2n/flow -D release=build/flow11 -j 12``,
+made by the target above) ended:
 
 ::
 
     PASS  frozen       4 of 4 items passed
-    PASS  equiv        6 of 6 items passed
     PASS  goals        4 of 4 items passed
-    PASS  drc          3 of 3 items passed, 3117 s
-    SIGNOFF PASS baghlan_r2: 30 passed; not applicable: rebuilt, levels, faults, record
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS baghlan_r2: 31 passed; not applicable: rebuilt, levels, faults
 
 Its goals read cells_moved 0 (at most 0) and cells_added 165 (at most
-1,478), and its record rows were written to ``signoff.csv``. The project's
-checks then ran on the same database, netlists, chain list and sign-off run,
-in ``build/checks/r2``, and all passed: four-state on the patched RTL (ID
+1,478). Its record check held its figures to the baghlan_r2 rows of
+``signoff.csv``, which the first run of the stage wrote (``--record``, at
+commit 3d4dd1d); every one lay within the 2% of the bar, so the rows were
+left as they were. The project's checks ran in the same target, those on the
+databases and netlists beside the sign-off and those on its run after it, in
+``build/checks/r2n``, and all passed: four-state on the patched RTL (ID
 0xB522) and its synthesis, BIST on the synthesised and final netlists and on
 the final netlist with slow and fast delays, scan shift through all 16
 chains (534 to 554 flops), signal layers, floorplan, clock report (clk skew
 0.225 ns, insertion 2.882 to 3.107 ns, SRAM lead 0.649 ns), slack
-correlation (100 of 100 endpoints within 0.1 ns), current density (55.85%
+correlation (100 of 100 endpoints within 0.1 ns), current density (55.84%
 worst, VSS TopVia1) and the pad list, which equals release 1.1's below its
-generated header. The hand-off views were written and read back in
-``build/r2/views`` (setup 0.003 ns and hold 0.139 ns at slow, hold 0.047 ns
-at fast, from the views).
+generated header. The target exited 0 after 1 h 57 min from the restart in
+round 1.
+
+Release bars, views and the stricter antenna reading
+----------------------------------------------------
+
+The release bars on the same final database (``signoff run
+signoff/baghlan_r2.toml -D flow=build/r2n/flow -D release=build/flow11 -j 10
+--release --out build/signoff/r2n_release``, commit 08c3e76) ended:
+
+::
+
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS baghlan_r2: 31 passed; not applicable: rebuilt, levels, faults
+
+in 3,152 s. Its mutant notes read 93.3% and 90% killed by the design's own
+bench alone, as release 1.1's do.
+
+The hand-off views were written again from this run (``make -o
+build/flow11/13_final.odb FLOW_BUILD=build/flow11 R2_FLOW=build/r2n/flow
+r2-views``, one session per corner, into build/r2/views) and read back,
+exit 0 in 322 s. The SPEF read-back gave func setup 0.003 ns at the slow
+corner and hold 0.137, 0.085 and 0.048 ns at the slow, typical and fast
+corners, the sign-off's figures.
+
+The kit's antenna deck read with a diffusion protecting only the layers that
+join it (the stricter reading of the fifth layout's record) ran on this
+run's sealed GDS (KLayout, 4 threads, 3,112 s) to its end with exit 0, but
+its report was not read before the build folder was lost with the machine,
+so this reading of revision 2 stands unread. On the sealed GDS of the first
+run of the stage (commit 3d4dd1d) the same reading showed only the two nets
+into the SRAM u_line0 that it shows on release 1.1 (Ant.b, Metal3 to
+TopMetal2) and no other marker.
+
+Both releases from an empty build folder
+----------------------------------------
+
+``make signoff FLOW_THREADS=7 SIGNOFF_THREADS=12`` ran from an empty build
+folder in a fresh clone of commit cded9bb, beside the ECO runs above. Its
+first phase rebuilt release 1.1's final database in 3 h 17 min, byte for
+byte the fifth layout's (``13_final.odb``, sha256 6cd0d6ef...). It was then
+stopped before its second phase, whose ``r2-checks`` would have rebuilt the
+release's flow in the revision's folder (above).
+
+The same target then ran from an empty build folder in a fresh clone of
+commit 08c3e76, on a new machine of the same kind with nothing else running,
+in 2 h 12 min (wall clock, ``/usr/bin/time``). It rebuilt release 1.1's final
+database byte for byte again (sha256 6cd0d6ef...), and ended:
+
+::
+
+    SIGNOFF PASS baghlan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS baghlan_r2: 31 passed; not applicable: rebuilt, levels, faults
+
+The project's checks on release 1.1's and on the ECO's final databases
+passed (20 PASS lines; revision 2's worst setup slack 0.0034 ns at
+u_right_leave.selected[14], flow and sign-off within 0.1 ns on 100 of 100
+endpoints). The target exited 2, on one step: release 1.1's supply maps
+(``supply_maps: FAIL, matplotlib is not installed``), since that machine had
+no matplotlib and the build does not install it.
 
 Not checked
 -----------
 
-The stage ran by hand, step by step with the commands of
-``eco/r2_flow.mk``, on the fifth layout's own build, not through one
-``make signoff`` from an empty build folder; that run, which rebuilds
-release 1.1 and then the ECO, has not been made, so the stage has not yet
-been seen to repeat its database. Release 1.2's release bars and the
-kit's stricter antenna reading (record *Fifth layout*) were not run on the
-ECO's GDS. The ECO routes the whole design incrementally after each step, so
-its five detailed routes took about three hours; repairing on the global
-route before the first detailed route would save one or two of them.
+One ``make signoff`` from an empty build folder that exits 0 has not been
+run: the run at commit 08c3e76 above passed both sign-offs and the checks on
+both final databases but failed on the supply maps.
+The stricter antenna reading of this run's GDS ran to its end but its report
+was not read (section Release bars, views and the stricter antenna reading).

@@ -78,21 +78,24 @@ words. It is made as an ECO on release 1.1's final database: `eco/rtl.patch`, `e
 and `eco/tb.patch` are applied to a copy in build/r2/src (`make r2-sources`), the copy is
 synthesised with release 1.1's settings (`make r2-synth`, 739 cells more than release 1.1's
 synthesis), and the scripted stage `make r2-final` adds 133 cells of logic and registers, 9
-fanout buffers and the repair's buffers to the database without moving a release cell. Its
-sign-off configuration is `signoff/baghlan_r2.toml`, with the same locked limits, a `[frozen]`
-table against release 1.1's database and its own goals. The figures below come from the ECO on
-the fifth layout's build (build/flow11) at commit 3d4dd1d, record Revision 2 ECO in runs/ (sign-off in build/signoff/r2).
+fanout buffers and the repair's buffers to the database without moving a release cell. It repairs
+once on the placement estimate before routing, then in rounds on the flow's own extraction that
+route only when they change a net. Its sign-off configuration is `signoff/baghlan_r2.toml`, with
+the same locked limits, a `[frozen]` table against release 1.1's database and its own goals. The
+figures below come from the stage's make target (`make r2-signoff`: ECO, GDS, sign-off and
+project checks) at commit 08c3e76 on the fifth layout's build (build/flow11), in build/r2n/flow
+(sign-off in build/signoff/r2n), record Revision 2 ECO in runs/.
 
 | Figure | Release 1.1 | Revision 2 |
 |---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (frozen, equiv and rtl among them) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed (frozen, equiv, rtl and record among them) |
 | Cells added, moved, removed, resized | - | 165, 0, 0, 0 |
 | Setup, slow (func, shift) | +0.003, +18.48 ns | +0.003, +18.47 ns |
-| Hold, slow, typical, fast | +0.137, +0.085, +0.050 ns | +0.139, +0.086, +0.047 ns |
+| Hold, slow, typical, fast | +0.137, +0.085, +0.050 ns | +0.137, +0.085, +0.048 ns |
 | Utilisation | 50.82% | 50.87% |
 | Power at the workload (typical, estimate) | 211.54 mW | 211.66 mW |
 | Static IR drop VDD | 0.759% | 0.759% |
-| Project checks | pass | pass (pad list equal to release 1.1's, current density 55.85%) |
+| Project checks | pass | pass (pad list equal to release 1.1's, current density 55.84%) |
 | Scan chains | 16, 535 or 534 flops | chain 1 554 flops, the rest unchanged |
 
 ## What is closed and what is open
@@ -108,15 +111,21 @@ and IR drop; hand-off views at three corners with read-back; the project's own c
 (floorplan, four-state, BIST on the netlist with and without delays, scan shift, current
 density, clocks, signal layers, slack correlation, pad list), each with its failing bad input;
 CI. Revision 2: the RTL, model and bench patches, the interface and specification text, the
-design review rows R18 to R28, the ECO stage on the fifth layout's final database and its whole
-sign-off (SIGNOFF PASS, 30 passed, signoff/pending empty), the project's checks on the ECO's
-final database (all pass), and its hand-off views with read-back (build/r2/views).
+design review rows R18 to R28, the ECO stage on the fifth layout's final database, run by its
+make target with its whole sign-off (SIGNOFF PASS, 31 passed, signoff/pending empty) and the
+project's checks on the ECO's final database (all pass), its hand-off views with read-back
+(build/r2/views, from that run), and its release bars (`signoff run --release`, SIGNOFF PASS, 31 passed).
 
 Open: nothing is pending for release 1.1, whose release bars (`signoff run --release`) also
-passed on the fifth layout. For revision 2, one `make signoff` from an empty build folder on one
-commit, which rebuilds release 1.1 and then the ECO and signs off both, has not been run: the ECO
-stage was run and signed off on the fifth layout's own build (build/flow11), whose final
-database a fresh clone rebuilt byte for byte. Release 1.2's release bars have not been run.
+passed on the fifth layout. For revision 2, one `make signoff FLOW_THREADS=7 SIGNOFF_THREADS=12`
+from an empty build folder in a fresh clone of commit 08c3e76, on an otherwise idle machine,
+ran in 2 h 12 min: it rebuilt release 1.1's final database byte for byte (sha256 6cd0d6ef...),
+ended SIGNOFF PASS baghlan (30 passed) and SIGNOFF PASS baghlan_r2 (31 passed, setup +0.003 ns
+in func at the slow corner), and the project's checks on both final databases passed, but the
+target exited 2: release 1.1's supply maps could not be drawn, since matplotlib was not
+installed on that machine (`supply_maps: FAIL, matplotlib is not installed`); section Tools
+names it, but the build does not install it. Until the target exits 0 from an empty build folder, release 1.2 is not
+released.
 
 Weaknesses found and listed: the setup margin of the fifth layout is 3 ps at the slow corner in
 func and bist mode, on u_match_control.step_select[3] to u_right_leave.selected[14], whose single
@@ -132,9 +141,11 @@ since the router's antenna check leaves the macro's own pin metal out (sign-off'
 passes). For revision 2: no valid pair ever waits in the depth FIFO in any bench run, so a
 waiting pair that keeps its valid bit is shown only on 0x0000 border and fill pairs; the live
 writes count the write's clk edge as a zero-delay simulation does, one edge from where the chip
-may take it; the ECO's stage ran step by step on the fifth layout's build rather than in one
-`make signoff`, and its five detailed routes take about three hours (*Chip testbench*, section 6.5,
-record Revision 2 ECO). The fourth layout's records (runs/) keep
+may take it (*Chip testbench*, section 6.5); the ECO stage still routes the whole design three
+times, in 1 h 40 min, because the hold repair in shift mode at the fast corner on the placement
+estimate misses what the extraction then finds (11 buffers in round 1), and each routing of a
+release net that the new loads lengthen can take another of them over its capacitance limit
+(pair_confidence[14], then [12]) (record Revision 2 ECO). The fourth layout's records (runs/) keep
 the misses that these fixes answer. Runs and their records are in [runs/](runs/README.rst).
 
 ## Release
@@ -152,12 +163,15 @@ all passing, exit 0, 5 h 16 min). Later commits change the project checks and th
 constraints or flow: the floorplan check now leaves fill out of its utilisation and runs on the
 final database in `make checks` (50.8%, pass, on the fifth layout's final database).
 
-Release 1.2 is revision 2 (section Revision 2), built by the ECO stage of commit 3d4dd1d on
-release 1.1's final database. Its whole sign-off passed (SIGNOFF PASS, 30 checks, nothing
-pending) and its project checks pass, on the fifth layout's own build. It is not yet released:
-the one `make signoff` from an empty build folder that rebuilds release 1.1 and the ECO
-together, and release 1.2's release bars, have not been run. Release 1.1 stays buildable as it
-is, and its final database and sign-off are unchanged by the revision.
+Release 1.2 is revision 2 (section Revision 2), built by the ECO stage's make target at commit
+08c3e76 on release 1.1's final database. Its whole sign-off passed (SIGNOFF PASS, 31 checks,
+nothing pending) and its project checks pass, on the fifth layout's own build. Its release bars (`signoff run --release`,
+build/signoff/r2n_release, -j 10) ended SIGNOFF PASS with 31 checks passed, the record check
+among them (21 of 21), and mutants at 93.3% and 90% with the design's own bench alone.
+It is not yet released: the one `make signoff` from an empty build folder that rebuilds
+release 1.1 and the ECO together passed both sign-offs but exited 2 on the supply maps
+(section What is closed and what is open). Release 1.1 stays buildable as it is, and its final database and sign-off are
+unchanged by the revision.
 
 ## Tools
 
@@ -174,8 +188,8 @@ cases (and their bad case), runs the bench, coverage and the mutants through `si
 revision 2's patched model and runs its bench (`make r2-model-check r2-bench`), takes
 the chip through global placement with its constraint, macro and supply audit, runs `signoff run
 --early` on the placed database, runs the floorplan check on it and on its bad input, and the
-signal layer check on the detailed placement. Clean clones of commits 3d4dd1d and 4f5994e passed
-it here, with an empty HOME, in 16 minutes (974 s and 979 s). `make signoff` rebuilds the
+signal layer check on the detailed placement. A clean clone of commit 08c3e76 passed it here,
+with an empty HOME, in 14 minutes (864 s). `make signoff` rebuilds the
 chip to GDS, runs the whole sign-off and then the project's checks on its results; it takes
 hours and runs outside CI. Stages are redone when the content of a committed input changes,
 not its date, so a build folder kept from an earlier checkout stays valid.
