@@ -10,9 +10,22 @@ SIGNOFF_THREADS ?= 8
 # eight threads, so that the two keep to the machine's 15 cores
 SIGNOFF_BESIDE_THREADS ?= 7
 
-.PHONY: all ci bench mutants early
+.PHONY: all ci bench mutants early python-packages
+
+# Python packages that the project imports (NumPy by the reference model, the
+# calibration and the supply scripts, matplotlib by the supply maps of `make
+# signoff`); each one that python3 cannot import is installed from PyPI
+PYTHON_PACKAGES = numpy matplotlib
 
 all: bench flow-place
+
+python-packages:
+	@for package in $(PYTHON_PACKAGES); do \
+	  python3 -c "import $$package" 2>/dev/null && continue; \
+	  echo "python-packages: installing $$package"; \
+	  python3 -m pip install --quiet $$package || exit 1; \
+	  python3 -c "import $$package" || exit 1; \
+	done
 
 # Function
 bench:
@@ -47,7 +60,7 @@ views: views-release r2-views
 # the release's final database and its own netlist as made, so that the two
 # never check the same content stamps at once.
 .PHONY: signoff
-signoff:
+signoff: python-packages
 	$(MAKE) --no-print-directory $(FLOW_BUILD)/13_final.odb r2-sources r2-synth
 	mkdir -p $(R2_FLOW)
 	status=0; \

@@ -178,8 +178,9 @@ unchanged by the revision.
 The project needs the machine's `signoff` command (the project's sign-off), OpenROAD with
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, Verilator 5, Icarus Verilog,
 KLayout, Python 3 with NumPy, GNU make, and the IHP SG13G2 kit in `$PDK_ROOT`. `make signoff`
-also needs matplotlib (`python3 -m pip install matplotlib`) to draw the supply maps, and fails
-without it. Only a run that ends in SIGNOFF PASS is signed off.
+also needs matplotlib to draw the supply maps; its first step, `make python-packages`, installs
+NumPy and matplotlib from PyPI where python3 cannot import them, and `.ci/run` calls the same
+step. Only a run that ends in SIGNOFF PASS is signed off.
 
 ## Use
 
