@@ -355,8 +355,9 @@ Current density, worst         55.77%              55.84%
 
 Revision 2 goes out as release 1.2. Its sign-off and its release bars (``signoff run --release``,
 SIGNOFF PASS, 31 passed) ran on the ECO made by the stage's make target at commit 08c3e76 on the
-fifth layout's own build. The one ``make signoff`` that rebuilds both releases from an empty
-build folder (commit 08c3e76, 2 h 12 min) gave SIGNOFF PASS for both and rebuilt release 1.1's
-final database byte for byte, but exited 2 because the supply maps could not be drawn without
-matplotlib, so release 1.2 is not yet released.
+fifth layout's own build. One ``make signoff`` from an empty build folder in a fresh clone of
+commit 809e7f8 rebuilt release 1.1's final database byte for byte, then the ECO, gave SIGNOFF
+PASS for both configurations with the figures above, passed the project's checks on both final
+databases and exited 0 in 2 h 24 min; ``make views`` after it wrote and read back both releases'
+views. Release 1.2 is released at commit 809e7f8.
 

@@ -49,6 +49,7 @@ Fifth layout, sign-off      3888a5b (5)  GDS        0.003     0.00      0.050   
 Fifth layout, fresh clone   f5827fc (7)  GDS        0.003     0.00      0.050      0         0    die 3059 um, 50.82%
 Revision 2 ECO, first run   3d4dd1d (8)  GDS        0.003     0.00      0.047      0         0    die 3059 um, 50.87%
 Revision 2 ECO, sign-off    08c3e76 (8)  GDS        0.003     0.00      0.048      0         0    die 3059 um, 50.87%
+Both releases, from empty   809e7f8 (9)  GDS        0.003     0.00      0.048      0         0    die 3059 um, 50.87%
 ==========================  ===========  =========  ========  ========  =========  ========  ===  ==================
 
 (1) SRAM input hold with ideal clocks: 415 SRAM input pins miss by up to
@@ -89,6 +90,14 @@ ended SIGNOFF PASS (record *Revision 2 ECO*). The first run (commit 3d4dd1d,
 five times; the second (commit 08c3e76, ``build/r2n/flow``) ran the stage's
 make target, with the repair before routing and the mend step in each
 round, and routed three times. The second is revision 2's layout.
+
+(9) One ``make signoff`` from a fresh clone of commit 809e7f8 with an empty
+build folder: release 1.1's final database rebuilt byte for byte (SIGNOFF PASS
+baghlan, 30 passed), then revision 2's ECO stage on it (SIGNOFF PASS
+baghlan_r2, 31 passed, the figures of the row above); the project's checks
+passed on both and the target exited 0 in 2 h 24 min (record *Revision 2
+ECO*, section *Both releases from an empty build folder*). The row gives
+revision 2's sign-off figures; this run is release 1.2's.
 
 The records are ``first_synthesis.rst`` (First synthesis),
 ``collar_hierarchy.rst`` (BIST collars kept apart), ``repair_order.rst``

@@ -241,13 +241,75 @@ passed (20 PASS lines; revision 2's worst setup slack 0.0034 ns at
 u_right_leave.selected[14], flow and sign-off within 0.1 ns on 100 of 100
 endpoints). The target exited 2, on one step: release 1.1's supply maps
 (``supply_maps: FAIL, matplotlib is not installed``), since that machine had
-no matplotlib and the build does not install it.
+no matplotlib and the build did not install it.
+
+Commit 809e7f8 adds ``make python-packages``, which installs NumPy and
+matplotlib from PyPI where python3 cannot import them, as the first step of
+``make signoff`` and of ``.ci/run``. The same target then ran from an empty
+build folder in a fresh clone of commit 809e7f8, on a new machine of the same
+kind without matplotlib and with nothing else running, in 2 h 24 min (wall
+clock, ``/usr/bin/time``), and exited 0. It installed matplotlib 3.11.2,
+rebuilt release 1.1's final database byte for byte (sha256 6cd0d6ef...), and
+ended:
+
+::
+
+    SIGNOFF PASS baghlan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS baghlan_r2: 31 passed; not applicable: rebuilt, levels, faults
+
+Revision 2's figures in that run equal the make-target run's above: frozen 4
+of 4 with 165 cells added and none moved, removed or resized, 520 nets
+rerouted, record 21 of 21, goals 4 of 4 (cells_added 165 against at most
+1,478), setup +0.003 ns in func and bist at the slow corner, hold +0.137,
++0.085 and +0.048 ns at the slow, typical and fast corners, utilisation
+50.87%, 211.66 mW at the workload (typical, an estimate), IR drop 0.759% of
+VDD. The ECO stage ran from 18:01 to 18:36 beside release 1.1's sign-off,
+with three detailed routes (the first, then rounds 1 and 2, which touched 26
+and 4 nets; round 3 changed nothing and was not routed). The project's checks
+passed on both final databases (20 PASS lines): four-state on the RTL and the
+synthesised netlist, BIST on the synthesised netlist and on the final netlist
+without delays and with slow and fast delays, scan shift through every chain
+(chain 1 of revision 2 at 554 flops), current density (55.77% and 55.84%),
+clock report, signal layers, floorplan (50.8% and 50.9%) and slack
+correlation, and revision 2's pad list equals release 1.1's. Release 1.1's
+supply maps were drawn; they equal the committed ``ir_drop.png`` and
+``current_density.png`` but for the run's name in the title, and were not
+committed again.
+
+The run's outputs, for a later rebuild to compare with (sha256): revision
+2's ``r2_final.odb`` 715c78e4892edef8..., its sealed GDS ``gds/sealed.gds``
+ebc05c05e1994bf3..., release 1.1's ``13_final.odb`` 6cd0d6ef9fb8542f... The
+make-target run at commit 08c3e76 kept no checksum, so whether this run's
+ECO equals that one byte for byte is not known; their sign-off figures are
+equal.
+
+The release bars on that run's final database (``signoff run
+signoff/baghlan_r2.toml -j 10 --release --out build/signoff/r2_release``, in
+the same clone) ended SIGNOFF PASS baghlan_r2, 31 passed, in 1,617 s:
+record 21 of 21, goals 4 of 4, mutants 93.3% (28 of 30, one proved
+equivalent and one set aside by rule) and 90% in control logic (18 of 20)
+with the design's own bench alone, the survivors those that the bench notes
+answer.
+
+``make views`` then ran in the same build folder (exit 0, 332 s), one
+OpenROAD session per corner: both releases' views were written and read
+back, revision 2's SPEF read-back giving func setup 0.003 ns at the slow
+corner and hold 0.137, 0.085 and 0.048 ns.
+
+The stricter antenna reading (the kit's antenna deck read with a diffusion
+protecting only the layers that join it) ran on this run's sealed GDS
+(KLayout, 4 threads, 1,723 s, exit 0), and its report was read: 20 markers,
+all Ant.b on Metal3 to TopMetal2, on the two nets into the SRAM u_line0 that
+it shows on release 1.1, at (760.2, 512.7 to 515.3) um with a summed ratio of
+203.7 and at (1076.9, 546.3 to 548.9) um with 203.4, against 200. No net of
+the ECO and no other net has a marker. Sign-off's antenna check passes on
+both; the two nets stay a listed weakness of release 1.1, which revision 2
+keeps unchanged.
 
 Not checked
 -----------
 
-One ``make signoff`` from an empty build folder that exits 0 has not been
-run: the run at commit 08c3e76 above passed both sign-offs and the checks on
-both final databases but failed on the supply maps.
-The stricter antenna reading of this run's GDS ran to its end but its report
-was not read (section Release bars, views and the stricter antenna reading).
+The stricter antenna reading of the make-target run's GDS (commit 08c3e76)
+ran to its end but its report was not read (section Release bars, views and
+the stricter antenna reading); the same reading of the GDS of the run from
+an empty build folder at commit 809e7f8 was read (above).

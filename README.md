@@ -84,7 +84,9 @@ route only when they change a net. Its sign-off configuration is `signoff/baghla
 the same locked limits, a `[frozen]` table against release 1.1's database and its own goals. The
 figures below come from the stage's make target (`make r2-signoff`: ECO, GDS, sign-off and
 project checks) at commit 08c3e76 on the fifth layout's build (build/flow11), in build/r2n/flow
-(sign-off in build/signoff/r2n), record Revision 2 ECO in runs/.
+(sign-off in build/signoff/r2n), record Revision 2 ECO in runs/. The run from an empty build
+folder at commit 809e7f8 (build/r2/flow, sign-off in build/signoff/r2) gave every figure of the
+table again.
 
 | Figure | Release 1.1 | Revision 2 |
 |---|---|---|
@@ -114,18 +116,20 @@ CI. Revision 2: the RTL, model and bench patches, the interface and specificatio
 design review rows R18 to R28, the ECO stage on the fifth layout's final database, run by its
 make target with its whole sign-off (SIGNOFF PASS, 31 passed, signoff/pending empty) and the
 project's checks on the ECO's final database (all pass), its hand-off views with read-back
-(build/r2/views, from that run), and its release bars (`signoff run --release`, SIGNOFF PASS, 31 passed).
+(build/r2/views), and its release bars (`signoff run --release`, SIGNOFF PASS, 31 passed); one
+`make signoff` from an empty build folder that rebuilds both releases and exits 0 (commit 809e7f8),
+and `make views` after it, which wrote and read back both releases' views.
 
-Open: nothing is pending for release 1.1, whose release bars (`signoff run --release`) also
-passed on the fifth layout. For revision 2, one `make signoff FLOW_THREADS=7 SIGNOFF_THREADS=12`
-from an empty build folder in a fresh clone of commit 08c3e76, on an otherwise idle machine,
-ran in 2 h 12 min: it rebuilt release 1.1's final database byte for byte (sha256 6cd0d6ef...),
-ended SIGNOFF PASS baghlan (30 passed) and SIGNOFF PASS baghlan_r2 (31 passed, setup +0.003 ns
-in func at the slow corner), and the project's checks on both final databases passed, but the
-target exited 2: release 1.1's supply maps could not be drawn, since matplotlib was not
-installed on that machine (`supply_maps: FAIL, matplotlib is not installed`); section Tools
-names it, but the build does not install it. Until the target exits 0 from an empty build folder, release 1.2 is not
-released.
+Open: nothing is pending for release 1.1 or for revision 2 (signoff/pending is empty for both
+configurations). One `make signoff FLOW_THREADS=7 SIGNOFF_THREADS=12` from an empty build folder
+in a fresh clone of commit 809e7f8, on an otherwise idle machine, ran in 2 h 24 min and exited
+0: it installed matplotlib (`make python-packages`), rebuilt release 1.1's final database byte for
+byte (sha256 6cd0d6ef...), ended SIGNOFF PASS baghlan (30 passed) and SIGNOFF PASS baghlan_r2 (31
+passed, setup +0.003 ns in func at the slow corner, hold +0.137, +0.085 and +0.048 ns), and the
+project's checks on both final databases passed (20 PASS lines), and release 1.1's supply maps
+were drawn.
+The same run at commit 08c3e76 had exited 2 on the supply maps alone, for want of matplotlib.
+`make views` then wrote both releases' views and read them back (exit 0, 332 s).
 
 Weaknesses found and listed: the setup margin of the fifth layout is 3 ps at the slow corner in
 func and bist mode, on u_match_control.step_select[3] to u_right_leave.selected[14], whose single
@@ -138,14 +142,16 @@ registers' mean, not each register, to the clk window; in the kit's antenna deck
 diffusion protecting only the layers that join it (run once on the fifth layout's GDS, record
 Fifth layout), two nets into the SRAM u_line0 stand at a ratio of 203.7 and 203.4 against 200,
 since the router's antenna check leaves the macro's own pin metal out (sign-off's antenna check
-passes). For revision 2: no valid pair ever waits in the depth FIFO in any bench run, so a
+passes); the same reading of revision 2's sealed GDS from the run at commit 809e7f8 shows these
+two nets and no other (record Revision 2 ECO). For revision 2: no valid pair ever waits in the depth FIFO in any bench run, so a
 waiting pair that keeps its valid bit is shown only on 0x0000 border and fill pairs; the live
 writes count the write's clk edge as a zero-delay simulation does, one edge from where the chip
 may take it (*Chip testbench*, section 6.5); the ECO stage still routes the whole design three
-times, in 1 h 40 min, because the hold repair in shift mode at the fast corner on the placement
+times (1 h 40 min at commit 08c3e76), because the hold repair in shift mode at the fast corner on the placement
 estimate misses what the extraction then finds (11 buffers in round 1), and each routing of a
 release net that the new loads lengthen can take another of them over its capacitance limit
-(pair_confidence[14], then [12]) (record Revision 2 ECO). The fourth layout's records (runs/) keep
+(pair_confidence[14], then [12]) (record Revision 2 ECO); in the run from an empty build folder
+at commit 809e7f8 the stage took 35 min beside release 1.1's sign-off. The fourth layout's records (runs/) keep
 the misses that these fixes answer. Runs and their records are in [runs/](runs/README.rst).
 
 ## Release
@@ -163,15 +169,18 @@ all passing, exit 0, 5 h 16 min). Later commits change the project checks and th
 constraints or flow: the floorplan check now leaves fill out of its utilisation and runs on the
 final database in `make checks` (50.8%, pass, on the fifth layout's final database).
 
-Release 1.2 is revision 2 (section Revision 2), built by the ECO stage's make target at commit
-08c3e76 on release 1.1's final database. Its whole sign-off passed (SIGNOFF PASS, 31 checks,
-nothing pending) and its project checks pass, on the fifth layout's own build. Its release bars (`signoff run --release`,
+Release 1.2 is revision 2 (section Revision 2), built by the ECO stage of commit 08c3e76 on
+release 1.1's final database, and released at commit 809e7f8, whose changes after 08c3e76 are the
+install step of the Python packages and the records. Its whole sign-off passed (SIGNOFF PASS, 31
+checks, nothing pending) and its project checks pass, on the fifth layout's own build and again
+in one `make signoff` from a fresh clone of commit 809e7f8 with an empty build folder, which
+rebuilt release 1.1 byte for byte first and exited 0 (2 h 24 min). Its release bars (`signoff run --release`,
 build/signoff/r2n_release, -j 10) ended SIGNOFF PASS with 31 checks passed, the record check
-among them (21 of 21), and mutants at 93.3% and 90% with the design's own bench alone.
-It is not yet released: the one `make signoff` from an empty build folder that rebuilds
-release 1.1 and the ECO together passed both sign-offs but exited 2 on the supply maps
-(section What is closed and what is open). Release 1.1 stays buildable as it is, and its final database and sign-off are
-unchanged by the revision.
+among them (21 of 21), and mutants at 93.3% and 90% with the design's own bench alone; the same
+bars on the database of the run from an empty build folder (build/signoff/r2_release, -j 10)
+ended SIGNOFF PASS with 31 checks passed again, record 21 of 21 and mutants at 93.3% and 90%.
+Release 1.1 stays buildable as it is, and its final database and sign-off are unchanged by the
+revision.
 
 ## Tools
 
