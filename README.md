@@ -198,8 +198,9 @@ cases (and their bad case), runs the bench, coverage and the mutants through `si
 revision 2's patched model and runs its bench (`make r2-model-check r2-bench`), takes
 the chip through global placement with its constraint, macro and supply audit, runs `signoff run
 --early` on the placed database, runs the floorplan check on it and on its bad input, and the
-signal layer check on the detailed placement. A clean clone of commit 08c3e76 passed it here,
-with an empty HOME, in 14 minutes (864 s). `make signoff` rebuilds the
+signal layer check on the detailed placement. A clean clone of commit b1d8d57 passed it here,
+with an empty HOME, in 8 minutes (457 s), on a machine where NumPy and matplotlib were already
+installed. `make signoff` rebuilds the
 chip to GDS, runs the whole sign-off and then the project's checks on its results; it takes
 hours and runs outside CI. Stages are redone when the content of a committed input changes,
 not its date, so a build folder kept from an earlier checkout stays valid.
