@@ -80,7 +80,9 @@
    "+test=overflow",
    "+test=resets",
    "+test=spi",
-   "+test=bist"
+   "+test=bist",
+   "+test=conf_threshold",
+   "+test=conf_live"
   ]
  },
  "spec": "doc/specification.rst",

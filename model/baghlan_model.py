@@ -149,13 +149,22 @@ def check_frame_shape(left, right, width, height):
     assert 3 <= height and 1 <= width
 
 
-def frame_words(left, right, width, height, offset):
+def apply_conf_min(words, conf_min):
+    # revision 2 threshold on the valid bit
+    assert 0 <= conf_min <= 0xFFFF
+    pairs = np.array(words, dtype=np.int64).reshape(-1, 2)
+    below = pairs[:, 1] < conf_min
+    pairs[below, 0] &= 0x7FFF
+    return [int(word) for word in pairs.reshape(-1)]
+
+
+def frame_words(left, right, width, height, offset, conf_min=0):
     left = np.asarray(left, dtype=np.int64)
     right = np.asarray(right, dtype=np.int64)
     check_frame_shape(left, right, width, height)
     result = match_frame(left, right, offset)
     pairs = np.stack([result["disparity_word"], result["confidence_word"]], axis=-1)
-    return [int(word) for word in pairs.reshape(-1)]
+    return apply_conf_min([int(word) for word in pairs.reshape(-1)], conf_min)
 
 
 def frame_words_damaged(left, right, width, height, offset, first_dropped_row):
@@ -400,6 +409,31 @@ def self_check():
     damaged = frame_words_damaged(left, right, 64, 8, 0, 4)
     report("damaged from row 4 blanks rows 3..6", damaged[:2 * 64 * 2] == full[:2 * 64 * 2]
            and not any(damaged[2 * 64 * 2:]))
+
+    # confidence threshold
+    left, right = dense_scene(41, 64, 6, 0)
+    raw = frame_words(left, right, 64, 6, 0)
+    report("threshold 0 leaves words unchanged", apply_conf_min(raw, 0) == raw)
+    pairs = [(raw[n], raw[n + 1]) for n in range(0, len(raw), 2)]
+    confidences = sorted({confidence for disparity, confidence in pairs if disparity & 0x8000})
+    middle = confidences[len(confidences) // 2]
+    rule_ok = True
+    for conf_min in (1, confidences[0], middle, middle + 1, confidences[-1], 0xFFFF):
+        words = frame_words(left, right, 64, 6, 0, conf_min)
+        expected = []
+        for disparity, confidence in pairs:
+            if confidence < conf_min:
+                disparity &= 0x7FFF
+            expected += [disparity, confidence]
+        rule_ok = rule_ok and words == expected
+    report("threshold clears valid below CONF_MIN only", rule_ok, f"CONF_MIN up to {middle + 1}")
+    kept = frame_words(left, right, 64, 6, 0, middle)
+    equal = [n for n, (disparity, confidence) in enumerate(pairs)
+             if disparity & 0x8000 and confidence == middle]
+    report("threshold equal to confidence keeps valid", all(kept[2 * n] & 0x8000 for n in equal),
+           f"{len(equal)} pair(s) at {middle}")
+    report("threshold 0xFFFF clears valid below 0xFFFF",
+           not any(word & 0x8000 for word in frame_words(left, right, 64, 6, 0, 0xFFFF)[0::2]))
 
     # pixel words
     packed = pixel_words(np.array([[[1, 2, 3, 1023]]]), np.array([[[1023, 0, 512, 7]]]))

@@ -45,6 +45,7 @@ module baghlan_core #(
   logic [8:0]        cfg_width;
   logic [11:0]       cfg_height;
   logic [7:0]        cfg_offset;
+  logic [15:0]       cfg_conf_min;
   logic              start;
   logic              frame_running;
   logic              frame_armed;
@@ -251,6 +252,7 @@ module baghlan_core #(
     .cfg_width       (cfg_width),
     .cfg_height      (cfg_height),
     .cfg_offset      (cfg_offset),
+    .cfg_conf_min    (cfg_conf_min),
     .start           (start),
     .frame_running   (frame_running),
     .frame_armed     (frame_armed),
@@ -784,6 +786,7 @@ module baghlan_core #(
     .pair_disparity  (pair_disparity),
     .pair_confidence (pair_confidence),
     .pair_ready      (pair_ready),
+    .conf_min        (cfg_conf_min),
     .dclk_div        (dclk_div),
     .dclk_reset_n    (depth_reset_n),
     .dep_valid       (dep_valid),

@@ -9,6 +9,7 @@ module depth_output (
   input  logic [15:0] pair_disparity,
   input  logic [15:0] pair_confidence,
   output logic        pair_ready,
+  input  logic [15:0] conf_min,
   input  logic        dclk_div,
   input  logic        dclk_reset_n,
   output logic        dep_valid,
@@ -17,6 +18,7 @@ module depth_output (
 
   localparam int DEPTH = 8;
 
+  logic [15:0] disparity_checked;
   logic [31:0] storage [DEPTH];
   logic [2:0]  write_address;
   logic [2:0]  read_address;
@@ -42,9 +44,12 @@ module depth_output (
   assign pop        = dclk_high && second;
   assign pair_ready = count <= 4'(DEPTH - 2);
 
+  // A pair whose confidence is below CONF_MIN enters without its valid bit
+  assign disparity_checked = {pair_disparity[15] && pair_confidence >= conf_min, pair_disparity[14:0]};
+
   always_ff @(posedge clk) begin
     if (push) begin
-      storage[write_address] <= {pair_disparity, pair_confidence};
+      storage[write_address] <= {disparity_checked, pair_confidence};
     end
   end
 
@@ -67,7 +72,7 @@ module depth_output (
   // The head pair is registered next to the storage, so the serializer reads
   // no storage multiplexer. A pair pushed into an empty FIFO goes straight in.
   assign read_next = pop ? read_address + 3'd1 : read_address;
-  assign head_next = (push && write_address == read_next) ? {pair_disparity, pair_confidence} : storage[read_next];
+  assign head_next = (push && write_address == read_next) ? {disparity_checked, pair_confidence} : storage[read_next];
 
   always_ff @(posedge clk) begin
     head <= head_next;

@@ -195,7 +195,9 @@ module matcher #(
   logic                 slot_shift;
   logic                 step_valid;
   logic [STEP_BITS-1:0] step_index;
-  logic [SLOT-1:0]      step_select;
+  // step select copies: 2 x LANES for the enter window, then as many for the
+  // leave window
+  logic [1:0][2*LANES-1:0][SLOT-1:0] step_select;
   logic                 history_shift;
   logic                 word_load;
   logic                 word_valid;
@@ -355,7 +357,7 @@ module matcher #(
     .clk         (lane_clk),
     .shift_clk   (window_clk),
     .shift_data  (enter_right),
-    .step_select (step_select),
+    .step_select (step_select[0]),
     .selected    (enter_selected)
   );
 
@@ -365,7 +367,7 @@ module matcher #(
     .clk         (lane_clk),
     .shift_clk   (window_clk),
     .shift_data  (leave_right),
-    .step_select (step_select),
+    .step_select (step_select[1]),
     .selected    (leave_selected)
   );
 

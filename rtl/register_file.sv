@@ -14,6 +14,7 @@ module register_file #(
   output logic [8:0]  cfg_width,
   output logic [11:0] cfg_height,
   output logic [7:0]  cfg_offset,
+  output logic [15:0] cfg_conf_min,
   output logic        start,
   input  logic        frame_running,
   input  logic        frame_armed,
@@ -35,8 +36,9 @@ module register_file #(
   localparam logic [6:0] ADDRESS_OFFSET      = 7'h05;
   localparam logic [6:0] ADDRESS_BIST_FAIL   = 7'h06;
   localparam logic [6:0] ADDRESS_FRAME_COUNT = 7'h07;
+  localparam logic [6:0] ADDRESS_CONF_MIN    = 7'h08;
 
-  localparam logic [15:0] IDENTIFICATION = {8'hB5, 4'd1, 4'(LANES)};
+  localparam logic [15:0] IDENTIFICATION = {8'hB5, 4'd2, 4'(LANES)};
 
   logic        control_write;
   logic        status_write;
@@ -47,6 +49,7 @@ module register_file #(
   logic        overflow;
   logic        start_ignored;
   logic [15:0] frame_count;
+  logic [15:0] conf_min;
   logic [15:0] status;
 
   // ---------------------------------------------------------------------------
@@ -88,6 +91,17 @@ module register_file #(
       endcase
     end
   end
+
+  // Confidence threshold
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      conf_min <= '0;
+    end else if (write_valid && write_address == ADDRESS_CONF_MIN) begin
+      conf_min <= write_data;
+    end
+  end
+
+  assign cfg_conf_min = conf_min;
 
   // Command pulses
   always_ff @(posedge clk or negedge reset_n) begin
@@ -140,6 +154,7 @@ module register_file #(
       ADDRESS_OFFSET:      read_data = {8'd0, cfg_offset};
       ADDRESS_BIST_FAIL:   read_data = {4'd0, bist_fail};
       ADDRESS_FRAME_COUNT: read_data = frame_count;
+      ADDRESS_CONF_MIN:    read_data = conf_min;
       default:             read_data = '0;
     endcase
   end

@@ -7,7 +7,9 @@ module right_window #(
   input  logic                               clk,
   input  logic                               shift_clk,
   input  logic [31:0]                        shift_data,
-  input  logic [32/LANES-1:0]                step_select,
+  // one copy of the one-hot step for each lane and half word: copy 2j + h
+  // selects bits [16h +: 16] of lane j
+  input  logic [2*LANES-1:0][32/LANES-1:0]   step_select,
   output logic [LANES-1:0][31:0]             selected
 );
 
@@ -28,7 +30,8 @@ module right_window #(
     always_comb begin
       column = '0;
       for (int q = 0; q < SLOT; q++) begin
-        column = column | (entries[LANES * q + j] & {32{step_select[q]}});
+        column[15:0]  = column[15:0]  | (entries[LANES * q + j][15:0]  & {16{step_select[2 * j][q]}});
+        column[31:16] = column[31:16] | (entries[LANES * q + j][31:16] & {16{step_select[2 * j + 1][q]}});
       end
     end
 
