@@ -6,9 +6,6 @@ export TMPDIR := /tmp
 
 SIGNOFF_CONFIG = signoff/baghlan.toml
 SIGNOFF_THREADS ?= 8
-# Jobs of release 1.1's sign-off while revision 2's ECO runs beside it at
-# eight threads, so that the two keep to the machine's 15 cores
-SIGNOFF_BESIDE_THREADS ?= 7
 
 .PHONY: all ci bench mutants early python-packages
 
@@ -44,31 +41,26 @@ include flow/views.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 
-# Revision 2
-include eco/r2.mk
-include eco/r2_flow.mk
-
-# Hand-off views of release 1.1 and revision 2
+# Hand-off views
 .PHONY: views
-views: views-release r2-views
+views: views-release
 
-# Sign-off of release 1.1 and revision 2
-# Release 1.1 is built to its final database, and revision 2's sources and
-# synthesis are made, one after the other. Release 1.1's GDS and sign-off
-# (at SIGNOFF_BESIDE_THREADS jobs) then run beside revision 2's ECO and
-# sign-off. The revision's make takes
-# the release's final database and its own netlist as made, so that the two
-# never check the same content stamps at once.
+# Sign-off
+# The chip is built to its GDS first. The stricter antenna reading (four
+# threads, about half an hour) then runs beside the whole sign-off, the
+# project's checks and the supply maps, and the pad list is compared with the
+# committed pinout. Every part runs to its end, and the target fails if any
+# part failed.
 .PHONY: signoff
 signoff: python-packages
-	$(MAKE) --no-print-directory $(FLOW_BUILD)/13_final.odb r2-sources r2-synth
-	mkdir -p $(R2_FLOW)
+	$(MAKE) --no-print-directory $(FINAL_GDS)
+	mkdir -p $(CHECK_BUILD)
 	status=0; \
-	$(MAKE) --no-print-directory signoff-release SIGNOFF_THREADS=$(SIGNOFF_BESIDE_THREADS) & release=$$!; \
-	$(MAKE) --no-print-directory -o $(FLOW_BUILD)/13_final.odb -o $(R2_NETLIST) r2-signoff \
-	  > $(R2_FLOW)/signoff.log 2>&1 || status=1; \
-	wait $$release || status=1; \
-	cat $(R2_FLOW)/signoff.log; \
+	$(MAKE) --no-print-directory -o $(FINAL_GDS) check-antenna-strict > $(CHECK_BUILD)/antenna_strict.log 2>&1 & antenna=$$!; \
+	$(MAKE) --no-print-directory -o $(FINAL_GDS) signoff-release || status=1; \
+	$(MAKE) --no-print-directory -o $(FINAL_GDS) pad-list-check || status=1; \
+	wait $$antenna || status=1; \
+	cat $(CHECK_BUILD)/antenna_strict.log; \
 	exit $$status
 
 early: $(FLOW_BUILD)/5_global.odb
@@ -76,4 +68,4 @@ early: $(FLOW_BUILD)/5_global.odb
 
 # Continuous integration
 ci: model-test cases-check cases-check-bad bench mutants flow-ci early flow-check-global flow-check-bad \
-  check-layers-placed r2-model-check r2-bench
+  check-layers-placed

@@ -34,6 +34,7 @@
   "rtl/spi_target.sv",
   "rtl/sram_2p_512x32.sv",
   "rtl/sram_512x64.sv",
+  "rtl/step_select.sv",
   "rtl/synchronizer.sv",
   "rtl/winner.sv"
  ],

@@ -8,6 +8,10 @@ specification* or the reason for none, and the test or run that covers it. Findi
 came from the review made before any design work. R14 to R16 came from a later reading of the
 same plan, and their rules are settled in the specification and in *Baghlan-STM interface*.
 R17 is a limit of the dropped-row rule as built. R18 to R28 concern revision 2 (section 1.1).
+R29 to R35 concern release 1.3, which folds revision 2 into the RTL and adds the step select
+copies, spare cells and SRAM input diodes; they came from a reading of that plan, its RTL and
+flow steps by a reviewer who had no part in them, and from the first synthesis and placements of
+it.
 
 Tests are named by their testbench run (section 12.1 of the specification) and runs by the
 title of their run record. Every testbench run named in R1 to R17 passes at LANES = 2, the
@@ -387,3 +391,60 @@ The findings are listed below.
        FRAME_RUNNING reads 0.
      - Run conf_live writes CONF_MIN during a frame and checks that the pairs before T keep the
        old value and the later pairs of the same frame take the new one.
+   * - R29
+     - With revision 2 in rtl/, model/ and tb/, the revision 2 make targets still apply
+       eco/rtl.patch, model.patch and tb.patch to a copy of the sources. The patches no longer
+       apply ("Reversed (or previously applied) patch detected"), so make ci (r2-model-check,
+       r2-bench) and make signoff fail at the head.
+     - high
+     - The ECO stage, its patches, signoff/baghlan_r2.toml and its rows of runs/signoff.csv are
+       retired from the head. Release 1.2 is rebuilt from its release commit (README, section
+       Release), and runs/ keeps the ECO's record.
+     - make ci on a clean clone of the landing commit, and the sixth layout's make signoff from
+       an empty build folder.
+   * - R30
+     - The first form of the step select copies shifted a one-hot register, as the single
+       register had. The first bit of every copy then has the same inputs (load and enable), so
+       synthesis merged the first bits, then the next ones, and the 128 copy flops came out as
+       16 again (netlist query).
+     - high
+     - Each copy's enable is the OR of its own lower bits, which also follows step_index, so no
+       two copies have equal inputs. Keeping the copies as modules of their own also stopped the
+       merge, but the clock tree stage then failed in repair_design (ORD-2018, a pin of a removed
+       clock buffer) and was dropped.
+     - Netlist query after synthesis (128 copy flops at LANES = 2), and every testbench run.
+   * - R31
+     - With shared load and enable signals the copies moved the fanout instead of removing it.
+       slot_shift and step_valid with step_index reached all 128 copy flops through buffer trees,
+       and issue_delay[6] to a copy's D became the worst path of the placed design (+0.036 ns on
+       the global route's placement estimate).
+     - medium
+     - The enable is local to each copy (R30). Only the load still reaches every copy.
+     - Placed timing by unit in the sixth layout's record.
+   * - R32
+     - The SRAM input diodes were first added after the last hold repair of the global route
+       stage. Legalising 1,788 diodes in the rows of the SRAM read registers moved cells by 18.9
+       mm in all and 31.8 um at most, and the final global route estimate fell to -0.411 ns with
+       no repair after it.
+     - medium
+     - The diodes go in at the start of the stage, ahead of its repairs.
+     - Global route figures in the sixth layout's record, and setup and hold at sign-off.
+   * - R33
+     - Each spare group's tie cells drive exactly the fanout limit of 8, so a cell added to the
+       group breaks the electrical check.
+     - low
+     - None. The specification (section 8.4) says so beside the group's list.
+     - Sign-off electrical check on the sixth layout.
+   * - R34
+     - A spare flop is not dont_touch, so that the clock tree builder takes it, and its Q feeds
+       the next flop's scan input. An ECO that rewires one without keeping that link breaks its
+       chain.
+     - low
+     - None. The integration notes list the spare flops' chain positions and the rule.
+     - Scan shift through every chain of the final netlist.
+   * - R35
+     - The spare flops lengthen the chains: 16 chains of about 546 flops against 534 and 535 in
+       release 1.1, so a tester's shift count changes.
+     - low
+     - The integration notes give the new lengths from the sixth layout's chain list.
+     - Scan shift check on the final netlist with the new chain list.

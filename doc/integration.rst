@@ -112,7 +112,7 @@ bits, then 16 data bits on spi_miso. The registers are listed below.
 =======  ===========  =======  ================================================
 Address  Register     Access   Use at entry
 =======  ===========  =======  ================================================
-0x00     ID           RO       0xB512 at LANES = 2
+0x00     ID           RO       0xB522 at LANES = 2
 0x01     CONTROL      WO       START (bit 0), SOFT_RESET (bit 1), BIST_START (bit 2)
 0x02     STATUS       RO, W1C  FRAME_RUNNING, FRAME_ARMED, OVERFLOW, START_IGNORED,
                                BIST_BUSY, BIST_DONE, BIST_FAIL, SOFT_RESET_BUSY
@@ -121,13 +121,15 @@ Address  Register     Access   Use at entry
 0x05     OFFSET       RW       0 to 224, 0 after rst_n
 0x06     BIST_FAIL    RO       One bit per SRAM
 0x07     FRAME_COUNT  RO       Frames emitted, modulo 2^16
+0x08     CONF_MIN     RW       Confidence threshold of the valid bit, 0 after rst_n
 =======  ===========  =======  ================================================
 
 A host brings the chip into operation in the order below.
 
 #. Release rst_n with clk and pclk running and spi_cs_n high.
-#. Read ID and check 0xB512. Bits [3:0] give LANES, which sets the row pacing.
-#. Write WIDTH, HEIGHT and OFFSET.
+#. Read ID and check 0xB522. Bits [3:0] give LANES, which sets the row pacing.
+#. Write WIDTH, HEIGHT and OFFSET, and CONF_MIN if pairs below a confidence should lose their
+   valid bit.
 #. Write CONTROL with 0x0001 (START). Send no pixel word from the start of that frame until
    200 ns after the rising sck edge of its bit 23.
 #. Send H rows of W positions. The first word of a row must come at least 16 W clk cycles

@@ -227,10 +227,11 @@ with d_L = 0 when there is no best left match. The confidence word is max(C_best
 when there is no best left match. The output covers rows 1 to H-2 and columns 0 to W-1 of each
 frame in raster order, (H-2) x W pairs. Border columns give 0x0000, 0x0000.
 
-Revision 2 adds the register CONF_MIN at address 0x08 and reads 2 in ID.REVISION. In revision 2
-the valid bit of the disparity word also requires confidence >= CONF_MIN, compared unsigned, and
-is decided as the pair enters the depth output FIFO (*Baghlan-STM interface*, section 5.8).
-CONF_MIN is 0 after rst_n, which gives the words of release 1.1.
+The valid bit of the disparity word also requires confidence >= CONF_MIN (register 0x08),
+compared unsigned, and is decided as the pair enters the depth output FIFO (*Baghlan-STM
+interface*, section 5.8). CONF_MIN is 0 after rst_n, which gives the words of release 1.1. The
+threshold came as revision 2 of release 1.1 and is part of the RTL from release 1.3 on, where
+ID.REVISION reads 2.
 
 
 3 Lanes and throughput
@@ -292,6 +293,14 @@ A slot is one left column x of the entering row, 32/LANES core cycles long. In c
 slot, lane j handles disparity index i = LANES x k + j. The lanes take column x of the entering
 row only after its line word has been written, and a stall always lasts whole slots. Rows
 follow each other with no bubble slot, so a frame of H rows takes H x W slots.
+
+In cycle k the one-hot step k selects lane j's entry LANES x k + j of each right window. The step
+is held in 4 x LANES copies, one for each window, lane and 16-bit half of a window word, so that
+no register drives more than 16 AND terms. A copy (module step_select) loads bit 0 at the slot
+shift and moves up while a lower bit is set, which follows step_index exactly. The copy's own
+bits give its enable, so synthesis cannot merge the copies, as it would if they shared one. In
+release 1.1 one register drove all 128 AND terms at LANES = 2 through a buffer tree and set the
+worst setup path.
 
 For entering row r the lanes add the products of row r and subtract those of the leaving row
 r-3. Every slot reads four line words (entering left at x, entering right at x - offset, leaving
@@ -765,6 +774,50 @@ every layer and no grid, and receives only fill, so that a later mask revision c
 monitor there. Signals route on Metal1 to Metal5.
 
 
+8.4 Spare cells
+---------------
+
+Spare cells let a later revision change logic on the metal masks alone. They are placed after
+global placement in 40 groups of the cells below, anchored where each unit's registers lie:
+26 groups in the matcher outside the winner, 8 in the winner, 4 in the depth output and 2 in the
+register file. The unit's registers are cut into bands of equal count from south to north and
+each band into pieces of equal count from west to east, and a group goes to the median register
+of each piece, so the groups follow the unit's density. Legalisation then takes every cell to
+the nearest free sites.
+
+==================  =====  ====================================================================
+Cell                Count  Connection
+==================  =====  ====================================================================
+sg13g2_nand2_1      2      Inputs on the group's tie-high cell, output open
+sg13g2_nor2_1       2      Inputs on the group's tie-low cell, output open
+sg13g2_inv_2        2      Input on the tie-low cell, output open
+sg13g2_mux2_1       1      Inputs on the tie-high cell, output open
+sg13g2_buf_8        1      Input on the tie-low cell, output open
+sg13g2_sdfrbpq_1    1      D on the tie-low cell, RESET_B on the tie-high cell, CLK on clk
+sg13g2_tiehi        1      Eight loads
+sg13g2_tielo        1      Eight loads
+==================  =====  ====================================================================
+
+That gives 360 spare logic cells and 80 tie cells, about 1% of the logic cells. Each tie cell
+drives exactly the fanout limit of 8, so a group that grows needs another tie cell. The gates
+are dont_touch, so no repair removes or resizes them. The spare flops are scan flops clocked
+from a leaf of the clk tree, which stitching puts in a chain like any other register, so they
+are tested by scan and need no entry in the sign-off configuration. A flop left dont_touch would
+stop the clock tree builder. An ECO that uses a spare flop must keep its scan connections.
+
+8.5 SRAM input diodes
+---------------------
+
+The router's antenna check sees only the metal that the flow draws, not the pin metal inside a
+macro that the SRAM LEF gives as partial metal area (up to 10.6 um2 of Metal2 on an address
+pin). Every SRAM input that a cell drives therefore gets an sg13g2_antennanp diode of its own
+beside its pin before global routing, 1,788 of them. Inputs on tie cells and pads are protected by
+their drivers, and the SRAM clock pins are clock nets and get none. The diodes are not counted as
+fanout by sign-off. The final GDS is read with the kit's antenna deck edited so that a diffusion
+protects a gate only from the layer that joins it upwards (section 12.2), and it must show no
+marker.
+
+
 9 Power grid
 ============
 
@@ -1228,6 +1281,12 @@ below. Each must be shown to fail once on a bad input.
        orientation R0 or MX, signal layers Metal1 to Metal5, scan flops and chains.
    * - Reference model
      - The arithmetic bounds of section 2.3 hold on the densest scene and on extreme inputs.
+   * - Antennas, stricter reading
+     - The kit's antenna deck, with a diffusion counted at a layer only where that layer or a
+       lower one joins it, finds no marker in the final GDS (section 8.5). The sign-off antenna
+       check reads the router's view, which leaves out the SRAM pin metal.
+   * - Pad list
+     - The pads of the final layout equal the committed pad list, which is release 1.1's pinout.
 
 Every check exists as a make target with a bad input that it is seen to fail on. On the second
 layout (run record *Closing pass*) the four-state check passes on the RTL and the synthesised

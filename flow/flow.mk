@@ -62,7 +62,7 @@ $(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/2_macros.odb $(call stamped,flow/scan.tc
 $(FLOW_BUILD)/4_grid.odb: $(FLOW_BUILD)/3_scan.odb $(call stamped,flow/grid.tcl)
 	$(OPENROAD) flow/grid.tcl > $(FLOW_BUILD)/4_grid.log 2>&1 || (tail -20 $(FLOW_BUILD)/4_grid.log; exit 1)
 
-$(FLOW_BUILD)/5_global.odb: $(FLOW_BUILD)/4_grid.odb $(call stamped,flow/global_place.tcl)
+$(FLOW_BUILD)/5_global.odb: $(FLOW_BUILD)/4_grid.odb $(call stamped,flow/global_place.tcl flow/spares.tcl)
 	$(OPENROAD) flow/global_place.tcl > $(FLOW_BUILD)/5_global.log 2>&1 || (tail -20 $(FLOW_BUILD)/5_global.log; exit 1)
 
 $(FLOW_BUILD)/6_placed.odb: $(FLOW_BUILD)/5_global.odb $(call stamped,flow/detail_place.tcl)
@@ -144,7 +144,7 @@ $(FLOW_BUILD)/9_hold.odb: $(FLOW_BUILD)/8_cts.odb $(call stamped,flow/hold.tcl)
 
 flow-cts: $(FLOW_BUILD)/9_hold.odb
 
-$(FLOW_BUILD)/10_global_route.odb: $(FLOW_BUILD)/9_hold.odb $(call stamped,flow/global_route.tcl)
+$(FLOW_BUILD)/10_global_route.odb: $(FLOW_BUILD)/9_hold.odb $(call stamped,flow/global_route.tcl flow/sram_diodes.tcl)
 	$(OPENROAD) flow/global_route.tcl > $(FLOW_BUILD)/10_global_route.log 2>&1 || (tail -20 $(FLOW_BUILD)/10_global_route.log; exit 1)
 
 $(FLOW_BUILD)/11_routed.odb: $(FLOW_BUILD)/10_global_route.odb $(call stamped,flow/route.tcl)
@@ -278,3 +278,23 @@ signoff-release: $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN) || status=1; \
 	$(MAKE) --no-print-directory -k FLOW_BUILD=$(FLOW_BUILD) SIGNOFF_RUN=$(SIGNOFF_RUN) checks supply-maps || status=1; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# Next speed grade
+# -----------------------------------------------------------------------------
+# One timing analysis of the final database in func mode with the clk period
+# shortened, the depth bus clocks following at twice it, on sign-off's slow
+# extraction with the derates and uncertainty of the SDC. Nothing is
+# repaired for it.
+SPEED_PERIOD ?= 8.0
+SPEED_BUILD   = $(FLOW_BUILD)/speed_grade
+
+.PHONY: speed-grade
+speed-grade: $(FLOW_BUILD)/13_final.odb
+	mkdir -p $(SPEED_BUILD)
+	sed -e 's|^set core_period 8.51$$|set core_period $(SPEED_PERIOD)|' \
+	  -e 's|^set constraints_dir .*|set constraints_dir $(CURDIR)/constraints|' constraints/func.sdc > $(SPEED_BUILD)/func.sdc
+	grep -qx 'set core_period $(SPEED_PERIOD)' $(SPEED_BUILD)/func.sdc || { echo "speed-grade: period not set"; exit 1; }
+	FLOW_SDC=$(SPEED_BUILD)/func.sdc SPEED_SPEF=$(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef \
+	  $(OPENROAD) flow/speed_grade.tcl > $(SPEED_BUILD)/speed_grade.log 2>&1 || { tail -20 $(SPEED_BUILD)/speed_grade.log; exit 1; }
+	grep "^speed_grade:\|^worst slack\|^tns" $(SPEED_BUILD)/speed_grade.log

@@ -9,6 +9,12 @@ foreach net {VDD VSS} {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
+# SRAM input diodes
+# They go in ahead of the repairs below, which then see their load and the
+# cells that legalising them moved.
+source flow/sram_diodes.tcl
+detailed_placement
+
 # Global routing
 pin_access
 global_route -congestion_report_file $build_dir/10_congestion.rpt -verbose

@@ -43,3 +43,43 @@ foreach path [find_timing_paths -path_delay max -group_path_count 40 -sort_by_sl
 }
 
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
+
+# Register fanout
+# Loads that each register reaches through buffers and inverters, for the
+# registers that drive the most, with the worst slack of their paths.
+proc buffered_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+      incr count [buffered_loads [[lindex [lmap term [[$iterm getInst] getITerms] \
+        {expr {[$term getIoType] eq "OUTPUT" ? $term : [continue]}}] 0] getNet]]
+    } else {
+      incr count
+    }
+  }
+  return $count
+}
+
+set fanouts {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set q [$inst findITerm Q]
+  if {$q eq "NULL" || [$q getNet] eq "NULL"} {
+    continue
+  }
+  lappend fanouts [list [buffered_loads [$q getNet]] [$inst getName]]
+}
+puts "\nRegisters with the most loads"
+puts [format "%-6s %-8s %s" loads slack register]
+foreach entry [lrange [lsort -integer -decreasing -index 0 $fanouts] 0 14] {
+  lassign $entry loads name
+  set pin [get_pins -quiet "$name/Q"]
+  set slack [expr {[llength $pin] ? [get_property $pin slack_max] : "-"}]
+  puts [format "%-6d %-8s %s" $loads [expr {[string is double $slack] ? [format %.3f $slack] : $slack}] $name]
+}

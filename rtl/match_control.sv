@@ -2,10 +2,7 @@
 // match_control.sv : slot sequencer, row contexts, flush and fill
 // -----------------------------------------------------------------------------
 module match_control #(
-  parameter int LANES         = 4,
-  // Copies of the step select register, one for each right window, lane and
-  // half of a window word (specification section 7.4)
-  parameter int SELECT_COPIES = 4 * LANES
+  parameter int LANES = 4
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -43,7 +40,6 @@ module match_control #(
   output logic                          slot_shift,
   output logic                          step_valid,
   output logic [$clog2(32/LANES)-1:0]   step_index,
-  output logic [SELECT_COPIES-1:0][32/LANES-1:0] step_select,
   output logic                          history_shift,
   output logic                          word_load,
   output logic                          word_valid,
@@ -723,27 +719,6 @@ module match_control #(
         end else begin
           step_index  <= step_index + 1'b1;
         end
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Step select copies
-  // ---------------------------------------------------------------------------
-  // A single register drove all 128 AND terms of both right windows'
-  // selection at LANES = 2, which made the worst setup path (record Fifth
-  // layout). Each copy drives one lane's half word of one window instead.
-  // A copy rotates rather than shifts, although it never wraps within a
-  // slot: with a shift, the first bits of all copies have the same inputs and
-  // synthesis merges the copies back into one, bit by bit.
-  for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_select
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        step_select[c] <= '0;
-      end else if (slot_shift) begin
-        step_select[c] <= SLOT'(1);
-      end else if (step_valid && step_index != STEP_BITS'(SLOT - 1)) begin
-        step_select[c] <= {step_select[c][SLOT-2:0], step_select[c][SLOT-1]};
       end
     end
   end

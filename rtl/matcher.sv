@@ -195,9 +195,6 @@ module matcher #(
   logic                 slot_shift;
   logic                 step_valid;
   logic [STEP_BITS-1:0] step_index;
-  // step select copies: 2 x LANES for the enter window, then as many for the
-  // leave window
-  logic [1:0][2*LANES-1:0][SLOT-1:0] step_select;
   logic                 history_shift;
   logic                 word_load;
   logic                 word_valid;
@@ -258,7 +255,6 @@ module matcher #(
     .slot_shift             (slot_shift),
     .step_valid             (step_valid),
     .step_index             (step_index),
-    .step_select            (step_select),
     .history_shift          (history_shift),
     .word_load              (word_load),
     .word_valid             (word_valid),
@@ -355,9 +351,11 @@ module matcher #(
     .LANES (LANES)
   ) u_right_enter (
     .clk         (lane_clk),
+    .select_clk  (clk),
+    .rst_n       (rst_n),
     .shift_clk   (window_clk),
     .shift_data  (enter_right),
-    .step_select (step_select[0]),
+    .slot_shift  (slot_shift),
     .selected    (enter_selected)
   );
 
@@ -365,9 +363,11 @@ module matcher #(
     .LANES (LANES)
   ) u_right_leave (
     .clk         (lane_clk),
+    .select_clk  (clk),
+    .rst_n       (rst_n),
     .shift_clk   (window_clk),
     .shift_data  (leave_right),
-    .step_select (step_select[1]),
+    .slot_shift  (slot_shift),
     .selected    (leave_selected)
   );
 

@@ -5,11 +5,11 @@ module right_window #(
   parameter int LANES = 4
 ) (
   input  logic                               clk,
+  input  logic                               select_clk,
+  input  logic                               rst_n,
   input  logic                               shift_clk,
   input  logic [31:0]                        shift_data,
-  // one copy of the one-hot step for each lane and half word: copy 2j + h
-  // selects bits [16h +: 16] of lane j
-  input  logic [2*LANES-1:0][32/LANES-1:0]   step_select,
+  input  logic                               slot_shift,
   output logic [LANES-1:0][31:0]             selected
 );
 
@@ -23,15 +23,32 @@ module right_window #(
     entries <= {entries[30:0], shift_data};
   end
 
-  // lane j takes index LANES * step + j, with the step one-hot
+  // Step select
+  // One copy of the one-hot step for each lane and half word, so that no
+  // register drives the whole selection. Copy 2j + h selects bits
+  // [16h +: 16] of lane j.
+  logic [2*LANES-1:0][SLOT-1:0] copy_select;
+
+  for (genvar c = 0; c < 2 * LANES; c++) begin : g_select
+    step_select #(
+      .SLOT (SLOT)
+    ) u_select (
+      .clk         (select_clk),
+      .rst_n       (rst_n),
+      .load        (slot_shift),
+      .select      (copy_select[c])
+    );
+  end
+
+  // lane j takes index LANES * step + j
   for (genvar j = 0; j < LANES; j++) begin : g_lane
     logic [31:0] column;
 
     always_comb begin
       column = '0;
       for (int q = 0; q < SLOT; q++) begin
-        column[15:0]  = column[15:0]  | (entries[LANES * q + j][15:0]  & {16{step_select[2 * j][q]}});
-        column[31:16] = column[31:16] | (entries[LANES * q + j][31:16] & {16{step_select[2 * j + 1][q]}});
+        column[15:0]  = column[15:0]  | (entries[LANES * q + j][15:0]  & {16{copy_select[2 * j][q]}});
+        column[31:16] = column[31:16] | (entries[LANES * q + j][31:16] & {16{copy_select[2 * j + 1][q]}});
       end
     end
 

@@ -15,22 +15,3 @@ baghlan,setup_slack_ns,0.003304
 baghlan,synth_cells,46854
 baghlan,timed_endpoints,68512
 baghlan,wire_length_um,3.55543e+06
-baghlan_r2,bench_cycles_per_pixel,15.9935
-baghlan_r2,bench_lanes,2
-baghlan_r2,cell_area_um2,964907
-baghlan_r2,core_area_um2,5.43958e+06
-baghlan_r2,die_area_um2,9.35748e+06
-baghlan_r2,excepted_endpoints,908
-baghlan_r2,exceptions,21
-baghlan_r2,hold_slack_ns,0.047206
-baghlan_r2,lane_cycles_per_pixel,31.987
-baghlan_r2,max_delays_ns,8.5
-baghlan_r2,period_ns,8.51
-baghlan_r2,power_mw,211.664
-baghlan_r2,release_ir_drop_pct,0.759
-baghlan_r2,release_power_mw,211.54
-baghlan_r2,release_utilisation_pct,50.82
-baghlan_r2,setup_slack_ns,0.003336
-baghlan_r2,synth_cells,47593
-baghlan_r2,timed_endpoints,68692
-baghlan_r2,wire_length_um,3.60576e+06

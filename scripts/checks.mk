@@ -17,7 +17,7 @@ FINAL_DB      ?= $(FLOW_BUILD)/13_final.odb
 IR_RUN        ?= $(SIGNOFF_RUN)
 DESIGN_FILE   ?= design.json
 
-.PHONY: checks checks-db checks-run checks-bad check-four-state check-four-state-bad check-bist-netlist check-bist-final \
+.PHONY: checks checks-db checks-run checks-bad check-antenna-strict check-antenna-strict-bad check-four-state check-four-state-bad check-bist-netlist check-bist-final \
   check-bist-netlist-bad check-bist-timed check-bist-timed-bad check-scan-shift check-scan-shift-bad \
   check-current-density check-current-density-bad check-clocks check-clocks-bad supply-maps check-layers \
   check-layers-placed check-layers-bad check-slack-correlation check-slack-correlation-bad check-floorplan
@@ -218,3 +218,26 @@ check-slack-correlation-bad:
 	rm -rf $(SLACK_WORK)/missing
 	$(call expect_failure,$(SLACK_WORK)/missing.log,$(CHECK_CASES)/slack_correlation/expected_missing.txt,\
 	  scripts/slack_correlation $(FLOW_BUILD) $(SLACK_WORK)/missing --threads 2 --work $(SLACK_WORK))
+
+# ---------------------------------------------------------------------------
+# Antennas in the stricter reading
+# ---------------------------------------------------------------------------
+# The kit's antenna deck, edited so that a diffusion protects a gate only
+# from the layer that joins it upwards, on the final GDS. Any marker fails.
+ANTENNA_GDS     ?= $(FLOW_BUILD)/baghlan_chip.gds
+ANTENNA_WORK    ?= $(CHECK_BUILD)/antenna_strict
+ANTENNA_THREADS ?= 4
+
+check-antenna-strict: $(ANTENNA_GDS)
+	scripts/antenna_strict $(ANTENNA_GDS) --work $(ANTENNA_WORK) --threads $(ANTENNA_THREADS)
+
+# Release 1.1's sealed GDS (from commit f5827fc), whose two nets into the SRAM
+# u_line0 stand over the limit in this reading, and a file that is not a GDS
+ANTENNA_BAD_GDS ?= $(error ANTENNA_BAD_GDS must name release 1.1's sealed GDS)
+
+check-antenna-strict-bad:
+	$(call expect_failure,$(ANTENNA_WORK)_bad/release11.log,$(CHECK_CASES)/antenna_strict/expected.txt,\
+	  scripts/antenna_strict $(ANTENNA_BAD_GDS) --work $(ANTENNA_WORK)_bad/release11 --threads $(ANTENNA_THREADS))
+	mkdir -p $(ANTENNA_WORK)_bad; echo "not a layout" > $(ANTENNA_WORK)_bad/text.gds
+	$(call expect_failure,$(ANTENNA_WORK)_bad/text.log,$(CHECK_CASES)/antenna_strict/expected_unread.txt,\
+	  scripts/antenna_strict $(ANTENNA_WORK)_bad/text.gds --work $(ANTENNA_WORK)_bad/text --threads 1)

@@ -7,10 +7,17 @@ PAD_DB        ?= $(FLOW_BUILD)/13_final.odb
 PAD_GDS       ?= $(FLOW_BUILD)/gds/sealed.gds
 PAD_CASE       = tests/cases/pad_list
 
-.PHONY: pad-list pad-list-bad
+.PHONY: pad-list pad-list-check pad-list-bad
 
 pad-list:
 	scripts/pad_list $(PAD_DB) $(PAD_GDS) --out doc/pad_list.rst --work $(HANDOFF_BUILD)/pad_list
+
+# The pinout is release 1.1's: the pad list of the final layout must equal
+# the committed one below its generated header.
+pad-list-check:
+	scripts/pad_list $(PAD_DB) $(PAD_GDS) --out $(HANDOFF_BUILD)/pad_list.rst --work $(HANDOFF_BUILD)/pad_list
+	diff <(tail -n +6 doc/pad_list.rst) <(tail -n +6 $(HANDOFF_BUILD)/pad_list.rst)
+	echo "pad-list-check: the pad list equals the committed pinout"
 
 # Two west pads swapped, a north VSS pad turned into an IOVSS pad
 pad-list-bad:

@@ -23,9 +23,8 @@ module baghlan_tb;
 
   localparam int START_ATTEMPTS = 40;
 
-  // Revision 2 reads every case from the patched copy of the sources, which
-  // also holds the revision's generated cases.
-  localparam string CASE_FOLDER = "build/r2/src/tests/cases/";
+  // Every case is read from the cases folder that the bench's data entry names.
+  localparam string CASE_FOLDER = "tests/cases/";
 
   localparam int MAX_FRAMES    = 16;
   localparam int MAX_IN_WORDS  = 65536;
