@@ -35,10 +35,14 @@ foreach sram [$block getInsts] {
       continue
     }
 
-    # Below the macro's bottom edge, where its pins are, or above the top
+    # Five rows beyond the halo at the pin's edge. In the first rows, among
+    # the SRAM read registers, the diodes cost the global route estimate
+    # 0.33 ns (-0.492 ns against -0.161 ns without diodes), and five rows out
+    # 0.11 ns.
     lassign [$iterm getAvgXY] found x y
     set below [expr {$y - [$box yMin] < [$box yMax] - $y}]
-    set y [expr {$below ? [$box yMin] - [ord::microns_to_dbu 12.0] : [$box yMax] + [ord::microns_to_dbu 8.0]}]
+    set offset [ord::microns_to_dbu [expr {10.5 + 5 * 3.78}]]
+    set y [expr {$below ? [$box yMin] - $offset - [ord::microns_to_dbu 3.78] : [$box yMax] + $offset}]
     set diode [odb::dbInst_create $block $diode_master \
       [format "sram_diode_%s_%s" [string map {. _} [$sram getName]] [regsub -all {[^A-Za-z0-9]} [[$iterm getMTerm] getName] _]]]
     $diode setLocation $x $y
