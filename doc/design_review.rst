@@ -7,7 +7,9 @@ a failing case worked through the plan, with its severity, the fix now in *Baghl
 specification* or the reason for none, and the test or run that covers it. Findings R1 to R13
 came from the review made before any design work. R14 to R16 came from a later reading of the
 same plan, and their rules are settled in the specification and in *Baghlan-STM interface*.
-R17 is a limit of the dropped-row rule as built. R18 to R28 concern revision 2 (section 1.1).
+R17 is a limit of the dropped-row rule as built. R18 to R28 concern revision 2 (section 1.1),
+and name its patches and make targets as they stood at release 1.2 (commit 809e7f8); from
+release 1.3 on, their changes are part of rtl/, model/ and tb/.
 R29 to R35 concern release 1.3, which folds revision 2 into the RTL and adds the step select
 copies, spare cells and SRAM input diodes; they came from a reading of that plan, its RTL and
 flow steps by a reviewer who had no part in them, and from the first synthesis and placements of

@@ -144,13 +144,13 @@ A host brings the chip into operation in the order below.
 --------
 
 The design has full scan with 16 chains stitched after placement. The figures below are from the
-chain list of the second layout.
+chain list of the sixth layout, which holds the 40 spare flops of section 7.1.
 
 =======================  =============================================================
 Item                     Value
 =======================  =============================================================
 Chains                   16, chain i from pix_data[i] to dep_data[i]
-Lengths                  535 flops (chains 0 and 8), 534 flops (the other 14), 8,546 in all
+Lengths                  544 flops (chains 7 and 15), 545 flops (the other 14), 8,718 in all
 Shift clock              clk, at most 20 MHz (50 ns period)
 Input and output budget  20 ns on pix_data, dep_data and scan_en against clk
 Held during shift        test_mode 1, scan_en 1, rst_n 1, spi_cs_n 0, spi_mosi 0,
@@ -162,8 +162,8 @@ A tester applies a pattern in the order below.
 
 #. Hold rst_n low and set test_mode to 1, with pclk, sck, spi_cs_n and spi_mosi low.
 #. Raise rst_n.
-#. Set scan_en to 1 and give 535 clk pulses, loading pix_data[15:0] and unloading
-   dep_data[15:0]. The two longer chains set the count.
+#. Set scan_en to 1 and give 545 clk pulses, loading pix_data[15:0] and unloading
+   dep_data[15:0]. The longer chains set the count.
 #. Set scan_en to 0 and give one clk pulse to capture.
 #. Unload while the next pattern is loaded.
 
@@ -220,6 +220,36 @@ A monitor placed there must keep to the rules below.
 * It takes its supply from the core ring on TopMetal1 or TopMetal2 at the square's north or east
   edge. No strap of the core grid enters the square.
 * No signal of the present design enters the square, and no pad is reserved for the monitor.
+
+
+7.1 Spare cells
+---------------
+
+The core holds 40 groups of spare cells for a metal-only change (*Baghlan-STM specification*,
+section 8.4): 26 in the matcher outside the winner, 8 in the winner, 4 in the depth output and 2
+in the register file. Each group holds two sg13g2_nand2_1 on a tie-high cell, two sg13g2_nor2_1,
+two sg13g2_inv_2 and one sg13g2_buf_8 on a tie-low cell, one sg13g2_mux2_1 on the tie-high cell,
+and one sg13g2_sdfrbpq_1. The gates' outputs are open and their names are spare_UNIT_NN_CELL
+(spare_winner_03_mux2_0, for example). Each tie cell already drives eight pins, the Liberty
+fanout limit, so an ECO that frees an input must not add a load to it.
+
+The spare flops have D on the tie-low cell, RESET_B on the tie-high cell and CLK on a leaf of the
+clk tree. They sit in the scan chains at the positions below, and their Q drives the next flop's
+scan input only. An ECO that uses a spare flop must keep that link, or take the flop out of its
+chain and rejoin its neighbours.
+
+=====  ===================================  =====  ===================================
+Chain  Positions of spare flops             Chain  Positions of spare flops
+=====  ===================================  =====  ===================================
+0      none                                 8      32, 183, 439, 492, 532
+1      57, 116, 361, 395, 408, 477, 494     9      300
+2      343, 431                             10     172, 412
+3      236, 418                             11     69, 169, 298, 402, 516
+4      177, 447                             12     none
+5      120, 278, 475                        13     227
+6      69, 322, 391                         14     61, 213, 375
+7      248, 312                             15     461, 541
+=====  ===================================  =====  ===================================
 
 
 8 Views

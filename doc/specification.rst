@@ -233,6 +233,46 @@ interface*, section 5.8). CONF_MIN is 0 after rst_n, which gives the words of re
 threshold came as revision 2 of release 1.1 and is part of the RTL from release 1.3 on, where
 ID.REVISION reads 2.
 
+No pair that can carry the valid bit ever waits in the depth output FIFO behind another pair, at
+either LANES setting. The rule that a waiting pair keeps the valid bit it was emitted with
+(*Baghlan-STM interface*, section 5.8) therefore reaches only pairs of 0x0000, 0x0000. A pair is
+two 16-bit words on the depth bus, one per dclk period, and dclk is clk divided by 2, so the bus
+drains one pair per 4 clk cycles. The bus has no ready signal, so the drain never stops. The rates
+are given below in clk cycles.
+
+===========================================  ================  ================
+Rate                                         LANES = 2         LANES = 4
+===========================================  ================  ================
+Pairs from the winner, one per slot          1 per 16          1 per 8
+Pairs drained by the depth bus               1 per 4           1 per 4
+Bus time used at the matching rate           25%               50%
+Fill pairs of a damaged frame (section 4.7)  1 per 4 at most   1 per 4 at most
+===========================================  ================  ================
+
+A pair emitted into an empty FIFO leaves it 3 or 4 clk edges later, when its confidence word is
+taken. The winner emits a check's pair in a fixed cycle of the slot, and a stall lasts whole slots
+(section 4.1). In one output row the pair of column c therefore follows the pair of column c-1 by
+at least one slot, 16 or 8 clk cycles, with no pair between them, and if that pair entered an
+empty FIFO it has left before column c comes. Only columns 1 to W-2 can carry the valid bit, so
+each of them finds the FIFO empty once the pair of column 0 has left before column 1 comes. The
+pairs that wait are the ones below, all 0x0000, 0x0000, and in each case the pair of column 0
+has left before column 1 comes.
+
+* The pair of column W-1 is emitted one clk cycle after the pair of column W-2 and leaves the
+  FIFO 7 or 8 clk edges after that pair's emission. Column 0 of the next row comes at least one
+  slot after column W-2, so at LANES = 4 it can enter as the pair of column W-1 leaves. It then
+  leaves 4 clk edges later, before column 1.
+* Fill pairs come no faster than the bus drains them, so the FIFO holds at most two of them and
+  the fill never has to wait for the FIFO to hold six pairs or fewer. The next frame's first
+  emitting slot waits for the end of the fill (section 4.7), and its pair of column 0 reaches the
+  FIFO only after the slot has passed the lanes, the accumulator schedule (section 4.2) and the
+  winner. That takes more than the 8 clk cycles in which the fill's last two pairs leave, so
+  column 0 enters an empty FIFO.
+
+The FIFO's depth of 8 pairs is therefore a margin that no traffic reaches. Every testbench run
+checks at the pins that each pair that can carry the valid bit is launched after an idle bus
+cycle, that is, that it entered an empty FIFO (*Chip testbench*, section 3.3).
+
 
 3 Lanes and throughput
 ======================
@@ -1241,8 +1281,17 @@ Every run reads LANES from the ID register and paces its rows from it.
      - BIST_START during a frame, BIST with START, BIST_START and pixel words during the run,
        combined CONTROL bits, a soft reset during the run and frames after the BIST. BIST_DONE
        is set and BIST_FAIL stays 0.
+   * - conf_threshold
+     - threshold (4 frames), small
+     - CONF_MIN reads 0 after rst_n and ID reads 0xB522. Each threshold frame runs at its own
+       CONF_MIN, which clears the valid bit of every pair below it and keeps it at equality and
+       above. Writes to other registers leave CONF_MIN alone.
+   * - conf_live
+     - rows64, overflow
+     - CONF_MIN written while pairs are emitted, at placed distances from a pair's entry into
+       the depth output FIFO, and kept through a soft reset.
 
-At LANES = 2 all ten runs pass, and run workload gives cycles_per_pixel 15.993, or 31.99
+At LANES = 2 all twelve runs pass, and run workload gives cycles_per_pixel 15.993, or 31.99
 against the goal. In run overflow at LANES = 2 the damaged frame is blank from output row 1.
 None of the runs checks the BIST fail bits with a faulty macro, which is left to the netlist
 check of section 12.2.

@@ -285,9 +285,10 @@ signoff-release: $(FINAL_GDS)
 # One timing analysis of the final database in func mode with the clk period
 # shortened, the depth bus clocks following at twice it, on sign-off's slow
 # extraction with the derates and uncertainty of the SDC. Nothing is
-# repaired for it.
+# repaired for it. SPEED_MARGIN lists the endpoints below it by unit.
 SPEED_PERIOD ?= 8.0
-SPEED_BUILD   = $(FLOW_BUILD)/speed_grade
+SPEED_MARGIN ?= 0.0
+SPEED_BUILD   = $(FLOW_BUILD)/speed_grade_$(SPEED_PERIOD)
 
 .PHONY: speed-grade
 speed-grade: $(FLOW_BUILD)/13_final.odb
@@ -295,6 +296,6 @@ speed-grade: $(FLOW_BUILD)/13_final.odb
 	sed -e 's|^set core_period 8.51$$|set core_period $(SPEED_PERIOD)|' \
 	  -e 's|^set constraints_dir .*|set constraints_dir $(CURDIR)/constraints|' constraints/func.sdc > $(SPEED_BUILD)/func.sdc
 	grep -qx 'set core_period $(SPEED_PERIOD)' $(SPEED_BUILD)/func.sdc || { echo "speed-grade: period not set"; exit 1; }
-	FLOW_SDC=$(SPEED_BUILD)/func.sdc SPEED_SPEF=$(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef \
+	FLOW_SDC=$(SPEED_BUILD)/func.sdc SPEED_MARGIN=$(SPEED_MARGIN) SPEED_SPEF=$(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef \
 	  $(OPENROAD) flow/speed_grade.tcl > $(SPEED_BUILD)/speed_grade.log 2>&1 || { tail -20 $(SPEED_BUILD)/speed_grade.log; exit 1; }
 	grep "^speed_grade:\|^worst slack\|^tns" $(SPEED_BUILD)/speed_grade.log

@@ -16,7 +16,7 @@ report_tns -digits 3
 puts "speed_grade: clk period [get_property [get_clocks clk] period] ns,\
   dclk_div [get_property [get_clocks dclk_div] period] ns, $unannotated drivers without a wire"
 
-# Failing endpoints by unit
+# Endpoints below the margin by unit
 # A unit is the instance under the core that holds the endpoint, one level
 # further inside the matcher.
 proc unit_of {pin} {
@@ -34,7 +34,7 @@ proc unit_of {pin} {
 }
 
 set failing [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
-  -unique_paths_to_endpoint -slack_max 0.0]
+  -unique_paths_to_endpoint -slack_max $::env(SPEED_MARGIN)]
 # The paths are read into plain values first, because a report_checks call
 # invalidates the path objects that find_timing_paths returned.
 set units [dict create]
@@ -47,7 +47,7 @@ foreach path $failing {
   }
   dict set units $unit [lreplace [dict get $units $unit] 0 0 [expr {[lindex [dict get $units $unit] 0] + 1}]]
 }
-puts "\nspeed_grade: [llength $failing] failing setup endpoints"
+puts "\nspeed_grade: [llength $failing] setup endpoints below $::env(SPEED_MARGIN) ns"
 puts [format "%-40s %-6s %-8s %s" unit count slack "worst path"]
 dict for {unit entry} $units {
   lassign $entry count slack start end

@@ -40,7 +40,7 @@ module baghlan_tb;
   localparam int  MAX_CONF_CHANGES = 256;
   localparam int  MAX_PLACED       = 128;
   localparam int  SWEEP_LEADS      = 16;
-  localparam int  PHASE_ATTEMPTS   = 3;
+  localparam int  PHASE_ATTEMPTS   = 5;
 
   localparam logic [16:0] SENTINEL = 17'h1_0000;
 
@@ -182,7 +182,14 @@ module baghlan_tb;
   int          emit_last   [MAX_OUT_WORDS];
   bit          word_either [MAX_OUT_WORDS];
   logic [15:0] ruled_word  [MAX_OUT_WORDS];
+  bit          pair_direct [MAX_OUT_WORDS];
   int either_pairs = 0;
+
+  // pairs that can carry the valid bit, those of them and all pairs launched
+  // directly behind the pair before them (with no idle bus cycle)
+  int valid_pairs  = 0;
+  int valid_direct = 0;
+  int direct_pairs = 0;
 
   // pairs in bus order
   int bus_pairs      = 0;
@@ -358,6 +365,7 @@ module baghlan_tb;
     seen_word[expect_index] = data;
     seen_time[expect_index] = $realtime;
     rule_word(expect_index);
+    check_valid_pair(expect_index, data);
     if (!frame_damaged[f] && !word_matches(expect_index, data)) begin
       mismatches++;
       if (mismatches <= PRINT_LIMIT)
@@ -367,6 +375,25 @@ module baghlan_tb;
         errors++;
     end
     expect_index++;
+  endfunction
+
+  // A pair that can carry the valid bit (release 1.1's word has it, or the bus
+  // shows it) is emitted into an empty depth FIFO at both LANES settings
+  // (Baghlan-STM specification, section 2.5), so an idle bus cycle must come
+  // before its disparity word. The serializer starts a pair as soon as the
+  // FIFO holds one, so a pair that waited behind another is launched directly
+  // after that pair's confidence word.
+  function automatic void check_valid_pair(input int index, input logic [15:0] data);
+    if (index[0])
+      return;
+    if (!(data[15] === 1'b1 || (!frame_damaged[frame_at(index)] && expect_word[index][15])))
+      return;
+    valid_pairs++;
+    if (pair_direct[index]) begin
+      valid_direct++;
+      fail($sformatf("%s 0x%04h: a pair that can carry the valid bit launched directly behind %s",
+                     word_place(index), data, "the pair before it, so it waited in the depth FIFO"));
+    end
   endfunction
 
   // A falling rst_n also stops dclk, and the bus is not judged at that edge.
@@ -463,10 +490,12 @@ module baghlan_tb;
     launch = dclk_rise_edge;
     width = frame_width[frame_at(index)];
     last = launch - 2;
-    if (bus_pairs == 0 || launch > bus_launch[(bus_pairs - 1) % 8] + 4) begin
+    pair_direct[index] = !(bus_pairs == 0 || launch > bus_launch[(bus_pairs - 1) % 8] + 4);
+    if (!pair_direct[index]) begin
       first = launch - 3;
     end
     else begin
+      direct_pairs++;
       first = previous_first + 1;
       if (bus_pairs >= 8 && bus_launch[bus_pairs % 8] - 1 > first)
         first = bus_launch[bus_pairs % 8] - 1;
@@ -1932,43 +1961,62 @@ module baghlan_tb;
                    placed_count, old_at_3, new_at_3));
   endtask
 
-  task automatic check_sweep();
-    int reached [-2:SWEEP_LEADS + 1];
+  // Targets whose valid bit differs, counted by the lead R-T at which they
+  // were launched, and writes taken with column W-1 waiting in the FIFO
+  int sweep_reached [-2:SWEEP_LEADS + 1];
+  int sweep_waiting = 0;
+
+  function automatic void count_sweep(input bit report);
     int lead;
     int column;
     int width;
-    int waiting;
-    string leads;
-
-    foreach (reached[k])
-      reached[k] = 0;
-    waiting = 0;
+    foreach (sweep_reached[k])
+      sweep_reached[k] = 0;
+    sweep_waiting = 0;
     for (int w = 0; w < placed_count; w++) begin
       lead = placed_lead_seen(w);
       width = frame_width[frame_at(placed_target[w])];
       column = ((placed_target[w] - frame_out_base[frame_at(placed_target[w])]) / 2) % width;
-      if (lead != placed_lead[w])
+      if (report && lead != placed_lead[w])
         note($sformatf("%s launched at T+%0d, placed for T+%0d", word_place(placed_target[w]), lead,
                        placed_lead[w]));
       if (placed_differs(w) && lead >= -2 && lead <= SWEEP_LEADS + 1)
-        reached[lead]++;
+        sweep_reached[lead]++;
       if (column == width - 2 && lead >= -1 && lead <= 1)
-        waiting++;
+        sweep_waiting++;
     end
+  endfunction
+
+  // the sweep still lacks a lead, a count at R-2 to R-4 or writes with column
+  // W-1 waiting
+  function automatic bit sweep_short();
+    count_sweep(1'b0);
+    for (int k = 1; k <= SWEEP_LEADS; k++)
+      if (sweep_reached[k] == 0)
+        return 1'b1;
+    for (int k = 2; k <= 4; k++)
+      if (sweep_reached[k] < 4)
+        return 1'b1;
+    return sweep_waiting < 2;
+  endfunction
+
+  task automatic check_sweep();
+    string leads;
+    count_sweep(1'b1);
     leads = "";
     for (int k = -2; k <= SWEEP_LEADS + 1; k++)
-      leads = {leads, $sformatf(" %0d", reached[k])};
+      leads = {leads, $sformatf(" %0d", sweep_reached[k])};
     note($sformatf("targets that differ at R-T = -2 to %0d:%s", SWEEP_LEADS + 1, leads));
-    note($sformatf("%0d writes with column W-1 waiting in the FIFO, %0d pairs either way", waiting,
+    note($sformatf("%0d writes with column W-1 waiting in the FIFO, %0d pairs either way", sweep_waiting,
                    either_pairs));
     for (int k = 1; k <= SWEEP_LEADS; k++)
-      if (reached[k] == 0)
+      if (sweep_reached[k] == 0)
         fail($sformatf("bench: no placed write reached T = R-%0d", k));
     for (int k = 2; k <= 4; k++)
-      if (reached[k] < 4)
-        fail($sformatf("bench: %0d placed writes reached T = R-%0d, 4 needed", reached[k], k));
-    if (waiting < 2)
-      fail($sformatf("bench: %0d writes with column W-1 waiting, 2 needed", waiting));
+      if (sweep_reached[k] < 4)
+        fail($sformatf("bench: %0d placed writes reached T = R-%0d, 4 needed", sweep_reached[k], k));
+    if (sweep_waiting < 2)
+      fail($sformatf("bench: %0d writes with column W-1 waiting, 2 needed", sweep_waiting));
   endtask
 
   task automatic sweep_frame(input int f, inout int writes, inout int row_ends);
@@ -2060,7 +2108,9 @@ module baghlan_tb;
     // The slot phase against dclk is fixed from rst_n, so every pair is
     // emitted at R-3, or every pair at R-2. A soft reset restarts the slots at
     // an edge set by the pclk handshake, so one more frame is swept after each
-    // soft reset until writes at R-3 have met both.
+    // soft reset until writes at R-3 have met both and the sweep has reached
+    // every lead and count that check_sweep asks for (a row of a 64-pixel
+    // frame takes fewer writes at LANES = 4).
     load_case("rows64");
     writes = 0;
     row_ends = 0;
@@ -2072,7 +2122,8 @@ module baghlan_tb;
     check_quiet(100);
     check_idle(1, "after swept frame 0");
     tally_sweep(old_at_3, new_at_3);
-    for (int attempt = 0; attempt < PHASE_ATTEMPTS && (old_at_3 == 0 || new_at_3 == 0); attempt++) begin
+    for (int attempt = 0; attempt < PHASE_ATTEMPTS && (old_at_3 == 0 || new_at_3 == 0 || sweep_short());
+         attempt++) begin
       f = frame_count;
       load_case("rows64");
       #((attempt + 0.5) * clk_period);
@@ -2255,6 +2306,9 @@ module baghlan_tb;
     endcase
 
     note($sformatf("%0d depth words received, %0d mismatched", words_received, mismatches));
+    note($sformatf("%0d pairs that can carry the valid bit, %0d of them launched directly behind %s",
+                   valid_pairs, valid_direct, "the pair before"));
+    note($sformatf("%0d pairs of any kind launched directly behind the pair before", direct_pairs));
     if (observe && (bist_ports_found != BIST_PORTS || bist_gates_found != 1))
       fail($sformatf("observers found %0d macro BIST ports and %0d BIST clock gates, expected %0d and 1",
                      bist_ports_found, bist_gates_found, BIST_PORTS));

@@ -194,36 +194,31 @@ step. Only a run that ends in SIGNOFF PASS is signed off.
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It checks the model and the committed
-cases (and their bad case), runs the bench, coverage and the mutants through `signoff`, checks
-revision 2's patched model and runs its bench (`make r2-model-check r2-bench`), takes
+cases (and their bad case), runs the bench, coverage and the mutants through `signoff`, takes
 the chip through global placement with its constraint, macro and supply audit, runs `signoff run
 --early` on the placed database, runs the floorplan check on it and on its bad input, and the
-signal layer check on the detailed placement. A clean clone of commit b1d8d57 passed it here,
-with an empty HOME, in 8 minutes (457 s), on a machine where NumPy and matplotlib were already
-installed. `make signoff` rebuilds the
-chip to GDS, runs the whole sign-off and then the project's checks on its results; it takes
-hours and runs outside CI. Stages are redone when the content of a committed input changes,
-not its date, so a build folder kept from an earlier checkout stays valid.
+signal layer check on the detailed placement. `make signoff` rebuilds the chip to GDS, runs the
+whole sign-off, the project's checks and the stricter antenna reading on its results, and
+compares the pad list with the committed one; it takes hours and runs outside CI. Stages are
+redone when the content of a committed input changes, not its date, so a build folder kept from
+an earlier checkout stays valid.
 
 | Command | What it does |
 |---|---|
 | `make bench` | lock, design and bench checks of `signoff` |
 | `make mutants` | mutant check of `signoff` |
 | `make cases` | regenerates tests/cases from the model |
-| `make flow-place` | synthesis to the placed database in build/flow |
-| `make flow-timing` | slow-corner path report of the placed database |
-| `make flow-gds` | scan, clock trees, routing, ECO rounds on the flow's own extraction, fill, seal ring and GDS in build/flow |
+| `make flow-place` | synthesis to the placed database in build/flow, spare cells included |
+| `make flow-timing` | slow-corner path report of the placed database, with the registers that drive the most loads |
+| `make flow-gds` | scan, clock trees, SRAM input diodes, routing, ECO rounds on the flow's own extraction, fill, seal ring and GDS in build/flow |
 | `make flow-eco` | the ECO stage alone, from the routed database |
 | `make flow-calibrate` | fits the wire RC of flow/wire_rc.tcl to the routed database's extraction |
-| `make signoff` | rebuilds release 1.1 to GDS, then runs its whole sign-off, project checks and supply maps beside revision 2's ECO, GDS, sign-off and project checks (with `SIGNOFF_FLAGS=--record` it also rewrites release 1.1's rows of runs/signoff.csv, and `R2_SIGNOFF_FLAGS=--record` revision 2's) |
-| `make r2-sources` | the patched copy of RTL, model and bench in build/r2/src, with revision 2's cases |
-| `make r2-synth` | synthesis of the patched RTL with release 1.1's settings, and its cell count against release 1.1's |
-| `make r2-final` | revision 2's ECO stage on release 1.1's final database, in build/r2/flow |
-| `make r2-signoff` | revision 2's GDS, whole sign-off (signoff/baghlan_r2.toml) and project checks |
-| `make r2-bench` | lock, design and bench checks of revision 2 |
+| `make signoff` | builds the chip to GDS, then runs its whole sign-off, project checks, supply maps, stricter antenna reading and pad list check (with `SIGNOFF_FLAGS=--record` it also rewrites runs/signoff.csv) |
+| `make speed-grade` | times the final database in func mode at `SPEED_PERIOD` (8.0 ns by default) on sign-off's slow extraction, and lists the endpoints below `SPEED_MARGIN` by unit |
 | `make checks` | the project's own checks; `make checks-bad` shows each failing on its bad input |
-| `make views` | hand-off views of release 1.1 in build/views and of revision 2 in build/r2/views: GDS, LEF, netlists with and without supply pins, SPEF and timing models at the slow, typical and fast corners, the SDC of each mode, each read back by a second tool |
-| `make pad-list` | regenerates doc/pad_list.rst from the final database, failing if the pads differ from the specification's pinout; `make pad-list-bad` shows it failing |
+| `make check-antenna-strict` | the kit's antenna deck in the stricter reading on the final GDS; `make check-antenna-strict-bad ANTENNA_BAD_GDS=...` shows it failing on release 1.1's GDS |
+| `make views` | hand-off views in build/views: GDS, LEF, netlists with and without supply pins, SPEF and timing models at the slow, typical and fast corners, the SDC of each mode, each read back by a second tool |
+| `make pad-list` | regenerates doc/pad_list.rst from the final database; `make pad-list-check` compares the final database's pads with it, and `make pad-list-bad` shows the generator failing |
 | `make flow-picture` | draws runs/placed.png |
 | `make flow-layout-picture` | draws runs/layout.png from the sealed GDS |
 
