@@ -6,8 +6,10 @@ Baghlan-STM is a die of 3,059 um x 3,059 um in IHP SG13G2 with 68 pads, 44 for s
 supplies. It runs from one core supply and one I/O supply, takes three clocks and forwards one.
 These notes give what a package, board or tester needs beyond *Baghlan-STM specification* and
 *Baghlan-STM interface*. The pad coordinates stand in *Baghlan-STM pad list*. Release 1.1, the
-fifth layout, is signed off, and its limits are listed in section 9. Revision 2, an ECO on it that
-goes out as release 1.2, is given in section 10.
+fifth layout, is signed off, and its limits are listed in section 9. Release 1.2 added the
+register CONF_MIN to it as an ECO, and release 1.3, the sixth layout, has it in the RTL together
+with spare cells (section 7.1) and is not signed off yet (section 10). Figures of the sixth
+layout name it, and every other layout figure is the fifth layout's.
 
 
 1 Supplies
@@ -170,7 +172,8 @@ A tester applies a pattern in the order below.
 spi_cs_n must stay low, because it clears the SPI bit counter, shift register and MISO register
 asynchronously. dep_valid is not a scan output. The shift mode SDC times capture at the 50 ns
 period, so capture at speed is not covered. No test patterns have been generated. The project's
-scan shift check passes on the final netlist, every chain returning its pattern unchanged.
+scan shift check passed on the fifth layout's final netlist, every chain returning its pattern
+unchanged, and has not yet run on a final netlist of the sixth layout.
 
 6.2 Memory BIST
 ---------------
@@ -346,50 +349,26 @@ otherwise get an arc from itself. The depth bus timing stands in *Baghlan-STM in
 3.2, and is signed off on the full netlist.
 
 
-10 Revision 2
-=============
+10 Releases
+===========
 
-Revision 2 adds one function to release 1.1 and is made as an ECO on its final database, so the
-pads, pin order, outline and the place of every release cell are unchanged. The changes against
-release 1.1 are listed below.
+Each release is rebuilt from its own commit by one ``make signoff`` in a fresh clone, with build/
+linked to an empty folder. The releases are listed below. Release 1.3 has no release commit yet,
+because it is not signed off.
 
-==========================  ==================================================================
-Item                        Revision 2
-==========================  ==================================================================
-CONF_MIN (0x08)             New RW register, 0x0000 after rst_n, kept through SOFT_RESET
-                            (*Baghlan-STM interface*, section 5.8)
-Disparity valid bit         Set only if the pair's confidence word is at least CONF_MIN, decided
-                            as the pair enters the depth output FIFO. CONF_MIN = 0 gives
-                            release 1.1's words
-ID                          0xB522 (REVISION 2)
-Scan chain 1                554 flops, the 20 new registers after cfg_offset[0]; the other 15
-                            chains are unchanged (535 on chains 0 and 8, 534 on the rest), 8,566
-                            in all, so a tester shifts 554 clk pulses per pattern
-Ports, pads, pin timing     Unchanged
-==========================  ==================================================================
+===========  =========  =======================================  ==========================
+Release      Commit     Layout                                   ID at LANES = 2
+===========  =========  =======================================  ==========================
+1.1          f5827fc    Fifth layout                             0xB512
+1.2          809e7f8    Revision 2, an ECO on release 1.1's      0xB522
+                        final database (CONF_MIN added)
+1.3          -          Sixth layout, revision 2 in the RTL,     0xB522
+                        spare cells, SRAM input diodes
+===========  =========  =======================================  ==========================
 
-The ECO added 165 cells and moved, removed or resized none (record *Revision 2 ECO*, the run
-of commit 08c3e76). Its
-sign-off passed with the figures below, beside release 1.1's. Power and drop are estimates, on the
-SRAMs' typical Liberty.
-
-=============================  ==================  ==================
-Figure                         Release 1.1         Revision 2
-=============================  ==================  ==================
-Setup, slow, func              +0.003 ns           +0.003 ns
-Hold, slow, typical, fast      +0.137, +0.085,     +0.137, +0.085,
-                               +0.050 ns           +0.048 ns
-Utilisation                    50.82%              50.87%
-Workload power                 211.5 mW            211.7 mW
-Static IR drop, VDD            0.759%              0.759%
-Current density, worst         55.77%              55.84%
-=============================  ==================  ==================
-
-Revision 2 goes out as release 1.2. Its sign-off and its release bars (``signoff run --release``,
-SIGNOFF PASS, 31 passed) ran on the ECO made by the stage's make target at commit 08c3e76 on the
-fifth layout's own build. One ``make signoff`` from an empty build folder in a fresh clone of
-commit 809e7f8 rebuilt release 1.1's final database byte for byte, then the ECO, gave SIGNOFF
-PASS for both configurations with the figures above, passed the project's checks on both final
-databases and exited 0 in 2 h 24 min; ``make views`` after it wrote and read back both releases'
-views. Release 1.2 is released at commit 809e7f8.
-
+Release 1.2 was made as an ECO that added 165 cells to release 1.1's final database and moved
+none, so it needed every mask, because release 1.1 had no spare cells. Its ECO stage, patches and sign-off
+configuration stand at commit 809e7f8, and its record is *Revision 2 ECO* in runs/. Release
+1.3 has the same pads, pin order, outline, SRAM columns, clear corner and power grid as release
+1.1, and the same function, ports and registers as release 1.2. A board or tester for release
+1.2 serves release 1.3, apart from the scan shift count of section 6.1.

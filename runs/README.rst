@@ -50,6 +50,11 @@ Fifth layout, fresh clone   f5827fc (7)  GDS        0.003     0.00      0.050   
 Revision 2 ECO, first run   3d4dd1d (8)  GDS        0.003     0.00      0.047      0         0    die 3059 um, 50.87%
 Revision 2 ECO, sign-off    08c3e76 (8)  GDS        0.003     0.00      0.048      0         0    die 3059 um, 50.87%
 Both releases, from empty   809e7f8 (9)  GDS        0.003     0.00      0.048      0         0    die 3059 um, 50.87%
+Sixth layout 1, placement   03cacaf      placement  -0.665    -13.06    -          -         -    die 3059 um
+Sixth layout 1, global rte  03cacaf      groute     -0.492    -1.32     0.065      0         -    die 3059 um
+Sixth layout 1, ECO rnd 4   03cacaf (10) eco        -0.968    -         -          0         -    die 3059 um
+Sixth layout 2, global rte  74c6528      groute     -0.273    -0.73     0.049      0         -    die 3059 um
+Sixth layout 2, ECO rnd 1   74c6528 (10) eco        -0.116    -         -          0         -    die 3059 um
 ==========================  ===========  =========  ========  ========  =========  ========  ===  ==================
 
 (1) SRAM input hold with ideal clocks: 415 SRAM input pins miss by up to
@@ -99,6 +104,13 @@ passed on both and the target exited 0 in 2 h 24 min (record *Revision 2
 ECO*, section *Both releases from an empty build folder*). The row gives
 revision 2's sign-off figures; this run is release 1.2's.
 
+(10) The sixth layout (record *Sixth layout*). Its first build placed the
+SRAM input diodes beside the pins and was stopped in its third ECO round, whose
+rounds diverged; the ECO row is the fourth round's extraction in a second build
+of the same commit at the same thread count, which ran ahead of it with equal
+figures. The second build places them five rows beyond the halo. ECO rows
+give the flow's extraction at the start of the round, like (5).
+
 The records are ``first_synthesis.rst`` (First synthesis),
 ``collar_hierarchy.rst`` (BIST collars kept apart), ``repair_order.rst``
 (Repair after legalisation), ``placed_timing.rst`` (Placed timing) and
@@ -108,8 +120,8 @@ calibration), ``power_grid.rst`` (Power grid current density),
 ``clock_trees.rst`` (Clock trees), ``bist_netlist.rst`` (BIST on the final
 netlist), ``third_layout.rst`` (Third layout), ``slack_correlation.rst``
 (Slack correlation), ``fourth_layout.rst`` (Fourth layout),
-``fifth_layout.rst`` (Fifth layout) and ``revision2_eco.rst`` (Revision 2
-ECO). The layout pictures are ``placed.png``
+``fifth_layout.rst`` (Fifth layout), ``revision2_eco.rst`` (Revision 2
+ECO) and ``sixth_layout.rst`` (Sixth layout). The layout pictures are ``placed.png``
 (first placed design) and ``layout.png`` (sealed GDS of the fifth layout,
 without fill), and ``ir_drop.png`` and ``current_density.png`` are the fifth
 layout's supply maps.
@@ -117,6 +129,6 @@ layout's supply maps.
 ``signoff.csv`` holds the main figures of the fifth layout's sign-off run.
 It was written by that run itself (``make signoff SIGNOFF_FLAGS=--record``),
 so that run's record check wrote the file and compared nothing; later runs
-are held to it. The rows named baghlan_r2 were written the same way by
-revision 2's first sign-off run (commit 3d4dd1d); the second run's figures
-lie within its record check's bar of them (record *Revision 2 ECO*).
+are held to it. The rows named baghlan_r2, written the same way by
+revision 2's first sign-off run (commit 3d4dd1d), were retired with revision
+2's configuration and stand at commit 809e7f8.

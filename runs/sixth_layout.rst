@@ -1,0 +1,197 @@
+.. -----------------------------------------------------------------------------
+.. sixth_layout.rst : sixth layout, release 1.3
+.. -----------------------------------------------------------------------------
+
+Sixth layout
+============
+
+The sixth layout is a full re-spin of the chip with revision 2 in the RTL, on the floorplan,
+pad ring, SRAM columns, clear corner and power grid of the fifth layout. It was built at commit
+03cacaf in one ``make signoff FLOW_THREADS=7 SIGNOFF_THREADS=11 SIGNOFF_FLAGS=--record`` from
+an empty build folder in a fresh clone (build/flow, sign-off in build/signoff/full, project
+checks in build/checks).
+
+Changes from the fifth layout
+-----------------------------
+
+Each change answers a line of an earlier report.
+
+==========================================  =====================================================
+Change                                      Cause
+==========================================  =====================================================
+Revision 2 in rtl/, model/ and tb/          Release 1.2 carried it as an ECO with patches; the
+(CONF_MIN, ID 0xB522, threshold case)       re-spin takes it into the base layers
+Step select in 16 copies of 8 bits, each    Fifth layout, worst setup path:
+with its own enable (module step_select)    ``step_select[3]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)``
+                                            drove 0.262 pF at 1.35 ns of slew into all 128 AND
+                                            terms of both right windows
+40 spare cell groups after global           The fifth layout has no spare cell, so revision 2
+placement (flow/spares.tcl)                 needed every mask
+A diode beside each driven SRAM input,      Stricter antenna reading of the fifth layout's GDS:
+before the global route repairs             ``A_ADDR[4]`` and ``A_DIN[57]`` of u_line0 at 203.7
+(flow/sram_diodes.tcl)                      and 203.4 against 200
+Stricter antenna reading and pad list       Both were read by hand on earlier layouts
+check in ``make signoff``
+==========================================  =====================================================
+
+The first form of the copies shifted a one-hot register like the single one. Synthesis then
+merged the copies bit by bit, because the first bits of all copies have the same load and enable,
+and the netlist held 16 select flops again. Copies kept as modules of their own were not merged,
+but the clock tree stage then stopped in ``repair_design`` after removing its unloaded clock
+buffers::
+
+    [ERROR ORD-2018] Pin is not ITerm or BTerm or modITerm.
+    Error: cts.tcl, 986 ORD-2018
+
+In the form built, each copy moves on while one of its own lower bits is set, which follows
+step_index exactly and gives every copy inputs of its own. The netlist holds 128 copy flops.
+
+First build: diodes beside the pins
+-----------------------------------
+
+The first build (commit 03cacaf, ``make signoff FLOW_THREADS=7`` from an empty build folder in a
+fresh clone) placed the diodes 12 um beyond the pin edge of each SRAM, among the SRAM read
+registers. A second build of the same commit at the same thread count, in the working build
+folder, ran about 20 minutes ahead of it with the same figures up to the ECO rounds, and the
+first build was stopped during its third ECO round, since its rounds were not converging. The
+figures below are the flow's own (slow corner, func mode).
+
+=======================  ==========  ==========  =========================================
+Stage                    WNS (ns)    TNS (ns)    Note
+=======================  ==========  ==========  =========================================
+Placement                -0.665      -13.06      issue_delay[2] to line_addr[35]
+Clock trees              +0.033      0.00
+Hold repair              +0.036      -
+Global route             -0.492      -1.32       no overflow
+ECO round 1, extracted   -0.538      -1.57       repaired to +0.051 on the estimate
+ECO round 2, extracted   -0.418      -           repaired to +0.056
+ECO round 3, extracted   -0.838      -5.72       repaired to +0.117
+ECO round 4, extracted   -0.968      -           repaired to +0.130
+=======================  ==========  ==========  =========================================
+
+From the third round only three endpoints failed, line_addr[0] to [2] of the line memory, whose
+select logic starts at match_control's issue_delay[2] (synthesis merges the line memory's own
+delay of slot_issue into it) and reaches the line SRAMs' address registers through long nets::
+
+    0.451    3.698 v u_core.u_matcher.u_match_control.issue_delay[2]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+    0.890    6.175 ^ _39109_/Y (sg13g2_nand2_2)              0.368 pF
+    1.101    8.035 ^ _39113_/Y (sg13g2_nor2_2)               0.179 pF
+    1.421   11.118 ^ load_slew15211/X (sg13g2_buf_1)         0.299 pF, 1.88 ns slew
+                     -0.968   slack (VIOLATED)
+
+The capture registers were also clocked 0.38 ns before the launch register, and the clk
+registers spread over 0.396 ns on the third and fourth rounds' extraction, with no branch left
+for the balance step to move (``best predicted skew 0.396 ns``). Each round repaired on nets that
+it estimated without wire: the resizer warned ``[WARNING EST-0027] no estimated parasitics. Using
+wire load models.`` in every repair session, so a buffer that it placed on a long net looked
+fast until the net was routed. Estimating the placement first and reading the extraction over
+it stopped the repair with ``[ERROR EST-0104] inconsistent parasitics state``, so the rounds were
+left as they are.
+
+The global route stage was then run three times on the first build's hold-repaired database:
+
+=====================================  ==========  ==========
+Diodes                                 WNS (ns)    TNS (ns)
+=====================================  ==========  ==========
+None                                   -0.161      -0.17
+Beside the pins (first build)          -0.492      -1.32
+Five rows beyond the halo              -0.273      -0.73
+=====================================  ==========  ==========
+
+The diodes beside the pins sat in the rows that the placement stage gives the SRAM read
+registers and the cells behind them. Five rows out they cost 0.11 ns, and the worst path of the
+global route estimate became the accumulator read path (acc3.rdata[33] to new_sums[31], -0.140
+ns after a fresh global route), which the ECO rounds of the fifth layout closed. The second build
+takes the diodes five rows out.
+
+Second build
+------------
+
+The second build (commit 74c6528, ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=11
+SIGNOFF_FLAGS=--record`` from an empty build folder in a fresh clone, build folder
+/var/cache/baghlan-run7) repeats the first up to the clock trees, with the diodes five rows out.
+
+=======================  ==========  ==========  =========================================
+Stage                    WNS (ns)    TNS (ns)    Note
+=======================  ==========  ==========  =========================================
+Placement                -0.665      -13.06      as the first build
+Global route             -0.273      -0.73       no overflow, 1,788 diodes
+ECO round 1, extracted   -0.116      -           repaired to +0.076 on the estimate
+ECO round 2, extracted   -0.244      -           clk skew 0.484 ns, 0.319 predicted after
+                                                 the balance step; repaired to +0.086
+ECO round 3, extracted   -0.214      -           clk skew 0.380 ns, no branch left to
+                                                 move; repaired to +0.053
+=======================  ==========  ==========  =========================================
+
+The figures are the flow's own extraction at the slow corner in func mode. From the second round
+the worst path is the accumulator read into the lanes, with the lane registers clocked 0.38 ns
+before the accumulator's read registers::
+
+    0.930    4.175 v u_core.u_acc3.rdata[38]$_SDFF_PN0_/Q (sg13g2_sdfrbpq_2)   0.305 pF
+    1.749    7.584 ^ _43818_/Y (sg13g2_nor3_2)                                   0.205 pF, 2.0 ns slew
+             11.139   data arrival time
+    2.867   11.377    clock network delay of g_lane[0].new_sums[31]
+                     -0.214   slack (VIOLATED)
+
+The endpoints within 0.3 ns of failing on the third round's extraction are given below by unit,
+against the fifth layout's on sign-off's extraction (``make speed-grade SPEED_PERIOD=8.51
+SPEED_MARGIN=0.3``). The right windows no longer appear.
+
+==========================  =========================  =========================
+Unit                        Fifth layout (sign-off)    Sixth layout, 2nd build
+==========================  =========================  =========================
+right_leave                 2, +0.003 ns               none
+right_enter                 1, +0.143 ns               none
+g_lane                      4, +0.104 ns               10, -0.214 ns
+line_memory                 none                       7, +0.104 ns
+pixel_input                 1, +0.139 ns               none
+==========================  =========================  =========================
+
+Placed timing
+-------------
+
+The placed database (``make flow-timing``, ideal clocks, placement parasitics) gives the worst
+paths below by end unit. The step select no longer appears, and the register that drives the most
+loads is match_control's issue_delay[6] (slot_shift, 267 loads through buffers), at +2.686 ns.
+
+============  =====  ===============================  ==========================================
+Slack (ns)    Depth  End unit                         Start
+============  =====  ===============================  ==========================================
+-0.665        15     line_memory (line_addr[35])      match_control issue_delay[2]
++0.006        26     g_lane (new_sums[30])            acc1 rdata[33]
++0.071        32     match_control (tag_leave_write)  match_control write_count[1]
++0.146        34     normalizer (square2)             normalizer deviation1
++0.362        14     right_enter (select copy reset)  reset_control match_hold_n
+============  =====  ===============================  ==========================================
+
+Next speed grade
+----------------
+
+The timing analysis asked for on the final database at an 8.0 ns clk period was not made,
+because no final database of the sixth layout existed when this record was written. The same
+script on the second build's third-round extraction (an estimate, not sign-off's extraction)
+finds 50 failing endpoints: g_lane 16 (-0.724 ns, accumulator read), line_memory 12 (-0.406 ns,
+issue_delay[2] select), row_writer 15 (-0.172 ns, width to offset), normalizer 5 (-0.157 ns,
+square) and the window clock gate 2 (-0.002 ns, slot_shift). On the fifth layout's final database
+with sign-off's extraction it finds 17: right_leave 5 (-0.507 ns), g_lane 9 (-0.406 ns),
+right_enter 1 (-0.367 ns) and normalizer 2 (-0.105 ns).
+
+Checks on the spare cells and diodes
+------------------------------------
+
+``signoff run --early`` on the placed database with the spare cells passed (lock, exceptions,
+constrained 26 of 26, sdc), so the spare flops' tied D pins leave no endpoint unconstrained, and
+the CI audit passed in every mode once the spare cells' supply pins were connected explicitly (a
+first version left them off VDD and VSS, which the audit reported). The stricter antenna reading
+fails on release 1.1's sealed GDS as expected (``scripts/antenna_strict``, 1,595 s, 20 markers
+on the two u_line0 nets, ``sum_m1_m3`` 203.73); it has not been read on a GDS of the sixth
+layout.
+
+Not checked
+-----------
+
+No build of the sixth layout reached its GDS and sign-off before this record was written, so
+the whole sign-off, the project checks on a final database, the stricter antenna reading on its
+GDS, the pad list comparison, the supply maps, the layout picture, the hand-off views and the
+release bars were not run on it. The equivalence, structure and gate-level checks have not seen
+the spare cells.

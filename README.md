@@ -13,13 +13,17 @@ the ports and registers are in [doc/interface.rst](doc/interface.rst), and the r
 <img src="runs/layout.png" width="420" alt="Fifth layout: pad ring, two SRAM columns, logic in the spine, clear corner at the northeast">
 
 The pad list is [doc/pad_list.rst](doc/pad_list.rst) and the integration notes are
-[doc/integration.rst](doc/integration.rst). Revision 2 adds a confidence threshold register as an
-ECO on release 1.1's final database (section Revision 2 below, and [eco/](eco/README.rst)).
+[doc/integration.rst](doc/integration.rst). Release 1.1 is the fifth layout, and release 1.2
+added a confidence threshold register (CONF_MIN) to it as an ECO. The head builds release 1.3,
+the sixth layout, with CONF_MIN in the RTL, spare cells and SRAM input diodes; it is not signed
+off yet (section Release 1.3 below).
 
 ## Targets
 
 The table below gives each target of the specification against the measured result and the
-run that measured it. The layout figures come from the fifth layout (record Fifth layout in
+run that measured it, for release 1.1, the last signed-off base-layer layout. Release 1.2 kept
+every figure within its record check (section Releases), and release 1.3's figures so far are
+in its own section. The layout figures come from the fifth layout (record Fifth layout in
 runs/), built with the RTL of commit 8c9ce41, the RTL freeze, and the flow of commit 3888a5b, in
 one uninterrupted `make signoff` from an empty build folder at that commit (build/flow11). Its
 whole sign-off (build/signoff/flow11) ended **SIGNOFF PASS** with signoff/pending empty, and the
@@ -68,119 +72,109 @@ TopVia1 at 55.77%, VDD Metal1 at 44.02%) against the 70% limit.
 
 <img src="runs/current_density.png" width="700" alt="Supply current density as a share of the DC limit, top metals and lower metals">
 
-## Revision 2
+## Release 1.3, the sixth layout
 
-Revision 2 adds the register CONF_MIN at 0x08 (RW, 0x0000 after rst_n, kept through
-SOFT_RESET): a disparity word keeps its valid bit only if its confidence word is at least
-CONF_MIN, decided as the pair enters the depth output FIFO, and ID reads 0xB522 (interface,
-section 5.8). Ports, pads and pin timing are unchanged, and CONF_MIN = 0 gives release 1.1's
-words. It is made as an ECO on release 1.1's final database: `eco/rtl.patch`, `eco/model.patch`
-and `eco/tb.patch` are applied to a copy in build/r2/src (`make r2-sources`), the copy is
-synthesised with release 1.1's settings (`make r2-synth`, 739 cells more than release 1.1's
-synthesis), and the scripted stage `make r2-final` adds 133 cells of logic and registers, 9
-fanout buffers and the repair's buffers to the database without moving a release cell. It repairs
-once on the placement estimate before routing, then in rounds on the flow's own extraction that
-route only when they change a net. Its sign-off configuration is `signoff/baghlan_r2.toml`, with
-the same locked limits, a `[frozen]` table against release 1.1's database and its own goals. The
-figures below come from the stage's make target (`make r2-signoff`: ECO, GDS, sign-off and
-project checks) at commit 08c3e76 on the fifth layout's build (build/flow11), in build/r2n/flow
-(sign-off in build/signoff/r2n), record Revision 2 ECO in runs/. The run from an empty build
-folder at commit 809e7f8 (build/r2/flow, sign-off in build/signoff/r2) gave every figure of the
-table again.
+Release 1.3 is a full re-spin on release 1.1's floorplan, pad ring, pinout, SRAM columns, clear
+corner and power grid. Revision 2 (the register CONF_MIN at 0x08, ID 0xB522) is part of the RTL,
+the right windows' step select is held in 16 copies with their own enables so that no register
+drives the whole matcher, 40 groups of spare cells (360 gates and flops, 80 tie cells) stand
+ready for a metal-only ECO, and every SRAM input that a cell drives has an antenna diode, so
+that the kit's antenna deck read with a diffusion protecting only the layers that join it finds
+no marker. The record is *Sixth layout* in runs/.
 
-| Figure | Release 1.1 | Revision 2 |
+Release 1.3 is **not signed off**. Two builds from an empty build folder were made. The first
+(commit 03cacaf) placed the SRAM input diodes beside the pins, among the SRAM read registers, and
+its ECO rounds diverged (the flow's extraction at -0.538, -0.418, -0.838 and -0.968 ns), so it was
+stopped. The second (commit 74c6528) places them five rows out and was still running when this
+landed: «RUN7» The open items stand in signoff/pending with their figures and causes.
+
+| Figure | Fifth layout (release 1.1) | Sixth layout (release 1.3) |
 |---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed (frozen, equiv, rtl and record among them) |
-| Cells added, moved, removed, resized | - | 165, 0, 0, 0 |
-| Setup, slow (func, shift) | +0.003, +18.48 ns | +0.003, +18.47 ns |
-| Hold, slow, typical, fast | +0.137, +0.085, +0.050 ns | +0.137, +0.085, +0.048 ns |
-| Utilisation | 50.82% | 50.87% |
-| Power at the workload (typical, estimate) | 211.54 mW | 211.66 mW |
-| Static IR drop VDD | 0.759% | 0.759% |
-| Project checks | pass | pass (pad list equal to release 1.1's, current density 55.84%) |
-| Scan chains | 16, 535 or 534 flops | chain 1 554 flops, the rest unchanged |
+| Setup, slow, func (flow's extraction) | +0.009 ns before sign-off, +0.003 at sign-off | first build -0.968 ns; second build -0.116, -0.244, -0.214 ns in ECO rounds 1 to 3 |
+| clk skew | 0.225 ns | 0.380 ns on the second build's third extraction (budget 0.35) |
+| Global route estimate | -0.060 ns | -0.273 ns (diodes five rows out), -0.492 (diodes beside the pins), -0.161 (no diodes) |
+| Flops, scan chains | 8,546, 16 chains of 534 or 535 | 8,718 with 128 select copies and 40 spare flops, 16 chains of 544 or 545 |
+| Spare cells, SRAM input diodes | none | 40 groups (360 cells and 80 tie cells), 1,788 diodes |
+| Bench, coverage, mutants | 10 runs, 99.7% and 98.5%, 30 of 30 and 19 of 20 | 12 runs, 99.7% and 98.5%, 30 of 30 and 19 of 20 (commit 7a0dca6) |
+
+The worst paths moved from the step select to the accumulator read into the lanes and to the
+line memory's address select, and both are made worse by the clk skew: the capture registers of
+the failing paths are clocked 0.38 ns before their launch registers. These causes, with the
+ECO rounds' repair on nets without wire (weaknesses below), are the work of the next build
+(record *Sixth layout*).
 
 ## What is closed and what is open
 
 Closed: the specification, interface, review, pad list and integration documents; the reference
-model and the bench's cases; the full RTL at LANES = 2 (LANES = 4 remains legal), frozen at
-commit 8c9ce41; the self-checking bench with its observed bench and the answers to the surviving
-mutant; one SDC per mode; the flow from synthesis through floorplan, pad ring, SRAM columns,
-clear corner, power grid, scan, clock trees with gate copies, hold repair, routing, four ECO
-rounds on the flow's own extraction with a clock branch balance step, fill, seal ring and GDS;
-the whole sign-off of the fifth layout (SIGNOFF PASS, signoff/pending empty); current density
-and IR drop; hand-off views at three corners with read-back; the project's own checks
+model and the bench's cases, revision 2's threshold case among them; the full RTL at LANES = 2
+(LANES = 4 remains legal) with revision 2 in it; the self-checking bench, twelve runs with its
+observed bench (coverage 99.7% of lines and 98.5% of branches, mutants 30 of 30 and 19 of 20,
+one survivor that changes no output); one SDC per mode; the flow from synthesis through
+floorplan, pad ring, SRAM columns, clear corner, power grid, scan, spare cells, clock trees with
+gate copies, hold repair, SRAM input diodes, routing, four ECO rounds on the flow's own
+extraction with a clock branch balance step, fill, seal ring and GDS; the project's own checks
 (floorplan, four-state, BIST on the netlist with and without delays, scan shift, current
-density, clocks, signal layers, slack correlation, pad list), each with its failing bad input;
-CI. Revision 2: the RTL, model and bench patches, the interface and specification text, the
-design review rows R18 to R28, the ECO stage on the fifth layout's final database, run by its
-make target with its whole sign-off (SIGNOFF PASS, 31 passed, signoff/pending empty) and the
-project's checks on the ECO's final database (all pass), its hand-off views with read-back
-(build/r2/views), and its release bars (`signoff run --release`, SIGNOFF PASS, 31 passed); one
-`make signoff` from an empty build folder that rebuilds both releases and exits 0 (commit 809e7f8),
-and `make views` after it, which wrote and read back both releases' views.
+density, clocks, signal layers, slack correlation, pad list, stricter antenna reading), each
+seen to fail on its bad input; CI. Releases 1.1 and 1.2 are closed (section Releases).
 
-Open: nothing is pending for release 1.1 or for revision 2 (signoff/pending is empty for both
-configurations). One `make signoff FLOW_THREADS=7 SIGNOFF_THREADS=12` from an empty build folder
-in a fresh clone of commit 809e7f8, on an otherwise idle machine, ran in 2 h 24 min and exited
-0: it installed matplotlib (`make python-packages`), rebuilt release 1.1's final database byte for
-byte (sha256 6cd0d6ef...), ended SIGNOFF PASS baghlan (30 passed) and SIGNOFF PASS baghlan_r2 (31
-passed, setup +0.003 ns in func at the slow corner, hold +0.137, +0.085 and +0.048 ns), and the
-project's checks on both final databases passed (20 PASS lines), and release 1.1's supply maps
-were drawn.
-The same run at commit 08c3e76 had exited 2 on the supply maps alone, for want of matplotlib.
-`make views` then wrote both releases' views and read them back (exit 0, 332 s).
+Open: release 1.3 is not signed off, and signoff/pending lists its setup miss (`baghlan:slack`)
+and the clk skew of the clock report (`clock_report`) with their best figures and causes. Two of
+three attempts have been made. Not yet run on a sixth layout database: the whole sign-off, the
+project checks on the final database, the stricter antenna reading on its GDS, the pad list
+comparison, the supply maps, the layout picture, the hand-off views, the speed-grade analysis
+at 8.0 ns and the release bars. CI (`make ci`) on a clean clone of commit 7a0dca6 with an empty
+HOME passed here in 8 min 35 s.
 
-Weaknesses found and listed: the setup margin of the fifth layout is 3 ps at the slow corner in
-func and bist mode, on u_match_control.step_select[3] to u_right_leave.selected[14], whose single
-register drives the right windows' select logic through a buffer tree (the ECO rounds repair to
-a 0.05 ns margin on an estimate of the nets that they touch, and the last round's routing took
-it back); the clk tree carries 50 balance cells and
-the clock tree stage's delay cells in front of its branch roots, so the clk mean is 3.01 ns and
-clock power 24.7 mW; the dclk_div tree was judged on the clock report only, which holds its
-registers' mean, not each register, to the clk window; in the kit's antenna deck read with a
-diffusion protecting only the layers that join it (run once on the fifth layout's GDS, record
-Fifth layout), two nets into the SRAM u_line0 stand at a ratio of 203.7 and 203.4 against 200,
-since the router's antenna check leaves the macro's own pin metal out (sign-off's antenna check
-passes); the same reading of revision 2's sealed GDS from the run at commit 809e7f8 shows these
-two nets and no other (record Revision 2 ECO). For revision 2: no valid pair ever waits in the depth FIFO in any bench run, so a
-waiting pair that keeps its valid bit is shown only on 0x0000 border and fill pairs; the live
-writes count the write's clk edge as a zero-delay simulation does, one edge from where the chip
-may take it (*Chip testbench*, section 6.5); the ECO stage still routes the whole design three
-times (1 h 40 min at commit 08c3e76), because the hold repair in shift mode at the fast corner on the placement
-estimate misses what the extraction then finds (11 buffers in round 1), and each routing of a
-release net that the new loads lengthen can take another of them over its capacitance limit
-(pair_confidence[14], then [12]) (record Revision 2 ECO); in the run from an empty build folder
-at commit 809e7f8 the stage took 35 min beside release 1.1's sign-off. The fourth layout's records (runs/) keep
-the misses that these fixes answer. Runs and their records are in [runs/](runs/README.rst).
+Weaknesses found and listed:
 
-## Release
+- Release 1.1's setup margin is 3 ps at the slow corner in func and bist mode, on
+  step_select[3] to u_right_leave.selected[14], whose single register drove the right windows'
+  select logic; release 1.3 replaces it by 16 copies.
+- The ECO rounds judge every net that their repair makes or changes on wire load models, with no
+  wire (`[WARNING EST-0027]` in every repair session), so a buffer on a long net looks fast until
+  it is routed. Reading the extraction over a placement estimate stops the repair
+  (`[ERROR EST-0104] inconsistent parasitics state`). In the first build of the sixth layout the
+  rounds diverged to -0.968 ns on three line memory address registers (record *Sixth layout*).
+- The line memory's read schedule starts at match_control's issue_delay[2], because synthesis
+  merges the line memory's own delay of slot_issue into it, and its select logic reaches the line
+  SRAMs' address registers through long nets. The first build's clk registers spread over
+  0.396 ns on its last extractions, over the 0.35 ns budget of the clock report.
+- Release 1.1's GDS has two nets into the SRAM u_line0 at an antenna ratio of 203.7 and 203.4
+  against 200 in the stricter reading (record *Fifth layout*, and `make check-antenna-strict-bad`
+  on it); sign-off's antenna check passes. Release 1.3 adds a diode beside every driven SRAM
+  input for this.
+- Each spare group's tie cells drive exactly the fanout limit of 8, and a spare flop's Q feeds
+  the next scan input (*Baghlan-STM integration notes*, section 7.1).
+- The clk tree carries balance cells in front of its branch roots (clk mean about 3.0 to 3.2 ns),
+  and the dclk_div tree is judged by the clock report on its registers' mean only.
+- The bench's pin check that a pair able to carry the valid bit never waits in the depth output
+  FIFO relies on the serializer starting a pair as soon as the FIFO holds one. LANES = 4 was run
+  only on a scratch copy of the top outside the sign-off. No drawn mutant falls in the threshold
+  logic, which is covered by the hand changes recorded in *Chip testbench*. The live CONF_MIN
+  writes count the write's clk edge as a zero-delay simulation does.
+- Mutant 106 (an issue-stage tag inverted) survives; it changes no output at any LANES setting
+  (*Chip testbench*, section 5).
 
-Release 1.1 is the fifth layout, from the RTL of commit 8c9ce41 and the flow of commit 3888a5b,
-released at commit f5827fc. It replaces release 1.0, the fourth layout, which was not signed
-off. Its whole sign-off passed (SIGNOFF PASS, nothing pending) and its project checks pass. The
-release bars (`signoff run --release`, build/signoff/flow11_release, -j 8) ended SIGNOFF PASS
-with 30 checks passed, the record check among them (every figure within runs/signoff.csv), and
-mutants at 93.3% and 90% with the design's own bench alone. The hand-off views of this layout
-were written and read back at commit 3888a5b (build/views11), and the pad list, layout picture
-and supply maps were regenerated from it. One `make signoff` from a fresh clone of commit
-f5827fc, with an empty build folder, rebuilt it and passed (SIGNOFF PASS, project checks
-all passing, exit 0, 5 h 16 min). Later commits change the project checks and the records only, not the RTL,
-constraints or flow: the floorplan check now leaves fill out of its utilisation and runs on the
-final database in `make checks` (50.8%, pass, on the fifth layout's final database).
+Runs and their records are in [runs/](runs/README.rst).
 
-Release 1.2 is revision 2 (section Revision 2), built by the ECO stage of commit 08c3e76 on
-release 1.1's final database, and released at commit 809e7f8, whose changes after 08c3e76 are the
-install step of the Python packages and the records. Its whole sign-off passed (SIGNOFF PASS, 31
-checks, nothing pending) and its project checks pass, on the fifth layout's own build and again
-in one `make signoff` from a fresh clone of commit 809e7f8 with an empty build folder, which
-rebuilt release 1.1 byte for byte first and exited 0 (2 h 24 min). Its release bars (`signoff run --release`,
-build/signoff/r2n_release, -j 10) ended SIGNOFF PASS with 31 checks passed, the record check
-among them (21 of 21), and mutants at 93.3% and 90% with the design's own bench alone; the same
-bars on the database of the run from an empty build folder (build/signoff/r2_release, -j 10)
-ended SIGNOFF PASS with 31 checks passed again, record 21 of 21 and mutants at 93.3% and 90%.
-Release 1.1 stays buildable as it is, and its final database and sign-off are unchanged by the
-revision.
+## Releases
+
+Each release is rebuilt from a clone of its release commit, with build/ linked to an empty
+folder, by `make signoff FLOW_THREADS=7 SIGNOFF_THREADS=12` (the flow's routes follow the
+thread count, so a rebuild that is to equal the release byte for byte keeps it).
+
+| Release | Commit | Layout | Rebuild shown by |
+|---|---|---|---|
+| 1.1 | f5827fc | Fifth layout | a fresh clone of f5827fc: SIGNOFF PASS, project checks pass, 5 h 16 min (record *Fifth layout*); a fresh clone of 809e7f8 rebuilt its final database byte for byte (sha256 6cd0d6ef...) |
+| 1.2 | 809e7f8 | Revision 2, an ECO on release 1.1's final database | a fresh clone of 809e7f8: SIGNOFF PASS for both configurations, project checks pass, exit 0, 2 h 24 min (record *Revision 2 ECO*) |
+| 1.3 | not released | Sixth layout | not signed off (section Release 1.3) |
+
+Release 1.1's release bars (`signoff run --release`) ended SIGNOFF PASS with 30 checks passed,
+and release 1.2's with 31, each with the record check and mutants at 93.3% and 90% with the
+design's own bench alone. Release 1.2's ECO stage (`make r2-final`), its patches in eco/, its
+sign-off configuration signoff/baghlan_r2.toml and its rows of runs/signoff.csv stand at commit
+809e7f8 and were retired from the head with release 1.3, whose RTL holds revision 2; the record
+*Revision 2 ECO* stays in runs/. The head's `make signoff` builds release 1.3 only.
 
 ## Tools
 
