@@ -121,6 +121,7 @@ ECO round 2, extracted   -0.244      -           clk skew 0.484 ns, 0.319 predic
                                                  the balance step; repaired to +0.086
 ECO round 3, extracted   -0.214      -           clk skew 0.380 ns, no branch left to
                                                  move; repaired to +0.053
+ECO round 4, extracted   -1.432      -           clk skew 0.369 ns; repaired to +0.102
 =======================  ==========  ==========  =========================================
 
 The figures are the flow's own extraction at the slow corner in func mode. From the second round
@@ -132,6 +133,21 @@ before the accumulator's read registers::
              11.139   data arrival time
     2.867   11.377    clock network delay of g_lane[0].new_sums[31]
                      -0.214   slack (VIOLATED)
+
+The third round's repair then strung three sg13g2_buf_1 fanout buffers on an accumulator read
+net, each judged without wire, and the routed chain set the fourth round's worst path::
+
+    1.060    4.252 ^ u_core.u_acc0.rdata[5]$_SDFF_PN0_/Q (sg13g2_sdfrbpq_1)    0.167 pF
+    1.173    5.425 ^ fanout14918/X (sg13g2_buf_1)                              0.192 pF
+    1.263    6.688 ^ fanout15161/X (sg13g2_buf_1)                              0.208 pF
+    1.433    8.121 ^ fanout15224/X (sg13g2_buf_1)                              0.245 pF
+             12.365   data arrival time
+                     -1.432   slack (VIOLATED)
+
+Both builds show the same mechanism: a round's repair buffers long nets with the smallest
+buffer on wire load models, which the next extraction finds slow. Keeping sg13g2_buf_1 out of
+the rounds' repair, or giving the repair wire estimates for the nets that it makes, is the first
+change for the next build, ahead of the clk skew.
 
 The endpoints within 0.3 ns of failing on the third round's extraction are given below by unit,
 against the fifth layout's on sign-off's extraction (``make speed-grade SPEED_PERIOD=8.51
@@ -195,3 +211,7 @@ the whole sign-off, the project checks on a final database, the stricter antenna
 GDS, the pad list comparison, the supply maps, the layout picture, the hand-off views and the
 release bars were not run on it. The equivalence, structure and gate-level checks have not seen
 the spare cells.
+
+The pad list comparison (``make pad-list-check``) passed on the fifth layout's final database and
+sealed GDS, and failed (exit 2, the diff of the clk pad's row) against a copy of the committed pad
+list with the clk pad's x coordinate changed from 993.00 to 993.900 um (``PAD_REFERENCE``).

@@ -6,6 +6,7 @@ HANDOFF_BUILD ?= build/handoff_pads
 PAD_DB        ?= $(FLOW_BUILD)/13_final.odb
 PAD_GDS       ?= $(FLOW_BUILD)/gds/sealed.gds
 PAD_CASE       = tests/cases/pad_list
+PAD_REFERENCE ?= doc/pad_list.rst
 
 .PHONY: pad-list pad-list-check pad-list-bad
 
@@ -16,7 +17,7 @@ pad-list:
 # the committed one below its generated header.
 pad-list-check:
 	scripts/pad_list $(PAD_DB) $(PAD_GDS) --out $(HANDOFF_BUILD)/pad_list.rst --work $(HANDOFF_BUILD)/pad_list
-	diff <(tail -n +6 doc/pad_list.rst) <(tail -n +6 $(HANDOFF_BUILD)/pad_list.rst)
+	diff <(tail -n +6 $(PAD_REFERENCE)) <(tail -n +6 $(HANDOFF_BUILD)/pad_list.rst)
 	echo "pad-list-check: the pad list equals the committed pinout"
 
 # Two west pads swapped, a north VSS pad turned into an IOVSS pad

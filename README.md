@@ -78,9 +78,10 @@ Release 1.3 is a full re-spin on release 1.1's floorplan, pad ring, pinout, SRAM
 corner and power grid. Revision 2 (the register CONF_MIN at 0x08, ID 0xB522) is part of the RTL,
 the right windows' step select is held in 16 copies with their own enables so that no register
 drives the whole matcher, 40 groups of spare cells (360 gates and flops, 80 tie cells) stand
-ready for a metal-only ECO, and every SRAM input that a cell drives has an antenna diode, so
-that the kit's antenna deck read with a diffusion protecting only the layers that join it finds
-no marker. The record is *Sixth layout* in runs/.
+ready for a metal-only ECO, and every SRAM input that a cell drives has an antenna diode for the
+kit's antenna deck read with a diffusion protecting only the layers that join it, which
+`make signoff` now runs on the final GDS and fails on any marker. The record is *Sixth layout*
+in runs/.
 
 Release 1.3 is **not signed off**. Two builds from an empty build folder were made. The first
 (commit 03cacaf) placed the SRAM input diodes beside the pins, among the SRAM read registers, and
@@ -90,8 +91,8 @@ landed: «RUN7» The open items stand in signoff/pending with their figures and 
 
 | Figure | Fifth layout (release 1.1) | Sixth layout (release 1.3) |
 |---|---|---|
-| Setup, slow, func (flow's extraction) | +0.009 ns before sign-off, +0.003 at sign-off | first build -0.968 ns; second build -0.116, -0.244, -0.214 ns in ECO rounds 1 to 3 |
-| clk skew | 0.225 ns | 0.380 ns on the second build's third extraction (budget 0.35) |
+| Setup, slow, func (flow's extraction) | +0.009 ns before sign-off, +0.003 at sign-off | first build -0.968 ns; second build -0.116, -0.244, -0.214 and -1.432 ns in ECO rounds 1 to 4 |
+| clk skew | 0.225 ns | 0.380 and 0.369 ns on the second build's third and fourth extractions (budget 0.35) |
 | Global route estimate | -0.060 ns | -0.273 ns (diodes five rows out), -0.492 (diodes beside the pins), -0.161 (no diodes) |
 | Flops, scan chains | 8,546, 16 chains of 534 or 535 | 8,718 with 128 select copies and 40 spare flops, 16 chains of 544 or 545 |
 | Spare cells, SRAM input diodes | none | 40 groups (360 cells and 80 tie cells), 1,788 diodes |
@@ -109,13 +110,12 @@ Closed: the specification, interface, review, pad list and integration documents
 model and the bench's cases, revision 2's threshold case among them; the full RTL at LANES = 2
 (LANES = 4 remains legal) with revision 2 in it; the self-checking bench, twelve runs with its
 observed bench (coverage 99.7% of lines and 98.5% of branches, mutants 30 of 30 and 19 of 20,
-one survivor that changes no output); one SDC per mode; the flow from synthesis through
-floorplan, pad ring, SRAM columns, clear corner, power grid, scan, spare cells, clock trees with
-gate copies, hold repair, SRAM input diodes, routing, four ECO rounds on the flow's own
-extraction with a clock branch balance step, fill, seal ring and GDS; the project's own checks
+one survivor that changes no output); one SDC per mode; the spare cell and SRAM input diode
+steps of the flow, through global placement and global routing; the project's own checks
 (floorplan, four-state, BIST on the netlist with and without delays, scan shift, current
 density, clocks, signal layers, slack correlation, pad list, stricter antenna reading), each
-seen to fail on its bad input; CI. Releases 1.1 and 1.2 are closed (section Releases).
+seen to fail on its bad input; CI. Releases 1.1 and 1.2 are closed (section Releases), with the
+flow from synthesis to GDS and the whole sign-off of the fifth layout.
 
 Open: release 1.3 is not signed off, and signoff/pending lists its setup miss (`baghlan:slack`)
 and the clk skew of the clock report (`clock_report`) with their best figures and causes. Two of
