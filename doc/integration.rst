@@ -313,7 +313,8 @@ buffers that are left without a load (nine remained on the fourth layout).
 ===================
 
 The fifth layout passed sign-off with nothing pending (SIGNOFF PASS). The limits of the layout
-and of the views that remain are listed below, with the run that measured each.
+and of the views that remain are listed below, with the run that measured each. The sixth
+layout's open items stand in section 10.
 
 =============================  ==========================================  ========================
 Limitation                     Figure                                      Run
@@ -339,7 +340,8 @@ No spare cells                 None in the final database. Its only cells  Query
                                dummy loads and 15 tie cells of the BIST    database
                                collars, so any functional change to
                                release 1.1 needs a new base-layer mask
-                               set
+                               set. Release 1.3 adds 40 spare groups
+                               (section 7.1)
 =============================  ==========================================  ========================
 
 The depth bus has no arc in the models because write_timing_model relates an output only to a
@@ -372,3 +374,9 @@ configuration stand at commit 809e7f8, and its record is *Revision 2 ECO* in run
 1.3 has the same pads, pin order, outline, SRAM columns, clear corner and power grid as release
 1.1, and the same function, ports and registers as release 1.2. A board or tester for release
 1.2 serves release 1.3, apart from the scan shift count of section 6.1.
+
+Release 1.3 is not signed off. Its second build (record *Sixth layout*) misses setup by 0.065 ns
+at the slow corner on two lane registers fed by the accumulator read, and its clk registers
+spread over 0.37 ns against the 0.35 ns budget of the clock report on the flow's last
+extraction. Its other sign-off checks that had ended passed, the spare cells and diodes among
+them.

@@ -122,7 +122,37 @@ ECO round 2, extracted   -0.244      -           clk skew 0.484 ns, 0.319 predic
 ECO round 3, extracted   -0.214      -           clk skew 0.380 ns, no branch left to
                                                  move; repaired to +0.053
 ECO round 4, extracted   -1.432      -           clk skew 0.369 ns; repaired to +0.102
+Sign-off                 -0.065      -0.10       2 of 19,194 endpoints, func and bist
 =======================  ==========  ==========  =========================================
+
+The flow reached its final database and GDS at 01:17, 1 h 43 min after the start, and the whole
+sign-off began. Its lines before this record was written::
+
+    PASS  structure    6 of 6 items passed, 29 s
+    PASS  antenna      1 of 1 items passed, 85 s
+    PASS  equiv        6 of 6 items passed, 125 s
+    PASS  grid         11 of 11 items passed, 134 s
+    FAIL  slack        55 of 57 items passed, 201 s
+            fail setup/func/slow_1p08V_125C: -0.064939 ns (at least 0), u_core.u_acc2.rdata[49]$_SDFF_PN0_/Q
+            to u_core.u_matcher.g_lane[1].u_lane.new_sums[31]$_DFF_P_/D; 2 of 19194 endpoints miss, by 0.1044 ns in all
+    PASS  electrical   28 of 28 items passed, 199 s
+    PASS  clocks       27 of 27 items passed, 300 s
+    PASS  constrained  26 of 26 items passed, 300 s
+    PASS  gatesim      24 of 24 items passed, 323 s
+
+Design, size, placement, macros, bench, coverage, crossings, corners, parasitics, exceptions,
+sdc and lock passed as well, so the spare cells and diodes pass equivalence (compared with
+scan_en and test_mode at 0), structure, crossings, placement, the grid, the electrical limits
+(diodes aside) and gate-level simulation. Hold passes at every corner. The failing path is the
+accumulator read into the lanes, launched at 3.257 ns and captured at 2.855 ns after the clk
+edge, so 0.40 ns of skew against it::
+
+    0.4487    3.7053 v u_core.u_acc2.rdata[49]$_SDFF_PN0_/Q (sg13g2_sdfrbpq_2)
+    0.5251    6.6834 v wire9848/X (sg13g2_buf_16)
+                       -0.0649   slack (VIOLATED)
+
+The flow's own reading of the final database on sign-off's slow extraction (``make speed-grade
+SPEED_PERIOD=8.51``) equals it: -0.065 ns, TNS -0.104 ns.
 
 The figures are the flow's own extraction at the slow corner in func mode. From the second round
 the worst path is the accumulator read into the lanes, with the lane registers clocked 0.38 ns
@@ -149,17 +179,17 @@ buffer on wire load models, which the next extraction finds slow. Keeping sg13g2
 the rounds' repair, or giving the repair wire estimates for the nets that it makes, is the first
 change for the next build, ahead of the clk skew.
 
-The endpoints within 0.3 ns of failing on the third round's extraction are given below by unit,
-against the fifth layout's on sign-off's extraction (``make speed-grade SPEED_PERIOD=8.51
+The endpoints within 0.3 ns of failing at sign-off are given below by unit, on each layout's
+final database with sign-off's slow extraction (``make speed-grade SPEED_PERIOD=8.51
 SPEED_MARGIN=0.3``). The right windows no longer appear.
 
 ==========================  =========================  =========================
-Unit                        Fifth layout (sign-off)    Sixth layout, 2nd build
+Unit                        Fifth layout               Sixth layout, 2nd build
 ==========================  =========================  =========================
 right_leave                 2, +0.003 ns               none
 right_enter                 1, +0.143 ns               none
-g_lane                      4, +0.104 ns               10, -0.214 ns
-line_memory                 none                       7, +0.104 ns
+g_lane                      4, +0.104 ns               8, -0.065 ns
+line_memory                 none                       7, +0.105 ns
 pixel_input                 1, +0.139 ns               none
 ==========================  =========================  =========================
 
@@ -183,14 +213,26 @@ Slack (ns)    Depth  End unit                         Start
 Next speed grade
 ----------------
 
-The timing analysis asked for on the final database at an 8.0 ns clk period was not made,
-because no final database of the sixth layout existed when this record was written. The same
-script on the second build's third-round extraction (an estimate, not sign-off's extraction)
-finds 50 failing endpoints: g_lane 16 (-0.724 ns, accumulator read), line_memory 12 (-0.406 ns,
-issue_delay[2] select), row_writer 15 (-0.172 ns, width to offset), normalizer 5 (-0.157 ns,
-square) and the window clock gate 2 (-0.002 ns, slot_shift). On the fifth layout's final database
-with sign-off's extraction it finds 17: right_leave 5 (-0.507 ns), g_lane 9 (-0.406 ns),
-right_enter 1 (-0.367 ns) and normalizer 2 (-0.105 ns).
+``make speed-grade`` (clk at 8.0 ns, the depth bus clocks following at 16 ns, sign-off's slow
+extraction, derates and uncertainty as in the SDC) on the second build's final database finds 45
+failing setup endpoints, WNS -0.575 ns and TNS -8.30 ns. Nothing was changed for it.
+
+==================  =====  ==========  ==================================================
+Unit                Count  Slack (ns)  Worst path and cause
+==================  =====  ==========  ==================================================
+g_lane              14     -0.575      acc2 rdata[49] to new_sums[31]: the read registers'
+                                       AND-OR tree and the 16-bit add, with 0.40 ns of skew
+line_memory         10     -0.405      issue_delay[2] to line_addr[26]: the read schedule's
+                                       select on long nets to the line SRAM registers
+row_writer          15     -0.171      width[1] to offset[0]: the row start arithmetic
+normalizer          5      -0.158      deviation1 to square2: the square's adder
+window_gate         1      -0.002      issue_delay[6] (slot_shift) to the window clock
+                                       gate's enable
+==================  =====  ==========  ==================================================
+
+On the fifth layout's final database the same analysis finds 17 endpoints: right_leave 5 (-0.507
+ns, the step select), g_lane 9 (-0.406 ns), right_enter 1 (-0.367 ns) and normalizer 2 (-0.105
+ns).
 
 Checks on the spare cells and diodes
 ------------------------------------
@@ -206,11 +248,10 @@ layout.
 Not checked
 -----------
 
-No build of the sixth layout reached its GDS and sign-off before this record was written, so
-the whole sign-off, the project checks on a final database, the stricter antenna reading on its
-GDS, the pad list comparison, the supply maps, the layout picture, the hand-off views and the
-release bars were not run on it. The equivalence, structure and gate-level checks have not seen
-the spare cells.
+The second build's sign-off was still running DRC, LVS, power, IR, mutants, the RTL comparison,
+goals and the record check when this record was written, and the project checks, the stricter
+antenna reading of its GDS, the pad list comparison and the supply maps follow it in the same
+target. The layout picture, the hand-off views and the release bars were not run on it.
 
 The pad list comparison (``make pad-list-check``) passed on the fifth layout's final database and
 sealed GDS, and failed (exit 2, the diff of the clk pad's row) against a copy of the committed pad

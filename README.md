@@ -86,12 +86,23 @@ in runs/.
 Release 1.3 is **not signed off**. Two builds from an empty build folder were made. The first
 (commit 03cacaf) placed the SRAM input diodes beside the pins, among the SRAM read registers, and
 its ECO rounds diverged (the flow's extraction at -0.538, -0.418, -0.838 and -0.968 ns), so it was
-stopped. The second (commit 74c6528) places them five rows out and was still running when this
-landed: «RUN7» The open items stand in signoff/pending with their figures and causes.
+stopped. The second (commit 74c6528, `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=11
+SIGNOFF_FLAGS=--record` in a fresh clone) places them five rows out. It reached its final
+database and GDS in 1 h 43 min, and its whole sign-off was still running when this landed: every
+check that had ended passed (equivalence, structure, crossings, placement, grid, antenna,
+electrical, clocks, constrained, gate-level simulation, bench, coverage and more) except slack,
+which misses setup by 0.065 ns on 2 of 19,194 endpoints in func and bist mode at the slow corner
+(the accumulator read into the lanes, with the capture clock 0.40 ns before the launch clock).
+DRC, LVS, power, IR, mutants, the RTL comparison, goals, the record check, the project checks
+and the stricter antenna reading of its GDS had not ended. The open items stand in
+signoff/pending with their figures and causes.
 
 | Figure | Fifth layout (release 1.1) | Sixth layout (release 1.3) |
 |---|---|---|
-| Setup, slow, func (flow's extraction) | +0.009 ns before sign-off, +0.003 at sign-off | first build -0.968 ns; second build -0.116, -0.244, -0.214 and -1.432 ns in ECO rounds 1 to 4 |
+| Setup, slow, func, at sign-off | +0.003 ns | -0.065 ns, 2 endpoints (second build) |
+| Setup on the flow's extraction, ECO rounds 1 to 4 | -0.182, +0.012, +0.009, +0.009 ns | second build -0.116, -0.244, -0.214, -1.432 ns; first build down to -0.968 ns |
+| Endpoints within 0.3 ns at sign-off | right windows 3, lanes 4, pixel input 1 | lanes 8, line memory 7 |
+| At an 8.0 ns clk period (`make speed-grade`) | 17 failing, WNS -0.507 ns | 45 failing, WNS -0.575 ns |
 | clk skew | 0.225 ns | 0.380 and 0.369 ns on the second build's third and fourth extractions (budget 0.35) |
 | Global route estimate | -0.060 ns | -0.273 ns (diodes five rows out), -0.492 (diodes beside the pins), -0.161 (no diodes) |
 | Flops, scan chains | 8,546, 16 chains of 534 or 535 | 8,718 with 128 select copies and 40 spare flops, 16 chains of 544 or 545 |
@@ -119,10 +130,11 @@ flow from synthesis to GDS and the whole sign-off of the fifth layout.
 
 Open: release 1.3 is not signed off, and signoff/pending lists its setup miss (`baghlan:slack`)
 and the clk skew of the clock report (`clock_report`) with their best figures and causes. Two of
-three attempts have been made. Not yet run on a sixth layout database: the whole sign-off, the
+three attempts have been made. Not yet complete on a sixth layout database: the whole sign-off, the
 project checks on the final database, the stricter antenna reading on its GDS, the pad list
-comparison, the supply maps, the layout picture, the hand-off views, the speed-grade analysis
-at 8.0 ns and the release bars. CI (`make ci`) on a clean clone of commit 7a0dca6 with an empty
+comparison, the supply maps, the layout picture, the hand-off views and the release bars; the
+second build's sign-off and project checks were still running at landing, in
+/var/cache/baghlan-run7 on this machine. CI (`make ci`) on a clean clone of commit 7a0dca6 with an empty
 HOME passed here in 8 min 35 s.
 
 Weaknesses found and listed:
