@@ -122,8 +122,8 @@ netlist), ``third_layout.rst`` (Third layout), ``slack_correlation.rst``
 (Slack correlation), ``fourth_layout.rst`` (Fourth layout),
 ``fifth_layout.rst`` (Fifth layout), ``revision2_eco.rst`` (Revision 2
 ECO) and ``sixth_layout.rst`` (Sixth layout). The layout pictures are ``placed.png``
-(first placed design) and ``layout.png`` (sealed GDS of the fifth layout,
-without fill), and ``ir_drop.png`` and ``current_density.png`` are the fifth
+(first placed design), ``layout.png`` (sealed GDS of the fifth layout,
+without fill) and ``sixth_layout.png`` (the sixth layout's second build), and ``ir_drop.png`` and ``current_density.png`` are the fifth
 layout's supply maps.
 
 ``signoff.csv`` holds the main figures of the fifth layout's sign-off run.

@@ -245,6 +245,16 @@ fails on release 1.1's sealed GDS as expected (``scripts/antenna_strict``, 1,595
 on the two u_line0 nets, ``sum_m1_m3`` 203.73); it has not been read on a GDS of the sixth
 layout.
 
+Layout picture
+--------------
+
+The picture below is the second build's sealed GDS without fill (``flow/gds_picture.py``): pad
+ring, the two SRAM columns, logic in the spine and the clear corner at the northeast, as in the
+fifth layout.
+
+.. image:: sixth_layout.png
+   :width: 500
+
 Not checked
 -----------
 

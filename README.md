@@ -83,6 +83,8 @@ kit's antenna deck read with a diffusion protecting only the layers that join it
 `make signoff` now runs on the final GDS and fails on any marker. The record is *Sixth layout*
 in runs/.
 
+<img src="runs/sixth_layout.png" width="420" alt="Sixth layout, second build: sealed GDS without fill">
+
 Release 1.3 is **not signed off**. Two builds from an empty build folder were made. The first
 (commit 03cacaf) placed the SRAM input diodes beside the pins, among the SRAM read registers, and
 its ECO rounds diverged (the flow's extraction at -0.538, -0.418, -0.838 and -0.968 ns), so it was
