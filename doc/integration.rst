@@ -379,4 +379,4 @@ Release 1.3 is not signed off. Its second build (record *Sixth layout*) misses s
 at the slow corner on two lane registers fed by the accumulator read, and its clk registers
 spread over 0.37 ns against the 0.35 ns budget of the clock report on the flow's last
 extraction. Its other sign-off checks that had ended passed, the spare cells and diodes among
-them.
+them; DRC and LVS had not ended.

@@ -92,11 +92,12 @@ stopped. The second (commit 74c6528, `make signoff FLOW_THREADS=8 SIGNOFF_THREAD
 SIGNOFF_FLAGS=--record` in a fresh clone) places them five rows out. It reached its final
 database and GDS in 1 h 43 min, and its whole sign-off was still running when this landed: every
 check that had ended passed (equivalence, structure, crossings, placement, grid, antenna,
-electrical, clocks, constrained, gate-level simulation, bench, coverage and more) except slack,
+routing, electrical, clocks, constrained, power, IR, gate-level simulation, the RTL comparison,
+bench, coverage, mutants and more) except slack,
 which misses setup by 0.065 ns on 2 of 19,194 endpoints in func and bist mode at the slow corner
 (the accumulator read into the lanes, with the capture clock 0.40 ns before the launch clock).
-DRC, LVS, power, IR, mutants, the RTL comparison, goals, the record check, the project checks
-and the stricter antenna reading of its GDS had not ended. The open items stand in
+DRC, LVS, goals, the record check, the project checks and the stricter antenna reading of its
+GDS had not ended. The open items stand in
 signoff/pending with their figures and causes.
 
 | Figure | Fifth layout (release 1.1) | Sixth layout (release 1.3) |
