@@ -152,6 +152,20 @@ edge, so 0.40 ns of skew against it::
     0.5251    6.6834 v wire9848/X (sg13g2_buf_16)
                        -0.0649   slack (VIOLATED)
 
+DRC passed (3 of 3 items, 1,673 s, every rule clean with the extra rules left out as at a
+release) and LVS passed (26 of 26 items, 1,680 s). The goals check failed::
+
+    FAIL  goals        1 of 2 items passed, 0 s
+            fail die_area_um2: 9.3758e+06 (at most 9.36e+06)
+
+The floorplan stage sizes the core from the netlist's cells, and the merged RTL's 172 more flops
+(CONF_MIN, the select copies) and the spare cells took it from 617 to 618 rows: core 2,336.04 um
+and die 3,062 um against release 1.1's 2,332.26 and 3,059 um. The outline was meant to stay as
+release 1.1 has it. flow/floorplan.tcl now keeps release 1.1's 617 rows, which the floorplan
+stage on the second build's netlist confirms (``floorplan: core 2332.26 um, die 3059 um``); no
+build has used it yet. The sign-off wrote its 16 figures to the clone's runs/signoff.csv, which
+were not taken into the project, since that file holds the signed-off fifth layout's figures.
+
 The flow's own reading of the final database on sign-off's slow extraction (``make speed-grade
 SPEED_PERIOD=8.51``) equals it: -0.065 ns, TNS -0.104 ns.
 
@@ -259,10 +273,13 @@ fifth layout.
 Not checked
 -----------
 
-The second build's sign-off was still running DRC, LVS, goals and the record check when this
-record was written, and the project checks, the stricter
-antenna reading of its GDS, the pad list comparison and the supply maps follow it in the same
-target. The layout picture, the hand-off views and the release bars were not run on it.
+The second build's project checks and supply maps, which follow its sign-off in the same
+target, were still running when this record was written. Its stricter antenna reading ran to the
+end of the deck (27 minutes) but could not save its report, because the deck takes a relative
+report path from the layout's folder (``Unable to open file:
+/var/cache/baghlan-run7/flow//build/checks/antenna_strict/antenna.lyrdb``), and the check
+failed as it must (``antenna_strict: FAIL, the deck did not finish``). The script now passes
+absolute paths, and the reading was started again on the second build's GDS. The layout picture, the hand-off views and the release bars were not run on it.
 
 The pad list comparison (``make pad-list-check``) passed on the fifth layout's final database and
 sealed GDS, and failed (exit 2, the diff of the clk pad's row) against a copy of the committed pad
