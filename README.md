@@ -96,8 +96,11 @@ routing, electrical, clocks, constrained, power, IR, gate-level simulation, the 
 bench, coverage, mutants and more) except slack,
 which misses setup by 0.065 ns on 2 of 19,194 endpoints in func and bist mode at the slow corner
 (the accumulator read into the lanes, with the capture clock 0.40 ns before the launch clock).
-DRC, LVS, goals, the record check, the project checks and the stricter antenna reading of its
-GDS had not ended. The open items stand in
+DRC and LVS then passed, and the goals check failed on the die area (9.3758 mm2 against at most
+9.36), because the floorplan sized the core from the merged netlist's cells and grew it by one
+row; the floorplan now keeps release 1.1's outline, which no build has used yet. Its stricter
+antenna reading could not save its report (a relative path, now fixed) and was started again,
+and its project checks were still running. The open items stand in
 signoff/pending with their figures and causes.
 
 | Figure | Fifth layout (release 1.1) | Sixth layout (release 1.3) |
@@ -131,8 +134,9 @@ density, clocks, signal layers, slack correlation, pad list, stricter antenna re
 seen to fail on its bad input; CI. Releases 1.1 and 1.2 are closed (section Releases), with the
 flow from synthesis to GDS and the whole sign-off of the fifth layout.
 
-Open: release 1.3 is not signed off, and signoff/pending lists its setup miss (`baghlan:slack`)
-and the clk skew of the clock report (`clock_report`) with their best figures and causes. Two of
+Open: release 1.3 is not signed off, and signoff/pending lists its setup miss (`baghlan:slack`),
+its die area (`baghlan:goals:die_area_um2`) and the clk skew of the clock report (`clock_report`)
+with their best figures and causes. Two of
 three attempts have been made. Not yet complete on a sixth layout database: the whole sign-off, the
 project checks on the final database, the stricter antenna reading on its GDS, the pad list
 comparison, the supply maps, the layout picture, the hand-off views and the release bars; the
