@@ -376,7 +376,8 @@ configuration stand at commit 809e7f8, and its record is *Revision 2 ECO* in run
 1.2 serves release 1.3, apart from the scan shift count of section 6.1.
 
 Release 1.3 is not signed off. Its second build (record *Sixth layout*) misses setup by 0.065 ns
-at the slow corner on two lane registers fed by the accumulator read, and its clk registers
-spread over 0.37 ns against the 0.35 ns budget of the clock report on the flow's last
-extraction. Its other sign-off checks that had ended passed, the spare cells and diodes among
-them; DRC and LVS had not ended.
+at the slow corner on two lane registers fed by the accumulator read, its die grew to 3,062 um
+(the floorplan now keeps release 1.1's outline), its clk registers spread over 0.369 ns against
+the 0.35 ns budget of the clock report, and two supply elements stand at 77.5% and 74.7% of
+their DC limit. Its other sign-off checks passed, DRC and LVS among them, with the spare cells
+and diodes in place.

@@ -126,7 +126,8 @@ Sign-off                 -0.065      -0.10       2 of 19,194 endpoints, func and
 =======================  ==========  ==========  =========================================
 
 The flow reached its final database and GDS at 01:17, 1 h 43 min after the start, and the whole
-sign-off began. Its lines before this record was written::
+sign-off began. It ended ``SIGNOFF FAIL baghlan (not signed off): 27 passed; failed: slack,
+goals; not applicable: frozen, rebuilt, levels, faults, record``. Some of its lines::
 
     PASS  structure    6 of 6 items passed, 29 s
     PASS  antenna      1 of 1 items passed, 85 s
@@ -270,16 +271,44 @@ fifth layout.
 .. image:: sixth_layout.png
    :width: 500
 
+Project checks of the second build
+----------------------------------
+
+The project's checks ran after the sign-off in the same target, which exited 2 after 2 h 20 min
+(1 h 43 min to GDS)::
+
+    four_state: PASS, rtl
+    four_state: PASS, build/flow/orfs/results/ihp-sg13g2/baghlan/base/1_2_yosys.v
+    bist_netlist: PASS, BIST_DONE 1 and BIST_FAIL 0 on build/flow/final.v with slow corner delays
+    bist_netlist: PASS, BIST_DONE 1 and BIST_FAIL 0 on build/flow/final.v with fast corner delays
+    scan_shift: PASS, every chain of build/flow/final.v shifts its pattern unchanged
+    check_layers: pass, no signal or clock wiring above Metal5
+    check_floorplan: pass
+    slack_correlation: PASS, the 100 worst sign-off setup endpoints lie within 0.100 ns of the flow
+    current_density: FAIL, 2 supply wires and vias above 70% of the DC limit
+    clock_report: miss: clk register skew 0.369 ns above 0.350 ns
+    clock_report: miss: dclk_div register mean 3.620 ns outside the clk window 3.079 to 3.448 ns
+
+The scan shift check covers 8,718 flops in 16 chains of 544 or 545, the spare flops among them.
+The current density misses are a VSS Via4 cut of the core ring at (2681.8, 473.8) um at 77.50%
+and a VDD Metal1 rail at (1492.1, 1327.1) um at 74.68%, at 1.25 times the 212.58 mW workload
+(fifth layout 55.77% at 211.5 mW); the worst drop is 11.37 mV on VDD. The clk registers spread
+from 3.079 ns (a lane history register) to 3.448 ns (lane dot_change registers), and the
+dclk_div registers' mean lies 0.408 ns after the clk mean. The pad list comparison failed
+because the die grew to 3,062 um, which moved the pads by 1 to 3 um; the pins and their order
+are unchanged.
+
 Not checked
 -----------
 
-The second build's project checks and supply maps, which follow its sign-off in the same
-target, were still running when this record was written. Its stricter antenna reading ran to the
-end of the deck (27 minutes) but could not save its report, because the deck takes a relative
-report path from the layout's folder (``Unable to open file:
+The hand-off views and the release bars were not run on the second build, and the supply maps
+that it drew were not taken into runs/. Its stricter antenna reading ran to the end of the deck
+(27 minutes) but could not save its report, because the deck takes a relative report path from
+the layout's folder (``Unable to open file:
 /var/cache/baghlan-run7/flow//build/checks/antenna_strict/antenna.lyrdb``), and the check
 failed as it must (``antenna_strict: FAIL, the deck did not finish``). The script now passes
-absolute paths, and the reading was started again on the second build's GDS. The layout picture, the hand-off views and the release bars were not run on it.
+absolute paths, and the reading was started again on the second build's GDS; its result was not
+in when this record was written.
 
 The pad list comparison (``make pad-list-check``) passed on the fifth layout's final database and
 sealed GDS, and failed (exit 2, the diff of the clk pad's row) against a copy of the committed pad

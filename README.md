@@ -90,17 +90,19 @@ Release 1.3 is **not signed off**. Two builds from an empty build folder were ma
 its ECO rounds diverged (the flow's extraction at -0.538, -0.418, -0.838 and -0.968 ns), so it was
 stopped. The second (commit 74c6528, `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=11
 SIGNOFF_FLAGS=--record` in a fresh clone) places them five rows out. It reached its final
-database and GDS in 1 h 43 min, and its whole sign-off was still running when this landed: every
-check that had ended passed (equivalence, structure, crossings, placement, grid, antenna,
-routing, electrical, clocks, constrained, power, IR, gate-level simulation, the RTL comparison,
-bench, coverage, mutants and more) except slack,
-which misses setup by 0.065 ns on 2 of 19,194 endpoints in func and bist mode at the slow corner
-(the accumulator read into the lanes, with the capture clock 0.40 ns before the launch clock).
-DRC and LVS then passed, and the goals check failed on the die area (9.3758 mm2 against at most
-9.36), because the floorplan sized the core from the merged netlist's cells and grew it by one
-row; the floorplan now keeps release 1.1's outline, which no build has used yet. Its stricter
-antenna reading could not save its report (a relative path, now fixed) and was started again,
-and its project checks were still running. The open items stand in
+database and GDS in 1 h 43 min, and `make signoff` exited 2 after 2 h 20 min. Its sign-off
+ended SIGNOFF FAIL with 27 checks passed (equivalence, the RTL comparison, structure,
+crossings, placement, grid, antenna, routing, DRC, LVS, electrical, clocks, power, IR,
+gate-level simulation, bench, coverage, mutants and the rest) and two failed: slack, which
+misses setup by 0.065 ns on 2 of 19,194 endpoints in func and bist mode at the slow corner (the
+accumulator read into the lanes, with the capture clock 0.40 ns before the launch clock), and
+goals, on the die area (9.3758 mm2 against at most 9.36), because the floorplan sized the core
+from the merged netlist's cells and grew it by one row. The floorplan now keeps release 1.1's
+outline, which no build has used yet. Of the project checks, four-state, BIST on the netlist
+with and without delays, scan shift through all 16 chains, signal layers, floorplan and slack
+correlation passed; current density (77.5% against 70%), the clock report (clk skew 0.369 ns
+against 0.35) and the pad list comparison (the die grew) failed. Its stricter antenna reading
+could not save its report (a relative path, now fixed) and was started again. The open items stand in
 signoff/pending with their figures and causes.
 
 | Figure | Fifth layout (release 1.1) | Sixth layout (release 1.3) |
@@ -135,14 +137,12 @@ seen to fail on its bad input; CI. Releases 1.1 and 1.2 are closed (section Rele
 flow from synthesis to GDS and the whole sign-off of the fifth layout.
 
 Open: release 1.3 is not signed off, and signoff/pending lists its setup miss (`baghlan:slack`),
-its die area (`baghlan:goals:die_area_um2`) and the clk skew of the clock report (`clock_report`)
-with their best figures and causes. Two of
-three attempts have been made. Not yet complete on a sixth layout database: the whole sign-off, the
-project checks on the final database, the stricter antenna reading on its GDS, the pad list
-comparison, the supply maps, the layout picture, the hand-off views and the release bars; the
-second build's sign-off and project checks were still running at landing, in
-/var/cache/baghlan-run7 on this machine. CI (`make ci`) on a clean clone of commit 7a0dca6 with an empty
-HOME passed here in 8 min 35 s.
+its die area (`baghlan:goals:die_area_um2`), the clk skew of the clock report (`clock_report`),
+the current density (`current_density`) and the pad list (`pad_list`) with their figures and
+causes. Two of three attempts have been made. Not yet run on a sixth layout database: the
+stricter antenna reading to its end, the hand-off views and the release bars. CI (`make ci`) on
+clean clones of commits 7a0dca6, 9d7d159 and ac3f253 with an empty HOME passed here in 8 min 35
+s, 9 min 6 s and 7 min 54 s.
 
 Weaknesses found and listed:
 
