@@ -258,8 +258,8 @@ constrained 26 of 26, sdc), so the spare flops' tied D pins leave no endpoint un
 the CI audit passed in every mode once the spare cells' supply pins were connected explicitly (a
 first version left them off VDD and VSS, which the audit reported). The stricter antenna reading
 fails on release 1.1's sealed GDS as expected (``scripts/antenna_strict``, 1,595 s, 20 markers
-on the two u_line0 nets, ``sum_m1_m3`` 203.73); it has not been read on a GDS of the sixth
-layout.
+on the two u_line0 nets, ``sum_m1_m3`` 203.73). On the second build's GDS it finds one net at
+209.11 (section Project checks of the second build).
 
 Layout picture
 --------------
@@ -307,8 +307,19 @@ that it drew were not taken into runs/. Its stricter antenna reading ran to the 
 the layout's folder (``Unable to open file:
 /var/cache/baghlan-run7/flow//build/checks/antenna_strict/antenna.lyrdb``), and the check
 failed as it must (``antenna_strict: FAIL, the deck did not finish``). The script now passes
-absolute paths, and the reading was started again on the second build's GDS; its result was not
-in when this record was written.
+absolute paths, and the reading was run again on the second build's final GDS (1,622 s)::
+
+    antenna_strict: Ant.b_Metal3 2 marker(s)
+    ...
+    antenna_strict: FAIL, 10 marker(s) in /var/cache/baghlan-run7/flow/baghlan_chip.gds
+      Ant.b_Metal3: [#sum_m1_m3] float: 209.11227284
+      Ant.b_Metal3: [#has_diode] float: 0
+
+All ten markers lie on one net, an input of u_core.u_line2.u_macro at (998.2, 1103) um, beside
+A_DIN[31] and A_DIN[32]. The two u_line0 nets of release 1.1 are clear. A_DIN[32] is driven by
+``eco1_slew_net14953``: the first ECO round put a slew buffer between the net that carries the
+diode and the SRAM pin, so the pin's own net has none. The diode step must therefore follow the
+last repair that can split an SRAM input net, or run again on such nets.
 
 The pad list comparison (``make pad-list-check``) passed on the fifth layout's final database and
 sealed GDS, and failed (exit 2, the diff of the clk pad's row) against a copy of the committed pad

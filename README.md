@@ -102,7 +102,9 @@ outline, which no build has used yet. Of the project checks, four-state, BIST on
 with and without delays, scan shift through all 16 chains, signal layers, floorplan and slack
 correlation passed; current density (77.5% against 70%), the clock report (clk skew 0.369 ns
 against 0.35) and the pad list comparison (the die grew) failed. Its stricter antenna reading
-could not save its report (a relative path, now fixed) and was started again. The open items stand in
+could not save its report (a relative path, now fixed); run again on its GDS it found one net
+into the SRAM u_line2 at 209.11 against 200, whose diode an ECO slew buffer had cut off from the
+pin. The open items stand in
 signoff/pending with their figures and causes.
 
 | Figure | Fifth layout (release 1.1) | Sixth layout (release 1.3) |
@@ -138,9 +140,9 @@ flow from synthesis to GDS and the whole sign-off of the fifth layout.
 
 Open: release 1.3 is not signed off, and signoff/pending lists its setup miss (`baghlan:slack`),
 its die area (`baghlan:goals:die_area_um2`), the clk skew of the clock report (`clock_report`),
-the current density (`current_density`) and the pad list (`pad_list`) with their figures and
-causes. Two of three attempts have been made. Not yet run on a sixth layout database: the
-stricter antenna reading to its end, the hand-off views and the release bars. CI (`make ci`) on
+the current density (`current_density`), the pad list (`pad_list`) and the stricter antenna
+reading (`antenna_strict`) with their figures and causes. Two of three attempts have been made.
+Not yet run on a sixth layout database: the hand-off views and the release bars. CI (`make ci`) on
 clean clones of commits 7a0dca6, 9d7d159 and ac3f253 with an empty HOME passed here in 8 min 35
 s, 9 min 6 s and 7 min 54 s.
 
