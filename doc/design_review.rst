@@ -11,9 +11,8 @@ R17 is a limit of the dropped-row rule as built. R18 to R28 concern revision 2 (
 and name its patches and make targets as they stood at release 1.2 (commit 809e7f8); from
 release 1.3 on, their changes are part of rtl/, model/ and tb/.
 R29 to R35 concern release 1.3, which folds revision 2 into the RTL and adds the step select
-copies, spare cells and SRAM input diodes; they came from a reading of that plan, its RTL and
-flow steps by a reviewer who had no part in them, and from the first synthesis and placements of
-it.
+copies, spare cells and SRAM input diodes; they came from an independent reading of that plan,
+its RTL and flow steps, and from the first synthesis and placements of it.
 
 Tests are named by their testbench run (section 12.1 of the specification) and runs by the
 title of their run record. Every testbench run named in R1 to R17 passes at LANES = 2, the
