@@ -851,7 +851,9 @@ stop the clock tree builder. An ECO that uses a spare flop must keep its scan co
 The router's antenna check sees only the metal that the flow draws, not the pin metal inside a
 macro that the SRAM LEF gives as partial metal area (up to 10.6 um2 of Metal2 on an address
 pin). Every SRAM input that a cell drives therefore gets an sg13g2_antennanp diode of its own
-beside its pin before global routing, 1,788 of them. Inputs on tie cells and pads are protected by
+beside its pin before global routing, 1,788 of them. Each ECO repair step gives one to every SRAM
+input net that it split or made, since a repair buffer in front of a pin leaves the first diode
+on the driver's side. Inputs on tie cells and pads are protected by
 their drivers, and the SRAM clock pins are clock nets and get none. The diodes are not counted as
 fanout by sign-off. The final GDS is read with the kit's antenna deck edited so that a diffusion
 protects a gate only from the layer that joins it upwards (section 12.2), and it must show no
@@ -1168,10 +1170,12 @@ clock by them; the divider's clock pin is judged by sign-off's port skew check i
        therefore lie inside the clk registers' skew window (earliest to latest clk register),
        which sets the tap of the divider's clock.
    * - Divider clock pin against the clk mean
-     - At most 1.3 ns early
+     - At most 1.3 ns early, or 1.45 ns where the dclk_div registers would otherwise pass the
+       latest clk register
      - In shift mode scan enable reaches every register, so the divider's register is a port
        register, held by sign-off's port skew limit to 1.5 ns (3% of the 50 ns shift period)
-       from the clk registers' mean. 0.2 ns is kept for the ECO rounds after the balance step.
+       from the clk registers' mean. 0.2 ns is kept for the ECO rounds after the balance step,
+       and 0.05 ns where the divider's own path is longer than the budget below.
        The divider's own path to its registers (clock to output, test multiplexer, dclk buffer
        and tree) must then stay under about 1.3 ns, so that the two budgets meet: it took
        1.72 ns on the fourth layout, with the dclk buffer 300 um from the multiplexer and three
@@ -1319,7 +1323,9 @@ below. Each must be shown to fail once on a bad input.
    * - Current density
      - Every core supply wire and via, pad connections included, stays below 70% of the
        technology LEF's DC limit at 1.25 x the workload power, from the sign-off IR run's current
-       files.
+       files. A wire segment takes the width of the supply shape that holds it, a cell's own
+       supply pin metal included, and a via segment the cuts of the array where its two straps
+       cross.
    * - Utilization
      - Cell and macro area over the core area of the placed design meets the target of 52%.
    * - Skew and insertion delay

@@ -355,6 +355,11 @@ if {$retyped > 0} {
 # dclk_div registers move with it. Where their mean lies further before the
 # clk mean, the divider is delayed by that much instead (specification,
 # clock tree budgets: the dclk_div registers within the clk window).
+# Where the divider's own path is so long that 1.3 ns would take the
+# dclk_div registers past the latest clk register, the delay stops 30 ps
+# short of that, but not before the divider lies within 1.45 ns of the mean
+# (second build of the sixth layout: a path of 1.53 ns, the divider delayed
+# to 1.12 ns before the mean and the dclk_div mean 0.17 ns past the window).
 set after [predicted_means]
 set mean_after [summary after $after]
 set divided_arrivals [lmap pin [all_registers -clock [get_clocks dclk_div] -clock_pins] {
@@ -367,6 +372,14 @@ set divided_need [expr {$mean_after - $divided_mean}]
 puts [format "balance: divider clock pin at %.3f ns, dclk_div register mean %.3f ns; %.3f ns needed for the port skew limit, %.3f ns to reach the clk mean" \
   $divider_arrival $divided_mean $port_need $divided_need]
 set divider_need [expr {$port_need > 0.0 ? max($port_need + $smallest_step / 2.0, $divided_need) : $divided_need}]
+set latest_after [tcl::mathfunc::max {*}[lmap {branch values} $after {lindex $values 3}]]
+set window_room [expr {$latest_after - 0.030 - $divided_mean}]
+set hard_need [expr {$mean_after - 1.45 - $divider_arrival}]
+if {$divider_need > $window_room} {
+  set divider_need [expr {max($window_room, $hard_need)}]
+  puts [format "balance: the dclk_div registers reach the latest clk register at %.3f ns after %.3f ns of delay; %.3f ns taken" \
+    $latest_after [expr {$window_room + 0.030}] $divider_need]
+}
 if {$divider_need >= $smallest_step / 2.0} {
   build_chain divider $divider_need
   detailed_placement

@@ -266,6 +266,18 @@ if {$step eq "setup"} {
   # Slew, capacitance and setup
   # Slew and capacitance are repaired with the test controls free, as in
   # every earlier stage, and setup with mission mode set.
+  # The repair sizes the buffers that it adds on wire load models, since the
+  # nets that it makes have no extracted or estimated wire (EST-0027). With
+  # the smallest buffers free, each of three rounds added a sg13g2_buf_1
+  # fanout buffer to one accumulator read net, each driving about 0.2 pF of
+  # routed wire, and the fourth round's extraction read -1.432 ns through
+  # them (record Sixth layout, second build). The rounds therefore add no
+  # buffer below sg13g2_buf_4. The delay cells go out with them, because the
+  # fanout repair takes the weakest cell that buffers, which without
+  # sg13g2_buf_1 and sg13g2_buf_2 is sg13g2_dlygate4sd3_1 (seen on the
+  # second build's global placement: 2,673 fanout buffers, all delay cells).
+  # Hold repair, in sessions of its own, keeps them.
+  set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   set test_controls [get_ports {test_mode scan_en}]
   unset_case_analysis $test_controls
   repair_design -slew_margin 10 -cap_margin 10
@@ -279,6 +291,10 @@ if {$step eq "hold"} {
 }
 
 if {$step ne "route"} {
+  # SRAM input nets that a repair split or made get their diode here, after
+  # the repair: the first round put a slew buffer between a u_line2 input and
+  # the diode that global routing had given its net (record Sixth layout).
+  source flow/sram_diodes.tcl
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/12_eco_congestion.rpt
   set touched [remove_touched_wires $block $places_before $pins_before]

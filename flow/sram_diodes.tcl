@@ -1,7 +1,8 @@
 # -----------------------------------------------------------------------------
 # sram_diodes.tcl : antenna diodes beside the SRAM inputs
 # -----------------------------------------------------------------------------
-# Sourced by global_route.tcl before global routing. The router's
+# Sourced by global_route.tcl before global routing, and by eco.tcl after
+# each repair step for the nets that the repair split or made. The router's
 # antenna check leaves out the SRAM's own pin metal, which the macro LEF
 # gives as partial metal area (up to 10.6 um2 of Metal2 on an address pin),
 # and two inputs of u_line0 stood over the kit's ratio in the fifth layout.
@@ -34,6 +35,16 @@ foreach sram [$block getInsts] {
     if {$driver eq "" || [string match sg13g2_tie* $driver] || [string match sg13g2_IOPad* $driver]} {
       continue
     }
+    # A net that has a diode already keeps it.
+    set protected 0
+    foreach term [$net getITerms] {
+      if {[[[$term getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        set protected 1
+      }
+    }
+    if {$protected} {
+      continue
+    }
 
     # Five rows beyond the halo at the pin's edge. In the first rows, among
     # the SRAM read registers, the diodes cost the global route estimate
@@ -43,8 +54,13 @@ foreach sram [$block getInsts] {
     set below [expr {$y - [$box yMin] < [$box yMax] - $y}]
     set offset [ord::microns_to_dbu [expr {10.5 + 5 * 3.78}]]
     set y [expr {$below ? [$box yMin] - $offset - [ord::microns_to_dbu 3.78] : [$box yMax] + $offset}]
-    set diode [odb::dbInst_create $block $diode_master \
-      [format "sram_diode_%s_%s" [string map {. _} [$sram getName]] [regsub -all {[^A-Za-z0-9]} [[$iterm getMTerm] getName] _]]]
+    # A pin whose first diode an ECO repair left on the driver's side of a
+    # new buffer gets a second one, numbered.
+    set name [format "sram_diode_%s_%s" [string map {. _} [$sram getName]] [regsub -all {[^A-Za-z0-9]} [[$iterm getMTerm] getName] _]]
+    for {set number 1} {[$block findInst $name] ne "NULL"} {incr number} {
+      set name [regsub {(_eco\d+)?$} $name "_eco$number"]
+    }
+    set diode [odb::dbInst_create $block $diode_master $name]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net

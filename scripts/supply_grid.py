@@ -258,7 +258,10 @@ class Index:
 def utilisation(segments, net, wires, vias, layers, routing, cuts, scale, fraction):
     """Each element carries (kind, layer, x, y, scaled amperes, allowed amperes, matched).
     Kind is "wire", "via", or "pad" for a segment that meets no supply shape
-    inside a pad cell, whose metal is the kit's own and is not judged.
+    inside a pad cell, whose metal is the kit's own and is not judged. A
+    cell's own supply pin metal counts as a supply shape (supply_shapes.tcl),
+    and a via segment is matched to the array at its midpoint, or else at the
+    crossing of its two nodes' straps or at either node.
 
     A wire segment takes the width of the widest supply shape at its middle,
     where both of its ends lie on supply shapes too. The resistors of one via array are summed and spread over its
@@ -292,7 +295,14 @@ def utilisation(segments, net, wires, vias, layers, routing, cuts, scale, fracti
             if pair not in via_index:
                 raise GridError(f"via segment from {layer0} to {layer1}, which are not adjacent")
             x, y = (x0 + x1) / 2, (y0 + y1) / 2
-            found = via_index[pair].containing(x, y)
+            # The via lies where the lower strap crosses the upper one, which
+            # need not hold the midpoint of its two nodes (a Via4 array of 36
+            # cuts whose nodes' midpoint lay 0.06 um beside it, sixth layout).
+            found = []
+            for point in ((x, y), (x0, y1), (x1, y0), (x0, y0), (x1, y1)):
+                found = via_index[pair].containing(*point)
+                if found:
+                    break
             if found:
                 via_current[(pair, found[0])] += amperes
             else:

@@ -56,11 +56,15 @@ foreach inst [$block getInsts] {
   if {[string match PAD* [$master getType]] || [string match COVER* [$master getType]]} {
     puts $output "pad [$inst getName] - [microns [$inst getBBox]]"
   }
-  if {![$master isBlock] && ![$master isPad]} {
+  # Fill cells carry only the rails, which the grid's own rail wires give.
+  if {[string match sg13g2_fill_* [$master getName]]} {
     continue
   }
 
-  # Supply pins of macros and pads, where the grid meets them
+  # Supply pins of macros, pads and standard cells, where the grid meets
+  # them. The analysis runs a cell's current in through its own pin metal
+  # (a segment from the rail into a clock trunk buffer, sixth layout), which
+  # is judged at that metal's width.
   foreach iterm [$inst getITerms] {
     if {[lsearch {POWER GROUND} [$iterm getSigType]] < 0 || [$iterm getNet] eq "NULL"} {
       continue
