@@ -35,10 +35,12 @@ foreach sram [$block getInsts] {
     if {$driver eq "" || [string match sg13g2_tie* $driver] || [string match sg13g2_IOPad* $driver]} {
       continue
     }
-    # A net that has a diode already keeps it.
+    # A pin whose net holds its own diode already keeps it. A net into
+    # several SRAM pins has one diode for each of them.
+    set name [format "sram_diode_%s_%s" [string map {. _} [$sram getName]] [regsub -all {[^A-Za-z0-9]} [[$iterm getMTerm] getName] _]]
     set protected 0
     foreach term [$net getITerms] {
-      if {[[[$term getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      if {[regexp "^${name}(_eco\\d+)?\$" [[$term getInst] getName]]} {
         set protected 1
       }
     }
@@ -56,7 +58,6 @@ foreach sram [$block getInsts] {
     set y [expr {$below ? [$box yMin] - $offset - [ord::microns_to_dbu 3.78] : [$box yMax] + $offset}]
     # A pin whose first diode an ECO repair left on the driver's side of a
     # new buffer gets a second one, numbered.
-    set name [format "sram_diode_%s_%s" [string map {. _} [$sram getName]] [regsub -all {[^A-Za-z0-9]} [[$iterm getMTerm] getName] _]]
     for {set number 1} {[$block findInst $name] ne "NULL"} {incr number} {
       set name [regsub {(_eco\d+)?$} $name "_eco$number"]
     }
