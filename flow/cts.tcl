@@ -233,8 +233,36 @@ proc merge_boxes {first second} {
   return [list [expr {min($x0, $u0)}] [expr {min($y0, $v0)}] [expr {max($x1, $u1)}] [expr {max($y1, $v1)}]]
 }
 
+# Two groups lie apart where the line between their boxes' centres crosses an
+# SRAM. The sixth layout's second build gave one lane gate copy 105
+# registers on both sides of a line memory SRAM; the tree builder moved the
+# branch points off the macro to its north edge, four leaf buffers drove
+# registers 250 um south of it (320 um mean sink wire), and the branch came
+# out 0.6 ns after the others at this stage, which set the delay target of
+# every other branch (3.627 ns, 255 delay cells).
+proc apart {first second} {
+  lassign $first x0 y0 x1 y1
+  lassign $second u0 v0 u1 v1
+  set ax [expr {($x0 + $x1) / 2.0}]
+  set ay [expr {($y0 + $y1) / 2.0}]
+  set bx [expr {($u0 + $u1) / 2.0}]
+  set by [expr {($v0 + $v1) / 2.0}]
+  for {set step 1} {$step < 40} {incr step} {
+    set x [expr {$ax + ($bx - $ax) * $step / 40.0}]
+    set y [expr {$ay + ($by - $ay) * $step / 40.0}]
+    foreach macro $::macro_boxes {
+      lassign $macro m0 n0 m1 n1
+      if {$x > $m0 && $x < $m1 && $y > $n0 && $y < $n1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Groups of pins merged pairwise while the merged box spans no more than the
-# given half perimeter. Single pins then join the nearest group.
+# given half perimeter and no SRAM lies between them. Single pins then join
+# the nearest group.
 proc clusters {pins span} {
   set groups [lmap group [neighbours $pins 100] {list [pin_box $group] $group}]
   while {1} {
@@ -243,7 +271,8 @@ proc clusters {pins span} {
       for {set second [expr {$first + 1}]} {$second < [llength $groups]} {incr second} {
         set box [merge_boxes [lindex $groups $first 0] [lindex $groups $second 0]]
         set size [box_span $box]
-        if {$size <= $span && ($best eq "" || $size < [lindex $best 0])} {
+        if {$size <= $span && ($best eq "" || $size < [lindex $best 0])
+            && ![apart [lindex $groups $first 0] [lindex $groups $second 0]]} {
           set best [list $size $first $second $box]
         }
       }
@@ -278,6 +307,9 @@ proc clusters {pins span} {
   return [lmap group $large {lindex $group 1}]
 }
 
+set macro_boxes [lmap box $macros {
+  list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}]
 set hub {1520 1350}
 set clone_sinks [dict create]
 foreach {name span} {u_core.u_bist_clock_gate.u_cell 600 u_core.u_matcher.u_lane_gate.u_cell 700
