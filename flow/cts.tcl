@@ -539,6 +539,39 @@ clock_tree_synthesis \
   -root_buf sg13g2_buf_8 \
   -repair_clock_nets
 
+# Divided clock's register root
+# The tree builder takes the dclk pad for a macro sink, so it builds the
+# dclk_div registers' tree apart behind a root buffer of its own, beside the
+# tree's first stage and with that stage as its only load, and moves
+# u_dclk_buf between the two trees. That buffer is one more stage on the
+# divider's own path to its registers, which took 1.52 ns on the sixth
+# layout's third build (budget about 1.3 ns, specification section on clock
+# tree budgets), so that no divider delay kept the dclk_div registers inside
+# the clk window within the port skew limit. The register tree's first stage
+# is fed from dclk_core directly, and the root buffer is removed.
+set dclk_net [$block findNet dclk_core]
+foreach iterm [$dclk_net getITerms] {
+  if {[$iterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set root [$iterm getInst]
+  set root_net [[$root findITerm X] getNet]
+  if {![string match clkbuf_regs_* [$root getName]] || $root_net eq "NULL"} {
+    continue
+  }
+  set loads [lmap load [$root_net getITerms] {expr {[$load getIoType] eq "INPUT" ? $load : [continue]}}]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set load [lindex $loads 0]
+  $load disconnect
+  $load connect $dclk_net
+  puts "cts: dclk_div register root [$root getName] removed, [[$load getInst] getName] fed from dclk_core"
+  odb::dbInst_destroy $root
+  odb::dbNet_destroy $root_net
+  break
+}
+
 # Tree fanout
 # The tree builder can leave a branch buffer driving 16 leaf buffers, twice
 # the kit's fanout limit. Such a buffer is cloned at its own level, and each
