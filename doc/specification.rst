@@ -1180,7 +1180,10 @@ clock by them; the divider's clock pin is judged by sign-off's port skew check i
        and tree) must then stay under about 1.3 ns, so that the two budgets meet: it took
        1.72 ns on the fourth layout, with the dclk buffer 300 um from the multiplexer and three
        dclk_div registers in the spine, and the clock tree stage now places the buffer beside
-       the multiplexer and those registers beside the divider.
+       the multiplexer and those registers beside the divider. The tree builder still moves
+       the buffer towards the dclk pad and puts a root buffer of its own in front of the
+       registers' tree (1.52 ns on the sixth layout's third build), and the clock tree stage
+       removes that root buffer.
    * - SRAM clock lead
      - 0.7 +/- 0.2 ns
      - Section 11.3. At 0.5 ns A_ADDR needs about 0.07 ns of hold repair. At 0.9 ns the paths

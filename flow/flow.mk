@@ -174,6 +174,13 @@ flow-route: $(FLOW_BUILD)/11_routed.odb
 # extracted by then. The rounds stop when one touches no net. Four rounds
 # are kept because each round's routing, with its antenna passes, takes 10
 # to 50 minutes, and sign-off judges the last one.
+# A last round repairs hold alone on a fresh extraction. A round's hold
+# steps read the extraction for nets that its setup step changed, with the
+# wire that they had before: on the sixth layout's third build a slew
+# buffer took one SRAM's BIST address input off a register's net, the other
+# SRAM's pin on that net saw a faster slew once routed, and the SRAM's hold
+# time rose from 0.405 to 0.676 ns (+0.364 ns on the round's extraction,
+# -0.062 ns at sign-off).
 ECO_WORK = $(FLOW_BUILD)/eco
 ECO_ROUNDS = 4
 ECO_HOLD_STEPS = func:fast shift:fast func:slow shift:slow
@@ -183,15 +190,20 @@ ECO_RUN = FLOW_ECO_WORK=$(ECO_WORK) FLOW_ECO_ROUND=$$round $(OPENROAD) flow/eco.
 $(FLOW_BUILD)/12_eco.odb: $(FLOW_BUILD)/11_routed.odb $(call stamped,flow/eco.tcl flow/balance.tcl flow/latency.tcl flow/sram_diodes.tcl)
 	rm -rf $(ECO_WORK) $(FLOW_BUILD)/12_eco.log; mkdir -p $(ECO_WORK)
 	cp $(FLOW_BUILD)/11_routed.odb $(FLOW_BUILD)/eco_routed.odb
-	for round in $$(seq $(ECO_ROUNDS)); do \
+	for round in $$(seq $$(($(ECO_ROUNDS) + 1))); do \
 	  echo "eco: round $$round" >> $(FLOW_BUILD)/12_eco.log; rm -f $(ECO_WORK)/touched; \
 	  FLOW_ECO_STEP=extract FLOW_FROM=eco_routed.odb $(ECO_RUN); \
 	  from=eco_routed.odb; \
-	  if [ $$round -gt 1 ]; then \
-	    FLOW_ECO_STEP=balance FLOW_FROM=eco_routed.odb FLOW_TO=eco_balance.odb $(ECO_RUN); from=eco_balance.odb; \
+	  if [ $$round -le $(ECO_ROUNDS) ]; then \
+	    if [ $$round -gt 1 ]; then \
+	      FLOW_ECO_STEP=balance FLOW_FROM=eco_routed.odb FLOW_TO=eco_balance.odb $(ECO_RUN); from=eco_balance.odb; \
+	    fi; \
+	    FLOW_ECO_STEP=setup FLOW_FROM=$$from FLOW_TO=eco_setup.odb $(ECO_RUN); \
+	    from=eco_setup.odb; \
+	  else \
+	    echo "eco: round $$round repairs hold only" >> $(FLOW_BUILD)/12_eco.log; \
 	  fi; \
-	  FLOW_ECO_STEP=setup FLOW_FROM=$$from FLOW_TO=eco_setup.odb $(ECO_RUN); \
-	  from=eco_setup.odb; step=0; \
+	  step=0; \
 	  for hold in $(ECO_HOLD_STEPS); do \
 	    step=$$((step + 1)); to=eco_hold_$$step.odb; \
 	    FLOW_ECO_STEP=hold FLOW_SDC=constraints/$${hold%:*}.sdc FLOW_CORNER=$${hold#*:} FLOW_FROM=$$from \
