@@ -8,8 +8,9 @@ These notes give what a package, board or tester needs beyond *Baghlan-STM speci
 *Baghlan-STM interface*. The pad coordinates stand in *Baghlan-STM pad list*. Release 1.1, the
 fifth layout, is signed off, and its limits are listed in section 9. Release 1.2 added the
 register CONF_MIN to it as an ECO, and release 1.3, the sixth layout, has it in the RTL together
-with spare cells (section 7.1) and is not signed off yet (section 10). Figures of the sixth
-layout name it, and every other layout figure is the fifth layout's.
+with spare cells (section 7.1) and is signed off (section 10). The clock, view and limitation
+figures below are the sixth layout's where they name it, and the fifth layout's where they say
+so.
 
 
 1 Supplies
@@ -28,11 +29,12 @@ IOVDD   3.3 V    3.0 to 3.6 V     6     West 1, east 2, south 2, north 1
 IOVSS   0 V                       6     West 1, east 2, south 2, north 1
 ======  =======  ===============  ====  ==================================
 
-The sign-off run of the fifth layout (run record *Fifth layout*) measured 211.5 mW for the
-workload at the typical corner, 134.4 mW of it in the SRAMs (an estimate from their typical
-Liberty), and a static IR drop of 0.759% on VDD (9.1 mV) and 0.684% on VSS. Shared equally, each VDD pad then carries about 29 mA (estimate).
-At 1.25 times that power the worst supply wire or via stands at 55.8% of its DC limit with all
-six pairs bonded. Every VDD and VSS pad must be bonded, because no case with fewer pads has been
+The sign-off run of the sixth layout (run record *Sixth layout*, fourth build) measured 212.27
+mW for the workload at the typical corner, 134.4 mW of it in the SRAMs (an estimate from their
+typical Liberty), and a static IR drop of 0.7475% (8.97 mV); the fifth layout's figures were 211.5
+mW and 0.759% on VDD. Shared equally, each VDD pad then carries about 29 mA (estimate). At 1.25
+times that power the worst supply wire or via stands at 42.9% of its DC limit with all six pairs
+bonded (fifth layout 55.8%). Every VDD and VSS pad must be bonded, because no case with fewer pads has been
 analysed.
 
 
@@ -67,15 +69,15 @@ test_mode the synchronizers are bypassed and rst_n drives every reset directly.
 
 Three clocks enter through input pads, and the depth bus carries its own forwarded clock. The
 clocks are listed below. The insertion delay is the mean arrival at the registers at the slow
-corner in the whole sign-off run of the fifth layout.
+corner on the sign-off extraction of the sixth layout (clock report of its fourth build).
 
 ========  ========  ===================================  =================  ==========
 Clock     Pad       Frequency                            Relation           Insertion
 ========  ========  ===================================  =================  ==========
 clk       South 5   117.5 MHz (8.51 ns in the SDC)       Core, all SRAMs    2.840 ns
-pclk      West 12   Up to 100 MHz                        Asynchronous       1.451 ns
-sck       South 7   Up to 20 MHz, low when idle          Asynchronous       1.027 ns
-dclk_div            58.75 MHz                            clk divided by 2   2.856 ns
+pclk      West 12   Up to 100 MHz                        Asynchronous       1.620 ns
+sck       South 7   Up to 20 MHz, low when idle          Asynchronous       1.225 ns
+dclk_div            58.75 MHz                            clk divided by 2   2.935 ns
 dclk      East 13   58.75 MHz, output                    Forwards dclk_div
 ========  ========  ===================================  =================  ==========
 
@@ -172,8 +174,8 @@ A tester applies a pattern in the order below.
 spi_cs_n must stay low, because it clears the SPI bit counter, shift register and MISO register
 asynchronously. dep_valid is not a scan output. The shift mode SDC times capture at the 50 ns
 period, so capture at speed is not covered. No test patterns have been generated. The project's
-scan shift check passed on the fifth layout's final netlist, every chain returning its pattern
-unchanged, and has not yet run on a final netlist of the sixth layout.
+scan shift check passed on the fifth layout's final netlist and on the sixth layout's (16
+chains, 8,718 flops), every chain returning its pattern unchanged.
 
 6.2 Memory BIST
 ---------------
@@ -260,8 +262,8 @@ Chain  Positions of spare flops             Chain  Positions of spare flops
 
 ``make views`` writes the hand-off views from the final database and the signed-off GDS into
 build/views (VIEWS_DIR), and reads each one back in the same target. The views are listed below.
-The read-back results below were made at commit 3888a5b on the fifth layout's final database
-(build/flow11).
+The read-back results below were made at commit 2ca6109 on the sixth layout's final database
+(its fourth build).
 
 ==================================  =========================================================
 View                                Contents and source
@@ -285,43 +287,46 @@ baghlan_chip_bist.sdc
 The timing models are written with set_driving_cell left out of the SDC, because
 write_timing_model would count the board's sg13g2_buf_4 into every arc of an input, and the
 host adds its own driver. Each read-back that the target makes is given below with its result
-on the fifth layout.
+on the sixth layout (fourth build).
 
 ======================  ==============  ======================================================
 View                    Reader          Result
 ======================  ==============  ======================================================
 LEF and Liberty         OpenROAD        3,059 x 3,059 um, 48 pins in the abstract and in each
                                         model, 48 arc sets in each model
-Netlists                Yosys           243,221 cells in both, every cell defined in the
+Netlists                Yosys           245,629 cells in both, every cell defined in the
                                         netlist without supply pins
-SPEF with the netlist   OpenSTA         No driver partly annotated. 532 drivers without a wire
+SPEF with the netlist   OpenSTA         No driver partly annotated. 919 drivers without a wire
                                         (ports and pad pins, which meet their bond pads by
-                                        abutment, and the clock tree's load cells); no cell
-                                        without a load. Mission mode: setup 0.003, 2.313 and
-                                        3.499 ns, hold 0.137, 0.085 and 0.050 ns (slow,
-                                        typical, fast)
+                                        abutment, the clock tree's load cells, and the 320
+                                        spare gates, whose outputs are open). Mission mode:
+                                        setup 0.219, 2.482 and 3.635 ns, hold 0.141, 0.078
+                                        and 0.050 ns (slow, typical, fast)
 GDS                     KLayout         One top cell baghlan_chip, outline equal to the LEF,
                                         seal ring present
 ======================  ==============  ======================================================
 
-The slack that OpenSTA reads from the views equals sign-off's at each corner (setup 0.003 ns
-and hold 0.137 ns at slow, hold 0.050 ns at fast). The clock tree stage now removes clock
+The slack that OpenSTA reads from the views equals sign-off's at each corner (setup 0.219 ns
+and hold 0.141 ns at slow, hold 0.050 ns at fast). The clock tree stage now removes clock
 buffers that are left without a load (nine remained on the fourth layout).
 
 
 9 Known limitations
 ===================
 
-The fifth layout passed sign-off with nothing pending (SIGNOFF PASS). The limits of the layout
-and of the views that remain are listed below, with the run that measured each. The sixth
-layout's open items stand in section 10.
+The fifth and sixth layouts passed sign-off with nothing pending (SIGNOFF PASS). The limits of
+the layouts and of the views that remain are listed below, with the run that measured each.
 
 =============================  ==========================================  ========================
 Limitation                     Figure                                      Run
 =============================  ==========================================  ========================
 Setup margin                   +0.003 ns at slow in func and bist mode     Fifth layout, sign-off
-                               (repair margin 0.05 ns on an estimate; the
-                               last ECO routing took it back)
+                               (release 1.1); +0.219 ns on the sixth       and sixth layout,
+                               layout (release 1.3)                        sign-off
+dclk_div window                The dclk_div registers' mean lies 6 ps      Sixth layout, clock
+                               before the latest clk register; the         report
+                               divider's own path is 1.42 ns against its
+                               1.3 ns budget
 Antenna ratio, stricter        Two nets into the SRAM u_line0 (A_ADDR[4],  Kit's antenna deck with
 reading                        A_DIN[57]) at 203.7 and 203.4 against 200   the diffusion counted
                                when a diffusion protects only the layers   per layer, on the
@@ -355,8 +360,7 @@ otherwise get an arc from itself. The depth bus timing stands in *Baghlan-STM in
 ===========
 
 Each release is rebuilt from its own commit by one ``make signoff`` in a fresh clone, with build/
-linked to an empty folder. The releases are listed below. Release 1.3 has no release commit yet,
-because it is not signed off.
+linked to an empty folder. The releases are listed below.
 
 ===========  =========  =======================================  ==========================
 Release      Commit     Layout                                   ID at LANES = 2
@@ -364,7 +368,7 @@ Release      Commit     Layout                                   ID at LANES = 2
 1.1          f5827fc    Fifth layout                             0xB512
 1.2          809e7f8    Revision 2, an ECO on release 1.1's      0xB522
                         final database (CONF_MIN added)
-1.3          -          Sixth layout, revision 2 in the RTL,     0xB522
+1.3          2ca6109    Sixth layout, revision 2 in the RTL,     0xB522
                         spare cells, SRAM input diodes
 ===========  =========  =======================================  ==========================
 
@@ -375,9 +379,8 @@ configuration stand at commit 809e7f8, and its record is *Revision 2 ECO* in run
 1.1, and the same function, ports and registers as release 1.2. A board or tester for release
 1.2 serves release 1.3, apart from the scan shift count of section 6.1.
 
-Release 1.3 is not signed off. Its second build (record *Sixth layout*) misses setup by 0.065 ns
-at the slow corner on two lane registers fed by the accumulator read, its die grew to 3,062 um
-(the floorplan now keeps release 1.1's outline), its clk registers spread over 0.369 ns against
-the 0.35 ns budget of the clock report, and two supply elements stand at 77.5% and 74.7% of
-their DC limit. Its other sign-off checks passed, DRC and LVS among them, with the spare cells
-and diodes in place.
+Release 1.3 is the sixth layout's fourth build (record *Sixth layout*), built at commit 2ca6109
+in one ``make signoff`` from an empty build folder. Its sign-off ended SIGNOFF PASS with nothing
+pending, and every project check passed: setup +0.219 ns and hold +0.050 ns at the worst corner,
+clk skew 0.195 ns, current density 42.9% of the DC limit, no marker in the stricter antenna
+reading, and the pad list equal to release 1.1's.

@@ -1502,6 +1502,37 @@ Its sign-off ended SIGNOFF PASS with nothing pending. Its figures are listed bel
      - 50.82%
      - Run record *Fifth layout*, sign-off
 
+The sixth layout (run record *Sixth layout*, fourth build, release 1.3) is built from the RTL
+with revision 2, the step select copies, the spare cells and the SRAM input diodes, with the ECO
+rounds' buffer floor, the hold-only last round and the clock tree changes of that record. Its
+sign-off ended SIGNOFF PASS with nothing pending. Its figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 26 34
+
+   * - Figure
+     - Value
+     - Run
+   * - Worst setup and hold slack, every mode and corner
+     - +0.219 ns and +0.050 ns
+     - Run record *Sixth layout*, sign-off
+   * - Port skew in shift mode, slow corner
+     - 1.254 ns (limit 1.5 ns)
+     - Run record *Sixth layout*, sign-off
+   * - clk register skew and insertion, slow corner
+     - 0.195 ns, 2.746 to 2.941 ns
+     - Run record *Sixth layout*, clock report on the sign-off extraction
+   * - Workload power at the typical corner
+     - 212.27 mW (134.4 mW in the SRAMs, an estimate)
+     - Run record *Sixth layout*, sign-off
+   * - Static IR drop
+     - 0.7475%
+     - Run record *Sixth layout*, sign-off
+   * - Utilization of the final database
+     - 51.41%
+     - Run record *Sixth layout*, sign-off
+
 12.4 RTL freeze
 ---------------
 

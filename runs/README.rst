@@ -12,50 +12,59 @@ Runs up to placement have ideal clocks and placement parasitics, so their
 slack is an estimate of the routed figure. A dash means that the stage that
 gives the figure was not reached.
 
-==========================  ===========  =========  ========  ========  =========  ========  ===  ==================
-Record                      Commit       Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area
-==========================  ===========  =========  ========  ========  =========  ========  ===  ==================
-First synthesis, LANES 4    e76e0d5 (2)  synthesis  -         -         -          -         -    0.870 mm2 of cells
-First synthesis, LANES 2    e76e0d5 (2)  synthesis  -         -         -          -         -    0.772 mm2 of cells
-Collars kept apart, flat    e76e0d5 (2)  placement  -1.787    -5.84     -          -         -    die 3115 um
-Collars kept apart, kept    e76e0d5 (2)  placement  -0.602    -5.84     -          -         -    die 3115 um
-Repair order, repair first  7e3544d      placement  -0.384    -0.95     -          -         -    die 3055 um
-Placed timing               7e3544d      placement  -0.232    -0.38     -0.57 (1)  -         -    die 3055 um, 49.6%
-Frame boundaries, drops     bf601d9      bench      -         -         -          -         -    -
-Frame boundaries, flush     6184922      bench      -         -         -          -         -    -
-First layout, clock trees   6184922      hold       -0.136    -         0.030      -         -    die 3059 um
-First layout, global route  6184922      groute     -0.538    -0.68     0.051      0         -    die 3059 um
-First layout, sign-off (3)  6184922      GDS        -2.460    -18.39    -0.856     0         211  die 3059 um, 51.3%
-Closing pass, synthesis     8c9ce41      synthesis  -         -         -          -         -    0.757 mm2 of cells
-Closing pass, clock trees   8c9ce41      cts        0.015     0.00      -3.161     -         -    die 3059 um
-Closing pass, hold repair   8c9ce41      hold       0.002     -         0.039      -         -    die 3059 um
-Closing pass, global route  8c9ce41      groute     -0.229    -0.29     0.070      0         -    die 3059 um
-Closing pass, routed (3)    8c9ce41      route      -2.798    -29.86    -0.290     0         -    die 3059 um
-Closing pass, ECO (4)       8c9ce41      eco        -0.511    -0.79     0.104      0         -    die 3059 um
-Closing pass, sign-off (3)  8c9ce41      GDS        -0.844    -3.19     -0.093     0         DRC  die 3059 um, 51.06%
-Third layout, placement     8ddca95 (5)  placement  -0.040    -0.05     -          -         -    die 3059 um
-Third layout, global route  8ddca95 (5)  groute     -0.277    -0.28     0.084      0         -    die 3059 um
-Third layout, ECO round 1   8ddca95 (5)  eco        -0.569    -2.31     -0.219     0         -    die 3059 um
-Third layout, ECO round 3   8ddca95 (5)  eco        -0.515    -1.77     -0.016     0         -    die 3059 um
-Third layout, sign-off (3)  8ddca95 (5)  GDS        0.063     0.00      0.045      0         (6)  die 3059 um, 51.15%
-Fourth layout, global rte   b23b3e1 (5)  groute     -0.140    -0.35     0.145      0         -    die 3059 um
-Fourth layout, ECO round 1  b23b3e1 (5)  eco        -0.131    -0.24     -0.115     0         -    die 3059 um
-Fourth layout, ECO round 3  b23b3e1 (5)  eco        -1.033    -6.22     0.188      0         -    die 3059 um
-Fourth layout, sign-off     b23b3e1 (5)  GDS        0.104     0.00      0.032      0         0    die 3059 um, 50.82%
-Fifth layout, global route  3888a5b (5)  groute     -0.060    -0.18     0.147      0         -    die 3059 um
-Fifth layout, ECO round 1   3888a5b (5)  eco        -0.182    -0.28     0.087      0         -    die 3059 um
-Fifth layout, ECO round 4   3888a5b (5)  eco        0.009     0.00      0.140      0         -    die 3059 um
-Fifth layout, sign-off      3888a5b (5)  GDS        0.003     0.00      0.050      0         0    die 3059 um, 50.82%
-Fifth layout, fresh clone   f5827fc (7)  GDS        0.003     0.00      0.050      0         0    die 3059 um, 50.82%
-Revision 2 ECO, first run   3d4dd1d (8)  GDS        0.003     0.00      0.047      0         0    die 3059 um, 50.87%
-Revision 2 ECO, sign-off    08c3e76 (8)  GDS        0.003     0.00      0.048      0         0    die 3059 um, 50.87%
-Both releases, from empty   809e7f8 (9)  GDS        0.003     0.00      0.048      0         0    die 3059 um, 50.87%
-Sixth layout 1, placement   03cacaf      placement  -0.665    -13.06    -          -         -    die 3059 um
-Sixth layout 1, global rte  03cacaf      groute     -0.492    -1.32     0.065      0         -    die 3059 um
-Sixth layout 1, ECO rnd 4   03cacaf (10) eco        -0.968    -         -          0         -    die 3059 um
-Sixth layout 2, global rte  74c6528      groute     -0.273    -0.73     0.049      0         -    die 3059 um
-Sixth layout 2, ECO rnd 1   74c6528 (10) eco        -0.116    -         -          0         -    die 3059 um
-==========================  ===========  =========  ========  ========  =========  ========  ===  ==================
+==========================  ============  =========  ========  ========  =========  ========  ===  ==================
+Record                      Commit        Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area
+==========================  ============  =========  ========  ========  =========  ========  ===  ==================
+First synthesis, LANES 4    e76e0d5 (2)   synthesis  -         -         -          -         -    0.870 mm2 of cells
+First synthesis, LANES 2    e76e0d5 (2)   synthesis  -         -         -          -         -    0.772 mm2 of cells
+Collars kept apart, flat    e76e0d5 (2)   placement  -1.787    -5.84     -          -         -    die 3115 um
+Collars kept apart, kept    e76e0d5 (2)   placement  -0.602    -5.84     -          -         -    die 3115 um
+Repair order, repair first  7e3544d       placement  -0.384    -0.95     -          -         -    die 3055 um
+Placed timing               7e3544d       placement  -0.232    -0.38     -0.57 (1)  -         -    die 3055 um, 49.6%
+Frame boundaries, drops     bf601d9       bench      -         -         -          -         -    -
+Frame boundaries, flush     6184922       bench      -         -         -          -         -    -
+First layout, clock trees   6184922       hold       -0.136    -         0.030      -         -    die 3059 um
+First layout, global route  6184922       groute     -0.538    -0.68     0.051      0         -    die 3059 um
+First layout, sign-off (3)  6184922       GDS        -2.460    -18.39    -0.856     0         211  die 3059 um, 51.3%
+Closing pass, synthesis     8c9ce41       synthesis  -         -         -          -         -    0.757 mm2 of cells
+Closing pass, clock trees   8c9ce41       cts        0.015     0.00      -3.161     -         -    die 3059 um
+Closing pass, hold repair   8c9ce41       hold       0.002     -         0.039      -         -    die 3059 um
+Closing pass, global route  8c9ce41       groute     -0.229    -0.29     0.070      0         -    die 3059 um
+Closing pass, routed (3)    8c9ce41       route      -2.798    -29.86    -0.290     0         -    die 3059 um
+Closing pass, ECO (4)       8c9ce41       eco        -0.511    -0.79     0.104      0         -    die 3059 um
+Closing pass, sign-off (3)  8c9ce41       GDS        -0.844    -3.19     -0.093     0         DRC  die 3059 um, 51.06%
+Third layout, placement     8ddca95 (5)   placement  -0.040    -0.05     -          -         -    die 3059 um
+Third layout, global route  8ddca95 (5)   groute     -0.277    -0.28     0.084      0         -    die 3059 um
+Third layout, ECO round 1   8ddca95 (5)   eco        -0.569    -2.31     -0.219     0         -    die 3059 um
+Third layout, ECO round 3   8ddca95 (5)   eco        -0.515    -1.77     -0.016     0         -    die 3059 um
+Third layout, sign-off (3)  8ddca95 (5)   GDS        0.063     0.00      0.045      0         (6)  die 3059 um, 51.15%
+Fourth layout, global rte   b23b3e1 (5)   groute     -0.140    -0.35     0.145      0         -    die 3059 um
+Fourth layout, ECO round 1  b23b3e1 (5)   eco        -0.131    -0.24     -0.115     0         -    die 3059 um
+Fourth layout, ECO round 3  b23b3e1 (5)   eco        -1.033    -6.22     0.188      0         -    die 3059 um
+Fourth layout, sign-off     b23b3e1 (5)   GDS        0.104     0.00      0.032      0         0    die 3059 um, 50.82%
+Fifth layout, global route  3888a5b (5)   groute     -0.060    -0.18     0.147      0         -    die 3059 um
+Fifth layout, ECO round 1   3888a5b (5)   eco        -0.182    -0.28     0.087      0         -    die 3059 um
+Fifth layout, ECO round 4   3888a5b (5)   eco        0.009     0.00      0.140      0         -    die 3059 um
+Fifth layout, sign-off      3888a5b (5)   GDS        0.003     0.00      0.050      0         0    die 3059 um, 50.82%
+Fifth layout, fresh clone   f5827fc (7)   GDS        0.003     0.00      0.050      0         0    die 3059 um, 50.82%
+Revision 2 ECO, first run   3d4dd1d (8)   GDS        0.003     0.00      0.047      0         0    die 3059 um, 50.87%
+Revision 2 ECO, sign-off    08c3e76 (8)   GDS        0.003     0.00      0.048      0         0    die 3059 um, 50.87%
+Both releases, from empty   809e7f8 (9)   GDS        0.003     0.00      0.048      0         0    die 3059 um, 50.87%
+Sixth layout 1, placement   03cacaf       placement  -0.665    -13.06    -          -         -    die 3062 um
+Sixth layout 1, global rte  03cacaf       groute     -0.492    -1.32     0.065      0         -    die 3062 um
+Sixth layout 1, ECO rnd 4   03cacaf (10)  eco        -0.968    -         -          0         -    die 3062 um
+Sixth layout 2, global rte  74c6528       groute     -0.273    -0.73     0.049      0         -    die 3062 um
+Sixth layout 2, ECO rnd 1   74c6528 (10)  eco        -0.116    -         -          0         -    die 3062 um
+Sixth layout 2, sign-off    74c6528       GDS        -0.065    -0.10     0.049      0         0    die 3062 um, 51.27%
+Sixth layout 3, global rte  f4da536       groute     -0.271    -0.85     0.086      0         -    die 3059 um
+Sixth layout 3, ECO rnd 1   f4da536 (10)  eco        -0.445    -         -          0         -    die 3059 um
+Sixth layout 3, ECO rnd 4   f4da536 (10)  eco        0.146     -         -          0         -    die 3059 um
+Sixth layout 3, sign-off    f4da536       GDS        0.146     0.00      -0.062     0         0    die 3059 um, 51.42%
+Sixth layout 4, global rte  2ca6109       groute     -0.247    -0.58     0.082      0         -    die 3059 um
+Sixth layout 4, ECO rnd 1   2ca6109 (10)  eco        -0.855    -         -          0         -    die 3059 um
+Sixth layout 4, ECO rnd 5   2ca6109 (10)  eco        0.219     -         0.050      0         -    die 3059 um
+Sixth layout 4, sign-off    2ca6109 (11)  GDS        0.219     0.00      0.050      0         0    die 3059 um, 51.41%
+==========================  ============  =========  ========  ========  =========  ========  ===  ==================
 
 (1) SRAM input hold with ideal clocks: 415 SRAM input pins miss by up to
 0.57 ns before the planned early clock tap and hold repair exist.
@@ -109,7 +118,15 @@ SRAM input diodes beside the pins and was stopped in its third ECO round, whose
 rounds diverged; the ECO row is the fourth round's extraction in a second build
 of the same commit at the same thread count, which ran ahead of it with equal
 figures. The second build places them five rows beyond the halo. ECO rows
-give the flow's extraction at the start of the round, like (5).
+give the flow's extraction at the start of the round, like (5). The third
+build (third attempt) adds the ECO and clock tree changes of the record's
+section *Third attempt*; its hold miss is one SRAM BIST address input. The
+fourth build adds the hold-only last ECO round, whose extraction is the
+round 5 row.
+
+(11) Release 1.3: SIGNOFF PASS with signoff/pending empty, every project
+check passing and ``make signoff`` ending with exit status 0 in 2 h 35 min
+(record *Sixth layout*, section *Fourth build*).
 
 The records are ``first_synthesis.rst`` (First synthesis),
 ``collar_hierarchy.rst`` (BIST collars kept apart), ``repair_order.rst``
@@ -123,12 +140,15 @@ netlist), ``third_layout.rst`` (Third layout), ``slack_correlation.rst``
 ``fifth_layout.rst`` (Fifth layout), ``revision2_eco.rst`` (Revision 2
 ECO) and ``sixth_layout.rst`` (Sixth layout). The layout pictures are ``placed.png``
 (first placed design), ``layout.png`` (sealed GDS of the fifth layout,
-without fill) and ``sixth_layout.png`` (the sixth layout's second build), and ``ir_drop.png`` and ``current_density.png`` are the fifth
-layout's supply maps.
+without fill) and ``sixth_layout.png`` (sealed GDS of the sixth layout's
+fourth build, release 1.3, without fill), and ``ir_drop.png`` and
+``current_density.png`` are the supply maps that the fourth build's
+``make signoff`` drew.
 
-``signoff.csv`` holds the main figures of the fifth layout's sign-off run.
-It was written by that run itself (``make signoff SIGNOFF_FLAGS=--record``),
-so that run's record check wrote the file and compared nothing; later runs
-are held to it. The rows named baghlan_r2, written the same way by
+``signoff.csv`` holds the main figures of the sixth layout's fourth build
+(release 1.3). It was written by that run itself (``make signoff
+SIGNOFF_FLAGS=--record``), so that run's record check wrote the file and
+compared nothing; later runs are held to it. The fifth layout's rows stand
+at commit f5827fc. The rows named baghlan_r2, written the same way by
 revision 2's first sign-off run (commit 3d4dd1d), were retired with revision
 2's configuration and stand at commit 809e7f8.
