@@ -4,7 +4,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-SIGNOFF_CONFIG = signoff/baghlan.toml
+SIGNOFF_CONFIGS = signoff/baghlan.toml signoff/baghlan_125.toml
 SIGNOFF_THREADS ?= 8
 
 .PHONY: all ci bench mutants early python-packages
@@ -24,12 +24,28 @@ python-packages:
 	  python3 -c "import $$package" || exit 1; \
 	done
 
+# Design file of the 125 MHz grade
+# Generated from design.json, whose clk period it changes, and committed.
+.PHONY: design-files design-files-check
+design-files:
+	python3 scripts/grade_design.py design.json 8.0 > design_125.json
+
+design-files-check:
+	python3 scripts/grade_design.py design.json 8.0 | cmp - design_125.json
+	echo "design-files-check: design_125.json follows design.json"
+
 # Function
-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage --out build/signoff/bench
+# Both grades' bench runs, each at its own clk period. The mutants are run
+# at the 117.5 MHz grade's.
+bench: design-files-check
+	for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage --out build/signoff/bench_$$name \
+	    || exit 1; \
+	done
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only mutants --out build/signoff/mutants
+	signoff run signoff/baghlan.toml -j $(SIGNOFF_THREADS) --only mutants --out build/signoff/mutants
 
 include tests/cases/cases.mk
 
@@ -47,25 +63,34 @@ views: views-release
 
 # Sign-off
 # The chip is built to its GDS first. The stricter antenna reading (four
-# threads, about half an hour) then runs beside the whole sign-off, the
-# project's checks and the supply maps, and the pad list is compared with the
-# committed pinout. Every part runs to its end, and the target fails if any
-# part failed.
+# threads, about half an hour) then runs beside the two grades' sign-offs,
+# each followed by the project's checks on its run. The checks on the
+# databases and netlists alone and the supply maps follow the 125 MHz
+# grade's, and the pad list is compared with the committed pinout. Every
+# part runs to its end, and the target fails if any part failed.
 .PHONY: signoff
 signoff: python-packages
 	$(MAKE) --no-print-directory $(FINAL_GDS)
 	mkdir -p $(CHECK_BUILD)
 	status=0; \
 	$(MAKE) --no-print-directory -o $(FINAL_GDS) check-antenna-strict > $(CHECK_BUILD)/antenna_strict.log 2>&1 & antenna=$$!; \
-	$(MAKE) --no-print-directory -o $(FINAL_GDS) signoff-release || status=1; \
+	$(MAKE) --no-print-directory -o $(FINAL_GDS) signoff-grade-117 > $(CHECK_BUILD)/signoff_117.log 2>&1 & grade117=$$!; \
+	$(MAKE) --no-print-directory -o $(FINAL_GDS) signoff-grade-125 || status=1; \
+	$(MAKE) --no-print-directory -k -o $(FINAL_GDS) SIGNOFF_RUN=$(GRADE_RUN_125) checks-db supply-maps || status=1; \
 	$(MAKE) --no-print-directory -o $(FINAL_GDS) pad-list-check || status=1; \
+	wait $$grade117 || status=1; \
+	cat $(CHECK_BUILD)/signoff_117.log; \
 	wait $$antenna || status=1; \
 	cat $(CHECK_BUILD)/antenna_strict.log; \
 	exit $$status
 
 early: $(FLOW_BUILD)/5_global.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_BUILD)/5_global.odb --out build/signoff/early
+	for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config -j $(SIGNOFF_THREADS) --early $(FLOW_BUILD)/5_global.odb --out build/signoff/early_$$name \
+	    || exit 1; \
+	done
 
 # Continuous integration
-ci: model-test cases-check cases-check-bad bench mutants flow-ci early flow-check-global flow-check-bad \
+ci: model-test cases-check cases-check-bad design-files-check bench mutants flow-ci early flow-check-global flow-check-bad \
   check-layers-placed

@@ -6,8 +6,8 @@ create_clock -name clk -period $core_period [get_ports clk]
 
 # Chip reset
 # rst_n is asynchronous to every clock and reaches only the reset
-# synchronizers in mission mode. Its release is bounded to one core period
-# and its hold check dropped.
+# synchronizers in mission mode. Its release is bounded like the clock
+# crossings and its hold check dropped.
 set_input_delay 0.0 -clock clk [get_ports rst_n]
-set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

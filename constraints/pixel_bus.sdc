@@ -15,8 +15,9 @@ set_input_delay -clock pclk -min 1.0 $pixel_inputs
 # pclk and clk are asynchronous. Every path between them is a FIFO crossing
 # (Gray pointers into two-flop synchronizers, FIFO words read only after the
 # write pointer has crossed) or the soft reset request and acknowledge, each
-# into a synchronizer. Each is bounded to one core period without latency.
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# into a synchronizer. Each is bounded to the grade's crossing bound (one
+# core period at most) without latency.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

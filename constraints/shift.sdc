@@ -24,6 +24,12 @@ set_case_analysis 0 [get_ports {spi_cs_n spi_mosi}]
 # Core clock
 create_clock -name clk -period $core_period [get_ports clk]
 
+# Divider clock
+# With test_mode high the divider's clock multiplexer passes clk from the
+# tree. Its other input is the early tap of clk, which the timer keeps live
+# under the constant select, so that arc is disabled.
+set_disable_timing -from A0 -to X [get_cells u_core.u_clock_divider.u_clock_select.u_cell]
+
 # Scan ports
 # Scan-in on pix_data, scan-out on dep_data, both against clk.
 set scan_inputs [get_ports {pix_valid pix_data[*] scan_en}]

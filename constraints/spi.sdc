@@ -16,8 +16,9 @@ set_output_delay -clock sck -min 0.0  [get_ports spi_miso]
 # sck and clk are asynchronous. The write and read toggles cross into
 # two-flop synchronizers, and the held address and data are read only after
 # their toggle has crossed; the response toggle and the read data go back the
-# same way. Each path is bounded to one core period without latency.
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks sck] -to [get_clocks clk]
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sck]
+# same way. Each path is bounded to the grade's crossing bound (one core
+# period at most) without latency.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks sck] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sck]
 set_false_path -hold -from [get_clocks sck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks sck]

@@ -13,8 +13,7 @@
 # wrote), and every branch whose mean lies below a common target gets cells
 # in front of its root driver. The divider's register, which the tree taps
 # early so that the dclk_div registers land near the clk mean, is delayed
-# until it lies within the port skew limit of the clk mean, or until the
-# dclk_div registers reach the clk mean.
+# until the dclk_div registers reach the clk mean.
 source flow/latency.tcl
 set dbu [$block getDbUnitsPerMicron]
 
@@ -127,10 +126,11 @@ dict for {branch pins} $branches {
 }
 
 # Divider
-# The divider's clock pin is fed by its own tap buffer, which is treated as
-# one more root.
+# The divider's clock multiplexer takes its mission-mode clock from a tap
+# buffer of its own, which is treated as one more root.
 set divider_pin [get_pins {u_core.u_clock_divider.dclk_high$_DFF_PN0_/CLK}]
-set divider_tap [[[sta::sta_to_db_pin $divider_pin] getNet] getFirstOutput]
+set divider_tap_input [get_pins u_core.u_clock_divider.u_clock_select.u_cell/A0]
+set divider_tap [[[sta::sta_to_db_pin $divider_tap_input] getNet] getFirstOutput]
 dict set root_pins divider [root_record [$divider_tap getInst]]
 
 set chains [dict create]
@@ -348,18 +348,11 @@ if {$retyped > 0} {
 # -----------------------------------------------------------------------------
 # Divider
 # -----------------------------------------------------------------------------
-# In shift mode every register is a port register (scan enable reaches it),
-# and the port skew limit of 1.5 ns counts from the mean of the clk
-# registers. The divider's register is delayed until it lies within 1.3 ns of
-# the predicted mean, which leaves 0.2 ns for the later rounds. The
-# dclk_div registers move with it. Where their mean lies further before the
-# clk mean, the divider is delayed by that much instead (specification,
-# clock tree budgets: the dclk_div registers within the clk window).
-# Where the divider's own path is so long that 1.3 ns would take the
-# dclk_div registers past the latest clk register, the delay stops 30 ps
-# short of that, but not before the divider lies within 1.45 ns of the mean
-# (second build of the sixth layout: a path of 1.53 ns, the divider delayed
-# to 1.12 ns before the mean and the dclk_div mean 0.17 ns past the window).
+# The divider's register is clocked from its early tap in mission mode and
+# from the tree in test mode, so the port skew limit of shift mode does not
+# hold it here. It is delayed until the dclk_div registers' mean reaches the
+# predicted clk mean (specification, clock tree budgets: the dclk_div
+# registers within the clk window).
 set after [predicted_means]
 set mean_after [summary after $after]
 set divided_arrivals [lmap pin [all_registers -clock [get_clocks dclk_div] -clock_pins] {
@@ -367,19 +360,9 @@ set divided_arrivals [lmap pin [all_registers -clock [get_clocks dclk_div] -cloc
 }]
 set divided_mean [mean $divided_arrivals]
 set divider_arrival [get_property $divider_pin arrival_max_rise]
-set port_need [expr {$mean_after - 1.3 - $divider_arrival}]
-set divided_need [expr {$mean_after - $divided_mean}]
-puts [format "balance: divider clock pin at %.3f ns, dclk_div register mean %.3f ns; %.3f ns needed for the port skew limit, %.3f ns to reach the clk mean" \
-  $divider_arrival $divided_mean $port_need $divided_need]
-set divider_need [expr {$port_need > 0.0 ? max($port_need + $smallest_step / 2.0, $divided_need) : $divided_need}]
-set latest_after [tcl::mathfunc::max {*}[lmap {branch values} $after {lindex $values 3}]]
-set window_room [expr {$latest_after - 0.030 - $divided_mean}]
-set hard_need [expr {$mean_after - 1.45 - $divider_arrival}]
-if {$divider_need > $window_room} {
-  set divider_need [expr {max($window_room, $hard_need)}]
-  puts [format "balance: the dclk_div registers reach the latest clk register at %.3f ns after %.3f ns of delay; %.3f ns taken" \
-    $latest_after [expr {$window_room + 0.030}] $divider_need]
-}
+set divider_need [expr {$mean_after - $divided_mean}]
+puts [format "balance: divider clock pin at %.3f ns, dclk_div register mean %.3f ns; %.3f ns to reach the clk mean" \
+  $divider_arrival $divided_mean $divider_need]
 if {$divider_need >= $smallest_step / 2.0} {
   build_chain divider $divider_need
   detailed_placement

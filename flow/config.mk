@@ -42,8 +42,8 @@ export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
 # ABC maps against the slow corner, where the period is signed off
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
-# The core clock period
-export ABC_CLOCK_PERIOD_IN_PS = 8510
+# The core clock period of the 125 MHz grade, for which the layout is built
+export ABC_CLOCK_PERIOD_IN_PS = 8000
 # Otherwise ABC uses input pads as buffers
 export DONT_USE_CELLS += sg13g2_IOPad*
 # ABC's buffers, half of all cells, are removed at the floorplan, so that

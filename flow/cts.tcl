@@ -172,6 +172,10 @@ proc channel_index {location} {
 }
 
 # Clock sinks
+# The divider's register is clocked through its clock multiplexer: input A0
+# takes the early tap below, and A1 the tree in test mode, like the other
+# multiplexers' clk inputs.
+set divider_register_pin [get_pins {u_core.u_clock_divider.dclk_high$_DFF_PN0_/CLK}]
 set channel_sinks [dict create]
 set clock_net [$block findNet clk_core]
 set free {}
@@ -185,7 +189,7 @@ foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
   set master [[$inst getMaster] getName]
-  if {[$inst getName] eq {u_core.u_clock_divider.dclk_high$_DFF_PN0_}} {
+  if {[$inst getName] eq "u_core.u_clock_divider.u_clock_select.u_cell" && [[$iterm getMTerm] getName] eq "A0"} {
     set divider_pin $pin
   } elseif {[string match sg13g2_sdf* $master] && [channel_index [pin_location $iterm]] >= 0} {
     dict lappend channel_sinks [channel_index [pin_location $iterm]] $pin
@@ -430,9 +434,10 @@ foreach point $trunk_points {
 set hub_net_name [[db_net [lindex $loads 0]] getName]
 
 # Divider tap
-# The divider's own path (clock to output, test multiplexer, dclk_buf and its
-# tree) is about 1.9 ns, so its clock is taken from the first trunk stage,
-# which is early enough for the dclk_div registers to reach clk's mean.
+# The divider's own path (clock multiplexer, clock to output, test
+# multiplexer, dclk_buf and its tree) is about 1.6 ns, so its mission-mode
+# clock is taken from the first trunk stage, which is early enough for the
+# dclk_div registers to reach clk's mean.
 set divider_input [add_stage sg13g2_buf_16 clock_divider_tap [list $divider_pin] [pin_location [sta::sta_to_db_pin $divider_pin]]]
 set divider_input [add_stage sg13g2_buf_16 clock_divider_tap [list $divider_input] {1700 800}]
 set trunk_net [get_nets -of_objects [get_pins clock_trunk_0*/X]]
@@ -862,7 +867,7 @@ estimate_parasitics -placement
 # taken, because a route head on a delay cell's output made a whole tree
 # late.
 proc feed_late_registers {clock margin} {
-  set pins [lmap pin [clock_registers $clock] {expr {$pin eq $::divider_pin ? [continue] : $pin}}]
+  set pins [lmap pin [clock_registers $clock] {expr {$pin eq $::divider_register_pin ? [continue] : $pin}}]
   set target [mean [arrivals $pins]]
   set late [dict create]
   foreach pin $pins {
@@ -929,7 +934,7 @@ feed_late_registers clk 0.1
 proc delay_early_registers {clock margin} {
   set buffers 0
   for {set pass 0} {$pass < 3} {incr pass} {
-    set pins [lmap pin [clock_registers $clock] {expr {$pin eq $::divider_pin ? [continue] : $pin}}]
+    set pins [lmap pin [clock_registers $clock] {expr {$pin eq $::divider_register_pin ? [continue] : $pin}}]
     set limit [expr {[mean [arrivals $pins]] - $margin}]
     set early [dict create]
     foreach pin $pins {

@@ -3,6 +3,12 @@
 # -----------------------------------------------------------------------------
 FLOW_BUILD   ?= build/flow
 FLOW_THREADS ?= 8
+
+# Speed grade of the layout
+# The layout is built for the 125 MHz grade and signed off at both. The
+# constraints read the clk period and the crossing bound from these.
+export PERIOD         ?= 8.0
+export CROSSING_BOUND ?= 8.0
 FLOW_RESULTS  = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/baghlan/base
 FLOW_NETLIST  = $(FLOW_RESULTS)/1_2_yosys.v
 FLOW_SOURCES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -117,7 +123,7 @@ flow-clean:
 # Back end
 # -----------------------------------------------------------------------------
 .PHONY: flow-calibrate flow-stitch flow-cts flow-global-route flow-route flow-eco flow-final flow-gds flow-layout-picture \
-  signoff-release
+  signoff-grade-125 signoff-grade-117
 
 $(FLOW_BUILD)/7_stitched.odb: $(FLOW_BUILD)/6_placed.odb $(call stamped,flow/stitch.tcl)
 	$(OPENROAD) flow/stitch.tcl > $(FLOW_BUILD)/7_stitched.log 2>&1 || (tail -20 $(FLOW_BUILD)/7_stitched.log; exit 1)
@@ -280,15 +286,29 @@ flow-layout-picture: $(GDS_BUILD)/sealed.gds $(call stamped,flow/gds_picture.py)
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-# Release 1.1's whole sign-off, then the project's own checks on its results.
+# One grade's whole sign-off, then the project's checks that read its run
+# (current density, clocks and slack correlation), with the grade's period.
 # Both run to the end, and the target fails if either failed. SIGNOFF_FLAGS
-# passes options such as --record (rewrite runs/signoff.csv from this run) to
-# it. The Makefile's signoff target runs it beside revision 2's.
+# passes options such as --record (rewrite the grade's rows of
+# runs/signoff.csv from this run).
 SIGNOFF_FLAGS ?=
-signoff-release: $(FINAL_GDS)
+
+GRADE_CONFIG_125 = signoff/baghlan_125.toml
+GRADE_PERIOD_125 = 8.0
+GRADE_BOUND_125  = 8.0
+GRADE_RUN_125    = build/signoff/full_125
+
+GRADE_CONFIG_117 = signoff/baghlan.toml
+GRADE_PERIOD_117 = 8.51
+GRADE_BOUND_117  = 8.5
+GRADE_RUN_117    = build/signoff/full
+
+signoff-grade-%: $(FINAL_GDS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN) || status=1; \
-	$(MAKE) --no-print-directory -k FLOW_BUILD=$(FLOW_BUILD) SIGNOFF_RUN=$(SIGNOFF_RUN) checks supply-maps || status=1; \
+	signoff run $(GRADE_CONFIG_$*) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(GRADE_RUN_$*) \
+	  || status=1; \
+	$(MAKE) --no-print-directory -k FLOW_BUILD=$(FLOW_BUILD) SIGNOFF_RUN=$(GRADE_RUN_$*) CHECK_BUILD=build/checks/grade_$* \
+	  PERIOD=$(GRADE_PERIOD_$*) CROSSING_BOUND=$(GRADE_BOUND_$*) checks-run || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
@@ -305,9 +325,7 @@ SPEED_BUILD   = $(FLOW_BUILD)/speed_grade_$(SPEED_PERIOD)
 .PHONY: speed-grade
 speed-grade: $(FLOW_BUILD)/13_final.odb
 	mkdir -p $(SPEED_BUILD)
-	sed -e 's|^set core_period 8.51$$|set core_period $(SPEED_PERIOD)|' \
-	  -e 's|^set constraints_dir .*|set constraints_dir $(CURDIR)/constraints|' constraints/func.sdc > $(SPEED_BUILD)/func.sdc
-	grep -qx 'set core_period $(SPEED_PERIOD)' $(SPEED_BUILD)/func.sdc || { echo "speed-grade: period not set"; exit 1; }
-	FLOW_SDC=$(SPEED_BUILD)/func.sdc SPEED_MARGIN=$(SPEED_MARGIN) SPEED_SPEF=$(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef \
+	PERIOD=$(SPEED_PERIOD) CROSSING_BOUND=$(SPEED_PERIOD) SPEED_MARGIN=$(SPEED_MARGIN) \
+	  SPEED_SPEF=$(GRADE_RUN_125)/parasitics/slow_1p08V_125C.spef \
 	  $(OPENROAD) flow/speed_grade.tcl > $(SPEED_BUILD)/speed_grade.log 2>&1 || { tail -20 $(SPEED_BUILD)/speed_grade.log; exit 1; }
 	grep "^speed_grade:\|^worst slack\|^tns" $(SPEED_BUILD)/speed_grade.log

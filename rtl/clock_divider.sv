@@ -9,11 +9,24 @@ module clock_divider (
   output logic dclk_div
 );
 
+  logic divider_clk;
   logic divided;
   logic selected;
 
+  // Divider clock
+  // The flow feeds clk_0 from an early tap of the clk tree, so that the
+  // divider's own path to the dclk_div registers ends at the clk registers'
+  // mean. In test mode the divider is a scan register like any other, and
+  // clk_1 takes it from the tree near that mean, inside the port skew limit.
+  clock_mux u_clock_select (
+    .clk_0   (clk),
+    .clk_1   (clk),
+    .select  (test_mode),
+    .clk_out (divider_clk)
+  );
+
   // Divider
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge divider_clk or negedge reset_n) begin
     if (!reset_n) begin
       divided <= 1'b0;
     end else begin

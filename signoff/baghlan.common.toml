@@ -1,6 +1,21 @@
 # -----------------------------------------------------------------------------
-# baghlan.common.toml : sign-off settings of every revision of the chip
+# baghlan.common.toml : sign-off settings shared by both speed grades
 # -----------------------------------------------------------------------------
+# Files
+[files]
+synth = "${flow}/orfs/results/ihp-sg13g2/baghlan/base/1_2_yosys.v"
+odb   = "${flow}/${layout}.odb"
+gds   = "${flow}/baghlan_chip.gds"
+
+# Observed bench
+# The observers are bound inside the macros' ports and the BIST clock gate,
+# so they run as a bench of their own, which counts for coverage and mutants
+# but not at a release.
+[[extra_bench]]
+top      = "baghlan_tb"
+files    = ["tb/baghlan_tb.sv", "tb/bist_observers.sv"]
+plusargs = ["+test=bist +observe", "+test=offsets +observe", "+test=workload +observe"]
+
 # Corners
 [[corner]]
 name      = "slow_1p08V_125C"
@@ -24,31 +39,10 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# Modes
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc  = ["constraints/bist.sdc"]
-
 # Pins held to the SDC's limits
 [[timing.macro_pin]]
 name   = ["u_pad_dep_data_*.u_cell/pad", "u_pad_dep_valid.u_cell/pad", "u_pad_dclk.u_cell/pad", "u_pad_spi_miso.u_cell/pad"]
 reason = "the output pads' Liberty capacitance limits lie below the 10 pF board load of the specification, which their tables cover"
-
-# Power
-# The peak workload counts every SRAM at one access per cycle: the kit's typical
-# figures (91.42 uW/MHz for the single-port macro, 47.61 uW/MHz per port of the
-# two-port macro, both ports busy) at 117.5 MHz are added to each instance.
-[power]
-macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 10.74
-macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 11.19
 
 # Clock-domain crossings
 [[crossing]]

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# baghlan.toml : sign-off configuration of the chip
+# baghlan.toml : sign-off configuration of the 117.5 MHz grade
 # -----------------------------------------------------------------------------
 include = ["signoff/baghlan.limits.toml", "signoff/baghlan.common.toml"]
 design  = "design.json"
@@ -10,17 +10,26 @@ design  = "design.json"
 flow   = "build/flow"
 layout = "13_final"
 
-# Files
-[files]
-synth = "${flow}/orfs/results/ihp-sg13g2/baghlan/base/1_2_yosys.v"
-odb   = "${flow}/${layout}.odb"
-gds   = "${flow}/baghlan_chip.gds"
+# Modes
+# The clk period and the bound on asynchronous crossings of the grade
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { PERIOD = "8.51", CROSSING_BOUND = "8.5" }
 
-# Observed bench
-# The observers are bound inside the macros' ports and the BIST clock gate,
-# so they run as a bench of their own, which counts for coverage and mutants
-# but not at a release.
-[[extra_bench]]
-top      = "baghlan_tb"
-files    = ["tb/baghlan_tb.sv", "tb/bist_observers.sv"]
-plusargs = ["+test=bist +observe", "+test=offsets +observe", "+test=workload +observe"]
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/bist.sdc"]
+vars = { PERIOD = "8.51", CROSSING_BOUND = "8.5" }
+
+# Power
+# The peak workload counts every SRAM at one access per cycle: the kit's typical
+# figures (91.42 uW/MHz for the single-port macro, 47.61 uW/MHz per port of the
+# two-port macro, both ports busy) at 117.5 MHz are added to each instance.
+[power]
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 10.74
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 11.19
