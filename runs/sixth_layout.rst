@@ -110,8 +110,8 @@ Second build
 ------------
 
 The second build (commit 74c6528, ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=11
-SIGNOFF_FLAGS=--record`` from an empty build folder in a fresh clone, build folder
-/var/cache/baghlan-run7) repeats the first up to the clock trees, with the diodes five rows out.
+SIGNOFF_FLAGS=--record`` from an empty build folder in a fresh clone) repeats the first up to the
+clock trees, with the diodes five rows out.
 
 =======================  ==========  ==========  =========================================
 Stage                    WNS (ns)    TNS (ns)    Note
@@ -306,14 +306,14 @@ Not checked on the second build
 The hand-off views and the release bars were not run on the second build, and the supply maps
 that it drew were not taken into runs/. Its stricter antenna reading ran to the end of the deck
 (27 minutes) but could not save its report, because the deck takes a relative report path from
-the layout's folder (``Unable to open file:
-/var/cache/baghlan-run7/flow//build/checks/antenna_strict/antenna.lyrdb``), and the check
+the layout's folder (``Unable to open file: ...flow//build/checks/antenna_strict/antenna.lyrdb``,
+in the layout's folder build/flow), and the check
 failed as it must (``antenna_strict: FAIL, the deck did not finish``). The script now passes
 absolute paths, and the reading was run again on the second build's final GDS (1,622 s)::
 
     antenna_strict: Ant.b_Metal3 2 marker(s)
     ...
-    antenna_strict: FAIL, 10 marker(s) in /var/cache/baghlan-run7/flow/baghlan_chip.gds
+    antenna_strict: FAIL, 10 marker(s) in build/flow/baghlan_chip.gds
       Ant.b_Metal3: [#sum_m1_m3] float: 209.11227284
       Ant.b_Metal3: [#has_diode] float: 0
 
@@ -454,9 +454,9 @@ Fourth build
 ~~~~~~~~~~~~
 
 The fourth build (commit 2ca6109, ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=11
-SIGNOFF_FLAGS=--record`` from an empty build folder in a fresh clone, /work/run10 with its build
-folder under /var/cache) takes every change above. It reached its final database and GDS in 1 h 50
-min, and the target ended with exit status 0 after 2 h 35 min. Its flow figures (slow corner, func mode):
+SIGNOFF_FLAGS=--record`` from an empty build folder in a fresh clone) takes every change above.
+It reached its final database and GDS in 1 h 50 min, and the target ended with exit status 0
+after 2 h 35 min. Its flow figures (slow corner, func mode):
 
 =======================  ==========  ==========  =========================================
 Stage                    WNS (ns)    TNS (ns)    Note
@@ -506,8 +506,8 @@ The project's checks ran in the same target and all passed::
     clock_report: PASS, build/flow/13_final.odb
     slack_correlation: PASS, the 100 worst sign-off setup endpoints lie within 0.100 ns of the flow
     pad-list-check: the pad list equals the committed pinout
-    antenna_strict: deck ran in 1894 s on /work/run10/build/flow/baghlan_chip.gds
-    antenna_strict: PASS, no marker in /work/run10/build/flow/baghlan_chip.gds
+    antenna_strict: deck ran in 1894 s on build/flow/baghlan_chip.gds
+    antenna_strict: PASS, no marker in build/flow/baghlan_chip.gds
 
 The BIST also passed on the synthesised and the final netlist without delays. The scan shift
 check covers 8,718 flops in 16 chains of 544 or 545. The dclk_div registers' mean lies 6 ps
