@@ -97,11 +97,15 @@ module accumulator_memory #(
   // ---------------------------------------------------------------------------
   // The banks' read registers hold zero after a cycle without a read, and one
   // bank at most is read at a time.
-  always_comb begin
-    old_word = '0;
-    for (int m = 0; m < 6; m++) begin
-      old_word = old_word | acc_rdata[m];
-    end
-  end
+  // Each SRAM column ORs its own banks (u_acc0 and u_acc1 stand in the west
+  // column, u_acc2 to u_acc5 in the east), so one word per column crosses to
+  // the lanes. The column words are kept nets to hold that split through
+  // synthesis.
+  (* keep *) logic [63:0] west_word;
+  (* keep *) logic [63:0] east_word;
+
+  assign west_word = acc_rdata[0] | acc_rdata[1];
+  assign east_word = acc_rdata[2] | acc_rdata[3] | acc_rdata[4] | acc_rdata[5];
+  assign old_word  = west_word | east_word;
 
 endmodule

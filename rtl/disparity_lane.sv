@@ -61,9 +61,36 @@ module disparity_lane #(
     logic [DEPTH-1:0][15:0] history_near;
     logic [DEPTH-1:0][16:0] history_pair;
 
-    // three-row sum
+    // Three-row sum, Kogge-Stone
+    // old_sums arrives late from the accumulator banks, so the add is a
+    // four-level prefix tree. The generate terms are kept nets, because ABC
+    // otherwise folds the tree back into a ripple chain on a path that it
+    // sees as short (it does not see the wire from the SRAM columns).
+    (* keep *) logic [4:0][15:0] carry_generate;
+    logic [4:0][15:0]            carry_propagate;
+    logic [15:0]                 half_sum;
+
+    assign half_sum           = old_sums[u] ^ dot_change[u];
+    assign carry_generate[0]  = old_sums[u] & dot_change[u];
+    assign carry_propagate[0] = half_sum;
+
+    for (genvar level = 1; level <= 4; level++) begin : g_level
+      localparam int SPAN = 1 << (level - 1);
+
+      for (genvar b = 0; b < 16; b++) begin : g_bit
+        if (b >= SPAN) begin : g_merge
+          assign carry_generate[level][b]  = carry_generate[level-1][b] |
+                                             (carry_propagate[level-1][b] & carry_generate[level-1][b-SPAN]);
+          assign carry_propagate[level][b] = carry_propagate[level-1][b] & carry_propagate[level-1][b-SPAN];
+        end else begin : g_pass
+          assign carry_generate[level][b]  = carry_generate[level-1][b];
+          assign carry_propagate[level][b] = carry_propagate[level-1][b];
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
-      new_sums[u] <= old_sums[u] + dot_change[u];
+      new_sums[u] <= half_sum ^ {carry_generate[4][14:0], 1'b0};
     end
 
     // column before, and the sum of the two columns before, clocked once per
