@@ -78,6 +78,10 @@ module line_memory (
   logic [3:0] read_phase;
   logic [2:0] issue_delay;
 
+  // Kept, as is the same delay in match_control, so that synthesis does not
+  // merge the two and this copy is placed beside the line SRAMs. Yosys merges
+  // identical flops unless both carry the keep attribute.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_delay <= '0;

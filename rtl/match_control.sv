@@ -665,6 +665,8 @@ module match_control #(
   // ---------------------------------------------------------------------------
   logic [6:0] issue_delay;
 
+  // Kept so that line_memory holds its own copy of the first three stages
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_delay <= '0;
