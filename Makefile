@@ -67,15 +67,20 @@ views: views-release
 # each followed by the project's checks on its run. The checks on the
 # databases and netlists alone and the supply maps follow the 125 MHz
 # grade's, and the pad list is compared with the committed pinout. Every
-# part runs to its end, and the target fails if any part failed.
+# part runs to its end, and the target fails if any part failed. Each grade's
+# sign-off takes SIGNOFF_GRADE_THREADS, so that the two and the antenna
+# reading fill 14 threads.
+SIGNOFF_GRADE_THREADS ?= 5
+
 .PHONY: signoff
 signoff: python-packages
 	$(MAKE) --no-print-directory $(FINAL_GDS)
 	mkdir -p $(CHECK_BUILD)
 	status=0; \
 	$(MAKE) --no-print-directory -o $(FINAL_GDS) check-antenna-strict > $(CHECK_BUILD)/antenna_strict.log 2>&1 & antenna=$$!; \
-	$(MAKE) --no-print-directory -o $(FINAL_GDS) signoff-grade-117 > $(CHECK_BUILD)/signoff_117.log 2>&1 & grade117=$$!; \
-	$(MAKE) --no-print-directory -o $(FINAL_GDS) signoff-grade-125 || status=1; \
+	$(MAKE) --no-print-directory -o $(FINAL_GDS) SIGNOFF_THREADS=$(SIGNOFF_GRADE_THREADS) signoff-grade-117 \
+	  > $(CHECK_BUILD)/signoff_117.log 2>&1 & grade117=$$!; \
+	$(MAKE) --no-print-directory -o $(FINAL_GDS) SIGNOFF_THREADS=$(SIGNOFF_GRADE_THREADS) signoff-grade-125 || status=1; \
 	$(MAKE) --no-print-directory -k -o $(FINAL_GDS) SIGNOFF_RUN=$(GRADE_RUN_125) checks-db supply-maps || status=1; \
 	$(MAKE) --no-print-directory -o $(FINAL_GDS) pad-list-check || status=1; \
 	wait $$grade117 || status=1; \

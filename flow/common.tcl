@@ -32,6 +32,18 @@ set fast_liberty_files [list \
   $sram_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
   $sram_dir/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
 
+# Constraints
+# Liberty's default data slew limit of 2.5 ns let repair leave long nets on
+# weak gates at 1.2 to 1.7 ns of slew, and three sg13g2_buf_1 fanout buffers
+# took 1.97 ns of one BIST compare path (record Sixth layout, Next speed
+# grade). The flow repairs against 0.9 ns without sg13g2_buf_1, and sign-off
+# judges Liberty's limit. Rebuilding the timer's network drops the limit
+# with the SDC, so both are read here.
+proc read_constraints {} {
+  read_sdc $::sdc_file
+  set_max_transition 0.9 [current_design]
+}
+
 # Stage loading
 # Stages that repair hold read the fast corner beside the slow one.
 proc load_stage {odb {corners slow}} {
@@ -49,17 +61,9 @@ proc load_stage {odb {corners slow}} {
     }
   }
   read_db $::build_dir/$odb
-  read_sdc $::sdc_file
+  read_constraints
   source flow/wire_rc.tcl
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad* sg13g2_buf_1}
-
-  # Data slew
-  # Liberty's default limit of 2.5 ns let repair leave long nets on weak
-  # gates at 1.2 to 1.7 ns of slew, and three sg13g2_buf_1 fanout buffers
-  # took 1.97 ns of one BIST compare path (record Sixth layout, Next speed
-  # grade). The flow repairs against 0.9 ns without sg13g2_buf_1, and
-  # sign-off judges Liberty's limit.
-  set_max_transition 0.9 [current_design]
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.5

@@ -57,7 +57,7 @@ proc add_stage {cell name loads location} {
 # rebuilt, which drops the constraints, so they are read again.
 proc refresh_network {} {
   sta::network_changed
-  read_sdc $::sdc_file
+  read_constraints
   estimate_parasitics -placement
 }
 
@@ -348,7 +348,7 @@ foreach {name span} {u_core.u_bist_clock_gate.u_cell 600 u_core.u_matcher.u_lane
   }
 }
 sta::network_changed
-read_sdc $sdc_file
+read_constraints
 
 # Clock gates
 # Each gate is placed at the center of its registers, where the tree builder
@@ -515,7 +515,7 @@ for {set first $size} {$first < [llength $hub_loads]} {incr first $size} {
   $copy setPlacementStatus PLACED
 }
 sta::network_changed
-read_sdc $sdc_file
+read_constraints
 
 detailed_placement
 
@@ -625,9 +625,14 @@ proc clone_wide_drivers {} {
     set size [expr {([llength $loads] + $groups - 1) / $groups}]
     for {set first $size} {$first < [llength $loads]} {incr first $size} {
       set group [lrange $loads $first [expr {$first + $size - 1}]]
-      set name "[$inst getName]_clone_$first"
-      set clone [odb::dbInst_create $block [$inst getMaster] $name]
-      set clone_net [odb::dbNet_create $block "[$net getName]_clone_$first"]
+      # The gate copies' nets already carry _clone_ names, which the tree
+      # builder repeats in its own (clknet_0_..._clone_8).
+      set suffix "fanout_$first"
+      while {[$block findInst "[$inst getName]_$suffix"] ne "NULL" || [$block findNet "[$net getName]_$suffix"] ne "NULL"} {
+        append suffix _
+      }
+      set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$suffix"]
+      set clone_net [odb::dbNet_create $block "[$net getName]_$suffix"]
       $clone_net setSigType CLOCK
       [$clone findITerm A] connect $source
       [$clone findITerm X] connect $clone_net
@@ -664,7 +669,7 @@ foreach pin $memories {
 }
 
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_constraints
 estimate_parasitics -placement
 report_latencies tree
 

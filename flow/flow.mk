@@ -287,7 +287,8 @@ flow-layout-picture: $(GDS_BUILD)/sealed.gds $(call stamped,flow/gds_picture.py)
 # Sign-off
 # -----------------------------------------------------------------------------
 # One grade's whole sign-off, then the project's checks that read its run
-# (current density, clocks and slack correlation), with the grade's period.
+# or its clk period (current density, clocks, slack correlation and the BIST
+# with delays).
 # Both run to the end, and the target fails if either failed. SIGNOFF_FLAGS
 # passes options such as --record (rewrite the grade's rows of
 # runs/signoff.csv from this run).

@@ -6,7 +6,6 @@ module bist_tb;
   timeunit 1ns;
   timeprecision 10ps;
 
-  localparam real CLK_HALF    = 4.255;
   localparam real PCLK_HALF   = 5.0;
   localparam real RESET_NS    = 200.0;
   localparam real LIMIT_NS    = 100000.0;
@@ -72,9 +71,17 @@ module bist_tb;
     scan_en   = 1'b0;
   end
 
+  // The clk period of the speed grade (scripts/bist_netlist --period)
+  real clk_half;
+
   initial begin
+    real period;
+    if (!$value$plusargs("period_ns=%f", period))
+      $fatal(1, "bist: no +period_ns");
+    clk_half = period / 2.0;
+    $display("bist: clk period %.3f ns", period);
     #0.7;
-    forever #(CLK_HALF) clk = ~clk;
+    forever #(clk_half) clk = ~clk;
   end
 
   initial begin

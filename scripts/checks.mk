@@ -23,10 +23,10 @@ DESIGN_FILE   ?= design.json
   check-layers-placed check-layers-bad check-slack-correlation check-slack-correlation-bad check-floorplan
 
 # The checks on the databases and netlists alone, and those that also read
-# the sign-off run (its parasitics, supply currents and slacks)
-CHECKS_DB  = check-four-state check-bist-netlist check-bist-final check-bist-timed check-scan-shift \
-  check-layers check-floorplan
-CHECKS_RUN = check-current-density check-clocks check-slack-correlation
+# the sign-off run (its parasitics, supply currents and slacks) or depend on
+# the speed grade (the BIST with delays runs at the grade's clk period)
+CHECKS_DB  = check-four-state check-bist-netlist check-bist-final check-scan-shift check-layers check-floorplan
+CHECKS_RUN = check-current-density check-clocks check-slack-correlation check-bist-timed
 
 checks: $(CHECKS_DB) $(CHECKS_RUN)
 checks-db: $(CHECKS_DB)
@@ -64,17 +64,17 @@ check-four-state-bad: $(SYNTH_NETLIST)
 # BIST on the netlist
 # ---------------------------------------------------------------------------
 check-bist-netlist: $(SYNTH_NETLIST)
-	scripts/bist_netlist $(SYNTH_NETLIST) --work $(CHECK_BUILD)/bist_netlist/synth
+	scripts/bist_netlist --period $(PERIOD) $(SYNTH_NETLIST) --work $(CHECK_BUILD)/bist_netlist/synth
 
 check-bist-final:
-	scripts/bist_netlist $(FINAL_NETLIST) --work $(CHECK_BUILD)/bist_netlist/final
+	scripts/bist_netlist --period $(PERIOD) $(FINAL_NETLIST) --work $(CHECK_BUILD)/bist_netlist/final
 
 # One single-port and one two-port macro get a cell stuck at 1
 check-bist-netlist-bad: $(SYNTH_NETLIST)
 	$(call expect_failure,$(CHECK_BUILD)/bist_netlist_u_acc3.log,$(CHECK_CASES)/bist_netlist/expected_u_acc3.txt,\
-	  scripts/bist_netlist $(SYNTH_NETLIST) --faulty u_acc3 --work $(CHECK_BUILD)/bist_netlist/u_acc3)
+	  scripts/bist_netlist --period $(PERIOD) $(SYNTH_NETLIST) --faulty u_acc3 --work $(CHECK_BUILD)/bist_netlist/u_acc3)
 	$(call expect_failure,$(CHECK_BUILD)/bist_netlist_u_best_right.log,$(CHECK_CASES)/bist_netlist/expected_u_best_right.txt,\
-	  scripts/bist_netlist $(SYNTH_NETLIST) --faulty u_best_right --work $(CHECK_BUILD)/bist_netlist/u_best_right)
+	  scripts/bist_netlist --period $(PERIOD) $(SYNTH_NETLIST) --faulty u_best_right --work $(CHECK_BUILD)/bist_netlist/u_best_right)
 
 # ---------------------------------------------------------------------------
 # BIST on the final netlist with extracted delays
@@ -90,24 +90,24 @@ $(SDF_BUILD)/%.sdf: $(FINAL_DB) scripts/write_sdf.tcl
 	  > $(SDF_BUILD)/$*.log 2>&1 || (tail -20 $(SDF_BUILD)/$*.log; exit 1)
 
 check-bist-timed: $(SDF_BUILD)/slow.sdf $(SDF_BUILD)/fast.sdf
-	scripts/bist_netlist $(FINAL_NETLIST) --sdf $(SDF_BUILD)/slow.sdf --corner slow \
+	scripts/bist_netlist --period $(PERIOD) $(FINAL_NETLIST) --sdf $(SDF_BUILD)/slow.sdf --corner slow \
 	  --work $(CHECK_BUILD)/bist_netlist/slow
-	scripts/bist_netlist $(FINAL_NETLIST) --sdf $(SDF_BUILD)/fast.sdf --corner fast \
+	scripts/bist_netlist --period $(PERIOD) $(FINAL_NETLIST) --sdf $(SDF_BUILD)/fast.sdf --corner fast \
 	  --work $(CHECK_BUILD)/bist_netlist/fast
 
 # The same two faulty macros on the final netlist with slow corner delays,
 # and a missing SDF
 check-bist-timed-bad: $(SDF_BUILD)/slow.sdf
 	$(call expect_failure,$(CHECK_BUILD)/bist_timed_u_acc3.log,$(CHECK_CASES)/bist_netlist/expected_timed_u_acc3.txt,\
-	  scripts/bist_netlist $(FINAL_NETLIST) --sdf $(SDF_BUILD)/slow.sdf --corner slow --faulty u_acc3 \
+	  scripts/bist_netlist --period $(PERIOD) $(FINAL_NETLIST) --sdf $(SDF_BUILD)/slow.sdf --corner slow --faulty u_acc3 \
 	  --work $(CHECK_BUILD)/bist_netlist/timed_u_acc3)
 	$(call expect_failure,$(CHECK_BUILD)/bist_timed_u_best_right.log,\
 	  $(CHECK_CASES)/bist_netlist/expected_timed_u_best_right.txt,\
-	  scripts/bist_netlist $(FINAL_NETLIST) --sdf $(SDF_BUILD)/slow.sdf --corner slow --faulty u_best_right \
+	  scripts/bist_netlist --period $(PERIOD) $(FINAL_NETLIST) --sdf $(SDF_BUILD)/slow.sdf --corner slow --faulty u_best_right \
 	  --work $(CHECK_BUILD)/bist_netlist/timed_u_best_right)
 	rm -f $(SDF_BUILD)/missing.sdf
 	$(call expect_failure,$(CHECK_BUILD)/bist_timed_missing.log,$(CHECK_CASES)/bist_netlist/expected_missing_sdf.txt,\
-	  scripts/bist_netlist $(FINAL_NETLIST) --sdf $(SDF_BUILD)/missing.sdf --corner slow \
+	  scripts/bist_netlist --period $(PERIOD) $(FINAL_NETLIST) --sdf $(SDF_BUILD)/missing.sdf --corner slow \
 	  --work $(CHECK_BUILD)/bist_netlist/timed_missing)
 
 # ---------------------------------------------------------------------------
