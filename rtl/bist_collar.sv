@@ -30,11 +30,14 @@ module bist_collar #(
   output logic [1:0]            fail
 );
 
+  localparam int SLICE  = 16;
+  localparam int SLICES = WIDTH / SLICE;
+
   logic       use_b;
   logic       level;
   logic [1:0] check_a;
   logic [1:0] check_b;
-  logic [1:0] expected;
+  logic       read_level;
   logic [1:0] mismatch;
 
   // Single-port pairs repeat the whole test on their one port
@@ -87,19 +90,48 @@ module bist_collar #(
   // so the expected value follows it through two stages.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      check_a  <= '0;
-      check_b  <= '0;
-      expected <= '0;
+      check_a    <= '0;
+      check_b    <= '0;
+      read_level <= 1'b0;
     end else begin
-      check_a  <= {check_a[0], a_ren};
-      check_b  <= {check_b[0], b_ren};
-      expected <= {expected[0], level};
+      check_a    <= {check_a[0], a_ren};
+      check_b    <= {check_b[0], b_ren};
+      read_level <= level;
     end
   end
 
-  for (genvar m = 0; m < 2; m++) begin : g_compare
-    assign mismatch[m] = (check_a[1] && a_rdata[m] != {WIDTH{expected[1]}})
-                      || (check_b[1] && b_rdata[m] != {WIDTH{expected[1]}});
+  // The compare takes a cycle of its own, each 16-bit slice into a register,
+  // and fail only ORs those flags. The last read of a run still reaches fail
+  // three cycles before the controller sets done and stops the BIST clock.
+  for (genvar m = 0; m < 2; m++) begin : g_macro
+    logic                   expected;
+    logic [1:0][SLICES-1:0] slice_mismatch;
+
+    // Expected level of this macro
+    // Kept apart from the other macro's copy, because synthesis would
+    // otherwise merge the two into one register that drives every compare.
+    (* keep *)
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        expected <= 1'b0;
+      end else begin
+        expected <= read_level;
+      end
+    end
+
+    // Slice compare, port A then port B
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        slice_mismatch <= '0;
+      end else begin
+        for (int s = 0; s < SLICES; s++) begin
+          slice_mismatch[0][s] <= check_a[1] && a_rdata[m][s*SLICE +: SLICE] != {SLICE{expected}};
+          slice_mismatch[1][s] <= check_b[1] && b_rdata[m][s*SLICE +: SLICE] != {SLICE{expected}};
+        end
+      end
+    end
+
+    assign mismatch[m] = |slice_mismatch;
   end
 
   // Sticky fail bits
