@@ -156,7 +156,8 @@ module normalizer (
   // ---------------------------------------------------------------------------
   logic signed [12:0] deviation1  [2];
   logic signed [12:0] deviation2  [2];
-  logic        [23:0] square2     [2];
+  logic        [23:0] square_sum2   [2];
+  logic        [23:0] square_carry2 [2];
   logic        [23:0] energy_low;
   logic signed [12:0] deviation_low [2];
   logic        [23:0] energy3;
@@ -182,22 +183,78 @@ module normalizer (
   end
 
   // squares
+  // A deviation is taken as low - 4096 * sign, with low its bits 11:0, so its
+  // square modulo 2^24 is the unsigned square of low less sign * low * 2^13.
+  // Each cross product of two bits of low is formed once at twice its weight,
+  // which halves the array and keeps the sign bit out of it. The square is
+  // left in carry-save form, and its carry-propagate add joins the energy
+  // sum of the next stage, which has the slack for it.
+  function automatic logic [47:0] square(input logic signed [12:0] value);
+    logic [11:0] low;
+    logic [23:0] rows [14];
+    logic [23:0] first;
+    logic [23:0] second;
+    logic [23:0] third;
+    int          count;
+    int          next;
+    low = value[11:0];
+    for (int r = 0; r < 14; r++) begin
+      rows[r] = '0;
+    end
+
+    // Partial products
+    for (int i = 0; i < 12; i++) begin
+      rows[i][2 * i] = low[i];
+      for (int j = i + 1; j < 12; j++) begin
+        rows[i][i + j + 1] = low[i] & low[j];
+      end
+    end
+
+    // Sign correction
+    // The subtracted term enters as its complement in bits 13 to 23 and a one
+    // at bit 13.
+    for (int n = 13; n < 24; n++) begin
+      rows[12][n] = !(value[12] && low[n - 13]);
+    end
+    rows[13][13] = 1'b1;
+
+    // Carry-save tree, 14 rows to 2
+    count = 14;
+    for (int level = 0; level < 6; level++) begin
+      next = 0;
+      for (int group = 0; group < count / 3; group++) begin
+        first          = rows[3 * group];
+        second         = rows[3 * group + 1];
+        third          = rows[3 * group + 2];
+        rows[next]     = first ^ second ^ third;
+        rows[next + 1] = ((first & second) | (first & third) | (second & third)) << 1;
+        next += 2;
+      end
+      for (int rest = 3 * (count / 3); rest < count; rest++) begin
+        rows[next] = rows[rest];
+        next += 1;
+      end
+      count = next;
+    end
+    return {rows[1], rows[0]};
+  endfunction
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
-      square2[k]    <= 24'(deviation1[k] * deviation1[k]);
-      deviation2[k] <= deviation1[k];
+      {square_carry2[k], square_sum2[k]} <= square(deviation1[k]);
+      deviation2[k]                      <= deviation1[k];
     end
   end
 
   // energy over the two beats of a camera
   always_ff @(posedge clk) begin
     if (stage_valid[2] && !stage_half[2]) begin
-      energy_low       <= square2[0] + square2[1];
+      energy_low       <= square_sum2[0] + square_carry2[0] + square_sum2[1] + square_carry2[1];
       deviation_low[0] <= deviation2[0];
       deviation_low[1] <= deviation2[1];
     end
     if (stage_valid[2] && stage_half[2]) begin
-      energy3       <= energy_low + square2[0] + square2[1];
+      energy3       <= energy_low + square_sum2[0] + square_carry2[0] + square_sum2[1] + square_carry2[1];
       deviation3[0] <= deviation_low[0];
       deviation3[1] <= deviation_low[1];
       deviation3[2] <= deviation2[0];
