@@ -176,15 +176,26 @@ proc mend_electrical {prefix} {
 # -----------------------------------------------------------------------------
 # A round starts from a routed database, which a session of its own extracts
 # at the slow and the fast corner and does not write back, because
-# extraction leaves wires that the router cannot read (DRT-1010). Nets that
-# an earlier step of the round added or changed are estimated from their
-# global routes.
+# extraction leaves wires that the router cannot read (DRT-1010).
 set spef_slow $::env(FLOW_ECO_WORK)/slow.spef
 set spef_fast $::env(FLOW_ECO_WORK)/fast.spef
 if {$step eq "extract"} {
   extract_corners [list slow $spef_slow fast $spef_fast]
   exit
 }
+
+# Parasitics of repaired nets
+# Unchanged nets keep their extracted parasitics, and every net that a
+# repair adds or changes is estimated again on its Steiner tree with the
+# wire RC of flow/wire_rc.tcl. Without a source the resizer judged such nets
+# on wire load models (EST-0027), and a split net kept the extracted load of
+# the whole net. The global routing source cannot be mixed with the
+# extraction, because the resizer then builds buffer trees from the guides
+# of the routed database and stops on the first that misses a pin (RSZ-0074
+# on net _19841_). The source is set after the fillers are removed, since
+# their removal otherwise leaves invalid supply nets (EST-0104).
+# Nets that an earlier step of the round left without wires still read the
+# extraction of their old wires.
 if {$step ne "route"} {
   read_spef [expr {$corner eq "fast" ? $spef_fast : $spef_slow}]
   report_state "$step, $corner, before repair"
@@ -192,6 +203,7 @@ if {$step ne "route"} {
   set pins_before [net_pins $block]
   remove_fillers
   global_route -start_incremental
+  est::set_parasitics_src placement
 }
 
 if {$step eq "balance"} {
@@ -266,16 +278,16 @@ if {$step eq "setup"} {
   # Slew, capacitance and setup
   # Slew and capacitance are repaired with the test controls free, as in
   # every earlier stage, and setup with mission mode set.
-  # The repair sizes the buffers that it adds on wire load models, since the
-  # nets that it makes have no extracted or estimated wire (EST-0027). With
-  # the smallest buffers free, each of three rounds added a sg13g2_buf_1
-  # fanout buffer to one accumulator read net, each driving about 0.2 pF of
-  # routed wire, and the fourth round's extraction read -1.432 ns through
-  # them (record Sixth layout, second build). The rounds therefore add no
-  # buffer below sg13g2_buf_4. The delay cells go out with them, because the
-  # fanout repair takes the weakest cell that buffers, which without
-  # sg13g2_buf_1 and sg13g2_buf_2 is sg13g2_dlygate4sd3_1 (seen on the
-  # second build's global placement: 2,673 fanout buffers, all delay cells).
+  # When the nets that a repair made had no parasitics and went on wire load
+  # models, each of three rounds with the smallest buffers free added a
+  # sg13g2_buf_1 fanout buffer to one accumulator read net, each driving
+  # about 0.2 pF of routed wire, and the fourth round's extraction read
+  # -1.432 ns through them (record Sixth layout, second build). The rounds
+  # therefore add no buffer below sg13g2_buf_4. The delay cells go out with
+  # them, because the fanout repair takes the weakest cell that buffers,
+  # which without sg13g2_buf_1 and sg13g2_buf_2 is sg13g2_dlygate4sd3_1 (seen
+  # on the second build's global placement: 2,673 fanout buffers, all delay
+  # cells).
   # Hold repair, in sessions of its own, keeps them.
   set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   set test_controls [get_ports {test_mode scan_en}]
