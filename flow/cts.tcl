@@ -519,14 +519,29 @@ read_constraints
 
 detailed_placement
 
+# Multiplexed clock roots
+# The tree builder clones a clock cell whose registers lie far apart and
+# builds no tree behind the copy, whose arcs the SDC does not disable
+# either: the pixel input's registers, spread over 1.4 mm, got a copy of the
+# pclk multiplexer driving 160 of them on one net. The pclk and sck trees
+# start at a buffer after their multiplexer instead.
+set mux_roots [dict create]
+foreach {clock net_name} {pclk u_core.pclk_selected sck u_core.sck_selected} {
+  set net [get_nets $net_name]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set driver [sta::sta_to_db_pin [get_pins -of_objects $net -filter "direction == output"]]
+  add_stage sg13g2_buf_16 clock_${clock}_root $loads [pin_location $driver]
+  dict set mux_roots $clock [[db_net [lindex $loads 0]] getName]
+}
+detailed_placement
+
 # Clock trees
 set branch_nets [dict create]
 dict for {branch pins} [dict merge $gated_sinks $channel_sinks] {
   dict set branch_nets $branch [[db_net [lindex $pins 0]] getName]
 }
-set tree_nets [concat $gated_nets $channel_nets \
-  [$block findNet u_core.pclk_selected] [$block findNet u_core.sck_selected] [$block findNet dclk_core]]
-set tree_nets [lmap net $tree_nets {$net getName}]
+set tree_nets [concat [lmap net [concat $gated_nets $channel_nets [$block findNet dclk_core]] {$net getName}] \
+  [dict values $mux_roots]]
 puts "cts: trees on $tree_nets"
 
 # The tree root nets are kept for the ECO stage's branch balance, which
@@ -543,6 +558,14 @@ clock_tree_synthesis \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -root_buf sg13g2_buf_8 \
   -repair_clock_nets
+
+# A clock cell that the tree builder cloned would carry registers without a
+# tree, and arcs that the SDC does not disable.
+foreach inst [$block getInsts] {
+  if {[string match clone_* [$inst getName]]} {
+    error "cts: the tree builder cloned a clock cell ([$inst getName])"
+  }
+}
 
 # Divided clock's register root
 # The tree builder takes the dclk pad for a macro sink, so it builds the
@@ -760,7 +783,7 @@ proc clock_registers {clock} {
 }
 
 set late_groups {}
-foreach {clock root} {pclk u_core.pclk_selected dclk_div dclk_core} {
+foreach {clock root} [list pclk [dict get $mux_roots pclk] dclk_div dclk_core] {
   set pins [clock_registers $clock]
   set limit [expr {[mean [arrivals $pins]] + 0.15}]
   set late [lmap pin $pins {expr {[get_property $pin arrival_max_rise] > $limit ? $pin : [continue]}}]

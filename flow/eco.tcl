@@ -214,8 +214,8 @@ if {$step eq "setup"} {
   # Hold delay cells on setup paths
   # Hold repair before routing left delay cells on paths that now miss setup,
   # where the routed clocks give the hold check room to spare. Such a cell
-  # becomes a plain buffer, and is put back where the worst hold slack
-  # through it would fall below 0.05 ns.
+  # becomes an sg13g2_buf_2, the smallest buffer that the flow uses, and is
+  # put back where the worst hold slack through it would fall below 0.05 ns.
   set delay_cells {}
   foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 2000] {
     foreach point [get_property $path points] {
@@ -235,7 +235,7 @@ if {$step eq "setup"} {
     if {[get_property $output slack_min] < 0.6} {
       continue
     }
-    replace_cell $name sg13g2_buf_1
+    replace_cell $name sg13g2_buf_2
     if {[get_property $output slack_min] < 0.05} {
       replace_cell $name $master
     } else {
