@@ -549,6 +549,12 @@ puts "cts: trees on $tree_nets"
 set file [open $build_dir/8_clock_roots.txt w]
 puts $file [join $tree_nets "\n"]
 close $file
+set clones_before [dict create]
+foreach inst [$block getInsts] {
+  if {[string match clone_* [$inst getName]]} {
+    dict set clones_before [$inst getName] 1
+  }
+}
 clock_tree_synthesis \
   -clk_nets [join $tree_nets " "] \
   -sink_clustering_enable \
@@ -562,7 +568,7 @@ clock_tree_synthesis \
 # A clock cell that the tree builder cloned would carry registers without a
 # tree, and arcs that the SDC does not disable.
 foreach inst [$block getInsts] {
-  if {[string match clone_* [$inst getName]]} {
+  if {[string match clone_* [$inst getName]] && ![dict exists $clones_before [$inst getName]]} {
     error "cts: the tree builder cloned a clock cell ([$inst getName])"
   }
 }
