@@ -3,21 +3,28 @@
 # -----------------------------------------------------------------------------
 VIEWS_DIR     = build/views
 VIEWS_LOGS    = $(VIEWS_DIR)/logs
-VIEWS_MODES   = func shift bist
+VIEWS_MODES   = func:125 func:117 bist:125 bist:117 shift:
 VIEWS_CORNERS = slow typical fast
+VIEWS_GRADES  = 125 117
 
 .PHONY: views-release
 
 # Views
-# One session for each mode writes its SDC, the func session the netlists and
-# the abstract as well. One session for each corner writes its SPEF and
-# timing model.
+# One session for each mode and speed grade writes its SDC (shift mode has
+# one for both grades), the 125 MHz func session the netlists and the
+# abstract as well. One session for each corner writes its SPEF and timing
+# model.
 views-release: $(FINAL_GDS)
 	mkdir -p $(VIEWS_LOGS)
-	for mode in $(VIEWS_MODES); do \
-	  FLOW_MODE=$$mode FLOW_SDC=constraints/$$mode.sdc FLOW_VIEWS=$(VIEWS_DIR) \
-	    $(OPENROAD) flow/views.tcl > $(VIEWS_LOGS)/mode_$$mode.log 2>&1 \
-	    || { tail -20 $(VIEWS_LOGS)/mode_$$mode.log; exit 1; }; \
+	for view in $(VIEWS_MODES); do \
+	  mode=$${view%:*}; grade=$${view#*:}; \
+	  case $$grade in \
+	    117) period=$(GRADE_PERIOD_117); bound=$(GRADE_BOUND_117) ;; \
+	    *)   period=$(GRADE_PERIOD_125); bound=$(GRADE_BOUND_125) ;; \
+	  esac; \
+	  PERIOD=$$period CROSSING_BOUND=$$bound FLOW_MODE=$$mode FLOW_GRADE=$$grade FLOW_SDC=constraints/$$mode.sdc \
+	    FLOW_VIEWS=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl > $(VIEWS_LOGS)/mode_$$mode$$grade.log 2>&1 \
+	    || { tail -20 $(VIEWS_LOGS)/mode_$$mode$$grade.log; exit 1; }; \
 	done
 	for corner in $(VIEWS_CORNERS); do \
 	  FLOW_CORNER=$$corner FLOW_VIEWS=$(VIEWS_DIR) \
@@ -32,9 +39,11 @@ views-release: $(FINAL_GDS)
 	FLOW_VIEWS=$(VIEWS_DIR) yosys -c flow/views_netlist.tcl \
 	  > $(VIEWS_LOGS)/read_netlist.log 2>&1 || { tail -20 $(VIEWS_LOGS)/read_netlist.log; exit 1; }
 	for corner in $(VIEWS_CORNERS); do \
-	  FLOW_VIEWS=$(VIEWS_DIR) FLOW_CORNER=$$corner sta -no_init -no_splash -exit -threads $(FLOW_THREADS) \
-	    flow/views_spef.tcl > $(VIEWS_LOGS)/read_spef_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS_LOGS)/read_spef_$$corner.log; exit 1; }; \
+	  for grade in $(VIEWS_GRADES); do \
+	    FLOW_VIEWS=$(VIEWS_DIR) FLOW_CORNER=$$corner FLOW_GRADE=$$grade sta -no_init -no_splash -exit \
+	      -threads $(FLOW_THREADS) flow/views_spef.tcl > $(VIEWS_LOGS)/read_spef_$$corner$$grade.log 2>&1 \
+	      || { tail -20 $(VIEWS_LOGS)/read_spef_$$corner$$grade.log; exit 1; }; \
+	  done; \
 	done
 	klayout -zz -rd views_dir=$(VIEWS_DIR) -r flow/views_gds.py \
 	  > $(VIEWS_LOGS)/read_gds.log 2>&1 || { tail -20 $(VIEWS_LOGS)/read_gds.log; exit 1; }

@@ -61,12 +61,13 @@ if {$partial > 0 || [llength $others] > 0} {
   exit 1
 }
 
-# Mission-mode timing on the read-back
+# Mission-mode timing on the read-back, at the grade's clk period
 set ::clock_tree_built 1
-read_sdc $views_dir/baghlan_chip_func.sdc
+read_sdc $views_dir/baghlan_chip_func_$::env(FLOW_GRADE).sdc
 with_output_to_variable setup { report_worst_slack -max -digits 3 }
 with_output_to_variable hold { report_worst_slack -min -digits 3 }
 set setup [lindex $setup end]
 set hold [lindex $hold end]
 puts "views: baghlan_chip_$suffix.spef read with baghlan_chip.v, $unannotated drivers without a\
-  wire (ports, pad pins, tree loads, and $unloaded cells without a load), func setup $setup ns, hold $hold ns"
+  wire (ports, pad pins, tree loads, and $unloaded cells without a load), func, grade $::env(FLOW_GRADE),\
+  setup $setup ns, hold $hold ns"
