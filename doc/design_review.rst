@@ -12,7 +12,11 @@ and name its patches and make targets as they stood at release 1.2 (commit 809e7
 release 1.3 on, their changes are part of rtl/, model/ and tb/.
 R29 to R35 concern release 1.3, which folds revision 2 into the RTL and adds the step select
 copies, spare cells and SRAM input diodes; they came from an independent reading of that plan,
-its RTL and flow steps, and from the first synthesis and placements of it.
+its RTL and flow steps, and from the first synthesis and placements of it. R36 to R42 concern
+release 1.4, the 125 MHz speed grade built on one layout with the 117.5 MHz grade (the divider
+clocked through its own clock multiplexer, the registered BIST compare, the lane adder, the
+line memory's own issue register, the normalizer's squarer and the flow's slew limit); they
+came from an independent reading of that plan, its RTL and its flow and constraint changes.
 
 Tests are named by their testbench run (section 12.1 of the specification) and runs by the
 title of their run record. Every testbench run named in R1 to R17 passes at LANES = 2, the
@@ -449,3 +453,58 @@ The findings are listed below.
      - low
      - The integration notes give the new lengths from the sixth layout's chain list.
      - Scan shift check on the final netlist with the new chain list.
+   * - R36
+     - The BIST simulation with extracted delays ran at a fixed 8.51 ns clk. On release 1.3's
+       database the BIST compare path has +0.219 ns at 8.51 ns and -0.291 ns at 8.0 ns, so the
+       check would pass a netlist that fails at the 125 MHz grade.
+     - medium
+     - The check takes the grade's clk period (``scripts/bist_netlist --period``) and runs after
+       each grade's sign-off at that grade's period.
+     - BIST with slow and fast delays at 8.0 and 8.51 ns in ``make signoff`` (record *Seventh
+       layout*).
+   * - R37
+     - The flow's 0.9 ns data slew limit is an SDC setting, and the clock tree stage rebuilds the
+       timer's network and reads the SDC again before its repair, which drops the limit. That
+       stage's repair then worked against Liberty's 2.5 ns.
+     - medium
+     - The limit is set with every reading of the SDC in the flow (``read_constraints`` in
+       flow/common.tcl).
+     - Clock tree stage of the seventh layout.
+   * - R38
+     - The ECO setup step turns hold delay cells on failing setup paths into sg13g2_buf_1, which
+       the flow otherwise no longer uses.
+     - low
+     - Such a cell becomes an sg13g2_buf_2.
+     - ECO stage of the seventh layout.
+   * - R39
+     - At an 8.0 ns clk the bench run conf_live stops at its limit of 128 placed writes, with no
+       compare error, so the 125 MHz configuration cannot end SIGNOFF PASS while the bench stands.
+     - medium
+     - None in the design. A copy of the bench with prints shows that the retries after a soft
+       reset do not reach new phases against the 10 ns pclk at this period. The run stays open
+       in signoff/pending with the test that would settle it, and the 125 MHz grade is not
+       signed off until the bench is renewed.
+     - Bench runs at 7.5 to 8.51 ns (pending row ``baghlan_125:bench``).
+   * - R40
+     - ``make signoff`` ran the stricter antenna reading (4 threads) and both grades' sign-offs
+       (8 threads each by default) at once, 20 threads on a 15-core machine.
+     - medium
+     - Each grade's sign-off takes SIGNOFF_GRADE_THREADS (5), 14 threads with the antenna reading.
+     - The seventh layout's ``make signoff``.
+   * - R41
+     - The specification gave the 117.5 MHz figures only: periods, crossing bounds, the SRAM read
+       budget, the depth output budget, the divider's clock budget, the BIST run time and the
+       pixel rate.
+     - low
+     - The specification's section on speed grades derives each figure at 8.0 ns beside the
+       8.51 ns one.
+     - Reading of the specification.
+   * - R42
+     - The plan gave the ECO repair global-route parasitics for the nets that it makes, but with
+       the extraction read the repair then builds buffer trees from the routed database's guides
+       and stops on the first that misses a pin (RSZ-0074).
+     - low
+     - The repaired nets are estimated on Steiner trees with the calibrated wire RC, the others
+       keep the extraction, and the plan and records say so.
+     - ECO stage of the seventh layout; trial on the sixth layout's routed database (no
+       EST-0027, +0.050 ns by the repair's own figure, -0.265 ns once routed and extracted).

@@ -13,10 +13,11 @@ disparity word and a confidence word. What is seen at the ports and registers is
 The main figures are listed below.
 
 =============================  ==================================================
-Core clock                     117.5 MHz, 8.51 ns
+Core clock                     117.5 MHz (8.51 ns) or 125 MHz (8.0 ns),
+                               two speed grades of one layout (section 11.8)
 Disparity lanes (LANES)        2 (parameter of baghlan_chip, 4 also legal)
-Matching rate                  32/LANES core cycles per pixel
-                               (16 cycles, 7.34 Mpixel/s at LANES = 2)
+Matching rate                  32/LANES core cycles per pixel (16 cycles at
+                               LANES = 2, 7.34 or 7.81 Mpixel/s)
 Row width W                    64 to 384 pixels
 Frame height H                 3 to 4095 rows
 Disparities                    offset to offset + 31, offset 0 to 224
@@ -311,7 +312,8 @@ setting.
 --------------
 
 With LANES disparity lanes a pixel takes one slot of 32/LANES core cycles. At LANES = 2 this is
-16 cycles, 136.16 ns or 7.34 Mpixel/s, and at LANES = 4 it is 8 cycles or 14.69 Mpixel/s. The
+16 cycles, 136.16 ns or 7.34 Mpixel/s at 117.5 MHz (128 ns or 7.81 Mpixel/s at 125 MHz), and at
+LANES = 4 it is 8 cycles or 14.69 Mpixel/s (15.63 Mpixel/s). The
 locked goal is cycles_per_pixel x LANES <= 32.08, measured by the testbench over output rows 1
 to H-2 of one frame from the first to the last of their words. At two lanes the goal is 16.04
 cycles per pixel (7.33 Mpixel/s), and bench run workload measures 15.993, which gives 31.99.
@@ -320,7 +322,8 @@ The margin of 0.25% leaves no room for an overhead per row, so rows follow each 
 The pixel bus carries a position in five 16-bit words at 100 MHz, 20 Mpixel/s at its peak,
 above the matching rate. The host keeps to the row pacing rule of *Baghlan-STM interface*,
 section 2.4, under which row r+1 starts no earlier than 32/LANES x W core cycles after row r.
-At LANES = 2 a row of W = 384 then takes 52.29 us and a frame of 384 x 480 takes 25.10 ms.
+At LANES = 2 a row of W = 384 then takes 52.29 us and a frame of 384 x 480 takes 25.10 ms at
+117.5 MHz, and 49.15 us and 23.59 ms at 125 MHz.
 
 
 4 Pipeline
@@ -562,13 +565,13 @@ The SDC clock names below are fixed, because the locked limits use them.
 ==========  ======================================  =========================  =========================
 Clock       Source                                  Period                     Domain
 ==========  ======================================  =========================  =========================
-clk         pad clk                                 8.51 ns (func, bist),      Core, all SRAMs
-                                                    50 ns (shift)
+clk         pad clk                                 8.51 or 8.0 ns (func,      Core, all SRAMs
+                                                    bist), 50 ns (shift)
 pclk        pad pclk                                10.0 ns, asynchronous      Pixel input write side
 sck         pad sck                                 50 ns, asynchronous        SPI shift logic
-dclk_div    divider register, clock mux and buffer  17.02 ns                   Depth bus registers
+dclk_div    divider register, clock mux and buffer  17.02 or 16.0 ns           Depth bus registers
             u_dclk_buf
-dclk        output port dclk, from dclk_div         17.02 ns                   Forwarded depth clock
+dclk        output port dclk, from dclk_div         17.02 or 16.0 ns           Forwarded depth clock
 ==========  ======================================  =========================  =========================
 
 The divider register in module ``clock_divider`` toggles on clk. In test_mode a clock mux
@@ -579,9 +582,14 @@ clock on the divider register's own output would stop the clock tree builder. Th
 word register changes only at clk edges at which dclk_div falls, so every path from clk to
 dclk_div is synchronous and has half a dclk_div period.
 
-The three clock muxes are sg13g2_mux2_2 cells (u_core.u_pclk_mux.u_cell,
-u_core.u_sck_mux.u_cell and u_core.u_clock_divider.u_test_mux.u_cell). Each is selected by
-test_mode, with clk on input A1. The SRAM clock pins are planned on an early tap of the clk
+The four clock muxes are sg13g2_mux2_2 cells (u_core.u_pclk_mux.u_cell,
+u_core.u_sck_mux.u_cell, u_core.u_clock_divider.u_test_mux.u_cell and
+u_core.u_clock_divider.u_clock_select.u_cell). Each is selected by test_mode, with clk on input
+A1. The divider register is clocked through u_clock_select, which has clk on both inputs. The
+flow feeds its input A0 from an early tap of the clk tree, so that in mission mode the
+dclk_div registers, at the end of the divider's own path, reach the clk registers' mean
+(section 11.7). Its input A1 is fed from the tree like the other muxes' test inputs, so that
+in test mode the divider is a scan register near the clk mean. The SRAM clock pins are planned on an early tap of the clk
 tree, about 0.7 ns ahead of the register tree's mean, for the SRAM input hold of section 11.3.
 No clock tree has been built yet, so the tap is not in any run so far.
 
@@ -612,8 +620,8 @@ from clk to the synchronous dclk_div.
 * rst_n, which reaches only the four reset synchronizers and the test_mode bypass muxes, and the
   static test_mode.
 
-Every path between pclk, sck and clk, in either direction, has a maximum delay of 8.5 ns and no
-hold check in the constraints.
+Every path between pclk, sck and clk, in either direction, has a maximum delay of 8.5 ns at the
+117.5 MHz grade and 8.0 ns at the 125 MHz grade, and no hold check in the constraints.
 
 6.2 Resets
 ----------
@@ -652,13 +660,13 @@ the case analysis of the BIST. The shift SDC defines only clk.
 ======  =========  =======  ==========  ==================================================
 Mode    test_mode  scan_en  clk period  Use
 ======  =========  =======  ==========  ==================================================
-func    0          0        8.51 ns     Matching
-bist    0          0        8.51 ns     Memory BIST at speed through the macros' BIST ports
+func    0          0        8.51, 8.0   Matching
+bist    0          0        8.51, 8.0   Memory BIST at speed through the macros' BIST ports
 shift   1          1        50 ns       Scan shift at 20 MHz
 ======  =========  =======  ==========  ==================================================
 
-In test_mode the clock muxes feed clk to the pclk, sck and dclk_div domains, the divider is
-bypassed, the reset synchronizers and the soft reset holds are bypassed, pix_data is scan-in
+In test_mode the clock muxes feed clk to the pclk, sck and dclk_div domains and to the divider,
+the divider is bypassed, the reset synchronizers and the soft reset holds are bypassed, pix_data is scan-in
 and dep_data is scan-out.
 
 
@@ -920,11 +928,12 @@ test. The data backgrounds are solid, every bit of a word 0 or every bit 1.
 Each of the six collars makes its own addresses and data, so that only the functional buses
 cross the channel mouth. The controller registers its commands, and each collar registers them
 again next to its macro pair, so the collars see the controller's commands two register stages
-after the controller. A collar compares the read data after the read register and keeps a
-sticky fail bit per macro. The BIST enable of the macros changes only with three idle cycles on
+after the controller. A collar compares the read data after the read register in 16-bit slices,
+registers each slice's mismatch and ORs those registers into a sticky fail bit per macro. The
+fail bit of the last read is set three cycles before BIST_DONE. The BIST enable of the macros changes only with three idle cycles on
 either side, because the macros take no access in the cycle before or after it changes.
 
-A run takes about 10,260 clk cycles, about 87 us at 117.5 MHz. BIST_START clears BIST_DONE and
+A run takes about 10,260 clk cycles, about 87 us at 117.5 MHz and 82 us at 125 MHz. BIST_START clears BIST_DONE and
 the fail bits. The BIST logic runs on its own gated clock from BIST_START to the end of the run.
 The status and fail bits are read over SPI.
 
@@ -935,7 +944,8 @@ The status and fail bits are read over SPI.
 11.1 Period
 -----------
 
-117.5 MHz is 8.5106 ns. The constraints use 8.51 ns, which is slightly tighter. The uncertainty
+117.5 MHz is 8.5106 ns, and the constraints of that grade use 8.51 ns, which is slightly
+tighter. 125 MHz is 8.0 ns exactly. The uncertainty
 is 0.25 ns for setup and 0.05 ns for hold, with 5% derates on cells and nets, early and late.
 The slow corner is 1.08 V and 125 C, and hold is also checked at the fast corner.
 
@@ -973,8 +983,14 @@ corner is derived below from the kit's datasheets of the two macros.
    * - Left with the SRAM clock 0.7 ns early
      - 1.84
      - 1.69
+   * - Left at 8.0 ns (125 MHz grade)
+     - 0.63
+     - 0.48
+   * - Left at 8.0 ns with the SRAM clock 0.7 ns early
+     - 1.33
+     - 1.18
 
-About 1.0 ns remains without the early tap. No logic, BIST compare or multiplexer may sit
+About 1.0 ns remains without the early tap at 8.51 ns, and 0.5 ns at 8.0 ns. No logic, BIST compare or multiplexer may sit
 between a macro output and its register. The placed design of run record *Placed timing*
 (LANES = 4, ideal clocks, placement parasitics) had 0.82 ns (1P) and 0.90 ns (2P) of slack on
 these paths, which are estimates until the clock trees and routing are in.
@@ -1021,11 +1037,12 @@ The port budgets count from the clock at the pin. The pad delays below are the k
        and tree, so the pclk insertion delay to the capture registers must stay below about
        1.0 ns at the fast corner. The capture registers sit in the pixel input pocket near the
        west pads.
-   * - Depth output (dclk 17.02 ns)
+   * - Depth output (dclk 17.02 or 16.0 ns)
      - Output delay 7.5 ns max, 0 ns min
      - Data and forwarded clock pass the same pad type, so their pad delays cancel to within
-       0.2 ns. Setup has 17.02 - 7.5 - 0.25 = 9.27 ns for clock-to-output (about 0.4 ns), the
-       hold delay (up to 1.2 ns slow) and the insertion difference, about 7 ns of margin. For
+       0.2 ns. Setup has 17.02 - 7.5 - 0.25 = 9.27 ns (16.0 - 7.5 - 0.25 = 8.25 ns at 125 MHz)
+       for clock-to-output (about 0.4 ns), the hold delay (up to 1.2 ns slow) and the insertion
+       difference, about 7 ns (6 ns) of margin. For
        hold the data pad's falling edge is 0.34 ns (fast) and 0.22 ns (slow) faster than the
        clock pad's rising edge (sg13g2_IOPadOut16mA), so hold misses by about 0.4 ns without
        delay. The delay after the depth registers must be at least 0.5 ns at the fast corner.
@@ -1107,8 +1124,16 @@ size the grid.
    * - At 1.25 x
      - 225 mW
      - 187 mA
+   * - Workload total at 125 MHz (macros at their per-MHz figures, standard cells scaled by
+       125/117.5)
+     - 191 mW
+     - 159 mA
+   * - At 1.25 x, 125 MHz
+     - 239 mW
+     - 199 mA
 
-At 1.25 x the workload power each of the six VDD pads (and each VSS pad) carries about 31 mA.
+At 1.25 x the workload power each of the six VDD pads (and each VSS pad) carries about 31 mA,
+and about 33 mA at 125 MHz.
 The DC limits of the technology LEF give the minimum sizes below at 70%.
 
 .. list-table::
@@ -1127,7 +1152,8 @@ The DC limits of the technology LEF give the minimum sizes below at 70%.
 
 For the IR drop, a square mesh fed at its edges with uniform load has its largest drop at the
 center, 0.0737 x I x R, where R is the mesh's resistance per square. The 1.6% limit (19.2 mV) at
-150 mA then requires R <= 1.74 ohm per square per rail. TopMetal1 has 0.021 ohm per square and
+150 mA then requires R <= 1.74 ohm per square per rail, and R <= 1.64 at the 159 mA of the
+125 MHz workload. TopMetal1 has 0.021 ohm per square and
 TopMetal2 0.0145, so straps of width w at pitch p give R = 0.021 p/w and 0.0145 p/w. The grid
 has 3 um straps every 37.8 um on TopMetal1 (p/w = 12.6) and every 75.6 um on TopMetal2
 (p/w = 25.2) for each net, about 0.15 ohm per square taken in parallel, so the mesh alone
@@ -1159,31 +1185,29 @@ clock by them; the divider's clock pin is judged by sign-off's port skew check i
      - A register's clock to output is 0.35 to 0.40 ns here (sg13g2_sdfrbpq_1). Shift registers
        and scan chains connect Q to D directly, so a capture clock later than the launch by more
        than that, less the 0.05 ns hold uncertainty, needs a hold buffer on every such pair.
-       0.35 ns is also 4% of the 8.51 ns period lost to setup on the worst pair.
+       0.35 ns is also 4% of the 8.51 ns period (4.4% of 8.0 ns) lost to setup on the worst
+       pair. The limit is the same at both grades, because hold sets it.
    * - clk insertion, latest register
      - 3.6 ns
      - See the breakdown below.
    * - dclk_div registers against the clk registers
      - Mean inside the clk window
-     - Paths from clk to dclk_div have half a dclk_div period (8.51 ns) for setup, like any clk
-       path, and their hold is checked at the same clk edge. The dclk_div registers' mean must
+     - Paths from clk to dclk_div have half a dclk_div period (one clk period) for setup, like
+       any clk path, and their hold is checked at the same clk edge. The dclk_div registers' mean must
        therefore lie inside the clk registers' skew window (earliest to latest clk register),
        which sets the tap of the divider's clock.
    * - Divider clock pin against the clk mean
-     - At most 1.3 ns early, or 1.45 ns where the dclk_div registers would otherwise pass the
-       latest clk register
-     - In shift mode scan enable reaches every register, so the divider's register is a port
-       register, held by sign-off's port skew limit to 1.5 ns (3% of the 50 ns shift period)
-       from the clk registers' mean. 0.2 ns is kept for the ECO rounds after the balance step,
-       and 0.05 ns where the divider's own path is longer than the budget below.
-       The divider's own path to its registers (clock to output, test multiplexer, dclk buffer
-       and tree) must then stay under about 1.3 ns, so that the two budgets meet: it took
-       1.72 ns on the fourth layout, with the dclk buffer 300 um from the multiplexer and three
-       dclk_div registers in the spine, and the clock tree stage now places the buffer beside
-       the multiplexer and those registers beside the divider. The tree builder still moves
-       the buffer towards the dclk pad and puts a root buffer of its own in front of the
-       registers' tree (1.52 ns on the sixth layout's third build), and the clock tree stage
-       removes that root buffer.
+     - Early by the divider's own path, in mission mode only
+     - The divider's own path to its registers (clock multiplexer u_clock_select, clock to
+       output, test multiplexer, dclk buffer and tree) is about 1.6 ns. In mission mode its
+       clock comes from an early tap of the clk trunk, which the ECO stage's balance step
+       delays until the dclk_div registers' mean reaches the clk mean. In shift mode scan
+       enable reaches every register, so the divider's register is a port register, held by
+       sign-off's port skew limit to 1.5 ns (3% of the 50 ns shift period) from the clk
+       registers' mean. There its clock comes from the tree through the multiplexer's other
+       input, about 1.0 ns before the mean, so the two budgets no longer share one clock pin.
+       On the sixth layout, with one clock pin for both modes, the divider's path of 1.42 ns
+       against 1.3 ns of port skew budget left the dclk_div mean 6 ps inside the window.
    * - SRAM clock lead
      - 0.7 +/- 0.2 ns
      - Section 11.3. At 0.5 ns A_ADDR needs about 0.07 ns of hold repair. At 0.9 ns the paths
@@ -1217,6 +1241,71 @@ of section 11.4 count from the clock pin or the mean arrival, the SRAM lead is t
 register mean, and the dclk_div registers follow clk's mean, so none of them depends on the
 insertion delay. The pclk tree is held apart by the pixel input's hold, which wants pclk's
 insertion below about 1.0 ns at the fast corner.
+
+
+11.8 Speed grades
+-----------------
+
+The chip is built once, for the 125 MHz grade, and signed off at both grades from the same
+layout and the same SDC files, which take the clk period and the bound on asynchronous
+crossings from the variables PERIOD and CROSSING_BOUND. What differs between the grades is
+listed below. The pixel bus (pclk 10 ns, input delay 4.0 and 1.0 ns), the depth bus output
+delay of 7.5 ns, SPI at 20 MHz, scan shift at 20 MHz, LANES = 2, the outline, the pads, the
+grid and the IR drop and current density limits are the same at both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - 117.5 MHz grade
+     - 125 MHz grade
+     - Section
+   * - clk period (func, bist)
+     - 8.51 ns
+     - 8.0 ns
+     - 11.1
+   * - dclk_div and dclk period
+     - 17.02 ns
+     - 16.0 ns
+     - 6.1
+   * - Bound on pclk, sck and rst_n crossings
+     - 8.5 ns
+     - 8.0 ns
+     - 6.1
+   * - Sign-off configuration
+     - baghlan
+     - baghlan_125
+     -
+   * - Design file (bench clk period)
+     - design.json
+     - design_125.json
+     -
+   * - SRAM power at one access per cycle (1P, 2P with both ports)
+     - 10.74 mW, 11.19 mW
+     - 11.43 mW, 11.90 mW
+     - 11.6
+   * - Workload power estimate, at 1.25 x
+     - 180 mW, 225 mW
+     - 191 mW, 239 mW
+     - 11.6
+   * - Matching rate at LANES = 2
+     - 7.34 Mpixel/s
+     - 7.81 Mpixel/s
+     - 3.2
+   * - BIST run
+     - 87 us
+     - 82 us
+     - 10.2
+   * - SRAM read margin with the 0.7 ns lead (1P, 2P)
+     - 1.84 ns, 1.69 ns
+     - 1.33 ns, 1.18 ns
+     - 11.2
+
+The clock tree budgets of section 11.7 are the same at both grades: hold sets the clk skew
+limit, the floorplan the insertion delay, the SRAMs' hold and setup times the lead, and the
+dclk_div window is a rule on arrivals. design_125.json is generated from design.json by
+``make design-files`` and differs only in the clk period that the bench is given.
 
 12 Verification
 ===============
