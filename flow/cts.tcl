@@ -544,34 +544,46 @@ set tree_nets [concat [lmap net [concat $gated_nets $channel_nets [$block findNe
   [dict values $mux_roots]]
 puts "cts: trees on $tree_nets"
 
-# The tree root nets are kept for the ECO stage's branch balance, which
-# finds each register's branch as the first of these nets up its clock path.
-set file [open $build_dir/8_clock_roots.txt w]
-puts $file [join $tree_nets "\n"]
-close $file
+set tree_options {-sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60
+  -distance_between_buffers 350 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8
+  -repair_clock_nets}
 set clones_before [dict create]
 foreach inst [$block getInsts] {
   if {[string match clone_* [$inst getName]]} {
     dict set clones_before [$inst getName] 1
   }
 }
-clock_tree_synthesis \
-  -clk_nets [join $tree_nets " "] \
-  -sink_clustering_enable \
-  -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 350 \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-  -root_buf sg13g2_buf_8 \
-  -repair_clock_nets
+clock_tree_synthesis -clk_nets [join $tree_nets " "] {*}$tree_options
 
-# A clock cell that the tree builder cloned would carry registers without a
-# tree, and arcs that the SDC does not disable.
+# Cloned roots
+# The tree builder clones the driver of a clock net whose registers lie in
+# far-apart groups, and builds no tree behind the copy: the pclk root buffer
+# got a copy with 160 pixel input registers on one net. A copied buffer or
+# clock gate gets its tree here. A copied multiplexer would carry arcs that
+# the SDC does not disable, so it stops the stage.
+set clone_nets {}
 foreach inst [$block getInsts] {
-  if {[string match clone_* [$inst getName]] && ![dict exists $clones_before [$inst getName]]} {
-    error "cts: the tree builder cloned a clock cell ([$inst getName])"
+  if {![string match clone_* [$inst getName]] || [dict exists $clones_before [$inst getName]]} {
+    continue
   }
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_buf_* $master] && $master ne "sg13g2_slgcp_1"} {
+    error "cts: the tree builder cloned [$inst getName] ($master)"
+  }
+  set output [expr {$master eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]
+  lappend clone_nets [[[$inst findITerm $output] getNet] getName]
 }
+if {[llength $clone_nets] > 0} {
+  puts "cts: trees on the cloned roots' nets $clone_nets"
+  clock_tree_synthesis -clk_nets [join $clone_nets " "] {*}$tree_options
+  set tree_nets [concat $tree_nets $clone_nets]
+}
+
+# The tree root nets are kept for the ECO stage's branch balance, which
+# finds each register's branch as the first of these nets up its clock path.
+set file [open $build_dir/8_clock_roots.txt w]
+puts $file [join $tree_nets "\n"]
+close $file
 
 # Divided clock's register root
 # The tree builder takes the dclk pad for a macro sink, so it builds the
