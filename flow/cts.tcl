@@ -520,18 +520,28 @@ read_constraints
 detailed_placement
 
 # Multiplexed clock roots
-# The tree builder clones a clock cell whose registers lie far apart and
-# builds no tree behind the copy, whose arcs the SDC does not disable
-# either: the pixel input's registers, spread over 1.4 mm, got a copy of the
-# pclk multiplexer driving 160 of them on one net. The pclk and sck trees
-# start at a buffer after their multiplexer instead.
+# The tree builder clones the driver of a clock net whose registers lie in
+# far-apart groups, and builds no tree behind the copy: the pclk multiplexer
+# got a copy with 160 of the pixel input's registers, which lie 1.4 mm
+# apart, on one net, and the copy's arcs were outside the SDC. A second tree
+# builder run in the same session stops (CTS-0065). The pclk and sck
+# registers are therefore split into regions of at most 700 um half
+# perimeter, each with a buffer of its own, fed from a root buffer after
+# the multiplexer, and the tree builder gets the regions' nets.
 set mux_roots [dict create]
+set mux_regions {}
 foreach {clock net_name} {pclk u_core.pclk_selected sck u_core.sck_selected} {
   set net [get_nets $net_name]
   set loads [get_pins -of_objects $net -filter "direction == input"]
   set driver [sta::sta_to_db_pin [get_pins -of_objects $net -filter "direction == output"]]
   add_stage sg13g2_buf_16 clock_${clock}_root $loads [pin_location $driver]
   dict set mux_roots $clock [[db_net [lindex $loads 0]] getName]
+  set regions [clusters $loads 700]
+  foreach pins $regions {
+    add_stage sg13g2_buf_16 clock_${clock}_region $pins [centroid $pins]
+    lappend mux_regions [[db_net [lindex $pins 0]] getName]
+  }
+  puts "cts: $clock registers in [llength $regions] regions"
 }
 detailed_placement
 
@@ -541,7 +551,7 @@ dict for {branch pins} [dict merge $gated_sinks $channel_sinks] {
   dict set branch_nets $branch [[db_net [lindex $pins 0]] getName]
 }
 set tree_nets [concat [lmap net [concat $gated_nets $channel_nets [$block findNet dclk_core]] {$net getName}] \
-  [dict values $mux_roots]]
+  $mux_regions]
 puts "cts: trees on $tree_nets"
 
 set tree_options {-sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60
@@ -555,28 +565,12 @@ foreach inst [$block getInsts] {
 }
 clock_tree_synthesis -clk_nets [join $tree_nets " "] {*}$tree_options
 
-# Cloned roots
-# The tree builder clones the driver of a clock net whose registers lie in
-# far-apart groups, and builds no tree behind the copy: the pclk root buffer
-# got a copy with 160 pixel input registers on one net. A copied buffer or
-# clock gate gets its tree here. A copied multiplexer would carry arcs that
-# the SDC does not disable, so it stops the stage.
-set clone_nets {}
+# A clock cell that the tree builder cloned would carry registers without a
+# tree (see the multiplexed clock roots above).
 foreach inst [$block getInsts] {
-  if {![string match clone_* [$inst getName]] || [dict exists $clones_before [$inst getName]]} {
-    continue
+  if {[string match clone_* [$inst getName]] && ![dict exists $clones_before [$inst getName]]} {
+    error "cts: the tree builder cloned a clock cell ([$inst getName])"
   }
-  set master [[$inst getMaster] getName]
-  if {![string match sg13g2_buf_* $master] && $master ne "sg13g2_slgcp_1"} {
-    error "cts: the tree builder cloned [$inst getName] ($master)"
-  }
-  set output [expr {$master eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]
-  lappend clone_nets [[[$inst findITerm $output] getNet] getName]
-}
-if {[llength $clone_nets] > 0} {
-  puts "cts: trees on the cloned roots' nets $clone_nets"
-  clock_tree_synthesis -clk_nets [join $clone_nets " "] {*}$tree_options
-  set tree_nets [concat $tree_nets $clone_nets]
 }
 
 # The tree root nets are kept for the ECO stage's branch balance, which
