@@ -379,6 +379,17 @@ if {[$mux_input getNet] ne $divider_output} {
   $mux_input disconnect
   $mux_input connect $divider_output
 }
+
+# The register's other loads (the depth output's dclk_high logic) go behind
+# a buffer of their own: with all five on its output the register took
+# 0.53 ns and the multiplexer 0.36 ns of the divider's own path.
+set divider_data [lmap pin [get_pins -of_objects [get_nets [$divider_output getName]] -filter "direction == input"] {
+  expr {[sta::sta_to_db_pin $pin] eq $mux_input ? [continue] : $pin}
+}]
+if {[llength $divider_data] > 0} {
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $divider_data -location [pin_location [$divider findITerm Q]] \
+    -buffer_name divider_data -net_name divider_data_net
+}
 set divided_sinks [get_pins -of_objects [get_nets dclk_core] -filter "direction == input && is_clock"]
 
 # Divided clock placement
@@ -435,14 +446,17 @@ set hub_net_name [[db_net [lindex $loads 0]] getName]
 
 # Divider tap
 # The divider's own path (clock multiplexer, clock to output, test
-# multiplexer, dclk_buf and its tree) is about 1.6 ns, so its mission-mode
-# clock is taken from the first trunk stage, which is early enough for the
-# dclk_div registers to reach clk's mean.
-set divider_input [add_stage sg13g2_buf_16 clock_divider_tap [list $divider_pin] [pin_location [sta::sta_to_db_pin $divider_pin]]]
-set divider_input [add_stage sg13g2_buf_16 clock_divider_tap [list $divider_input] {1700 800}]
-set trunk_net [get_nets -of_objects [get_pins clock_trunk_0*/X]]
+# multiplexer, dclk_buf and its tree) took 1.78 ns at placement, and a tap
+# from the first trunk stage by two stages, 1.3 and 1.1 mm long, put the
+# dclk_div registers 0.36 ns after the clk mean. The mission-mode clock is
+# taken from the clk pad's output instead, ahead of the trunk, by repeaters
+# every 600 um to the divider.
+set pad_net [get_nets -of_objects [get_pins clock_trunk_0*/A]]
+set pad_output [get_pins -of_objects $pad_net -filter "direction == output"]
+set divider_input [add_route clock_divider_tap [list $divider_pin] [pin_location [sta::sta_to_db_pin $pad_output]] \
+  [pin_location [sta::sta_to_db_pin $divider_pin]] 600]
 disconnect_pin [get_nets -of_objects $divider_input] $divider_input
-connect_pin $trunk_net $divider_input
+connect_pin $pad_net $divider_input
 
 # Hub
 # Hand-placed stages are sg13g2_buf_16, outside the tree builder's buffer list,
