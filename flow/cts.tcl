@@ -398,11 +398,12 @@ set divided_sinks [get_pins -of_objects [get_nets dclk_core] -filter "direction 
 # the spine, 1 mm from the depth output's registers beside the divider. The
 # dclk_div tree then spanned the core, and the divider's own path to its
 # registers took 1.72 ns at the slow corner on the fourth layout's
-# extraction. That path sets how far the divider's clock pin lies before
-# the clk mean, which the port skew limit holds to 1.5 ns in shift mode
-# (every register is a port register there). The buffer goes beside the
-# multiplexer, and each dclk_div register more than 800 um from the divider
-# goes beside it, so the tree stays local.
+# extraction. That path must fit between the divider's early tap and the
+# clk mean. The buffer goes beside the multiplexer, and each dclk_div
+# register more than 200 um from the divider goes beside it, so the tree
+# stays local: with registers up to 800 um away left in place, five of the
+# twenty were fed by repeaters and the other leaves delayed to their mean,
+# 0.2 ns after the clk mean at placement.
 lassign [$divider_mux getLocation] mux_x mux_y
 set dclk_buffer [$block findInst u_core.u_clock_divider.u_dclk_buf]
 $dclk_buffer setLocation [expr {$mux_x + [[$divider_mux getMaster] getWidth]}] $mux_y
@@ -414,7 +415,7 @@ foreach pin $divided_sinks {
     continue
   }
   lassign [$inst getLocation] x y
-  if {abs($x - $divider_x) + abs($y - $divider_y) > [ord::microns_to_dbu 800]} {
+  if {abs($x - $divider_x) + abs($y - $divider_y) > [ord::microns_to_dbu 200]} {
     $inst setLocation $divider_x [expr {$divider_y - [ord::microns_to_dbu 10]}]
     incr moved
   }
