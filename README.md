@@ -206,30 +206,33 @@ step. Only a run that ends in SIGNOFF PASS is signed off.
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It checks the model and the committed
-cases (and their bad case), runs the bench, coverage and the mutants through `signoff`, takes
+cases (and their bad case), checks that design_125.json follows design.json, runs the lock,
+design, bench and coverage checks of both speed grades and the mutants through `signoff`, takes
 the chip through global placement with its constraint, macro and supply audit, runs `signoff run
---early` on the placed database, runs the floorplan check on it and on its bad input, and the
-signal layer check on the detailed placement. `make signoff` rebuilds the chip to GDS, runs the
-whole sign-off, the project's checks and the stricter antenna reading on its results, and
-compares the pad list with the committed one; it takes hours and runs outside CI. Stages are
+--early` of both grades on the placed database, runs the floorplan check on it and on its bad
+input, and the signal layer check on the detailed placement. `make signoff` rebuilds the chip to
+GDS, runs the whole sign-off of both grades, the project's checks and the stricter antenna
+reading on its results, and compares the pad list with the committed one; it takes hours and
+runs outside CI. Stages are
 redone when the content of a committed input changes, not its date, so a build folder kept from
 an earlier checkout stays valid.
 
 | Command | What it does |
 |---|---|
-| `make bench` | lock, design and bench checks of `signoff` |
-| `make mutants` | mutant check of `signoff` |
+| `make bench` | lock, design, bench and coverage checks of `signoff` for both grades (signoff/baghlan.toml at 8.51 ns, signoff/baghlan_125.toml at 8.0 ns) |
+| `make design-files` | regenerates design_125.json from design.json (`make design-files-check` compares them) |
+| `make mutants` | mutant check of `signoff` at the 117.5 MHz grade |
 | `make cases` | regenerates tests/cases from the model |
 | `make flow-place` | synthesis to the placed database in build/flow, spare cells included |
 | `make flow-timing` | slow-corner path report of the placed database, with the registers that drive the most loads |
 | `make flow-gds` | scan, clock trees, SRAM input diodes, routing, ECO rounds on the flow's own extraction, fill, seal ring and GDS in build/flow |
 | `make flow-eco` | the ECO stage alone, from the routed database |
 | `make flow-calibrate` | fits the wire RC of flow/wire_rc.tcl to the routed database's extraction |
-| `make signoff` | builds the chip to GDS, then runs its whole sign-off, project checks, supply maps, stricter antenna reading and pad list check (with `SIGNOFF_FLAGS=--record` it also rewrites runs/signoff.csv) |
-| `make speed-grade` | times the final database in func mode at `SPEED_PERIOD` (8.0 ns by default) on sign-off's slow extraction, and lists the endpoints below `SPEED_MARGIN` by unit |
+| `make signoff` | builds the chip to GDS, then runs the whole sign-off of each grade (build/signoff/full_125 and build/signoff/full) with the project checks that read its run, the checks on the databases, the supply maps at 125 MHz, the stricter antenna reading and the pad list check (with `SIGNOFF_FLAGS=--record` it also rewrites each grade's rows of runs/signoff.csv) |
+| `make speed-grade` | times the final database in func mode at `SPEED_PERIOD` (8.0 ns by default) on the 125 MHz sign-off's slow extraction, and lists the endpoints below `SPEED_MARGIN` by unit |
 | `make checks` | the project's own checks; `make checks-bad` shows each failing on its bad input |
 | `make check-antenna-strict` | the kit's antenna deck in the stricter reading on the final GDS; `make check-antenna-strict-bad ANTENNA_BAD_GDS=...` shows it failing on release 1.1's GDS |
-| `make views` | hand-off views in build/views: GDS, LEF, netlists with and without supply pins, SPEF and timing models at the slow, typical and fast corners, the SDC of each mode, each read back by a second tool |
+| `make views` | hand-off views in build/views: GDS, LEF, netlists with and without supply pins, SPEF and timing models at the slow, typical and fast corners, the SDC of each mode at each grade, each read back by a second tool |
 | `make pad-list` | regenerates doc/pad_list.rst from the final database; `make pad-list-check` compares the final database's pads with it, and `make pad-list-bad` shows the generator failing |
 | `make flow-picture` | draws runs/placed.png |
 | `make flow-layout-picture` | draws runs/layout.png from the sealed GDS |
@@ -242,7 +245,7 @@ an earlier checkout stays valid.
 | tb/ | the top-level bench and its run table |
 | model/ | the bit-exact reference model and the case generator |
 | tests/cases/ | generated bench cases and the project checks' bad inputs |
-| constraints/ | SDC for the func, shift and bist modes |
+| constraints/ | SDC for the func, shift and bist modes, with the grade's clk period and crossing bound (grade.sdc) |
 | flow/ | synthesis settings and the project's OpenROAD stages |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits, pending items |
