@@ -87,15 +87,17 @@ proc remove_touched_wires {block places_before pins_before} {
 # limit, is sized up if it is a buffer or an inverter, or else gets a buffer
 # beside it for all its loads, and a load pin over its slew limit on a net
 # whose driver is within it gets a buffer of its own beside it.
-# Pad pins are left out, because their limits are the pads' own and the
-# board load stands for them; so are clock nets, which the tree owns.
+# Pad pins and ports are left out, because their limits are the pads' own
+# and the board load stands for them (the flow's 0.9 ns slew limit puts
+# spi_miso among the violators); so are clock nets, which the tree owns.
 proc check_violators {kind} {
   sta::redirect_string_begin
   report_check_types -$kind -violators
   set text [sta::redirect_string_end]
   set pins {}
   foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] && ![string match u_pad_* $name]} {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] && ![string match u_pad_* $name]
+        && [llength [get_pins -quiet $name]] == 1} {
       lappend pins $name
     }
   }
