@@ -87,17 +87,21 @@ proc remove_touched_wires {block places_before pins_before} {
 # limit, is sized up if it is a buffer or an inverter, or else gets a buffer
 # beside it for all its loads, and a load pin over its slew limit on a net
 # whose driver is within it gets a buffer of its own beside it.
-# Pad pins and ports are left out, because their limits are the pads' own
-# and the board load stands for them (the flow's 0.9 ns slew limit puts
-# spi_miso among the violators); so are clock nets, which the tree owns.
+# Pad pins, ports and the bond pads on port nets are left out, because
+# their limits are the pads' own and the board load stands for them (the
+# flow's 0.9 ns slew limit puts spi_miso and its bond pad among the
+# violators); so are clock nets, which the tree owns.
 proc check_violators {kind} {
   sta::redirect_string_begin
   report_check_types -$kind -violators
   set text [sta::redirect_string_end]
   set pins {}
   foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] && ![string match u_pad_* $name]
-        && [llength [get_pins -quiet $name]] == 1} {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] || [string match u_pad_* $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]] == 0} {
       lappend pins $name
     }
   }
