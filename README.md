@@ -178,14 +178,14 @@ Runs and their records are in [runs/](runs/README.rst).
 ## Releases
 
 Each release is rebuilt from a clone of its release commit, with build/ linked to an empty
-folder, by `make signoff FLOW_THREADS=7 SIGNOFF_THREADS=12` (the flow's routes follow the
-thread count, so a rebuild that is to equal the release byte for byte keeps it).
+folder, by the command in its row. The flow's routes follow the thread count, so a rebuild
+that is to equal the release byte for byte keeps FLOW_THREADS.
 
-| Release | Commit | Layout | Rebuild shown by |
-|---|---|---|---|
-| 1.1 | f5827fc | Fifth layout | a fresh clone of f5827fc: SIGNOFF PASS, project checks pass, 5 h 16 min (record *Fifth layout*); a fresh clone of 809e7f8 rebuilt its final database byte for byte (sha256 6cd0d6ef...) |
-| 1.2 | 809e7f8 | Revision 2, an ECO on release 1.1's final database | a fresh clone of 809e7f8: SIGNOFF PASS for both configurations, project checks pass, exit 0, 2 h 24 min (record *Revision 2 ECO*) |
-| 1.3 | 2ca6109 | Sixth layout, revision 2 in the RTL, spare cells, SRAM input diodes | one `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=11 SIGNOFF_FLAGS=--record` from a fresh clone of 2ca6109 with an empty build folder: SIGNOFF PASS, project checks pass, exit 0, 2 h 35 min (record *Sixth layout*, section *Fourth build*) |
+| Release | Commit | Layout | Rebuild command | Rebuild shown by |
+|---|---|---|---|---|
+| 1.1 | f5827fc | Fifth layout | `make signoff FLOW_THREADS=7 SIGNOFF_THREADS=12` | a fresh clone of f5827fc: SIGNOFF PASS, project checks pass, 5 h 16 min (record *Fifth layout*); a fresh clone of 809e7f8 rebuilt its final database byte for byte (sha256 6cd0d6ef...) |
+| 1.2 | 809e7f8 | Revision 2, an ECO on release 1.1's final database | `make signoff FLOW_THREADS=7 SIGNOFF_THREADS=12` | a fresh clone of 809e7f8: SIGNOFF PASS for both configurations, project checks pass, exit 0, 2 h 24 min (record *Revision 2 ECO*) |
+| 1.3 | 2ca6109 | Sixth layout, revision 2 in the RTL, spare cells, SRAM input diodes | `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=11 SIGNOFF_FLAGS=--record` | one run of that command from a fresh clone of 2ca6109 with an empty build folder: SIGNOFF PASS, project checks pass, exit 0, 2 h 35 min (record *Sixth layout*, section *Fourth build*) |
 
 Release 1.1's release bars (`signoff run --release`) ended SIGNOFF PASS with 30 checks passed,
 release 1.2's with 31 and release 1.3's with 30, each with the record check and mutants at 93.3%
