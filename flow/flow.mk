@@ -304,7 +304,8 @@ GRADE_PERIOD_117 = 8.51
 GRADE_BOUND_117  = 8.5
 GRADE_RUN_117    = build/signoff/full
 
-signoff-grade-%: $(FINAL_GDS)
+# A static pattern rule, since make applies no pattern rule to a phony target.
+signoff-grade-125 signoff-grade-117: signoff-grade-%: $(FINAL_GDS)
 	status=0; \
 	signoff run $(GRADE_CONFIG_$*) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(GRADE_RUN_$*) \
 	  || status=1; \
