@@ -8,9 +8,10 @@ These notes give what a package, board or tester needs beyond *Baghlan-STM speci
 *Baghlan-STM interface*. The pad coordinates stand in *Baghlan-STM pad list*. Release 1.1, the
 fifth layout, is signed off, and its limits are listed in section 9. Release 1.2 added the
 register CONF_MIN to it as an ECO, and release 1.3, the sixth layout, has it in the RTL together
-with spare cells (section 7.1) and is signed off (section 10). The clock, view and limitation
-figures below are the sixth layout's where they name it, and the fifth layout's where they say
-so.
+with spare cells (section 7.1) and is signed off (section 10). Release 1.4, a 125 MHz speed
+grade beside the 117.5 MHz one on a seventh layout, is not signed off (section 11). The clock,
+view and limitation figures below are the sixth layout's where they name it, and the fifth
+layout's where they say so.
 
 
 1 Supplies
@@ -384,3 +385,32 @@ in one ``make signoff`` from an empty build folder. Its sign-off ended SIGNOFF P
 pending, and every project check passed: setup +0.219 ns and hold +0.050 ns at the worst corner,
 clk skew 0.195 ns, current density 42.9% of the DC limit, no marker in the stricter antenna
 reading, and the pad list equal to release 1.1's.
+
+
+11 Speed grades
+===============
+
+Release 1.4 is planned as one layout sold at two speed grades, 117.5 MHz (clk 8.51 ns, dclk
+58.75 MHz) and 125 MHz (clk 8.0 ns, dclk 62.5 MHz). The pixel bus, SPI, scan shift, pads,
+pinout, supplies and registers are the same at both. What differs for a board is listed below,
+from the seventh layout's first build (record *Seventh layout*), which is not signed off.
+
+=============================  ==========================  ==========================
+Item                           117.5 MHz grade             125 MHz grade
+=============================  ==========================  ==========================
+clk, dclk                      117.5 MHz, 58.75 MHz        125 MHz, 62.5 MHz
+Matching rate at LANES = 2     7.34 Mpixel/s               7.81 Mpixel/s
+Workload power (typical)       212.45 mW                   225.86 mW
+Static IR drop                 0.7374%                     0.7839%
+Worst supply element at 1.25x  36.01% of the DC limit      38.19% of the DC limit
+BIST run                       about 87 us                 about 82 us
+SDC in the views               baghlan_chip_func_117.sdc,  baghlan_chip_func_125.sdc,
+                               baghlan_chip_bist_117.sdc   baghlan_chip_bist_125.sdc
+=============================  ==========================  ==========================
+
+Each VDD pad carries about 31 mA at 125 MHz (estimate, shared equally). The shift-mode SDC
+(baghlan_chip_shift.sdc) serves both grades. The seventh layout's first build misses hold on
+one scan link in shift mode (-0.039 ns at the fast corner) and the slew limit on two SRAM
+inputs at the fast corner at both grades, and its bench run conf_live stops at its own limit at
+8.0 ns, so release 1.3 remains the part to design in. No views were written from that build.
+

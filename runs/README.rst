@@ -64,6 +64,11 @@ Sixth layout 4, global rte  2ca6109       groute     -0.247    -0.58     0.082  
 Sixth layout 4, ECO rnd 1   2ca6109 (10)  eco        -0.855    -         -          0         -    die 3059 um
 Sixth layout 4, ECO rnd 5   2ca6109 (10)  eco        0.219     -         0.050      0         -    die 3059 um
 Sixth layout 4, sign-off    2ca6109 (11)  GDS        0.219     0.00      0.050      0         0    die 3059 um, 51.41%
+Seventh, placement at 8.0   7a0392d (12)  placement  0.050     0.00      -          -         -    die 3059 um
+Seventh, global rte 8.0     7a0392d (12)  groute     0.090     0.00      0.079      0         -    die 3059 um
+Seventh, ECO rnd 1 8.0      d6c3836 (12)  eco        0.294     -         0.043      0         -    die 3059 um
+Seventh, sign-off 8.0       299f75b (12)  GDS        0.298     0.00      -0.039     0         0    die 3059 um, 52.17%
+Seventh, sign-off 8.51      299f75b (12)  GDS        0.298     0.00      -0.039     0         0    die 3059 um, 52.17%
 ==========================  ============  =========  ========  ========  =========  ========  ===  ==================
 
 (1) SRAM input hold with ideal clocks: 415 SRAM input pins miss by up to
@@ -128,6 +133,14 @@ round 5 row.
 check passing and ``make signoff`` ending with exit status 0 in 2 h 35 min
 (record *Sixth layout*, section *Fourth build*).
 
+(12) The seventh layout (record *Seventh layout*), built for 8.0 ns and
+signed off at 8.0 ns (125 MHz) and 8.51 ns (117.5 MHz). Its build started at
+7a0392d, and its ECO stage and sign-offs were redone in the same clone at the
+commits named. Both grades ended SIGNOFF FAIL on one shift-mode hold endpoint
+and two SRAM input slews at the fast corner, and the 125 MHz grade also on the
+bench's limit in conf_live at 8.0 ns. Setup is the worst endpoint of all
+clocks, a pixel input register; the worst clk endpoint at 8.0 ns is +0.424 ns.
+
 The records are ``first_synthesis.rst`` (First synthesis),
 ``collar_hierarchy.rst`` (BIST collars kept apart), ``repair_order.rst``
 (Repair after legalisation), ``placed_timing.rst`` (Placed timing) and
@@ -138,17 +151,21 @@ calibration), ``power_grid.rst`` (Power grid current density),
 netlist), ``third_layout.rst`` (Third layout), ``slack_correlation.rst``
 (Slack correlation), ``fourth_layout.rst`` (Fourth layout),
 ``fifth_layout.rst`` (Fifth layout), ``revision2_eco.rst`` (Revision 2
-ECO) and ``sixth_layout.rst`` (Sixth layout). The layout pictures are ``placed.png``
+ECO), ``sixth_layout.rst`` (Sixth layout) and ``seventh_layout.rst``
+(Seventh layout). The layout pictures are ``placed.png``
 (first placed design), ``layout.png`` (sealed GDS of the fifth layout,
 without fill) and ``sixth_layout.png`` (sealed GDS of the sixth layout's
 fourth build, release 1.3, without fill), and ``ir_drop.png`` and
 ``current_density.png`` are the supply maps that the fourth build's
-``make signoff`` drew.
+``make signoff`` drew. ``seventh_layout.png``, ``seventh_ir_drop.png`` and
+``seventh_current_density.png`` are the seventh layout's sealed GDS and its
+supply maps at 125 MHz.
 
-``signoff.csv`` holds the main figures of the sixth layout's fourth build
-(release 1.3). It was written by that run itself (``make signoff
-SIGNOFF_FLAGS=--record``), so that run's record check wrote the file and
-compared nothing; later runs are held to it. The fifth layout's rows stand
+``signoff.csv`` holds the main figures of the seventh layout's build, the
+rows named baghlan at 117.5 MHz and baghlan_125 at 125 MHz. They were written
+by its two sign-off runs themselves (``SIGNOFF_FLAGS=--record``), so those
+runs' record checks compared nothing; later runs are held to them. Release
+1.3's rows stand at commit 2ca6109. The fifth layout's rows stand
 at commit f5827fc. The rows named baghlan_r2, written the same way by
 revision 2's first sign-off run (commit 3d4dd1d), were retired with revision
 2's configuration and stand at commit 809e7f8.

@@ -16,13 +16,18 @@ The pad list is [doc/pad_list.rst](doc/pad_list.rst) and the integration notes a
 [doc/integration.rst](doc/integration.rst). Release 1.1 is the fifth layout, and release 1.2
 added a confidence threshold register (CONF_MIN) to it as an ECO. Release 1.3 is the sixth
 layout, with CONF_MIN in the RTL, spare cells and SRAM input diodes, built at commit 2ca6109; it
-ended SIGNOFF PASS with nothing pending (section Release 1.3 below).
+ended SIGNOFF PASS with nothing pending (section Release 1.3 below) and is the product.
+Release 1.4, a 125 MHz speed grade signed off with the 117.5 MHz grade on one seventh layout,
+is not signed off: its first build closes setup at 8.0 ns but misses hold on one scan link,
+two SRAM input slews, the utilisation and two clock budgets, and the bench's conf_live run
+stops at its own limit at 8.0 ns (section Release 1.4 below).
 
 ## Targets
 
 The table below gives each target of the specification against the measured result and the
-run that measured it, for release 1.3, the sixth layout (record Sixth layout in runs/, section
-Fourth build). It was built at commit 2ca6109 in one uninterrupted `make signoff
+run that measured it, for release 1.3, the product, which is the sixth layout (record Sixth
+layout in runs/, section Fourth build); the seventh layout's figures at both grades are in
+section Release 1.4. Release 1.3 was built at commit 2ca6109 in one uninterrupted `make signoff
 FLOW_THREADS=8 SIGNOFF_THREADS=11 SIGNOFF_FLAGS=--record` from an empty build folder in a fresh
 clone. Its whole sign-off ended **SIGNOFF PASS** with signoff/pending empty, and the project's
 checks ran in the same target: four-state, BIST (synthesised, final, final with slow and fast
@@ -67,6 +72,51 @@ limit, the top metals apart from Metal1 to Metal5, with each rail's worst elemen
 Metal1 at 42.90%, VSS Metal1 at 23.97%) against the 70% limit.
 
 <img src="runs/current_density.png" width="700" alt="Supply current density as a share of the DC limit, top metals and lower metals">
+
+## Release 1.4, the seventh layout (not signed off)
+
+Release 1.4 builds the chip once for a clk of 8.0 ns and signs it off at two grades:
+signoff/baghlan.toml at 117.5 MHz (clk 8.51 ns) and signoff/baghlan_125.toml at 125 MHz (clk
+8.0 ns, depth bus clocks 16.0 ns), which include the locked signoff/baghlan.limits.toml and
+signoff/baghlan_125.limits.toml. Both read the same SDC files, which take the clk period and
+the crossing bound from the mode's PERIOD and CROSSING_BOUND. The record is *Seventh layout* in
+runs/. Against the sixth layout's 12 failing endpoints at 8.0 ns, the changes are:
+
+- the BIST compare is registered per 16-bit slice ahead of the sticky fail bit;
+- the lane's three-row sum is a prefix adder, and the accumulator banks are ORed by SRAM column;
+- the line memory keeps its own issue register (synthesis had merged it into match_control's);
+- the normalizer's square is a symmetric squarer in carry-save form;
+- the divider register is clocked through its own clock multiplexer, from an early tap of clk in
+  mission mode and from the tree in test mode;
+- the flow repairs against a 0.9 ns data slew without sg13g2_buf_1, and the ECO repairs
+  estimate the nets that they make on Steiner trees.
+
+The first build (started at commit 7a0392d, its ECO stage and sign-offs redone in the same clone
+at 2013ee1 and 299f75b after two ECO stops and a skipped sign-off, record section *Build*) gives
+the figures below. It is not signed off at either grade.
+
+| Figure | Sixth layout (release 1.3) | Seventh layout, 117.5 MHz | Seventh layout, 125 MHz |
+|---|---|---|---|
+| Verdict | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical | SIGNOFF FAIL: slack, electrical, gatesim; mutants error; bench and coverage open |
+| Setup, func and bist, slow | +0.219 ns | +0.298 ns | +0.298 ns (worst clk endpoint +0.424 ns) |
+| Setup at an 8.0 ns clk | -0.291 ns, 12 endpoints | - | +0.298 ns |
+| Hold, slow, typical, fast | +0.141, +0.078, +0.050 ns | +0.053, -0.006, -0.039 ns (one shift-mode scan link) | the same |
+| Slew | no pin over | u_line0 and u_line1 A_DIN[28] at 0.3857 and 0.3849 ns against 0.38 ns, fast corner | the same |
+| Workload power, static drop | 212.27 mW, 0.7475% | 212.45 mW, 0.7374% | 225.86 mW, 0.7839% |
+| Current density, worst element | 42.90% | 36.01% | 38.19% |
+| Utilisation | 51.41% | 52.17% (limit 52%) | 52.17% |
+| clk skew, SRAM lead, pclk skew | 0.195, 0.626, 0.156 ns | 0.241, 0.593, 0.374 ns (limit 0.35) | the same |
+| dclk_div mean against the clk window | 6 ps inside | 1 ps after the latest clk register | the same |
+| Port skew, clock pin slew | 1.254 ns, 84.9 ps | 1.133 ns, 69.4 ps | the same |
+| Cells: synthesis, placed, scan flops | 47,956, 54,106, 8,718 | 47,590, 54,443, 8,805 | the same |
+
+DRC, LVS, equivalence, the RTL comparison, crossings, clocks, IR, routing and power pass at
+both grades, and so do the four-state check, the BIST on the netlists at both clk periods, the
+scan shift through all 16 chains, the signal layers, the slack correlation, current density,
+the pad list and the stricter antenna reading. The hand-off views and the release bars were not
+run on this build. The supply maps at 1.25 x the 125 MHz workload are
+runs/seventh_ir_drop.png and runs/seventh_current_density.png, and the layout picture
+runs/seventh_layout.png. Every open item stands in signoff/pending with its cause.
 
 ## Release 1.3, the sixth layout
 
@@ -135,29 +185,38 @@ pad list, stricter antenna reading), each seen to fail on its bad input, all pas
 sixth layout; the hand-off views of the sixth layout; CI. Releases 1.1, 1.2 and 1.3 are closed
 (section Releases).
 
-Open: nothing for release 1.3. The weaknesses below are listed for a later revision, and CI
-(`make ci`) on clean clones of commits d42d305 and 2ca6109 with an empty HOME passed here in 8 min
-29 s and 9 min 15 s; later commits change only records and documents.
+Open: nothing for release 1.3. Release 1.4 is open (section Release 1.4 and signoff/pending):
+the shift-mode hold miss of one scan link (-0.039 ns fast), two SRAM input slews at the fast
+corner, utilisation 52.17% against 52%, the pclk skew (0.374 ns against 0.35 ns) and the
+dclk_div registers 1 ps outside the clk window, and at 125 MHz the bench run conf_live, which
+stops at its limit of 128 placed writes at 8.0 ns with no compare error, so that bench,
+coverage, gate simulation and mutants cannot pass at that grade until the bench is renewed.
+The 125 MHz grade is not signed off. CI (`make ci`) on a clean clone of commit 90e9d0e with an
+empty HOME passed here in 13 min 38 s, beside a running build; the release 1.3 figures above
+come from commit 2ca6109.
 
 Weaknesses found and listed:
 
-- The ECO rounds judge every net that their repair makes or changes on wire load models, with no
-  wire (`[WARNING EST-0027]` in every repair session), and a round's hold steps read the round's
-  extraction for nets that its setup step changed. Reading the extraction over a placement
-  estimate stops the repair (`[ERROR EST-0104] inconsistent parasitics state`). The rounds
-  therefore add no buffer below sg13g2_buf_4 in their setup step and end with a hold-only round
-  on a fresh extraction, which the sixth layout's fourth build needed no routing for; a setup
-  change that such a round's hold buffer makes is judged only at sign-off.
+- Mutant 27 (clk stuck at 1 on input A1 of the divider's clock multiplexer) survives the bench,
+  because only test mode uses that input and no bench run raises test_mode; a bench run that
+  shifts a pattern through the divider in test mode would kill it. The mutants stand at 86.7%
+  and 90% with the design's own bench alone (93.3% and 90% at release 1.3).
+- The flow's 0.9 ns slew limit costs about 4% of cell area, which took the utilisation over 52%.
+- The tree builder clones a clock driver whose registers lie far apart and builds no tree
+  behind the copy, and a second run of it in one session stops (CTS-0065); the pclk and sck
+  trees are split into regions to avoid it, which raised the pclk skew to 0.374 ns.
+- The divider's balance step can only delay, so the dclk_div registers' place against the clk
+  window rests on the tap's estimate at the clock tree stage (0.078 ns before the clk mean at
+  placement, 0.107 ns after it on the sign-off extraction).
+- The ECO repairs estimate the nets that they make on Steiner trees, about 0.3 ns optimistic on
+  a trial against the routed extraction.
+
+- A round's hold steps read the round's extraction for nets that its setup step changed, so the
+  rounds end with a hold-only round on a fresh extraction; a setup change that such a round's
+  hold buffer makes is judged only at sign-off.
 - An SRAM's hold time rises steeply as its input slew falls (0.405 ns at 0.518 ns slew, 0.676 ns
   at 0.222 ns on the third build), so a change that shortens a net into an SRAM can turn its
   hold negative.
-- The dclk_div registers' mean lies 6 ps before the latest clk register on the sixth layout: the
-  divider's own path (1.42 ns) is longer than its 1.3 ns budget, so the balance step holds the
-  divider up to 1.45 ns before the clk mean (sign-off's port skew limit is 1.5 ns; 1.254 ns
-  measured) to keep the registers in the window.
-- The line memory's read schedule starts at match_control's issue_delay[2], because synthesis
-  merges the line memory's own delay of slot_issue into it, and its select logic reaches the line
-  SRAMs' address registers through long nets (the first sixth-layout build's worst path).
 - Release 1.1's GDS has two nets into the SRAM u_line0 at an antenna ratio of 203.7 and 203.4
   against 200 in the stricter reading (record *Fifth layout*, and `make check-antenna-strict-bad`
   on it); sign-off's antenna check passes. Release 1.3 has a diode on every driven SRAM input.
@@ -192,7 +251,7 @@ release 1.2's with 31 and release 1.3's with 30, each with the record check and 
 and 90% with the design's own bench alone. Release 1.2's ECO stage (`make r2-final`), its patches in eco/, its
 sign-off configuration signoff/baghlan_r2.toml and its rows of runs/signoff.csv stand at commit
 809e7f8 and were retired from the head with release 1.3, whose RTL holds revision 2; the record
-*Revision 2 ECO* stays in runs/. The head's `make signoff` builds release 1.3 only.
+*Revision 2 ECO* stays in runs/. The head's `make signoff` builds the seventh layout and signs it off at both grades; release 1.4 has no release commit yet.
 
 ## Tools
 
