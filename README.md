@@ -191,9 +191,10 @@ corner, utilisation 52.17% against 52%, the pclk skew (0.374 ns against 0.35 ns)
 dclk_div registers 1 ps outside the clk window, and at 125 MHz the bench run conf_live, which
 stops at its limit of 128 placed writes at 8.0 ns with no compare error, so that bench,
 coverage, gate simulation and mutants cannot pass at that grade until the bench is renewed.
-The 125 MHz grade is not signed off. CI (`make ci`) on a clean clone of commit 90e9d0e with an
-empty HOME passed here in 13 min 38 s, beside a running build; the release 1.3 figures above
-come from commit 2ca6109.
+The 125 MHz grade is not signed off. CI (`make ci`) on a clean clone of commit 5152d85 with an
+empty HOME passed here in 10 min 43 s (later commits change only documents); the release 1.3
+figures above come from commit 2ca6109, the release 1.4 figures from the build of section
+Release 1.4.
 
 Weaknesses found and listed:
 
