@@ -351,8 +351,16 @@ if {$retyped > 0} {
 # The divider's register is clocked from its early tap in mission mode and
 # from the tree in test mode, so the port skew limit of shift mode does not
 # hold it here. It is delayed until the dclk_div registers' mean reaches the
-# predicted clk mean (specification, clock tree budgets: the dclk_div
-# registers within the clk window).
+# predicted clk mean less a lead (specification, clock tree budgets: the
+# dclk_div registers within the clk window). Delay can only be added, and
+# the chain lands late of its prediction: in the first build of the seventh
+# layout the second round predicted the dclk_div mean 0.052 ns after the clk
+# mean (one step's residual), the next extraction read it 0.106 ns after,
+# 1 ps past the latest clk register, and no later round could take delay
+# out. The chain therefore aims 0.08 ns ahead of the clk mean, and a later
+# round that finds the registers late retypes the cells of the earlier
+# rounds' chain to bring them back.
+set divider_lead 0.08
 set after [predicted_means]
 set mean_after [summary after $after]
 set divided_arrivals [lmap pin [all_registers -clock [get_clocks dclk_div] -clock_pins] {
@@ -360,9 +368,9 @@ set divided_arrivals [lmap pin [all_registers -clock [get_clocks dclk_div] -cloc
 }]
 set divided_mean [mean $divided_arrivals]
 set divider_arrival [get_property $divider_pin arrival_max_rise]
-set divider_need [expr {$mean_after - $divided_mean}]
-puts [format "balance: divider clock pin at %.3f ns, dclk_div register mean %.3f ns; %.3f ns to reach the clk mean" \
-  $divider_arrival $divided_mean $divider_need]
+set divider_need [expr {$mean_after - $divider_lead - $divided_mean}]
+puts [format "balance: divider clock pin at %.3f ns, dclk_div register mean %.3f ns; %.3f ns to reach %.3f ns before the clk mean" \
+  $divider_arrival $divided_mean $divider_need $divider_lead]
 if {$divider_need >= $smallest_step / 2.0} {
   build_chain divider $divider_need
   detailed_placement
@@ -370,9 +378,114 @@ if {$divider_need >= $smallest_step / 2.0} {
   set shift [root_shift divider]
   set divider_arrival [expr {$divider_arrival + $shift}]
   set divided_mean [expr {$divided_mean + $shift}]
+} elseif {$divider_need < -$smallest_step / 2.0} {
+  # Cells of earlier rounds' chain, up from the tap's input
+  set earlier {}
+  set driver [[[lindex [dict get $root_pins divider] 0] findITerm A] getNet]
+  while {$driver ne "NULL" && [set source [$driver getFirstOutput]] ne "NULL"
+      && [string match clock_balance* [[$source getInst] getName]]} {
+    lappend earlier [[$source getInst] getName]
+    set driver [[[$source getInst] findITerm A] getNet]
+  }
+  set target_mean [expr {$mean_after - $divider_lead}]
+  foreach cell $earlier {
+    set original [get_property [get_cells $cell] ref_name]
+    set best $original
+    set best_error [expr {abs($divided_mean - $target_mean)}]
+    set base [get_property $divider_pin arrival_max_rise]
+    foreach type $cell_types {
+      replace_cell $cell $type
+      set error [expr {abs($divided_mean + [get_property $divider_pin arrival_max_rise] - $base - $target_mean)}]
+      if {$error < $best_error - 0.005} {
+        set best $type
+        set best_error $error
+      }
+    }
+    replace_cell $cell $best
+    set shift [expr {[get_property $divider_pin arrival_max_rise] - $base}]
+    set divided_mean [expr {$divided_mean + $shift}]
+    set divider_arrival [expr {$divider_arrival + $shift}]
+    puts [format "balance: divider chain cell %s %s -> %s, %.3f ns" $cell $original $best $shift]
+  }
+  if {[llength $earlier] == 0} {
+    puts "balance: the dclk_div registers are late and no earlier chain is in front of the divider's tap"
+  }
 }
 puts [format "balance: divider clock pin at %.3f ns, %.3f ns before the clk mean of %.3f ns; dclk_div register mean %.3f ns" \
   $divider_arrival [expr {$mean_after - $divider_arrival}] $mean_after $divided_mean]
+
+# -----------------------------------------------------------------------------
+# Pixel clock regions
+# -----------------------------------------------------------------------------
+# The pclk registers are split into regions with a tree each (clock tree
+# stage), which the placement estimate gives 0.8 ns apart and the extraction
+# 0.36 ns: in the first build of the seventh layout the region of the reset
+# synchronizers and the reset control's pclk registers (6) came at 1.650 ns
+# and the pixel input's region (160) at 2.010 ns, a register skew of 0.374
+# ns against the 0.35 ns budget. Each region whose mean lies below the
+# latest one gets cells in front of its root, on the extraction.
+# The regions' roots share the pclk root net. A cell put on it takes that
+# net off its extraction, which moved the other region 0.167 ns on the
+# estimate in a trial on that build, so a chain is judged by the delay of
+# its own cells, input to output, and not by the regions' arrivals.
+proc cells_delay {cells} {
+  set delay 0.0
+  foreach cell $cells {
+    set delay [expr {$delay + [pin_arrival $cell/X] - [pin_arrival $cell/A]}]
+  }
+  return $delay
+}
+
+proc delay_region {branch need} {
+  lassign [dict get $::root_pins $branch] inst input
+  set load $input
+  set cells {}
+  for {set count 0} {$count < 4 && $need - [cells_delay $cells] >= $::smallest_step / 2.0} {incr count} {
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_pins $load]] -load_pins [get_pins $load] \
+      -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+      -buffer_name clock_balance -net_name clock_balance_net
+    set cell [get_full_name [get_cells -of_objects [net_driver $load]]]
+    lappend cells $cell
+    set best ""
+    foreach type $::cell_types {
+      replace_cell $cell $type
+      set residual [expr {abs($need - [cells_delay $cells])}]
+      if {$best eq "" || $residual < $best_residual} {
+        set best $type
+        set best_residual $residual
+      }
+    }
+    replace_cell $cell $best
+    set load $cell/A
+  }
+  dict set ::chains $branch $cells
+  return [cells_delay $cells]
+}
+
+set pclk_branches [dict create]
+foreach pin [all_registers -clock [get_clocks pclk] -clock_pins] {
+  set branch [branch_of [sta::sta_to_db_pin $pin] $roots]
+  if {$branch ne ""} {
+    dict lappend pclk_branches $branch $pin
+  }
+}
+set pclk_before [branch_arrivals $pclk_branches]
+report_branches "pclk regions on the extraction" $pclk_before
+set pclk_target [tcl::mathfunc::max {*}[lmap {branch values} $pclk_before {lindex $values 1}]]
+set pclk_after [dict create]
+dict for {branch values} $pclk_before {
+  lassign $values count mean earliest latest
+  set shift 0.0
+  if {$pclk_target - $mean >= $smallest_step / 2.0} {
+    dict set root_pins $branch [root_record [[[$block findNet $branch] getFirstOutput] getInst]]
+    set shift [delay_region $branch [expr {$pclk_target - $mean}]]
+  }
+  dict set pclk_after $branch [list $count [expr {$mean + $shift}] [expr {$earliest + $shift}] [expr {$latest + $shift}]]
+}
+detailed_placement
+new_net_loads
+report_branches "pclk regions predicted with the chains" $pclk_after
 
 # -----------------------------------------------------------------------------
 # Results
@@ -381,8 +494,14 @@ set added 0
 puts "balance: chains"
 dict for {branch cells} $chains {
   incr added [llength $cells]
-  set from [expr {$branch eq "divider" ? "-" : [format %.3f [lindex [dict get $before $branch] 1]]}]
-  set to [expr {$branch eq "divider" ? "-" : [format %.3f [lindex [dict get $after $branch] 1]]}]
+  set from "-"
+  set to "-"
+  foreach {first second} [list $before $after $pclk_before $pclk_after] {
+    if {[dict exists $first $branch]} {
+      set from [format %.3f [lindex [dict get $first $branch] 1]]
+      set to [format %.3f [lindex [dict get $second $branch] 1]]
+    }
+  }
   puts [format "balance:   %-58s %s -> %s  %s" $branch $from $to \
     [lmap cell $cells {get_property [get_cells $cell] ref_name}]]
 }

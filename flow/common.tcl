@@ -36,12 +36,16 @@ set fast_liberty_files [list \
 # Liberty's default data slew limit of 2.5 ns let repair leave long nets on
 # weak gates at 1.2 to 1.7 ns of slew, and three sg13g2_buf_1 fanout buffers
 # took 1.97 ns of one BIST compare path (record Sixth layout, Next speed
-# grade). The flow repairs against 0.9 ns without sg13g2_buf_1, and sign-off
-# judges Liberty's limit. Rebuilding the timer's network drops the limit
-# with the SDC, so both are read here.
+# grade). The flow repairs against 1.2 ns without sg13g2_buf_1, and sign-off
+# judges Liberty's limit. A limit of 0.9 ns cost 6,800 um2 of buffers at
+# placement against 1.2 ns (939,817 against 933,008 um2 of cells, placed
+# slack +0.050 against +0.061 ns at 8.0 ns) and put the first build of the
+# seventh layout at 52.17% utilisation, over the specification's 52%.
+# Rebuilding the timer's network drops the limit with the SDC, so both are
+# read here.
 proc read_constraints {} {
   read_sdc $::sdc_file
-  set_max_transition 0.9 [current_design]
+  set_max_transition 1.2 [current_design]
 }
 
 # Stage loading

@@ -89,7 +89,7 @@ proc remove_touched_wires {block places_before pins_before} {
 # whose driver is within it gets a buffer of its own beside it.
 # Pad pins, ports and the bond pads on port nets are left out, because
 # their limits are the pads' own and the board load stands for them (the
-# flow's 0.9 ns slew limit puts spi_miso and its bond pad among the
+# flow's data slew limit puts spi_miso and its bond pad among the
 # violators); so are clock nets, which the tree owns.
 proc check_violators {kind} {
   sta::redirect_string_begin
@@ -117,7 +117,7 @@ proc pin_location {pin} {
   return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-proc mend_electrical {prefix} {
+proc mend_electrical {prefix {extra_slew_pins {}}} {
   set count 0
   set done_nets [dict create]
   foreach name [check_violators max_capacitance] {
@@ -142,6 +142,11 @@ proc mend_electrical {prefix} {
   # a load would leave the driver on the long net (u_bist_acc01: 3.33 ns
   # against 2.507 ns at a NAND output, after a load buffer).
   set slew_pins [check_violators max_slew]
+  foreach name $extra_slew_pins {
+    if {$name ni $slew_pins && [llength [get_pins -quiet $name]] == 1} {
+      lappend slew_pins $name
+    }
+  }
   foreach name $slew_pins {
     set pin [get_pins $name]
     if {[sta::is_clock $pin]} { continue }
@@ -177,6 +182,75 @@ proc mend_electrical {prefix} {
   puts "eco: $count electrical misses mended on extracted loads"
 }
 
+# SRAM inputs near the fast corner's limit
+# The SRAMs' Liberty limits an input's slew to 0.5952 ns at the slow corner
+# and to 0.38 ns at the fast one, and the rounds repair slew at the slow
+# corner only. A routed net's fast slew came out at 0.654 of its slow slew
+# (record Seventh layout, first build: u_line0 A_DIN[28] at 0.590 ns slow,
+# within its limit, and 0.3857 ns fast, over it), so 0.38 ns at the fast
+# corner stands for 0.581 ns at the slow one. SRAM inputs above 0.55 ns at the
+# slow corner on the extraction get a buffer beside the pin.
+set sram_slew_limit 0.55
+proc sram_slow_inputs {limit} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells -filter "is_memory" *] -filter "direction == input"] {
+    if {![sta::is_clock $pin] && [get_property $pin slew_max] > $limit} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+
+# Hold misses left by the resizer
+# After repair_timing -hold, a net that it left unchanged can carry the
+# placement estimate instead of its extraction. In the first build of the
+# seventh layout it found the shift-mode link from u_spi_target.spi_miso to
+# u_match_control.issue_right_column[1] SCD at -0.037 ns on the extraction,
+# added nothing, and reported +0.051 ns, with the link's load estimated at
+# 0.106 pF against 0.051 pF extracted; sign-off read -0.039 ns. Every
+# endpoint within 0.02 ns of a hold miss on the extraction before the repair
+# (the round's extraction and sign-off's differ by a few ps), whose worst
+# path runs through the same cells of the same types after it, gets a delay
+# cell in front of its pin where its setup slack in this session leaves room
+# for it: 4 ns at the fast corner, whose delays are about half the slow
+# ones, and 1 ns at the slow corner.
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {[llength $cell] == 1} {
+      lappend cells [list [get_full_name $cell] [get_property $cell ref_name]]
+    }
+  }
+  return $cells
+}
+
+proc hold_misses {} {
+  set misses [dict create]
+  foreach path [find_timing_paths -path_delay min -slack_max 0.02 -group_path_count 500 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {[llength [get_pins -quiet [get_full_name $endpoint]]] == 1} {
+      dict set misses [get_full_name $endpoint] [path_cells $path]
+    }
+  }
+  return $misses
+}
+
+proc mend_hold {prefix misses setup_room} {
+  set count 0
+  dict for {name cells} $misses {
+    set pin [get_pins $name]
+    set path [lindex [find_timing_paths -path_delay min -to $pin] 0]
+    if {$path eq "" || [path_cells $path] ne $cells || [get_property $pin slack_max] < $setup_room} {
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+      -location [pin_location $name] -buffer_name ${prefix}_hold -net_name ${prefix}_hold_net
+    incr count
+  }
+  puts "eco: [dict size $misses] hold misses on the extraction, $count left by the resizer got a delay cell"
+}
+
 # -----------------------------------------------------------------------------
 # Repair steps
 # -----------------------------------------------------------------------------
@@ -205,6 +279,13 @@ if {$step eq "extract"} {
 if {$step ne "route"} {
   read_spef [expr {$corner eq "fast" ? $spef_fast : $spef_slow}]
   report_state "$step, $corner, before repair"
+  if {$step eq "setup"} {
+    set sram_slow [sram_slow_inputs $sram_slew_limit]
+    puts "eco: [llength $sram_slow] SRAM inputs above $sram_slew_limit ns at the slow corner: $sram_slow"
+  }
+  if {$step eq "hold"} {
+    set misses [hold_misses]
+  }
   set places_before [cell_places $block]
   set pins_before [net_pins $block]
   remove_fillers
@@ -299,13 +380,14 @@ if {$step eq "setup"} {
   set test_controls [get_ports {test_mode scan_en}]
   unset_case_analysis $test_controls
   repair_design -slew_margin 10 -cap_margin 10
-  mend_electrical eco$::env(FLOW_ECO_ROUND)
+  mend_electrical eco$::env(FLOW_ECO_ROUND) $sram_slow
   set_case_analysis 0 $test_controls
   repair_timing -setup -setup_margin 0.05 -max_passes 10
 }
 
 if {$step eq "hold"} {
   repair_timing -hold -hold_margin 0.05
+  mend_hold eco$::env(FLOW_ECO_ROUND) $misses [expr {$corner eq "fast" ? 4.0 : 1.0}]
 }
 
 if {$step ne "route"} {
