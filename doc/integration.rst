@@ -8,8 +8,8 @@ These notes give what a package, board or tester needs beyond *Baghlan-STM speci
 *Baghlan-STM interface*. The pad coordinates stand in *Baghlan-STM pad list*. Release 1.1, the
 fifth layout, is signed off, and its limits are listed in section 9. Release 1.2 added the
 register CONF_MIN to it as an ECO, and release 1.3, the sixth layout, has it in the RTL together
-with spare cells (section 7.1) and is signed off (section 10). Release 1.4, a 125 MHz speed
-grade beside the 117.5 MHz one on a seventh layout, is not signed off (section 11). The clock,
+with spare cells (section 7.1) and is signed off (section 10). Release 1.4, the seventh layout,
+is signed off at 117.5 MHz; its 125 MHz speed grade is not signed off (section 11). The clock,
 view and limitation figures below are the sixth layout's where they name it, and the fifth
 layout's where they say so.
 
@@ -390,27 +390,32 @@ reading, and the pad list equal to release 1.1's.
 11 Speed grades
 ===============
 
-Release 1.4 is planned as one layout sold at two speed grades, 117.5 MHz (clk 8.51 ns, dclk
+Release 1.4 is one layout sold at two speed grades, 117.5 MHz (clk 8.51 ns, dclk
 58.75 MHz) and 125 MHz (clk 8.0 ns, dclk 62.5 MHz). The pixel bus, SPI, scan shift, pads,
 pinout, supplies and registers are the same at both. What differs for a board is listed below,
-from the seventh layout's first build (record *Seventh layout*), which is not signed off.
+from the seventh layout's second build (record *Seventh layout*, section *Second build*),
+which is signed off at 117.5 MHz.
 
 =============================  ==========================  ==========================
 Item                           117.5 MHz grade             125 MHz grade
 =============================  ==========================  ==========================
 clk, dclk                      117.5 MHz, 58.75 MHz        125 MHz, 62.5 MHz
 Matching rate at LANES = 2     7.34 Mpixel/s               7.81 Mpixel/s
-Workload power (typical)       212.45 mW                   225.86 mW
-Static IR drop                 0.7374%                     0.7839%
-Worst supply element at 1.25x  36.01% of the DC limit      38.19% of the DC limit
+Workload power (typical)       212.23 mW                   225.62 mW
+Static IR drop                 0.7381%                     0.7847%
+Worst supply element at 1.25x  35.34% of the DC limit      37.61% of the DC limit
+Setup, slow corner             +0.406 ns                   +0.250 ns
+Sign-off                       SIGNOFF PASS                not signed off
 BIST run                       about 87 us                 about 82 us
 SDC in the views               baghlan_chip_func_117.sdc,  baghlan_chip_func_125.sdc,
                                baghlan_chip_bist_117.sdc   baghlan_chip_bist_125.sdc
 =============================  ==========================  ==========================
 
 Each VDD pad carries about 31 mA at 125 MHz (estimate, shared equally). The shift-mode SDC
-(baghlan_chip_shift.sdc) serves both grades. The seventh layout's first build misses hold on
-one scan link in shift mode (-0.039 ns at the fast corner) and the slew limit on two SRAM
-inputs at the fast corner at both grades, and its bench run conf_live stops at its own limit at
-8.0 ns, so release 1.3 remains the part to design in. No views were written from that build.
+(baghlan_chip_shift.sdc) serves both grades. Hold (+0.046 ns at the fast corner), slew,
+clocks and every other sign-off item pass at both grades. At 125 MHz the bench run conf_live
+stops at its own limit of placed writes at an 8.0 ns clk, with no compare error, which leaves
+that grade's bench, coverage, gate simulation and mutant checks open, so only the 117.5 MHz
+grade of release 1.4 is to be designed in. The views (``make views``) were written from the
+second build and read back at both grades.
 

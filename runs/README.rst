@@ -69,6 +69,11 @@ Seventh, global rte 8.0     7a0392d (12)  groute     0.090     0.00      0.079  
 Seventh, ECO rnd 1 8.0      d6c3836 (12)  eco        0.294     -         0.043      0         -    die 3059 um
 Seventh, sign-off 8.0       299f75b (12)  GDS        0.298     0.00      -0.039     0         0    die 3059 um, 52.17%
 Seventh, sign-off 8.51      299f75b (12)  GDS        0.298     0.00      -0.039     0         0    die 3059 um, 52.17%
+Seventh 2, placement 8.0    8cf9e91 (13)  placement  0.060     0.00      -          -         -    die 3059 um
+Seventh 2, global rte 8.0   8cf9e91 (13)  groute     0.064     0.00      0.096      0         -    die 3059 um
+Seventh 2, ECO rnd 1 8.0    8cf9e91 (13)  eco        0.248     -         0.068      0         -    die 3059 um
+Seventh 2, sign-off 8.0     8cf9e91 (13)  GDS        0.250     0.00      0.046      0         0    die 3059 um, 51.92%
+Seventh 2, sign-off 8.51    4fdf987 (13)  GDS        0.406     0.00      0.046      0         0    die 3059 um, 51.92%
 ==========================  ============  =========  ========  ========  =========  ========  ===  ==================
 
 (1) SRAM input hold with ideal clocks: 415 SRAM input pins miss by up to
@@ -141,6 +146,14 @@ and two SRAM input slews at the fast corner, and the 125 MHz grade also on the
 bench's limit in conf_live at 8.0 ns. Setup is the worst endpoint of all
 clocks, a pixel input register; the worst clk endpoint at 8.0 ns is +0.424 ns.
 
+(13) The seventh layout's second build (record *Seventh layout*, section
+*Second build*): one uninterrupted ``make signoff`` from an empty build folder
+at 8cf9e91, 2 h 35 min. Both grades' slack and electrical checks passed every
+item and failed only on the pending rows that the build closed; with those
+removed (4fdf987) the release bars at 117.5 MHz ended SIGNOFF PASS on the same
+build. The 125 MHz grade stays open on the bench's conf_live run. Setup at 8.51
+ns is a pixel input register; at 8.0 ns it is match_control.
+
 The records are ``first_synthesis.rst`` (First synthesis),
 ``collar_hierarchy.rst`` (BIST collars kept apart), ``repair_order.rst``
 (Repair after legalisation), ``placed_timing.rst`` (Placed timing) and
@@ -161,7 +174,7 @@ fourth build, release 1.3, without fill), and ``ir_drop.png`` and
 ``seventh_current_density.png`` are the seventh layout's sealed GDS and its
 supply maps at 125 MHz.
 
-``signoff.csv`` holds the main figures of the seventh layout's build, the
+``signoff.csv`` holds the main figures of the seventh layout's second build, the
 rows named baghlan at 117.5 MHz and baghlan_125 at 125 MHz. They were written
 by its two sign-off runs themselves (``SIGNOFF_FLAGS=--record``), so those
 runs' record checks compared nothing; later runs are held to them. Release

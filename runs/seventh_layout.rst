@@ -12,6 +12,12 @@ corner and power grid are the sixth layout's. Both configurations read the same 
 which take the clk period and the bound on asynchronous crossings from PERIOD and
 CROSSING_BOUND (constraints/grade.sdc), and the flow builds at 8.0 ns.
 
+Two builds were made. The first (sections *First build* to *First build, not run or not
+checked*) closed setup at 8.0 ns and missed hold on one scan link, two SRAM input slews, the
+utilisation and two clock budgets. The second (section *Second build*) took each of those
+causes into the flow and ends SIGNOFF PASS at 117.5 MHz; at 125 MHz only the bench's conf_live
+run stays open (section *Bench at 8.0 ns*).
+
 Changes from the sixth layout
 -----------------------------
 
@@ -128,8 +134,8 @@ the port is no pin), then on its bond pad (``[ERROR RSZ-3017] insertBufferBefore
 insert buffer before load for load pin 'IO_BOND_u_pad_spi_miso.u_cell/pad'``). The mending of
 electrical misses now leaves out every pin on a port's net, as it left out the pad pins.
 
-Build
------
+First build
+-----------
 
 The build ran ``make signoff FLOW_THREADS=8 SIGNOFF_GRADE_THREADS=5 SIGNOFF_FLAGS=--record``
 from an empty build folder in a fresh clone of commit 7a0392d. It was not one uninterrupted
@@ -153,8 +159,8 @@ No stage was repeated from an empty build folder at the last commit. The ECO rou
 +0.051 ns at the fast corner. The divider's balance found the dclk_div registers 0.105 ns after
 the clk mean in the last rounds, with nothing to move, since the balance only delays.
 
-Sign-off
---------
+First build, sign-off
+---------------------
 
 Both grades ended SIGNOFF FAIL on the same two items, and the 125 MHz grade also on the bench's
 limit at 8.0 ns::
@@ -199,8 +205,8 @@ the lanes +0.453 ns (new_sums[1] to history_pair[16]), row_writer +0.561 ns and 
 seventh layout's setup is closed, and its remaining misses are hold, slew and the clock and
 floorplan budgets below.
 
-Project checks
---------------
+First build, project checks
+---------------------------
 
 The four-state check, the BIST on the synthesised and final netlists (at 8.0 ns) and with
 slow and fast delays at 8.51 and 8.0 ns, the scan shift (8,805 flops in 16 chains of 550 and
@@ -240,18 +246,207 @@ clock multiplexer, which only test mode uses, while no bench run raises test_mod
 that shifts a pattern through the divider in test mode would kill it. The project's scan shift
 check exercises that input on the final netlist.
 
-Not run or not checked
-----------------------
+First build, not run or not checked
+-----------------------------------
 
 The hand-off views and the release bars were not run on this build, and no ECO was made on its
 final database for the hold and slew misses. The supply maps of the 125 MHz run are in
 runs/seventh_ir_drop.png and runs/seventh_current_density.png (worst element 38.19% of the
 DC limit at 1.25 x 225.86 mW); the README keeps the sixth layout's maps.
 
+Second build
+------------
+
+Changes
+~~~~~~~
+
+Each change answers a miss of the first build, found in its reports and databases, and was
+tried on a copy of its final ECO database (one ECO round without routing, on a fresh
+extraction) before the build.
+
+==========================================  =====================================================
+Change                                      Cause
+==========================================  =====================================================
+Hold misses that the resizer leaves on the  ``hold/shift/fast``: -0.039 ns, spi_miso to
+extraction get a delay cell in front of     issue_right_column[1] SCD. The last round read
+the endpoint, where its setup slack         -0.037 ns on its extraction, ``repair_timing -hold``
+leaves room (flow/eco.tcl)                  added nothing and reported +0.051 ns: after it, the
+                                            link's net carried the placement estimate (0.106 pF)
+                                            instead of its extraction (0.051 pF)
+SRAM inputs above 0.55 ns of slew at the    ``slew/func/fast``: u_line0 and u_line1 A_DIN[28] at
+slow corner on the extraction get a         0.3857 ns against 0.38 ns. They read 0.590 ns at
+buffer beside the pin (flow/eco.tcl)        the slow corner, inside its 0.5952 ns limit, and the
+                                            rounds repair slew at the slow corner only; a routed
+                                            net's fast slew is 0.654 of its slow slew
+The flow repairs against a data slew of     Utilisation 52.17% against 52%. At placement the
+1.2 ns (flow/common.tcl)                    0.9 ns limit cost 6,800 um2 of buffers against 1.2
+                                            ns (939,817 against 933,008 um2 of cells), with
+                                            placed slack +0.050 against +0.061 ns at 8.0 ns
+The ECO balance delays each pclk region     pclk skew 0.374 ns against 0.35 ns: the region of
+below the latest one, on the extraction,    the reset synchronizers and the reset control's
+and judges a chain by its own cells'        pclk registers (6) at 1.650 ns, the pixel input's
+delay (flow/balance.tcl)                    (160) at 2.010 ns. The two roots share one net, and
+                                            a cell on it moved the other region 0.167 ns on the
+                                            estimate in the trial
+The divider's chain aims 0.08 ns ahead of   dclk_div mean 1 ps after the latest clk register.
+the clk mean, and a later round that finds  The second round had predicted it 0.052 ns after
+the registers late retypes the earlier      the clk mean; the next extraction read 0.106 ns
+rounds' chain cells (flow/balance.tcl)      after, and the balance could only add delay
+==========================================  =====================================================
+
+The trial on the first build's database gave: the hold mend put one delay cell in front of
+issue_right_column[1] SCD (the resizer's own table again showed iteration 0 at -0.039 ns and
+final at +0.051 ns with no cell added), the SRAM check found the four inputs above 0.55 ns
+(u_line0 and u_line1 A_DIN[28], u_acc2 and u_acc3 A_DIN[29]), the pclk chain was one
+sg13g2_dlygate4sd2_1 of 0.361 ns for a gap of 0.360 ns, and the divider's chain cell from that
+build's second round was retyped from sg13g2_dlygate4sd1_1 to sg13g2_buf_4 (-0.173 ns), which
+put the dclk_div mean 0.067 ns before the clk mean.
+
+Build
+~~~~~
+
+The build ran ``make signoff FLOW_THREADS=8 SIGNOFF_GRADE_THREADS=5 SIGNOFF_FLAGS=--record``
+in a fresh clone of commit 8cf9e91 from an empty build folder, uninterrupted. It reached the
+GDS in 1 h 54 min and ended after 2 h 35 min with exit status 2, because both grades' sign-offs
+failed only on the pending rows that the build had closed (below). The runs/signoff.csv rows
+of both grades come from this run.
+
+=====================================  ==============  ==============
+Stage                                  First build     Second build
+=====================================  ==============  ==============
+Cells at placement (um2)               939,817         933,008
+Placed setup at 8.0 ns (ns)            +0.050          +0.060
+Clock tree stage setup (ns)            -               +0.046
+Global route setup (ns)                +0.090          +0.064
+Routed extraction setup (ns)           -               +0.248
+ECO rounds, nets touched               1,254 927 667   1,302 832 534
+                                       476, 28         476, 11
+Final cells (um2)                      1,035,591       1,021,928
+=====================================  ==============  ==============
+
+The SRAM check found 19, 5, 2 and 0 inputs above 0.55 ns at the slow corner in the four rounds
+(A_DIN, A_BIST_ADDR and A_BIST_REN pins) and mended each. The hold mend found 25 endpoints
+within 0.02 ns of a miss over the rounds' hold steps; the resizer repaired 20 of them, and 5
+that it left got a delay cell. In the second round the pclk region of six registers got one
+sg13g2_dlygate4sd2_1 (1.625 to 1.986 ns predicted, against 2.013 ns), and the dclk_div
+registers lay 0.042 ns after the predicted clk mean, where the only cell in front of the
+divider's tap is the clock tree stage's, not a balance chain, so nothing was retyped
+(``balance: the dclk_div registers are late and no earlier chain is in front of the divider's
+tap``). The third round read them 0.010 ns after the clk mean.
+
+Sign-off
+~~~~~~~~
+
+Both grades' slack and electrical checks passed every item and failed only on the rows that
+signoff/pending still held from the first build::
+
+    FAIL  electrical   28 of 29 items passed, 472 s
+            fail pending/*: nothing fails under the pending row baghlan:electrical: remove the row
+    FAIL  slack        57 of 58 items passed, 484 s
+            fail pending/*: nothing fails under the pending row baghlan:slack: remove the row
+    SIGNOFF FAIL baghlan (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The 125 MHz run added the open bench items (bench, coverage, mutants, gatesim, each through
+conf_live alone). The rows for slack, electrical, utilisation and the clock budgets were
+removed (commit 4fdf987), and the release bars were run on the same build at that commit
+(section *Release bars and views*).
+
+=====================================  ==============  ==============  ==============
+Figure                                 First build     Second, 117.5   Second, 125
+=====================================  ==============  ==============  ==============
+Setup, func and bist, slow (ns)        +0.298          +0.406          +0.250
+Hold, slow (ns)                        +0.053          +0.145          +0.145
+Hold, typical (ns)                     -0.006          +0.089          +0.089
+Hold, fast (ns)                        -0.039          +0.046          +0.046
+Slew, capacitance, fanout              2 pins over     none over       none over
+Port skew, shift, slow (ns)            1.133           1.001           1.001
+Clock pin slew, typical (ps)           69.4            69.2            69.2
+Workload power (mW)                    212.45/225.86   212.23          225.62
+IR drop, worst rail                    0.7374/0.7839%  0.7381%         0.7847%
+Placed cells                           54,443          54,028          54,028
+Utilisation                            52.17%          51.92%          51.92%
+Mutants, all and control               86.7%, 90%      96.7%, 95%      not run (1)
+=====================================  ==============  ==============  ==============
+
+(1) The 125 MHz mutant check first runs the bench without a mutant, where conf_live fails.
+
+The worst setup endpoint at 117.5 MHz is a pixel input register (``pix_data[13]`` to
+``u_pixel_input.word[13]`` SCD, whose budget follows pclk), and at 125 MHz match_control
+(``write_count[6]`` to ``tag_leave_address[5]``, +0.250 ns). The shift-mode link from
+spi_miso to issue_right_column[1] SCD is the worst fast hold endpoint at +0.046 ns. The
+mutant check drew 30 mutants with one set aside by the tool and one proved equivalent; the
+survivors are mutant 27 (clk stuck at 1 on A1 of the divider's clock multiplexer, test mode
+only) and mutant 106 (section *Bench at 8.0 ns*).
+
+Project checks
+~~~~~~~~~~~~~~
+
+Every project check passes on the second build: four-state (RTL and synthesised netlist), BIST
+on the synthesised and final netlists at 8.0 ns and with slow and fast delays at 8.0 and 8.51
+ns, scan shift through all 16 chains of the final netlist, current density at both grades
+(35.34% at 117.5 MHz and 37.61% at 125 MHz, VSS Metal1), clocks, signal layers, floorplan,
+slack correlation at both grades, the pad list and the stricter antenna reading (1,739 s, no
+marker)::
+
+    utilisation: 51.9% (limit 52%, floor 42%)
+    check_floorplan: pass
+    clock_report: clk        8553 registers, insertion mean 2.858 min 2.661 max 2.931 ns, skew 0.270 ns
+    clock_report: clk          28 SRAM clock pins, arrival mean 2.235 min 2.041 max 2.379 ns, lead 0.623 ns
+    clock_report: pclk        166 registers, insertion mean 2.014 min 1.999 max 2.024 ns, skew 0.024 ns
+    clock_report: dclk_div  register mean 2.869 ns, +0.010 ns from the clk mean, clk window 2.661 to 2.931 ns
+    clock_report: PASS, build/flow/13_final.odb
+
+The supply maps at 1.25 x the 125 MHz workload power (runs/seventh_ir_drop.png and
+runs/seventh_current_density.png) and the layout picture below come from this build.
+
+Release bars and views
+~~~~~~~~~~~~~~~~~~~~~~
+
+In the same clone at commit 4fdf987, on the second build's databases::
+
+    signoff run signoff/baghlan.toml -D flow=build/flow -j 6 --release --out build/signoff/release
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS baghlan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    signoff run signoff/baghlan_125.toml -D flow=build/flow -j 5 --release --out build/signoff/release_125
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL baghlan_125 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, faults
+
+The 117.5 MHz run took 31 min. Its mutant check, with the design's own bench alone, caught 26
+of 30 and 18 of 20 (86.7% and 90%), one more set aside by the tool and one proved equivalent.
+The survivors are mutants 27 (the divider's clock multiplexer, test mode only), 10, 18 and 20
+(u_bist_best's port B write enable forced on, u_best_right's B_BIST_REN stuck at 1, the BIST
+clock gate's enable stuck at 1), 91 (bit 1 of u_bist_best's ascending address step inverted)
+and 106 (an issue-stage tag, which changes no output). No bench run observes the collars'
+enables outside their own passes, the BIST clock while the BIST is idle, or the order of the
+addresses that a pass visits; runs that do would kill 10, 18, 20 and 91, and a run in test mode
+that shifts a pattern through the divider would kill 27. The bench is locked, so they wait for
+its renewal. The 125 MHz run failed only through conf_live (section *Bench at 8.0 ns*).
+
+The first ``make views`` stopped in the views session of func mode: ``Error: func.sdc, 5 can't
+set "grade(PERIOD)": variable isn't array``, because flow/views.tcl named the grade ``grade``,
+the name of the array that constraints/grade.sdc sets at the top level. With the script's
+variable renamed (1cf74ab, no flow stage reads it) the views were written and read back::
+
+    views: baghlan_chip_slow_1p08V_125C.spef read with baghlan_chip.v, ..., func, grade 117, setup 0.406 ns, hold 0.145 ns
+    views: baghlan_chip_slow_1p08V_125C.spef read with baghlan_chip.v, ..., func, grade 125, setup 0.250 ns, hold 0.145 ns
+    views: baghlan_chip_fast_1p32V_m40C.spef read with baghlan_chip.v, ..., func, grade 125, setup 3.628 ns, hold 0.051 ns
+    views: baghlan_chip.gds, 3059.000 x 3059.000 um, 397 cells, 773017 instances at the top, seal ring present
+
+The SDC of func and bist mode at both grades and of shift mode, the abstract, the netlists
+and the timing model of each corner (one session each) are among them.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` was not run again from an empty folder at 4fdf987 or 1cf74ab; their flow
+inputs equal 8cf9e91's by content, so the build's stages stand, and only the pending list and
+the views script changed. The 125 MHz grade is not signed off while conf_live stays open.
+
 Layout picture
 --------------
 
-The picture below is the build's sealed GDS without fill (``flow/gds_picture.py``).
+The picture below is the second build's sealed GDS without fill (``flow/gds_picture.py``).
 
 .. image:: seventh_layout.png
    :width: 500

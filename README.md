@@ -10,76 +10,78 @@ starts the memory BIST. The specification is [doc/specification.rst](doc/specifi
 the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review table is
 [doc/design_review.rst](doc/design_review.rst).
 
-<img src="runs/sixth_layout.png" width="420" alt="Sixth layout, release 1.3: pad ring, two SRAM columns, logic in the spine, clear corner at the northeast">
+<img src="runs/seventh_layout.png" width="420" alt="Seventh layout, release 1.4: pad ring, two SRAM columns, logic in the spine, clear corner at the northeast">
 
 The pad list is [doc/pad_list.rst](doc/pad_list.rst) and the integration notes are
 [doc/integration.rst](doc/integration.rst). Release 1.1 is the fifth layout, and release 1.2
 added a confidence threshold register (CONF_MIN) to it as an ECO. Release 1.3 is the sixth
-layout, with CONF_MIN in the RTL, spare cells and SRAM input diodes, built at commit 2ca6109; it
-ended SIGNOFF PASS with nothing pending (section Release 1.3 below) and is the product.
-Release 1.4, a 125 MHz speed grade signed off with the 117.5 MHz grade on one seventh layout,
-is not signed off: its first build closes setup at 8.0 ns but misses hold on one scan link,
-two SRAM input slews, the utilisation and two clock budgets, and the bench's conf_live run
-stops at its own limit at 8.0 ns (section Release 1.4 below).
+layout, with CONF_MIN in the RTL, spare cells and SRAM input diodes (commit 2ca6109, SIGNOFF
+PASS at 117.5 MHz). Release 1.4 is the seventh layout, built for a clk of 8.0 ns and signed off
+at two speed grades from one layout: at 117.5 MHz it ends **SIGNOFF PASS** with nothing pending
+and passes the release bars, and it is the product at that grade; the 125 MHz grade is **not
+signed off**, because the bench's conf_live run stops at its own limit of placed writes at an
+8.0 ns clk, which opens the bench, coverage, gate simulation and mutant checks of that grade
+(section Release 1.4 below). Everything else at 125 MHz passes, setup (+0.250 ns) included.
 
 ## Targets
 
-The table below gives each target of the specification against the measured result and the
-run that measured it, for release 1.3, the product, which is the sixth layout (record Sixth
-layout in runs/, section Fourth build); the seventh layout's figures at both grades are in
-section Release 1.4. Release 1.3 was built at commit 2ca6109 in one uninterrupted `make signoff
-FLOW_THREADS=8 SIGNOFF_THREADS=11 SIGNOFF_FLAGS=--record` from an empty build folder in a fresh
-clone. Its whole sign-off ended **SIGNOFF PASS** with signoff/pending empty, and the project's
-checks ran in the same target: four-state, BIST (synthesised, final, final with slow and fast
-delays), scan shift, current density, clocks, signal layers, floorplan, slack correlation, the
-pad list and the stricter antenna reading all pass, and the target ended with exit status 0 in
-2 h 35 min. Release 1.1's figures are in the record *Fifth layout*.
+The table below gives each target of the specification against the measured result at both
+speed grades of release 1.4, the seventh layout's second build (record *Seventh layout* in
+runs/, section *Second build*). That build ran `make signoff FLOW_THREADS=8
+SIGNOFF_GRADE_THREADS=5 SIGNOFF_FLAGS=--record` uninterrupted from an empty build folder in a
+fresh clone of commit 8cf9e91; its sign-offs failed only on pending rows that it had closed,
+which were then removed (4fdf987), and the release bars were run on the same build (section
+Release 1.4). Figures marked 117.5 come from build/signoff/full (signoff/baghlan.toml) and
+those marked 125 from build/signoff/full_125 (signoff/baghlan_125.toml) of that build. Release
+1.3's figures are in section Release 1.3 and in the record *Sixth layout*.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Function | bit-exact to the reference model | 12 of 12 bench runs pass on the RTL, every depth word checked; gate simulation of the synthesised and final netlists passes (24 of 24) | Sixth layout, sign-off |
-| Throughput | cycles per pixel x LANES at most 32.08 | 15.993 x 2 = 31.99 | bench run workload |
-| Size | about 30,000 placed cells (an estimate) | 47,956 cells at synthesis, 39,278 logic cells, 8,678 flops, 54,106 placed; LANES = 2 | Sixth layout, sign-off |
-| Setup, 8.51 ns at slow, 1.08 V, 125 C with OCV | met in every mode | +0.219 ns (func and bist), +18.59 ns (shift) | Sixth layout, sign-off |
-| Hold, 50 ps uncertainty | met at every corner | +0.141 ns slow, +0.078 typical, +0.050 fast | Sixth layout, sign-off |
-| Utilisation | 52%, square core | 51.41% routed, core 2,332.32 x 2,332.26 um, die 3,059 um (9.3575 mm2, goal at most 9.36 mm2) | Sixth layout, sign-off |
-| Clear corner | 300 um at the northeast, no cells, wires or grid | met | `make check-floorplan` in `make signoff` |
-| Signal layers | Metal1 to Metal5 | met, no signal or clock wire above Metal5, the 44 port pins on their bond pads | `make check-layers` on the final database |
-| Static IR drop | 2% at 1.25 x peak power (locked 1.6% at the workload power) | 0.7475% (8.97 mV) at 212.27 mW | Sixth layout, sign-off |
-| Current density | 70% of the technology LEF's DC limit | 42.90% worst (VDD Metal1), none over 70% | `make check-current-density` on the run |
-| Clock budgets | clk skew 0.35 ns, insertion 3.6 ns, SRAM lead 0.7 +/- 0.2 ns, dclk_div mean inside the clk window (specification section 11.7) | clk skew 0.195 ns, insertion 2.746 to 2.941 ns (mean 2.840); SRAM lead 0.626 ns; pclk skew 0.156, dclk_div 0.057 ns, dclk_div mean 2.935 ns in the window 2.746 to 2.941 ns | `make check-clocks` on the run's extraction |
-| Clock pin slew | 150 ps at typical | 84.9 ps worst, none over | Sixth layout, sign-off |
-| Port skew | port registers within 3% of the period of their clock's mean arrival (1.5 ns in shift mode) | 1.254 ns in shift mode at slow | Sixth layout, sign-off |
-| Slew and capacitance | Liberty's limits | no pin over at any corner | Sixth layout, sign-off |
-| Antenna | no violation | none; the stricter reading of the kit's deck finds no marker | Sixth layout, sign-off and `make check-antenna-strict` |
-| LVS | no error | 26 of 26 items pass | Sixth layout, sign-off |
-| DRC with seal ring and fill | no marker | every rule clean, density included; extra rules left out, as at a release | Sixth layout, sign-off |
-| Scan shift, BIST, four-state | pass | pass: scan shift through all 16 chains of the final netlist (8,718 flops), BIST on the synthesised and final netlists and on the final netlist with slow and fast delays, four-state on the RTL and the synthesised netlist | `make checks` in `make signoff` |
-| Equivalence, RTL comparison, crossings | pass | pass | Sixth layout, sign-off |
-| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 19 of 20 with the observed bench | Sixth layout, sign-off |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches | Sixth layout, sign-off |
-| Pad list | release 1.1's pinout | equal to the committed pad list | `make pad-list-check` in `make signoff` |
+| Target | Specification | Measured, 117.5 MHz (clk 8.51 ns) | Measured, 125 MHz (clk 8.0 ns) | Run |
+|---|---|---|---|---|
+| Function | bit-exact to the reference model | 12 of 12 bench runs pass on the RTL, every depth word checked; gate simulation of the synthesised and final netlists passes (24 of 24) | 11 of 12 bench runs pass; conf_live stops at its limit of 128 placed writes with no compare error (open); gate simulation 22 of 24, conf_live on both netlists | Seventh layout, second build, sign-off |
+| Throughput | cycles per pixel x LANES at most 32.08 | 15.993 x 2 = 31.99 | the same | bench run workload |
+| Size | about 30,000 placed cells (an estimate) | 47,590 cells at synthesis, 38,764 logic cells, 8,765 registers, 54,028 placed; LANES = 2 | the same layout | sign-off |
+| Setup at slow, 1.08 V, 125 C with OCV | met in every mode | +0.406 ns (func and bist), +19.60 ns (shift) | +0.250 ns (func and bist), +19.60 ns (shift) | sign-off |
+| Hold, 50 ps uncertainty | met at every corner | +0.145 ns slow, +0.089 typical, +0.046 fast | the same | sign-off |
+| Utilisation | 52%, square core | 51.92% routed, core 2,332.32 x 2,332.26 um, die 3,059 um (9.3575 mm2, goal at most 9.36 mm2) | the same layout | sign-off and `make check-floorplan` |
+| Clear corner | 300 um at the northeast, no cells, wires or grid | met | met | `make check-floorplan` in `make signoff` |
+| Signal layers | Metal1 to Metal5 | met, no signal or clock wire above Metal5, the 44 port pins on their bond pads | met | `make check-layers` on the final database |
+| Static IR drop | 2% at 1.25 x peak power (locked 1.6% at the workload power) | 0.7381% (8.86 mV) at 212.23 mW | 0.7847% (9.42 mV) at 225.62 mW | sign-off |
+| Current density | 70% of the technology LEF's DC limit | 35.34% worst, none over 70% | 37.61% worst (VSS Metal1), none over 70% | `make check-current-density` on each run |
+| Clock budgets | clk skew 0.35 ns, insertion 3.6 ns, SRAM lead 0.7 +/- 0.2 ns, pclk skew 0.35 ns, dclk_div mean inside the clk window (specification section 11.7) | clk skew 0.270 ns, insertion 2.661 to 2.931 ns (mean 2.858); SRAM lead 0.623 ns; pclk skew 0.024 ns; dclk_div mean 2.869 ns in the window 2.661 to 2.931 ns | the same | `make check-clocks` on each run's extraction |
+| Clock pin slew | 150 ps at typical | 69.2 ps worst, none over | the same | sign-off |
+| Port skew | port registers within 3% of the period of their clock's mean arrival (1.5 ns in shift mode) | 1.001 ns in shift mode at slow | the same | sign-off |
+| Slew and capacitance | Liberty's limits | no pin over at any corner | the same | sign-off |
+| Antenna | no violation | none; the stricter reading of the kit's deck finds no marker | the same | sign-off and `make check-antenna-strict` |
+| LVS | no error | 26 of 26 items pass | the same | sign-off |
+| DRC with seal ring and fill | no marker | every rule clean, density included; extra rules left out, as at a release | the same | sign-off |
+| Scan shift, BIST, four-state | pass | pass: scan shift through all 16 chains of the final netlist (8,805 flops), BIST on the synthesised and final netlists and on the final netlist with slow and fast delays, four-state on the RTL and the synthesised netlist | pass, BIST at 8.0 ns | `make checks` in `make signoff` |
+| Equivalence, RTL comparison, crossings | pass | pass | pass | sign-off |
+| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30 (96.7%) and 19 of 20 (95%) in the whole sign-off; 86.7% and 90% in the release bars with the design's own bench alone | not run: the check's first bench run without a mutant fails on conf_live (open) | sign-off |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.6% branches | open: the coverage build runs conf_live | sign-off |
+| Pad list | release 1.1's pinout | equal to the committed pad list | the same | `make pad-list-check` in `make signoff` |
 
-The supply maps below are drawn by `make signoff` from the sixth layout's sign-off run at 1.25 x
-its 212.27 mW workload power. The IR drop map shows the static drop of each rail on a scale up to
-the specification's 24 mV, with the worst node of VDD (11.21 mV) and VSS (10.13 mV) marked over
+The supply maps below are drawn by `make signoff` from the 125 MHz sign-off run at 1.25 x its
+225.62 mW workload power. The IR drop map shows the static drop of each rail on a scale up to
+the specification's 24 mV, with the worst node of VDD (11.76 mV) and VSS (10.72 mV) marked over
 the SRAMs, core ring and clear corner.
 
-<img src="runs/ir_drop.png" width="700" alt="Static IR drop of VDD and VSS at 1.25 x the peak workload power">
+<img src="runs/seventh_ir_drop.png" width="700" alt="Static IR drop of VDD and VSS at 1.25 x the 125 MHz workload power">
 
 The current density map shows every supply wire and via as a share of the technology LEF's DC
 limit, the top metals apart from Metal1 to Metal5, with each rail's worst element marked (VDD
-Metal1 at 42.90%, VSS Metal1 at 23.97%) against the 70% limit.
+Metal1 at 30.69%, VSS Metal1 at 37.61%) against the 70% limit. The sixth layout's maps are
+runs/ir_drop.png and runs/current_density.png.
 
-<img src="runs/current_density.png" width="700" alt="Supply current density as a share of the DC limit, top metals and lower metals">
+<img src="runs/seventh_current_density.png" width="700" alt="Supply current density as a share of the DC limit at 125 MHz, top metals and lower metals">
 
-## Release 1.4, the seventh layout (not signed off)
+## Release 1.4, the seventh layout
 
 Release 1.4 builds the chip once for a clk of 8.0 ns and signs it off at two grades:
 signoff/baghlan.toml at 117.5 MHz (clk 8.51 ns) and signoff/baghlan_125.toml at 125 MHz (clk
 8.0 ns, depth bus clocks 16.0 ns), which include the locked signoff/baghlan.limits.toml and
 signoff/baghlan_125.limits.toml. Both read the same SDC files, which take the clk period and
-the crossing bound from the mode's PERIOD and CROSSING_BOUND. The record is *Seventh layout* in
+the crossing bound from the mode's PERIOD and CROSSING_BOUND. Its release commit is 1cf74ab,
+whose flow equals the build's commit 8cf9e91 by content. The record is *Seventh layout* in
 runs/. Against the sixth layout's 12 failing endpoints at 8.0 ns, the changes are:
 
 - the BIST compare is registered per 16-bit slice ahead of the sticky fail bit;
@@ -88,35 +90,52 @@ runs/. Against the sixth layout's 12 failing endpoints at 8.0 ns, the changes ar
 - the normalizer's square is a symmetric squarer in carry-save form;
 - the divider register is clocked through its own clock multiplexer, from an early tap of clk in
   mission mode and from the tree in test mode;
-- the flow repairs against a 0.9 ns data slew without sg13g2_buf_1, and the ECO repairs
-  estimate the nets that they make on Steiner trees.
+- the flow repairs against a 1.2 ns data slew without sg13g2_buf_1, and the ECO repairs
+  estimate the nets that they make on Steiner trees;
+- from the first build's misses: the ECO rounds give a delay cell to each hold miss that the
+  resizer leaves on the extraction, a buffer to each SRAM input above 0.55 ns of slew at the slow
+  corner (the fast corner's limit is 0.38 ns), delay to the early pclk region, and aim the
+  divider's chain 0.08 ns ahead of the clk mean.
 
-The first build (started at commit 7a0392d, its ECO stage and sign-offs redone in the same clone
-at 2013ee1 and 299f75b after two ECO stops and a skipped sign-off, record section *Build*) gives
-the figures below. It is not signed off at either grade.
+The first build (commit 7a0392d, its ECO stage and sign-offs redone in the same clone) closed
+setup at 8.0 ns and missed hold on one scan link (-0.039 ns), two SRAM input slews, the
+utilisation (52.17%) and two clock budgets. The second build (commit 8cf9e91, one uninterrupted
+`make signoff`, 2 h 35 min, GDS after 1 h 54 min) closes all of them:
 
-| Figure | Sixth layout (release 1.3) | Seventh layout, 117.5 MHz | Seventh layout, 125 MHz |
-|---|---|---|---|
-| Verdict | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical | SIGNOFF FAIL: slack, electrical, gatesim; mutants error; bench and coverage open |
-| Setup, func and bist, slow | +0.219 ns | +0.298 ns | +0.298 ns (worst clk endpoint +0.424 ns) |
-| Setup at an 8.0 ns clk | -0.291 ns, 12 endpoints | - | +0.298 ns |
-| Hold, slow, typical, fast | +0.141, +0.078, +0.050 ns | +0.053, -0.006, -0.039 ns (one shift-mode scan link) | the same |
-| Slew | no pin over | u_line0 and u_line1 A_DIN[28] at 0.3857 and 0.3849 ns against 0.38 ns, fast corner | the same |
-| Workload power, static drop | 212.27 mW, 0.7475% | 212.45 mW, 0.7374% | 225.86 mW, 0.7839% |
-| Current density, worst element | 42.90% | 36.01% | 38.19% |
-| Utilisation | 51.41% | 52.17% (limit 52%) | 52.17% |
-| clk skew, SRAM lead, pclk skew | 0.195, 0.626, 0.156 ns | 0.241, 0.593, 0.374 ns (limit 0.35) | the same |
-| dclk_div mean against the clk window | 6 ps inside | 1 ps after the latest clk register | the same |
-| Port skew, clock pin slew | 1.254 ns, 84.9 ps | 1.133 ns, 69.4 ps | the same |
-| Cells: synthesis, placed, scan flops | 47,956, 54,106, 8,718 | 47,590, 54,443, 8,805 | the same |
+| Figure | Sixth layout (release 1.3) | Seventh, first build | Seventh, second build, 117.5 MHz | Seventh, second build, 125 MHz |
+|---|---|---|---|---|
+| Verdict | SIGNOFF PASS | SIGNOFF FAIL at both grades | SIGNOFF PASS (release bars) | not signed off: bench, coverage, gatesim and mutants open on conf_live |
+| Setup, func and bist, slow | +0.219 ns | +0.298 ns (at 8.0 ns) | +0.406 ns | +0.250 ns |
+| Hold, slow, typical, fast | +0.141, +0.078, +0.050 ns | +0.053, -0.006, -0.039 ns | +0.145, +0.089, +0.046 ns | the same |
+| Slew | no pin over | two SRAM inputs at 0.3857 ns against 0.38 ns, fast | no pin over | no pin over |
+| Workload power, static drop | 212.27 mW, 0.7475% | 212.45 / 225.86 mW | 212.23 mW, 0.7381% | 225.62 mW, 0.7847% |
+| Current density, worst element | 42.90% | 36.01% / 38.19% | 35.34% | 37.61% |
+| Utilisation | 51.41% | 52.17% (limit 52%) | 51.92% | 51.92% |
+| clk skew, SRAM lead, pclk skew | 0.195, 0.626, 0.156 ns | 0.241, 0.593, 0.374 ns | 0.270, 0.623, 0.024 ns | the same |
+| dclk_div mean against the clk mean | +0.095 ns (2.935 ns, window 2.746 to 2.941) | +0.107 ns (3.082 ns, 1 ps past the window) | +0.010 ns (2.869 ns, window 2.661 to 2.931) | the same |
+| Port skew, clock pin slew | 1.254 ns, 84.9 ps | 1.133 ns, 69.4 ps | 1.001 ns, 69.2 ps | the same |
+| Cells: synthesis, placed, scan flops | 47,956, 54,106, 8,718 | 47,590, 54,443, 8,805 | 47,590, 54,028, 8,805 | the same |
+| Mutants: whole sign-off; release bars (design's own bench alone) | 100%, 95%; 93.3%, 90% | 86.7%, 90%; not run | 96.7%, 95%; 86.7%, 90% | not run (conf_live) |
 
-DRC, LVS, equivalence, the RTL comparison, crossings, clocks, IR, routing and power pass at
-both grades, and so do the four-state check, the BIST on the netlists at both clk periods, the
-scan shift through all 16 chains, the signal layers, the slack correlation, current density,
-the pad list and the stricter antenna reading. The hand-off views and the release bars were not
-run on this build. The supply maps at 1.25 x the 125 MHz workload are
-runs/seventh_ir_drop.png and runs/seventh_current_density.png, and the layout picture
-runs/seventh_layout.png. Every open item stands in signoff/pending with its cause.
+Both grades' first sign-off on the second build failed only on the pending rows for hold, slew,
+utilisation and the clock budgets, which the build had closed (`nothing fails under the pending
+row baghlan:slack: remove the row`); they were removed at 4fdf987. Every project check passes on
+the second build at both grades. The release bars were then run on the same build at 4fdf987:
+
+- 117.5 MHz: `signoff run signoff/baghlan.toml -D flow=build/flow -j 6 --release --out
+  build/signoff/release` ended **SIGNOFF PASS** with 30 checks passed in 31 min, the record
+  check among them (18 of 18 figures equal to the renewed runs/signoff.csv), and mutants at
+  86.7% and 90% with the design's own bench alone.
+- 125 MHz: the same with signoff/baghlan_125.toml ended SIGNOFF FAIL, 26 passed (the record
+  check's 18 of 18 figures among them), failed: bench, coverage, mutants and gatesim, each on
+  conf_live alone, since the release bars allow nothing open.
+
+The hand-off views (`make views`, at 1cf74ab on the same build) were written and read back: the
+SPEF of each corner with the final netlist gives +0.406 ns (117.5 MHz) and +0.250 ns (125 MHz)
+of setup and +0.145, +0.089 and +0.051 ns of func-mode hold at slow, typical and fast, and the
+SDC of func and bist at both grades and of shift mode are among them. The 125 MHz grade stays
+open in signoff/pending on the bench alone, with the test that settles it (section What is closed
+and what is open).
 
 ## Release 1.3, the sixth layout
 
@@ -179,36 +198,54 @@ model and the bench's cases, revision 2's threshold case among them; the full RT
 observed bench (coverage 99.7% of lines and 98.5% of branches, mutants 30 of 30 and 19 of 20,
 one survivor that changes no output); one SDC per mode; the flow from synthesis to GDS with
 spare cells, SRAM input diodes and ECO rounds; the whole sign-off of the sixth layout (SIGNOFF
-PASS, nothing pending); the project's own checks (floorplan, four-state, BIST on the netlist
+PASS, nothing pending) and of the seventh layout at 117.5 MHz (SIGNOFF PASS, release bars); the project's own checks (floorplan, four-state, BIST on the netlist
 with and without delays, scan shift, current density, clocks, signal layers, slack correlation,
 pad list, stricter antenna reading), each seen to fail on its bad input, all passing on the
-sixth layout; the hand-off views of the sixth layout; CI. Releases 1.1, 1.2 and 1.3 are closed
-(section Releases).
+sixth layout and on the seventh at both grades; the hand-off views of the sixth and seventh
+layouts; CI. Releases 1.1, 1.2 and 1.3 are closed, and release 1.4 at 117.5 MHz (section
+Releases).
 
-Open: nothing for release 1.3. Release 1.4 is open (section Release 1.4 and signoff/pending):
-the shift-mode hold miss of one scan link (-0.039 ns fast), two SRAM input slews at the fast
-corner, utilisation 52.17% against 52%, the pclk skew (0.374 ns against 0.35 ns) and the
-dclk_div registers 1 ps outside the clk window, and at 125 MHz the bench run conf_live, which
-stops at its limit of 128 placed writes at 8.0 ns with no compare error, so that bench,
-coverage, gate simulation and mutants cannot pass at that grade until the bench is renewed.
-The 125 MHz grade is not signed off. CI (`make ci`) on a clean clone of commit 5152d85 with an
-empty HOME passed here in 10 min 43 s (later commits change only documents); the release 1.3
-figures above come from commit 2ca6109, the release 1.4 figures from the build of section
-Release 1.4.
+Open: nothing for release 1.3, nor for release 1.4 at 117.5 MHz. Release 1.4's 125 MHz grade is
+open on the bench alone (signoff/pending): its conf_live run stops at its limit of 128 placed
+writes at an 8.0 ns clk with no compare error (it passes at 7.9 and 8.1 to 8.51 ns), so that
+the bench, coverage, both gate simulations of conf_live and the mutant check of that grade
+cannot pass until the bench, which is locked, is renewed. The test that would settle it lets
+conf_live place at least 160 writes, or steps its retries through pclk phases as well, and
+passes at every clk period from 7.5 to 8.51 ns. The 125 MHz grade is not signed off. CI (`make
+ci`) on a clean clone with an empty HOME passed here on commit 8cf9e91 in about 13 min, beside
+the running build, and again on the landing commit (section Releases gives the commits). The release 1.4 figures above come from the second build at 8cf9e91 and its
+release bars and views at 4fdf987 and 1cf74ab, and the release 1.3 figures from commit 2ca6109.
 
 Weaknesses found and listed:
 
-- Mutant 27 (clk stuck at 1 on input A1 of the divider's clock multiplexer) survives the bench,
-  because only test mode uses that input and no bench run raises test_mode; a bench run that
-  shifts a pattern through the divider in test mode would kill it. The mutants stand at 86.7%
-  and 90% with the design's own bench alone (93.3% and 90% at release 1.3).
-- The flow's 0.9 ns slew limit costs about 4% of cell area, which took the utilisation over 52%.
+- The 117.5 MHz release bars' mutant check (the design's own bench alone) catches 26 of 30 and
+  18 of 20 (86.7% and 90%, against 93.3% and 90% at release 1.3), one more set aside by the tool
+  and one proved equivalent. Its survivors, each with the bench run that would kill it:
+  mutant 27 (clk stuck at 1 on input A1 of the divider's clock multiplexer, used only in test
+  mode: a run that holds test_mode high and shifts a pattern through the divider); mutants 10,
+  18 and 20 (u_bist_best's port B write enable forced on in its passes, u_best_right's
+  B_BIST_REN stuck at 1, the BIST clock gate's enable stuck at 1: an observer of the collars'
+  enables in each BIST pass and of the BIST clock while the BIST is idle); mutant 91 (bit 1 of
+  u_bist_best's ascending address step inverted: an observer that each pass visits all 512
+  addresses in order); mutant 106 (below). The whole sign-off run catches
+  29 of 30 and 19 of 20 (96.7% and 95%). The bench is locked, so these runs wait for its
+  renewal.
+- The utilisation stands at 51.92% against the specification's 52%, so about 4,000 um2 of
+  further repair would take it over.
 - The tree builder clones a clock driver whose registers lie far apart and builds no tree
   behind the copy, and a second run of it in one session stops (CTS-0065); the pclk and sck
-  trees are split into regions to avoid it, which raised the pclk skew to 0.374 ns.
-- The divider's balance step can only delay, so the dclk_div registers' place against the clk
-  window rests on the tap's estimate at the clock tree stage (0.078 ns before the clk mean at
-  placement, 0.107 ns after it on the sign-off extraction).
+  trees are split into regions to avoid it, and the ECO balance brings the pclk regions
+  together on the extraction (0.024 ns of pclk skew on the second build, 0.374 ns without it).
+- The divider's balance can retype only cells of an earlier balance chain. On the second build
+  the only cell in front of the divider's tap was the clock tree stage's, so the dclk_div
+  registers, 0.042 ns after the predicted clk mean in the second round, were left as they were;
+  they ended 0.010 ns after the clk mean, inside the window.
+- After `repair_timing -hold` a net that it left unchanged can carry the placement estimate in
+  place of its extraction. The ECO's own mend gives a delay cell only to misses whose path keeps
+  its cells; a miss whose path the resizer changed is judged on that estimate until the next
+  extraction or sign-off.
+- The SRAM input rule (0.55 ns at the slow corner for 0.38 ns at the fast) rests on one ratio
+  of fast to slow slew (0.654) read on the first build; the second build's fast slews all pass.
 - The ECO repairs estimate the nets that they make on Steiner trees, about 0.3 ns optimistic on
   a trial against the routed extraction.
 
@@ -246,13 +283,14 @@ that is to equal the release byte for byte keeps FLOW_THREADS.
 | 1.1 | f5827fc | Fifth layout | `make signoff FLOW_THREADS=7 SIGNOFF_THREADS=12` | a fresh clone of f5827fc: SIGNOFF PASS, project checks pass, 5 h 16 min (record *Fifth layout*); a fresh clone of 809e7f8 rebuilt its final database byte for byte (sha256 6cd0d6ef...) |
 | 1.2 | 809e7f8 | Revision 2, an ECO on release 1.1's final database | `make signoff FLOW_THREADS=7 SIGNOFF_THREADS=12` | a fresh clone of 809e7f8: SIGNOFF PASS for both configurations, project checks pass, exit 0, 2 h 24 min (record *Revision 2 ECO*) |
 | 1.3 | 2ca6109 | Sixth layout, revision 2 in the RTL, spare cells, SRAM input diodes | `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=11 SIGNOFF_FLAGS=--record` | one run of that command from a fresh clone of 2ca6109 with an empty build folder: SIGNOFF PASS, project checks pass, exit 0, 2 h 35 min (record *Sixth layout*, section *Fourth build*) |
+| 1.4 | 1cf74ab | Seventh layout, built for 8.0 ns, signed off at 117.5 MHz; 125 MHz open on the bench | `make signoff FLOW_THREADS=8 SIGNOFF_GRADE_THREADS=5` | one run with `SIGNOFF_FLAGS=--record` from a fresh clone of 8cf9e91 (flow inputs equal to 1cf74ab by content) with an empty build folder: project checks pass, sign-offs failed only on pending rows that the build closed, 2 h 35 min; after their removal the release bars on that build at 4fdf987 (record *Seventh layout*, section *Second build*). Not rerun from an empty folder at 1cf74ab |
 
 Release 1.1's release bars (`signoff run --release`) ended SIGNOFF PASS with 30 checks passed,
 release 1.2's with 31 and release 1.3's with 30, each with the record check and mutants at 93.3%
 and 90% with the design's own bench alone. Release 1.2's ECO stage (`make r2-final`), its patches in eco/, its
 sign-off configuration signoff/baghlan_r2.toml and its rows of runs/signoff.csv stand at commit
 809e7f8 and were retired from the head with release 1.3, whose RTL holds revision 2; the record
-*Revision 2 ECO* stays in runs/. The head's `make signoff` builds the seventh layout and signs it off at both grades; release 1.4 has no release commit yet.
+*Revision 2 ECO* stays in runs/. The head's `make signoff` builds the seventh layout and signs it off at both grades.
 
 ## Tools
 
