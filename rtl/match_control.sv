@@ -38,6 +38,7 @@ module match_control #(
   output logic                          issue_leave_right_read,
 
   output logic                          slot_shift,
+  output logic                          window_shift,
   output logic                          step_valid,
   output logic [$clog2(32/LANES)-1:0]   step_index,
   output logic                          history_shift,
@@ -210,6 +211,8 @@ module match_control #(
   logic        go_keep;
   logic        go_row;
   logic        go_flush;
+  logic        go_drain;
+  logic        drain_ready;
   logic        go_marker;
   logic        go_abandon;
   logic        go_discard;
@@ -229,11 +232,19 @@ module match_control #(
   // emitting slot waits for the fill, so the pairs stay in frame order.
   assign fill_hold = fill_busy && a_x >= 9'd35 && a_row >= 12'd2;
 
+  // While row 0 of a frame waits for a column, the previous frame's draining
+  // context still has centers to check. A drain slot advances that context
+  // alone in place of the stall, so the previous frame ends without waiting
+  // for the next frame's words. It fills a slot that would have stalled, so
+  // no lag is added.
+  assign drain_ready = state == ROW && a_row == 12'd0 && b_check && !column_written;
+
   always_comb begin
     go_start      = 1'b0;
     go_keep       = 1'b0;
     go_row        = 1'b0;
     go_flush      = 1'b0;
+    go_drain      = 1'b0;
     go_marker     = 1'b0;
     go_abandon    = 1'b0;
     go_discard    = 1'b0;
@@ -243,7 +254,8 @@ module match_control #(
       go_discard = head_discard;
       case (state)
         ROW: begin
-          go_row = column_written && !fill_hold;
+          go_row   = column_written && !fill_hold;
+          go_drain = drain_ready;
         end
         WAIT: begin
           release_leave = row_end_pending;
@@ -296,7 +308,7 @@ module match_control #(
   logic        keep_exists;
   logic [8:0]  keep_x;
 
-  assign issue = go_start || go_row || go_flush;
+  assign issue = go_start || go_row || go_flush || go_drain;
 
   typedef struct packed {
     logic [8:0] right_column;
@@ -319,9 +331,10 @@ module match_control #(
   tags_t start_tags;
   tags_t tags;
 
+  // a drain slot takes the draining context's tags alone
   slot_tags u_continue_tags (
-    .flush           (state != ROW),
-    .x               (a_x),
+    .flush           (state != ROW || drain_ready),
+    .x               (drain_ready ? 9'd0 : a_x),
     .width           (a_width),
     .height          (a_height),
     .offset          (a_offset),
@@ -462,7 +475,9 @@ module match_control #(
 
       // slot issued
       if (issue) begin
-        a_x <= x + 9'd1;
+        if (!go_drain) begin
+          a_x <= x + 9'd1;
+        end
         if (keep_exists) begin
           b_x <= keep_x + 9'd1;
         end
@@ -605,6 +620,7 @@ module match_control #(
   logic [8:0] tag_check_center;
   logic       tag_check_last;
   logic       tag_check_frame_end;
+  logic       tag_drain;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -631,6 +647,7 @@ module match_control #(
       tag_check_center       <= '0;
       tag_check_last         <= 1'b0;
       tag_check_frame_end    <= 1'b0;
+      tag_drain              <= 1'b0;
     end else begin
       slot_issue <= issue;
       if (issue) begin
@@ -638,12 +655,12 @@ module match_control #(
         issue_leave_slot       <= go_start ? history_slot[2] : history_slot[3];
         issue_column           <= x;
         issue_right_column     <= tags.right_column;
-        issue_enter_read       <= !go_flush;
+        issue_enter_read       <= !go_flush && !go_drain;
         issue_right_read       <= tags.right_read;
         issue_leave_read       <= go_start ? start_leave : (go_row && history_valid[3]);
         issue_leave_right_read <= go_start ? (start_leave && start_tags.right_read) : (go_row && history_valid[3] && continue_tags.right_read);
         tag_read_sums          <= go_start ? head_row != 12'd0 : (go_row && a_row != 12'd0);
-        tag_write_sums         <= !go_flush;
+        tag_write_sums         <= !go_flush && !go_drain;
         tag_center_valid       <= tags.center_valid;
         tag_candidate_limit    <= tags.candidate_limit;
         tag_offset             <= go_start ? head_offset : a_offset;
@@ -656,6 +673,7 @@ module match_control #(
         tag_check_center       <= tags.check_center;
         tag_check_last         <= tags.check_last;
         tag_check_frame_end    <= tags.check_frame_end;
+        tag_drain              <= go_drain;
       end
     end
   end
@@ -676,6 +694,10 @@ module match_control #(
   end
 
   assign slot_shift = issue_delay[6];
+
+  // A drain slot leaves the right windows alone, since they hold the entering
+  // row's pixels
+  assign window_shift = slot_shift && !tag_drain;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

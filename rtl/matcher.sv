@@ -193,6 +193,7 @@ module matcher #(
   // Sequencer
   // ---------------------------------------------------------------------------
   logic                 slot_shift;
+  logic                 window_shift;
   logic                 step_valid;
   logic [STEP_BITS-1:0] step_index;
   logic                 history_shift;
@@ -253,6 +254,7 @@ module matcher #(
     .issue_leave_read       (issue_leave_read),
     .issue_leave_right_read (issue_leave_right_read),
     .slot_shift             (slot_shift),
+    .window_shift           (window_shift),
     .step_valid             (step_valid),
     .step_index             (step_index),
     .history_shift          (history_shift),
@@ -304,7 +306,7 @@ module matcher #(
 
   clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (slot_shift),
+    .enable      (window_shift),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
   );
