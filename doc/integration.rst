@@ -84,8 +84,9 @@ dclk      East 13   58.75 MHz, output                    Forwards dclk_div
 
 dclk leaves through the same pad cell as the depth bus (sg13g2_IOPadOut16mA), so the pad delays
 largely cancel at the host. The host samples dep_valid and dep_data on rising dclk, with the
-data valid at least 7.5 ns before that edge and held 0 ns after it. dclk runs whenever clk runs
-and rst_n is high. In test_mode it carries clk.
+data valid at least 7.5 ns before that edge and held 0 ns after it. dclk is 0 while rst_n is
+low, first rises at the third rising clk edge after rst_n rises (the fourth if rst_n rises close
+to a clk edge), and then runs whenever clk runs. In test_mode it carries clk.
 
 
 4 Board load and pad drive
@@ -138,7 +139,7 @@ A host brings the chip into operation in the order below.
 #. Write CONTROL with 0x0001 (START). Send no pixel word from the start of that frame until
    200 ns after the rising sck edge of its bit 23.
 #. Send H rows of W positions. The first word of a row must come at least 16 W clk cycles
-   (136.16 W ns) after the first word of the row before.
+   (136.16 W ns) after the first word of the row before, with W the width of the row before.
 #. Read STATUS. A set START_IGNORED or OVERFLOW is cleared by writing 1 to it.
 
 
@@ -186,9 +187,10 @@ test_mode at 0. It is started in the order below.
 
 #. Make sure that no frame runs or is armed (STATUS.FRAME_RUNNING and FRAME_ARMED both 0).
 #. Write CONTROL with 0x0004 (BIST_START).
-#. Poll STATUS until BIST_BUSY is 0 and BIST_DONE is 1. The run takes about 10,260 clk cycles
-   (87 us at 117.5 MHz), and the BIST check on the final netlist measured 93.7 us from BIST_START
-   to the end of BIST_BUSY.
+#. Poll STATUS until BIST_BUSY is 0 and BIST_DONE is 1. BIST_BUSY is 1 for the time that the
+   interface specification gives in section 7 (87.24 us at 117.5 MHz). The BIST check on the
+   final netlist, which polls STATUS over SPI, took 93.7 us from BIST_START to the end of its
+   BIST_FAIL read (poll time).
 #. Read BIST_FAIL. Bits [3:0] are u_line0 to u_line3, bits [9:4] u_acc0 to u_acc5, bit 10
    u_best_left and bit 11 u_best_right.
 
@@ -406,7 +408,7 @@ Static IR drop                 0.7381%                     0.7847%
 Worst supply element at 1.25x  35.34% of the DC limit      37.61% of the DC limit
 Setup, slow corner             +0.406 ns                   +0.250 ns
 Sign-off                       SIGNOFF PASS                not signed off
-BIST run                       about 87 us                 about 82 us
+BIST run                       87.24 us                    82.02 us
 SDC in the views               baghlan_chip_func_117.sdc,  baghlan_chip_func_125.sdc,
                                baghlan_chip_bist_117.sdc   baghlan_chip_bist_125.sdc
 =============================  ==========================  ==========================

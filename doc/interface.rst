@@ -125,8 +125,9 @@ The left camera is the reference. Left pixel x matches right pixel x - d for dis
 
 The pixel bus timing at the pins is given below. The words of a row may come at the full pclk
 rate or with any number of idle cycles between them. The bus has no ready signal, and the chip
-takes every word. The words cross into the core clock through a FIFO of 8 words, which the core
-side empties at up to one word per clk cycle, faster than the bus can fill it.
+takes every word. At least one rising pclk edge must follow the last word of a frame. The words
+cross into the core clock through a FIFO of 8 words, which the core side empties at up to one
+word per clk cycle, faster than the bus can fill it.
 
 ==========================================  ========  ========
 Parameter                                   Min       Max
@@ -150,11 +151,11 @@ armed frame if there is one. Otherwise words are discarded until the next START.
 2.4 Row pacing
 --------------
 
-The first word of row r+1 must come no earlier than 32/LANES x W core cycles after the first
-word of row r. This holds across frame boundaries too. At LANES = 2, the chip's setting, it is
-16W cycles of 8.51 ns (136.16 W ns). A host timed by pclk at 10 ns meets it with 13.616 W pclk
-periods, rounded up (872 at W = 64, 5,229 at W = 384). At LANES = 4 it is 8W cycles, or 6.808 W
-pclk periods rounded up. The host reads LANES from the ID register (section 5.2).
+The first word of row r+1 must come no earlier than 32/LANES x W core cycles after the first word of
+row r, with W the width of row r. This holds across frame boundaries too. At LANES = 2, the chip's
+setting, it is 16W cycles of 8.51 ns (136.16 W ns). A host timed by pclk at 10 ns meets it with
+13.616 W pclk periods, rounded up (872 at W = 64, 5,229 at W = 384). At LANES = 4 it is 8W cycles,
+or 6.808 W pclk periods rounded up. The host reads LANES from the ID register (section 5.2).
 
 Under this rule no row is ever dropped, whatever the spacing of words within a row and however
 many frames follow each other. A row whose first position finds no free row slot is dropped
@@ -200,8 +201,9 @@ dep_valid, dep_data valid before rising dclk     7.5 ns
 dep_valid, dep_data hold after rising dclk       0 ns
 ===============================================  =========  ========
 
-dclk is clk divided by 2 and runs whenever clk runs and rst_n is high. The bus has no ready
-signal, so the host must take one word in every dclk cycle in which dep_valid is 1.
+dclk is clk divided by 2. It is 0 while rst_n is low, first rises at the third rising clk edge after
+rst_n rises (the fourth if rst_n rises close to a clk edge), and then runs whenever clk runs. The
+bus has no ready signal, so the host must take one word in every dclk cycle in which dep_valid is 1.
 
 3.3 Order and count
 -------------------
@@ -276,8 +278,8 @@ spi_miso valid before the rising sck at which it is read   22 ns
 spi_miso hold after the rising sck at which it is read     0 ns
 =========================================================  ========  ========
 
-A frame may follow the previous one as soon as spi_cs_n has been high for 50 ns. sck must stay
-low while spi_cs_n is high.
+A frame may follow the previous one as soon as spi_cs_n has been high for 50 ns. sck must not
+rise while spi_cs_n is high.
 
 
 5 Registers
@@ -448,8 +450,9 @@ A frame is set up and started in the order below.
    that moment.
 #. If no frame is receiving, the write side takes the frame at once. The host must send no
    word from the start of the START write frame until 200 ns after the rising sck edge of its
-   bit 23, and every word after that time belongs to the new frame. If a frame is receiving,
-   the new frame starts with the word that follows the receiving frame's last row.
+   bit 23, and every word after that time, and not before the fourth rising pclk edge after
+   rst_n rises (section 8.2), belongs to the new frame. If a frame is receiving, the new frame
+   starts with the word that follows the receiving frame's last row.
 #. Send H rows of W positions, keeping to the pacing rule of section 2.4.
 #. Take 2 (H-2) W words from the depth bus.
 
@@ -469,8 +472,9 @@ FRAME_RUNNING reads 0.
 
 FRAME_ARMED is 1 from an accepted START until the write side takes the frame. The write side
 takes an armed frame as soon as no frame is receiving, that is at once or when the receiving
-frame has counted its H rows. FRAME_RUNNING is 1 from the moment a frame is taken until the last
-pair of the last taken frame has been emitted. Under the pacing rule at most one frame is armed,
+frame has counted its H rows. FRAME_RUNNING is 1 while a frame is receiving, and from the moment
+a frame is taken until the last pair of the last taken frame has been emitted. Under the pacing
+rule at most one frame is armed,
 one is receiving, and the one before may still be emitting its last pairs. After dropped rows
 the frames still to be emitted can number up to three (section 6.4).
 
@@ -488,7 +492,8 @@ after the frame's last row has been processed.
 A row whose first position finds no free row slot is dropped, STATUS.OVERFLOW is set and the
 frame is damaged. The rules below apply from the first dropped row r of a frame.
 
-* Every later row of that frame is counted and discarded, so the framing never slips.
+* Every later row of that frame is counted and discarded, so the framing never slips. They do
+  not set OVERFLOW.
 * The frame is given up after the row that is being processed when the drop becomes known, and
   its remaining output rows are blank. Output rows 1 to b-1 carry computed words, and output
   rows b to H-2 give 0x0000, 0x0000 for every column, so the frame still gives (H-2) x W pairs.
@@ -511,9 +516,9 @@ A BIST run is started by writing CONTROL.BIST_START. The write is accepted only 
 or is armed and the BIST is not busy. Otherwise it is ignored and STATUS.START_IGNORED is set.
 Writes with several CONTROL bits follow section 9.
 An accepted BIST_START clears BIST_FAIL and BIST_DONE and sets BIST_BUSY. The run tests all
-twelve macros, both ports of the two-port macros included, and takes about 10,260 clk cycles
-(87 us at 117.5 MHz). BIST_BUSY then returns to 0, BIST_DONE is set and BIST_FAIL holds a 1 for
-each failing macro.
+twelve macros, both ports of the two-port macros included. BIST_BUSY is 1 for exactly 10,252
+clk cycles from the clk edge after the write is taken (87.24 us at 117.5 MHz). It then returns
+to 0, BIST_DONE is set and BIST_FAIL holds a 1 for each failing macro.
 
 A START during the run is ignored. A soft reset leaves the run going, and a BIST_START is
 accepted during a soft reset. Pixel words are discarded
@@ -549,8 +554,9 @@ it is in reset.
        pixel input and both sides of the depth output.
      - WIDTH, HEIGHT, OFFSET, CONF_MIN (revision 2), OVERFLOW, START_IGNORED, the BIST and its
        results, the SPI target
-     - Pixel words are dropped. The depth bus goes idle, and the abandoned frame's last pair may
-       be cut short. SPI works throughout.
+     - Pixel words are dropped. dep_valid is 0 from the third rising clk edge after the write is
+       taken (section 4.2), and the abandoned frame's last pair may be cut short. SPI works
+       throughout.
    * - spi_cs_n high
      - SPI bit counter and shift register. spi_miso goes to 0.
      - Everything else, including a write completed at bit 23 and a read in progress on the clk

@@ -933,9 +933,10 @@ registers each slice's mismatch and ORs those registers into a sticky fail bit p
 fail bit of the last read is set three cycles before BIST_DONE. The BIST enable of the macros changes only with three idle cycles on
 either side, because the macros take no access in the cycle before or after it changes.
 
-A run takes about 10,260 clk cycles, about 87 us at 117.5 MHz and 82 us at 125 MHz. BIST_START clears BIST_DONE and
-the fail bits. The BIST logic runs on its own gated clock from BIST_START to the end of the run.
-The status and fail bits are read over SPI.
+BIST_BUSY is 1 for 10,252 clk cycles from the clk edge after the write is taken, two passes of 5,120
+March C- operations and three waits of four cycles, which is 87.24 us at 117.5 MHz and 82.02 us at
+125 MHz. BIST_START clears BIST_DONE and the fail bits. The BIST logic runs on its own gated clock
+from BIST_START to the end of the run. The status and fail bits are read over SPI.
 
 
 11 Sizes and margins
@@ -1294,8 +1295,8 @@ grid and the IR drop and current density limits are the same at both.
      - 7.81 Mpixel/s
      - 3.2
    * - BIST run
-     - 87 us
-     - 82 us
+     - 87.24 us
+     - 82.02 us
      - 10.2
    * - SRAM read margin with the 0.7 ns lead (1P, 2P)
      - 1.84 ns, 1.69 ns
