@@ -187,9 +187,12 @@ The findings are listed below.
      - high
      - No flush slot runs when the first position of the next frame's row 0 is stored. That
        row's slots drain the winner as at a row boundary, and a flush in progress ends when the
-       next row arrives (section 4.5).
-     - Bench run frames (six frames at full row pace, OVERFLOW stays 0) and bench run offsets
-       (a frame starting during a flush). Partial: six frames at LANES = 2 do not reach the
+       next row arrives. While that row waits for a column, drain slots take the place of the
+       stalls, so the previous frame ends without the next frame's words and no lag is added
+       (section 4.5).
+     - Bench run frames (six frames at full row pace, OVERFLOW stays 0), bench run offsets
+       (a frame starting during a flush) and bench run frame_end (a next frame that pauses after
+       its first position, behind a whole and a damaged frame). Partial: six frames at LANES = 2 do not reach the
        thirteenth frame of the W = 384 case, so the lag bound rests on the rule of section 4.4.
    * - R15
      - The plan did not say when W, H and offset take effect. A host writes offset 32 and START

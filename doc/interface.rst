@@ -483,8 +483,9 @@ the frames still to be emitted can number up to three (section 6.4).
 
 A frame is done when its last pair has been emitted, that is passed to the depth output FIFO.
 FRAME_COUNT then advances by one. The pair's two words leave the depth bus after the pairs
-already waiting in that FIFO. When no next frame follows, the last pair is emitted 34 slots
-after the frame's last row has been processed.
+already waiting in that FIFO. The last pair is emitted 34 slots after the frame's last row has
+been processed, whether or not a next frame follows and whatever its words do. A damaged frame
+is done after its fill (section 6.4), which follows the same drain.
 
 6.4 Dropped rows and damaged frames
 -----------------------------------

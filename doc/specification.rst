@@ -441,6 +441,14 @@ slots of that row follow at once and drain the winner as at a row boundary, so a
 H x W slots and a run of frames never falls behind the input. If the next row arrives during a
 flush, the flush ends and the row starts.
 
+While row 0 waits for a column that is not yet written and the previous frame still has centers
+to check, a drain slot runs in place of the stall. It makes the previous frame's right-best
+write and check alone. It reads no line word, writes no accumulator word, scores no candidate
+and leaves both right windows unshifted, so row 0 resumes exactly where it stopped. The previous
+frame therefore ends 34 slots after its last row, whatever the next frame's words do. A drain
+slot takes the place of a slot that would have stalled, so the lag under the pacing rule is the
+same as without it.
+
 4.6 Frame tags
 --------------
 
@@ -465,8 +473,9 @@ A row that finds no free slot is dropped. STATUS.OVERFLOW is set and the frame i
 * Once the process side learns that the frame is damaged, it finishes the entering row in
   process, so output rows stay whole, and gives the frame up. Its stored rows that are not yet
   processed are released unprocessed.
-* The winner is drained as at any frame end, by flush slots or by the next frame's row 0 if its
-  first position is stored.
+* The winner is drained as at any frame end, by flush slots, or by the next frame's row 0 and
+  drain slots if its first position is stored (section 4.5). The drain, and with it the fill
+  and the count, never waits for the next frame's words.
 * Every remaining pair of the frame is then emitted as 0x0000, 0x0000 (the fill). The fill
   runs at up to one pair per 4 core cycles and waits while the depth FIFO holds more than six
   of its eight pairs. The frame still gives (H-2) x W pairs and counts as done after its last
@@ -1387,11 +1396,20 @@ Every run reads LANES from the ID register and paces its rows from it.
      - rows64, overflow
      - CONF_MIN written while pairs are emitted, at placed distances from a pair's entry into
        the depth output FIFO, and kept through a soft reset.
+   * - frame_end
+     - small (its first three rows), rows64
+     - A 64 x 3 frame is followed, at the pacing limit, by the first position of the next
+       frame's row 0 alone. All 64 pairs and FRAME_COUNT 1 must come within W + 50 slots and
+       256 clk cycles of the first word of the frame's last row, and a soft reset then abandons
+       the paused frame alone. At LANES = 2 the same follows a 64 x 8 frame whose last row is
+       dropped, with the fill's 4 clk cycles a pair added to the bound. A full frame then runs.
 
-At LANES = 2 all twelve runs pass, and run workload gives cycles_per_pixel 15.993, or 31.99
-against the goal. In run overflow at LANES = 2 the damaged frame is blank from output row 1.
-None of the runs checks the BIST fail bits with a faulty macro, which is left to the netlist
-check of section 12.2.
+The sign-off command takes at most twelve runs in the design's own bench, so run frame_end is a
+bench of its own. Sign-off's coverage and mutant checks run it on the RTL, and the project check
+of section 12.2 runs it on both netlists. At LANES = 2 all thirteen runs pass, and run workload
+gives cycles_per_pixel 15.993, or 31.99 against the goal. In run overflow at LANES = 2 the
+damaged frame is blank from output row 1. None of the runs checks the BIST fail bits with a
+faulty macro, which is left to the netlist check of section 12.2.
 
 12.2 Project checks
 -------------------
@@ -1435,6 +1453,10 @@ below. Each must be shown to fail once on a bad input.
        check reads the router's view, which leaves out the SRAM pin metal.
    * - Pad list
      - The pads of the final layout equal the committed pad list, which is release 1.1's pinout.
+   * - Bench run frame_end on the netlists
+     - Run frame_end passes with the gate benches that sign-off builds of the synthesised and
+       final netlists, from the same three random starts and the start of all ones as sign-off's
+       own runs (section 12.1).
 
 Every check exists as a make target with a bad input that it is seen to fail on. On the second
 layout (run record *Closing pass*) the four-state check passes on the RTL and the synthesised

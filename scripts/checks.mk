@@ -20,19 +20,20 @@ DESIGN_FILE   ?= design.json
 .PHONY: checks checks-db checks-run checks-bad check-antenna-strict check-antenna-strict-bad check-four-state check-four-state-bad check-bist-netlist check-bist-final \
   check-bist-netlist-bad check-bist-timed check-bist-timed-bad check-scan-shift check-scan-shift-bad \
   check-current-density check-current-density-bad check-clocks check-clocks-bad supply-maps check-layers \
-  check-layers-placed check-layers-bad check-slack-correlation check-slack-correlation-bad check-floorplan
+  check-layers-placed check-layers-bad check-slack-correlation check-slack-correlation-bad check-floorplan \
+  check-frame-end-gates check-frame-end-gates-bad
 
 # The checks on the databases and netlists alone, and those that also read
 # the sign-off run (its parasitics, supply currents and slacks) or depend on
 # the speed grade (the BIST with delays runs at the grade's clk period)
 CHECKS_DB  = check-four-state check-bist-netlist check-bist-final check-scan-shift check-layers check-floorplan
-CHECKS_RUN = check-current-density check-clocks check-slack-correlation check-bist-timed
+CHECKS_RUN = check-current-density check-clocks check-slack-correlation check-bist-timed check-frame-end-gates
 
 checks: $(CHECKS_DB) $(CHECKS_RUN)
 checks-db: $(CHECKS_DB)
 checks-run: $(CHECKS_RUN)
 checks-bad: check-four-state-bad check-bist-netlist-bad check-bist-timed-bad check-scan-shift-bad \
-  check-current-density-bad check-clocks-bad check-layers-bad check-slack-correlation-bad
+  check-current-density-bad check-clocks-bad check-layers-bad check-slack-correlation-bad check-frame-end-gates-bad
 
 # A bad case passes when its check exits non-zero and prints every line of
 # the case's expected file. Arguments: log, expected file, command.
@@ -218,6 +219,29 @@ check-slack-correlation-bad:
 	rm -rf $(SLACK_WORK)/missing
 	$(call expect_failure,$(SLACK_WORK)/missing.log,$(CHECK_CASES)/slack_correlation/expected_missing.txt,\
 	  scripts/slack_correlation $(FLOW_BUILD) $(SLACK_WORK)/missing --threads 2 --work $(SLACK_WORK))
+
+# ---------------------------------------------------------------------------
+# Bench run frame_end on the netlists
+# ---------------------------------------------------------------------------
+# Run with the gate benches of the grade's sign-off run
+check-frame-end-gates:
+	scripts/frame_end_gates $(SIGNOFF_RUN)
+
+# The synthesised netlist of the RTL before drain slots (commit d09eb81),
+# whose previous frame waits for the next frame's words, in a gate bench
+# that sign-off builds with the present testbench. Sign-off's gatesim
+# fails there on the missing final database, which is not judged.
+FRAME_END_BAD = $(CHECK_BUILD)/frame_end_bad
+
+check-frame-end-gates-bad:
+	rm -rf $(FRAME_END_BAD) && mkdir -p $(FRAME_END_BAD)/tree
+	git archive d09eb81 | tar -x -C $(FRAME_END_BAD)/tree
+	cp tb/baghlan_tb.sv $(FRAME_END_BAD)/tree/tb/
+	$(MAKE) --no-print-directory -C $(FRAME_END_BAD)/tree FLOW_THREADS=4 flow-synth > $(FRAME_END_BAD)/synth.log 2>&1 \
+	  || { tail -20 $(FRAME_END_BAD)/synth.log; exit 1; }
+	cd $(FRAME_END_BAD)/tree && signoff run signoff/baghlan.toml -j 4 --only gatesim --out ../run > ../gatesim.log 2>&1; true
+	$(call expect_failure,$(CHECK_BUILD)/frame_end_gates_bad.log,$(CHECK_CASES)/frame_end_gates/expected.txt,\
+	  scripts/frame_end_gates $(FRAME_END_BAD)/run --netlists synth)
 
 # ---------------------------------------------------------------------------
 # Antennas in the stricter reading

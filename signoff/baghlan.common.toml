@@ -16,6 +16,16 @@ top      = "baghlan_tb"
 files    = ["tb/baghlan_tb.sv", "tb/bist_observers.sv"]
 plusargs = ["+test=bist +observe", "+test=offsets +observe", "+test=workload +observe"]
 
+# Frame end behind a paused next frame
+# The design's own bench holds twelve runs, the most that sign-off takes, so
+# run frame_end is a bench of its own. Coverage and mutants run it on the RTL
+# at the grade's clk period. Bench and gatesim do not run it, and
+# `make gatesim-frame-end` runs it on both netlists in their place.
+[[extra_bench]]
+top      = "baghlan_tb"
+files    = ["tb/baghlan_tb.sv"]
+plusargs = ["+test=frame_end"]
+
 # Corners
 [[corner]]
 name      = "slow_1p08V_125C"

@@ -34,6 +34,11 @@ module baghlan_tb;
   localparam int FLUSH_SLOTS   = 34;
   localparam int PERFECT_TRUTH = 5;
 
+  // frame end with the next frame paused
+  localparam int END_SLOTS        = 16;
+  localparam int END_CYCLES       = 256;
+  localparam int FILL_PAIR_CYCLES = 4;
+
   // confidence threshold
   localparam int  WRITE_EDGES      = 3;
   localparam real EDGE_MARGIN      = 0.5;
@@ -330,6 +335,19 @@ module baghlan_tb;
     out_total += out_words;
     note($sformatf("loaded %s: %0d frame(s), %0d pixel words, %0d depth words", name, frames,
                    in_words, out_words));
+  endtask
+
+  // The first rows of a one-frame case, as a frame of their own. Every output
+  // row depends only on its three input rows, so the first output rows of the
+  // case are the expected words of the shorter frame.
+  task automatic load_rows(input string name, input int rows);
+    int f;
+    load_case(name);
+    f = frame_count - 1;
+    frame_height[f] = rows;
+    frame_out_words[f] = 2 * frame_width[f] * (rows - 2);
+    in_total = frame_in_base[f] + 5 * frame_width[f] * rows;
+    out_total = frame_out_base[f] + frame_out_words[f];
   endtask
 
   // ---------------------------------------------------------------------------
@@ -843,6 +861,20 @@ module baghlan_tb;
   task automatic send_frame(input int f, input bit paced);
     for (int row = 0; row < frame_height[f] && !stop_stream; row++)
       send_row(f, row, paced, 0.0, 0, -1, 0.0);
+  endtask
+
+  // Position 0 of a row, then pix_valid stays low. send_row tests stop_stream
+  // only between positions, so raising it once the row has begun ends the row
+  // after its first five words.
+  task automatic send_first_position(input int f, input int row, input bit paced, input real late_ns);
+    fork
+      send_row(f, row, paced, late_ns, 0, -1, 0.0);
+      begin
+        wait (sending_frame == f && sending_row == row);
+        stop_stream = 1'b1;
+      end
+    join
+    stop_stream = 1'b0;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2225,6 +2257,114 @@ module baghlan_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Frame end run
+  // ---------------------------------------------------------------------------
+  // Frame f must give all its pairs and count within bound clk cycles of the
+  // first word of its last row, while frame f + 1 waits after its first
+  // position. The soft reset then abandons frame f + 1 alone.
+  task automatic end_with_next_paused(input int f, input int bound, input string what);
+    int target;
+    int received;
+    real reference;
+    real deadline;
+
+    target = frame_out_base[f] + frame_out_words[f];
+    reference = row_start[frame_first_row[f] + frame_height[f] - 1];
+    deadline = reference + bound * clk_period;
+    while (expect_index < target && $realtime < deadline)
+      #100.0;
+    if (expect_index < target)
+      fail($sformatf("%s: frame %0d gave %0d of %0d depth words within %0d clk cycles of its last row, with frame %0d paused",
+                     what, f, expect_index - frame_out_base[f], frame_out_words[f], bound, f + 1));
+    else
+      note($sformatf("%s: frame %0d gave its last pair %0d clk cycles after its last row, bound %0d", what,
+                     f, cycles(seen_time[target - 1] - reference), bound));
+    if (frame_damaged[f] && expect_index >= target)
+      check_damaged(f, frame_height[f] - 2);
+    check_register(ADDR_FRAME_COUNT, 16'd1, 16'hFFFF, $sformatf("%s: frame %0d done", what, f));
+
+    check_quiet(100);
+    check_status(frame_damaged[f] ? STATUS_RUNNING | STATUS_OVERFLOW : STATUS_RUNNING, STATUS_FRAME_BITS,
+                 $sformatf("%s: frame %0d paused", what, f + 1));
+    check_register(ADDR_FRAME_COUNT, 16'd1, 16'hFFFF,
+                   $sformatf("%s: frame %0d paused, before the soft reset", what, f + 1));
+
+    received = words_received;
+    spi_write(ADDR_CONTROL, CONTROL_SOFT_RESET);
+    wait_soft_reset(5.0);
+    if (words_received != received)
+      fail($sformatf("%s: %0d depth words during the soft reset", what, words_received - received));
+    abandon_frame(f);
+    abandon_frame(f + 1);
+    check_register(ADDR_FRAME_COUNT, 16'd0, 16'hFFFF, $sformatf("%s: after the soft reset", what));
+    check_quiet(100);
+    if (frame_damaged[f])
+      spi_write(ADDR_STATUS, STATUS_OVERFLOW);
+  endtask
+
+  task automatic run_frame_end();
+    int bound;
+    int f;
+
+    // good frame
+    note("frame 1 armed during frame 0, position 0 of its row 0 at the pacing limit, then a pause");
+    load_rows("small", 3);
+    load_rows("small", 3);
+    bound = (frame_width[0] + FLUSH_SLOTS + END_SLOTS) * slot + END_CYCLES;
+    start_first_frame(0);
+    fork
+      begin
+        send_frame(0, 1'b1);
+        send_first_position(1, 0, 1'b1, 0.0);
+      end
+      arm_next_frame(1);
+    join
+    end_with_next_paused(0, bound, "good frame");
+
+    // damaged frame
+    // Rows 6 and 7 follow row 5 with no pause. Row 7 comes before entering
+    // row 5 has been processed and has freed row 2's slot, so it is dropped,
+    // and the frame is given up after row 5. Frame 3's position 0 must find
+    // the slots released and come inside the 34 flush slots, so it follows
+    // row 7 at once (9.6 us after row 5 starts) but no earlier than W + 4
+    // slots after row 5. At LANES = 4 the flush ends before position 0 can
+    // follow a dropped last row, so the case is left out there.
+    if (lanes == 2) begin
+      note("frame 2 damaged at its last row, frame 3 stored during its flush, then a pause");
+      load_case("rows64");
+      load_rows("small", 3);
+      bound = (frame_width[2] + FLUSH_SLOTS + END_SLOTS) * slot + END_CYCLES
+              + FILL_PAIR_CYCLES * frame_width[2] * (frame_height[2] - 2);
+      frame_damaged[2] = 1'b1;
+      start_first_frame(2);
+      fork
+        begin
+          for (int row = 0; row < frame_height[2] - 2; row++)
+            send_row(2, row, 1'b1, 0.0, 0, -1, 0.0);
+          send_row(2, frame_height[2] - 2, 1'b0, 0.0, 0, -1, 0.0);
+          send_row(2, frame_height[2] - 1, 1'b0, 0.0, 0, -1, 0.0);
+          send_first_position(3, 0, 1'b0, row_start[frame_first_row[2] + frame_height[2] - 3]
+                              + (frame_width[2] + 4) * slot * clk_period - $realtime);
+        end
+        arm_next_frame(3);
+      join
+      end_with_next_paused(2, bound, "damaged frame");
+    end
+    else begin
+      note("damaged frame left out at LANES = 4");
+    end
+
+    // frame after the soft resets
+    f = frame_count;
+    load_rows("small", 3);
+    start_first_frame(f);
+    send_frame(f, 1'b1);
+    wait_frame_words(f);
+    check_quiet(100);
+    check_idle(1, "after the frame that follows the soft resets");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Reset
   // ---------------------------------------------------------------------------
   // A two-state simulation from a random start gives an asynchronous reset no
@@ -2285,6 +2425,7 @@ module baghlan_tb;
       "overflow": watchdog_us = 380.0;
       "conf_threshold": watchdog_us = 500.0;
       "conf_live":      watchdog_us = 800.0;
+      "frame_end":      watchdog_us = 250.0;
       default:    watchdog_us = 600.0;
     endcase
     watchdog_us = watchdog_us * slot / 8;
@@ -2302,6 +2443,7 @@ module baghlan_tb;
       "bist":      run_bist();
       "conf_threshold": run_conf_threshold();
       "conf_live":      run_conf_live();
+      "frame_end":      run_frame_end();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
 
