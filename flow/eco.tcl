@@ -279,7 +279,7 @@ if {$step eq "extract"} {
 if {$step ne "route"} {
   read_spef [expr {$corner eq "fast" ? $spef_fast : $spef_slow}]
   report_state "$step, $corner, before repair"
-  if {$step eq "setup"} {
+  if {$step in {setup sram}} {
     set sram_slow [sram_slow_inputs $sram_slew_limit]
     puts "eco: [llength $sram_slow] SRAM inputs above $sram_slew_limit ns at the slow corner: $sram_slow"
   }
@@ -383,6 +383,19 @@ if {$step eq "setup"} {
   mend_electrical eco$::env(FLOW_ECO_ROUND) $sram_slow
   set_case_analysis 0 $test_controls
   repair_timing -setup -setup_margin 0.05 -max_passes 10
+}
+
+# SRAM inputs after the last setup repair
+# The last round repairs hold only, and the previous round's setup repair can
+# slow an SRAM input that its own check had passed (eighth layout: u_acc2 and
+# u_acc3 A_DIN[26] at 0.3986 ns against 0.38 ns at the fast corner at
+# sign-off). The last round checks the SRAM inputs again ahead of its hold
+# steps, which then repair any hold that a faster SRAM input slew costs.
+if {$step eq "sram"} {
+  set test_controls [get_ports {test_mode scan_en}]
+  unset_case_analysis $test_controls
+  mend_electrical eco$::env(FLOW_ECO_ROUND) $sram_slow
+  set_case_analysis 0 $test_controls
 }
 
 if {$step eq "hold"} {

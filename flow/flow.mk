@@ -180,7 +180,8 @@ flow-route: $(FLOW_BUILD)/11_routed.odb
 # extracted by then. The rounds stop when one touches no net. Four rounds
 # are kept because each round's routing, with its antenna passes, takes 10
 # to 50 minutes, and sign-off judges the last one.
-# A last round repairs hold alone on a fresh extraction. A round's hold
+# A last round repairs hold alone on a fresh extraction, after mending the
+# SRAM inputs that the previous round's setup repair slowed. A round's hold
 # steps read the extraction for nets that its setup step changed, with the
 # wire that they had before: on the sixth layout's third build a slew
 # buffer took one SRAM's BIST address input off a register's net, the other
@@ -207,7 +208,9 @@ $(FLOW_BUILD)/12_eco.odb: $(FLOW_BUILD)/11_routed.odb $(call stamped,flow/eco.tc
 	    FLOW_ECO_STEP=setup FLOW_FROM=$$from FLOW_TO=eco_setup.odb $(ECO_RUN); \
 	    from=eco_setup.odb; \
 	  else \
-	    echo "eco: round $$round repairs hold only" >> $(FLOW_BUILD)/12_eco.log; \
+	    echo "eco: round $$round repairs hold only, after the SRAM inputs" >> $(FLOW_BUILD)/12_eco.log; \
+	    FLOW_ECO_STEP=sram FLOW_FROM=$$from FLOW_TO=eco_setup.odb $(ECO_RUN); \
+	    from=eco_setup.odb; \
 	  fi; \
 	  step=0; \
 	  for hold in $(ECO_HOLD_STEPS); do \
