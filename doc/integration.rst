@@ -9,7 +9,9 @@ These notes give what a package, board or tester needs beyond *Baghlan-STM speci
 fifth layout, is signed off, and its limits are listed in section 9. Release 1.2 added the
 register CONF_MIN to it as an ECO, and release 1.3, the sixth layout, has it in the RTL together
 with spare cells (section 7.1) and is signed off (section 10). Release 1.4, the seventh layout,
-is signed off at 117.5 MHz; its 125 MHz speed grade is not signed off (section 11). The clock,
+is signed off at 117.5 MHz; its 125 MHz speed grade is not signed off (section 11). Release
+1.5, the eighth layout, adds the sequencer's drain slots, which end a frame without the next
+frame's words, and has the same pads, pinout, registers and grades as release 1.4. The clock,
 view and limitation figures below are the sixth layout's where they name it, and the fifth
 layout's where they say so.
 
@@ -150,13 +152,14 @@ A host brings the chip into operation in the order below.
 --------
 
 The design has full scan with 16 chains stitched after placement. The figures below are from the
-chain list of the sixth layout, which holds the 40 spare flops of section 7.1.
+chain list of the eighth layout (release 1.5), which holds the 40 spare flops of section 7.1.
 
 =======================  =============================================================
 Item                     Value
 =======================  =============================================================
 Chains                   16, chain i from pix_data[i] to dep_data[i]
-Lengths                  544 flops (chains 7 and 15), 545 flops (the other 14), 8,718 in all
+Lengths                  551 flops (chains 0, 2, 4, 6, 9, 11 and 13), 550 flops (the other
+                         nine), 8,807 in all
 Shift clock              clk, at most 20 MHz (50 ns period)
 Input and output budget  20 ns on pix_data, dep_data and scan_en against clk
 Held during shift        test_mode 1, scan_en 1, rst_n 1, spi_cs_n 0, spi_mosi 0,
@@ -168,7 +171,7 @@ A tester applies a pattern in the order below.
 
 #. Hold rst_n low and set test_mode to 1, with pclk, sck, spi_cs_n and spi_mosi low.
 #. Raise rst_n.
-#. Set scan_en to 1 and give 545 clk pulses, loading pix_data[15:0] and unloading
+#. Set scan_en to 1 and give 551 clk pulses, loading pix_data[15:0] and unloading
    dep_data[15:0]. The longer chains set the count.
 #. Set scan_en to 0 and give one clk pulse to capture.
 #. Unload while the next pattern is loaded.
@@ -176,8 +179,8 @@ A tester applies a pattern in the order below.
 spi_cs_n must stay low, because it clears the SPI bit counter, shift register and MISO register
 asynchronously. dep_valid is not a scan output. The shift mode SDC times capture at the 50 ns
 period, so capture at speed is not covered. No test patterns have been generated. The project's
-scan shift check passed on the fifth layout's final netlist and on the sixth layout's (16
-chains, 8,718 flops), every chain returning its pattern unchanged.
+scan shift check passed on the final netlists of the fifth, sixth and eighth layouts (the
+eighth's 16 chains of 8,807 flops), every chain returning its pattern unchanged.
 
 6.2 Memory BIST
 ---------------
@@ -189,8 +192,8 @@ test_mode at 0. It is started in the order below.
 #. Write CONTROL with 0x0004 (BIST_START).
 #. Poll STATUS until BIST_BUSY is 0 and BIST_DONE is 1. BIST_BUSY is 1 for the time that the
    interface specification gives in section 7 (87.24 us at 117.5 MHz). The BIST check on the
-   final netlist, which polls STATUS over SPI, took 93.7 us from BIST_START to the end of its
-   BIST_FAIL read (poll time).
+   eighth layout's netlists at an 8.0 ns clk, which polls STATUS over SPI, read BIST_BUSY low
+   at its 23rd poll, 86.3 us after BIST_START (poll time, record *Eighth layout*).
 #. Read BIST_FAIL. Bits [3:0] are u_line0 to u_line3, bits [9:4] u_acc0 to u_acc5, bit 10
    u_best_left and bit 11 u_best_right.
 
@@ -373,6 +376,8 @@ Release      Commit     Layout                                   ID at LANES = 2
                         final database (CONF_MIN added)
 1.3          2ca6109    Sixth layout, revision 2 in the RTL,     0xB522
                         spare cells, SRAM input diodes
+1.4          1cf74ab    Seventh layout, built for 8.0 ns         0xB522
+1.5          @@R15@@    Eighth layout, drain slots               0xB522
 ===========  =========  =======================================  ==========================
 
 Release 1.2 was made as an ECO that added 165 cells to release 1.1's final database and moved

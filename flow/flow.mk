@@ -259,7 +259,10 @@ $(GDS_BUILD)/klayout.lyt: $(KIT_VIEWS)/sg13g2.lyt
 
 # The kit's SRAM layouts hold empty tap, edge and corner cells of the bit
 # array, which the merge would otherwise count as missing.
-$(GDS_BUILD)/merged.gds: $(FINAL_DEF) $(GDS_BUILD)/klayout.lyt
+# The final stage writes the DEF without a rule of its own, and make keeps
+# the DEF's date from before that stage ran, so the merge also follows the
+# final database.
+$(GDS_BUILD)/merged.gds: $(FLOW_BUILD)/13_final.odb $(FINAL_DEF) $(GDS_BUILD)/klayout.lyt
 	GDS_ALLOW_EMPTY='RM_IHPSG13_(1P|2P)_BITKIT_.*' klayout -zz -rd design_name=baghlan_chip -rd in_def=$(FINAL_DEF) -rd in_files="$(GDS_CELLS)" \
 	  -rd seal_file="" -rd out_file=$(@:.gds=_part.gds) -rd tech_file=$(GDS_BUILD)/klayout.lyt \
 	  -rd layer_map=$(KIT_VIEWS)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(GDS_BUILD)/merge.log 2>&1 \
