@@ -377,7 +377,7 @@ Release      Commit     Layout                                   ID at LANES = 2
 1.3          2ca6109    Sixth layout, revision 2 in the RTL,     0xB522
                         spare cells, SRAM input diodes
 1.4          1cf74ab    Seventh layout, built for 8.0 ns         0xB522
-1.5          @@R15@@    Eighth layout, drain slots               0xB522
+1.5          4ed7de5    Eighth layout, drain slots               0xB522
 ===========  =========  =======================================  ==========================
 
 Release 1.2 was made as an ECO that added 165 cells to release 1.1's final database and moved
@@ -397,21 +397,20 @@ reading, and the pad list equal to release 1.1's.
 11 Speed grades
 ===============
 
-Release 1.4 is one layout sold at two speed grades, 117.5 MHz (clk 8.51 ns, dclk
-58.75 MHz) and 125 MHz (clk 8.0 ns, dclk 62.5 MHz). The pixel bus, SPI, scan shift, pads,
+Releases 1.4 and 1.5 are each one layout sold at two speed grades, 117.5 MHz (clk 8.51 ns,
+dclk 58.75 MHz) and 125 MHz (clk 8.0 ns, dclk 62.5 MHz). The pixel bus, SPI, scan shift, pads,
 pinout, supplies and registers are the same at both. What differs for a board is listed below,
-from the seventh layout's second build (record *Seventh layout*, section *Second build*),
-which is signed off at 117.5 MHz.
+from the eighth layout's second build (record *Eighth layout*, section *Second build*).
 
 =============================  ==========================  ==========================
 Item                           117.5 MHz grade             125 MHz grade
 =============================  ==========================  ==========================
 clk, dclk                      117.5 MHz, 58.75 MHz        125 MHz, 62.5 MHz
 Matching rate at LANES = 2     7.34 Mpixel/s               7.81 Mpixel/s
-Workload power (typical)       212.23 mW                   225.62 mW
-Static IR drop                 0.7381%                     0.7847%
-Worst supply element at 1.25x  35.34% of the DC limit      37.61% of the DC limit
-Setup, slow corner             +0.406 ns                   +0.250 ns
+Workload power (typical)       212.38 mW                   225.78 mW
+Static IR drop                 0.7548%                     0.8024%
+Worst supply element at 1.25x  30.90% of the DC limit      32.78% of the DC limit
+Setup, slow corner             +0.083 ns                   +0.083 ns
 Sign-off                       SIGNOFF PASS                not signed off
 BIST run                       87.24 us                    82.02 us
 SDC in the views               baghlan_chip_func_117.sdc,  baghlan_chip_func_125.sdc,
@@ -419,10 +418,9 @@ SDC in the views               baghlan_chip_func_117.sdc,  baghlan_chip_func_125
 =============================  ==========================  ==========================
 
 Each VDD pad carries about 31 mA at 125 MHz (estimate, shared equally). The shift-mode SDC
-(baghlan_chip_shift.sdc) serves both grades. Hold (+0.046 ns at the fast corner), slew,
+(baghlan_chip_shift.sdc) serves both grades. Hold (+0.051 ns at the fast corner), slew,
 clocks and every other sign-off item pass at both grades. At 125 MHz the bench run conf_live
 stops at its own limit of placed writes at an 8.0 ns clk, with no compare error, which leaves
 that grade's bench, coverage, gate simulation and mutant checks open, so only the 117.5 MHz
-grade of release 1.4 is to be designed in. The views (``make views``) were written from the
-second build and read back at both grades.
-
+grade is to be designed in. The views (``make views``) were written from the seventh layout's
+second build and read back at both grades, and were not made again from the eighth layout.

@@ -74,6 +74,12 @@ Seventh 2, global rte 8.0   8cf9e91 (13)  groute     0.064     0.00      0.096  
 Seventh 2, ECO rnd 1 8.0    8cf9e91 (13)  eco        0.248     -         0.068      0         -    die 3059 um
 Seventh 2, sign-off 8.0     8cf9e91 (13)  GDS        0.250     0.00      0.046      0         0    die 3059 um, 51.92%
 Seventh 2, sign-off 8.51    4fdf987 (13)  GDS        0.406     0.00      0.046      0         0    die 3059 um, 51.92%
+Eighth 1, placement 8.0     483542e (14)  placement  0.060     0.00      -          -         -    die 3059 um
+Eighth 1, global rte 8.0    483542e (14)  groute     -0.005    -0.01     0.077      0         -    die 3059 um
+Eighth 1, ECO rnd 1 8.0     483542e (14)  eco        0.078     -         0.035      0         -    die 3059 um
+Eighth 1, sign-off 8.0      9ea160a (14)  GDS        0.083     0.00      0.051      0         0    die 3059 um, 51.98%
+Eighth 2, sign-off 8.0      4ed7de5 (14)  GDS        0.083     0.00      0.051      0         0    die 3059 um, 51.98%
+Eighth 2, sign-off 8.51     4ed7de5 (14)  GDS        0.083     0.00      0.051      0         0    die 3059 um, 51.98%
 ==========================  ============  =========  ========  ========  =========  ========  ===  ==================
 
 (1) SRAM input hold with ideal clocks: 415 SRAM input pins miss by up to
@@ -154,6 +160,13 @@ removed (4fdf987) the release bars at 117.5 MHz ended SIGNOFF PASS on the same
 build. The 125 MHz grade stays open on the bench's conf_live run. Setup at 8.51
 ns is a pixel input register; at 8.0 ns it is match_control.
 
+(14) The eighth layout (record *Eighth layout*), the RTL with drain slots. The
+first build ran from an empty build folder at 483542e, with the sign-off
+configuration of 9ea160a, and failed the electrical check at both grades on
+two SRAM input slews alone. The second redid the ECO and final stages from a
+copy of the first build's flow folder at b84a76a; its GDS and sign-offs were
+made again at 4ed7de5. Setup at both grades is a pixel input register.
+
 The records are ``first_synthesis.rst`` (First synthesis),
 ``collar_hierarchy.rst`` (BIST collars kept apart), ``repair_order.rst``
 (Repair after legalisation), ``placed_timing.rst`` (Placed timing) and
@@ -164,8 +177,8 @@ calibration), ``power_grid.rst`` (Power grid current density),
 netlist), ``third_layout.rst`` (Third layout), ``slack_correlation.rst``
 (Slack correlation), ``fourth_layout.rst`` (Fourth layout),
 ``fifth_layout.rst`` (Fifth layout), ``revision2_eco.rst`` (Revision 2
-ECO), ``sixth_layout.rst`` (Sixth layout) and ``seventh_layout.rst``
-(Seventh layout). The layout pictures are ``placed.png``
+ECO), ``sixth_layout.rst`` (Sixth layout), ``seventh_layout.rst``
+(Seventh layout) and ``eighth_layout.rst`` (Eighth layout). The layout pictures are ``placed.png``
 (first placed design), ``layout.png`` (sealed GDS of the fifth layout,
 without fill) and ``sixth_layout.png`` (sealed GDS of the sixth layout's
 fourth build, release 1.3, without fill), and ``ir_drop.png`` and

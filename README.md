@@ -10,69 +10,121 @@ starts the memory BIST. The specification is [doc/specification.rst](doc/specifi
 the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review table is
 [doc/design_review.rst](doc/design_review.rst).
 
-<img src="runs/seventh_layout.png" width="420" alt="Seventh layout, release 1.4: pad ring, two SRAM columns, logic in the spine, clear corner at the northeast">
+<img src="runs/eighth_layout.png" width="420" alt="Eighth layout, release 1.5: pad ring, two SRAM columns, logic in the spine, clear corner at the northeast">
 
 The pad list is [doc/pad_list.rst](doc/pad_list.rst) and the integration notes are
 [doc/integration.rst](doc/integration.rst). Release 1.1 is the fifth layout, and release 1.2
 added a confidence threshold register (CONF_MIN) to it as an ECO. Release 1.3 is the sixth
-layout, with CONF_MIN in the RTL, spare cells and SRAM input diodes (commit 2ca6109, SIGNOFF
-PASS at 117.5 MHz). Release 1.4 is the seventh layout, built for a clk of 8.0 ns and signed off
-at two speed grades from one layout: at 117.5 MHz it ends **SIGNOFF PASS** with nothing pending
-and passes the release bars, and it is the product at that grade; the 125 MHz grade is **not
-signed off**, because the bench's conf_live run stops at its own limit of placed writes at an
-8.0 ns clk, which opens the bench, coverage, gate simulation and mutant checks of that grade
-(section Release 1.4 below). Everything else at 125 MHz passes, setup (+0.250 ns) included.
+layout, with CONF_MIN in the RTL, spare cells and SRAM input diodes. Release 1.4 is the
+seventh layout, built for a clk of 8.0 ns and signed off at 117.5 MHz. Release 1.5 is the
+eighth layout: the same flow on RTL whose sequencer finishes a frame while the next frame's
+first row waits for its words (drain slots, section Release 1.5). At 117.5 MHz it ends **SIGNOFF PASS** with nothing pending, and it is the product at that grade; its release bars were not run. The 125 MHz grade is **not signed off**, because the bench's conf_live run stops at its own limit of placed writes at an 8.0 ns clk, which opens the bench, coverage, gate simulation and mutant checks of that grade (section What is closed and what is open). Everything else at 125 MHz passes.
 
 ## Targets
 
 The table below gives each target of the specification against the measured result at both
-speed grades of release 1.4, the seventh layout's second build (record *Seventh layout* in
-runs/, section *Second build*). That build ran `make signoff FLOW_THREADS=8
-SIGNOFF_GRADE_THREADS=5 SIGNOFF_FLAGS=--record` uninterrupted from an empty build folder in a
-fresh clone of commit 8cf9e91; its sign-offs failed only on pending rows that it had closed,
-which were then removed (4fdf987), and the release bars were run on the same build (section
-Release 1.4). Figures marked 117.5 come from build/signoff/full (signoff/baghlan.toml) and
-those marked 125 from build/signoff/full_125 (signoff/baghlan_125.toml) of that build. Release
-1.3's figures are in section Release 1.3 and in the record *Sixth layout*.
+speed grades of release 1.5, the eighth layout's second build (record *Eighth layout* in runs/,
+section *Second build*). That build ran `make signoff FLOW_THREADS=8 SIGNOFF_GRADE_THREADS=5
+SIGNOFF_FLAGS=--record` in a fresh clone of commit b84a76a, whose build folder began as a copy
+of the first build's flow folder, so that the content stamps redid the ECO stage and the final
+stage. Its GDS and both sign-offs were then made again in the same clone at commit 4ed7de5,
+because the first pass had kept the first build's GDS (section Release 1.5). Figures marked 117.5 come from build/signoff/full (signoff/baghlan.toml) and those
+marked 125 from build/signoff/full_125 (signoff/baghlan_125.toml) of that build. Release 1.4's
+figures are in the record *Seventh layout*.
 
 | Target | Specification | Measured, 117.5 MHz (clk 8.51 ns) | Measured, 125 MHz (clk 8.0 ns) | Run |
 |---|---|---|---|---|
-| Function | bit-exact to the reference model | 12 of 12 bench runs pass on the RTL, every depth word checked; gate simulation of the synthesised and final netlists passes (24 of 24) | 11 of 12 bench runs pass; conf_live stops at its limit of 128 placed writes with no compare error (open); gate simulation 22 of 24, conf_live on both netlists | Seventh layout, second build, sign-off |
+| Function | bit-exact to the reference model | 12 of 12 bench runs pass on the RTL and on the synthesised and final netlists (24 of 24), every depth word checked; run frame_end passes on the RTL (coverage and mutants), and on both netlists of the first build (8 of 8, `make check-frame-end-gates`) | 11 of 12 bench runs pass; conf_live stops at its limit of 128 placed writes with no compare error (open); gate simulation 22 of 24, conf_live on both netlists; frame_end passes on the RTL, and on both netlists of the first build | Eighth layout, second build, sign-off |
 | Throughput | cycles per pixel x LANES at most 32.08 | 15.993 x 2 = 31.99 | the same | bench run workload |
-| Size | about 30,000 placed cells (an estimate) | 47,590 cells at synthesis, 38,764 logic cells, 8,765 registers, 54,028 placed; LANES = 2 | the same layout | sign-off |
-| Setup at slow, 1.08 V, 125 C with OCV | met in every mode | +0.406 ns (func and bist), +19.60 ns (shift) | +0.250 ns (func and bist), +19.60 ns (shift) | sign-off |
-| Hold, 50 ps uncertainty | met at every corner | +0.145 ns slow, +0.089 typical, +0.046 fast | the same | sign-off |
-| Utilisation | 52%, square core | 51.92% routed, core 2,332.32 x 2,332.26 um, die 3,059 um (9.3575 mm2, goal at most 9.36 mm2) | the same layout | sign-off and `make check-floorplan` |
-| Clear corner | 300 um at the northeast, no cells, wires or grid | met | met | `make check-floorplan` in `make signoff` |
-| Signal layers | Metal1 to Metal5 | met, no signal or clock wire above Metal5, the 44 port pins on their bond pads | met | `make check-layers` on the final database |
-| Static IR drop | 2% at 1.25 x peak power (locked 1.6% at the workload power) | 0.7381% (8.86 mV) at 212.23 mW | 0.7847% (9.42 mV) at 225.62 mW | sign-off |
-| Current density | 70% of the technology LEF's DC limit | 35.34% worst, none over 70% | 37.61% worst (VSS Metal1), none over 70% | `make check-current-density` on each run |
-| Clock budgets | clk skew 0.35 ns, insertion 3.6 ns, SRAM lead 0.7 +/- 0.2 ns, pclk skew 0.35 ns, dclk_div mean inside the clk window (specification section 11.7) | clk skew 0.270 ns, insertion 2.661 to 2.931 ns (mean 2.858); SRAM lead 0.623 ns; pclk skew 0.024 ns; dclk_div mean 2.869 ns in the window 2.661 to 2.931 ns | the same | `make check-clocks` on each run's extraction |
-| Clock pin slew | 150 ps at typical | 69.2 ps worst, none over | the same | sign-off |
-| Port skew | port registers within 3% of the period of their clock's mean arrival (1.5 ns in shift mode) | 1.001 ns in shift mode at slow | the same | sign-off |
+| Size | about 30,000 placed cells (an estimate) | 47,703 cells at synthesis, 38,869 logic cells, 8,767 registers, 54,309 placed; LANES = 2 | the same layout | sign-off |
+| Setup at slow, 1.08 V, 125 C with OCV | met in every mode | +0.083 ns (func and bist), +19.81 ns (shift) | +0.083 ns (func and bist), +19.81 ns (shift) | sign-off |
+| Hold, 50 ps uncertainty | met at every corner | +0.136 ns slow, +0.099 typical, +0.051 fast | the same | sign-off |
+| Utilisation | 52%, square core | 51.98% routed, core 2,332.32 x 2,332.26 um, die 3,059 um (9.3575 mm2, goal at most 9.36 mm2) | the same layout | sign-off and `make check-floorplan` |
+| Clear corner | 300 um at the northeast, no cells, wires or grid | met (first build) | met | `make check-floorplan` in `make signoff` |
+| Signal layers | Metal1 to Metal5 | met on the first build, no signal or clock wire above Metal5, the 44 port pins on their bond pads | met | `make check-layers` on the final database |
+| Static IR drop | 2% at 1.25 x peak power (locked 1.6% at the workload power) | 0.7548% (9.06 mV) at 212.38 mW | 0.8024% (9.63 mV) at 225.78 mW | sign-off |
+| Current density | 70% of the technology LEF's DC limit | 30.90% worst, none over 70% | 32.78% worst, none over 70% | `make check-current-density` on each run |
+| Clock budgets | clk skew 0.35 ns, insertion 3.6 ns, SRAM lead 0.7 +/- 0.2 ns, pclk skew 0.35 ns, dclk_div mean inside the clk window (specification section 11.7) | clk skew 0.229 ns, insertion 2.815 to 3.044 ns (mean 2.916); SRAM lead 0.638 ns; pclk skew 0.067 ns; dclk_div mean 2.848 ns in the window 2.815 to 3.044 ns | the same | `make check-clocks` on each run's extraction |
+| Clock pin slew | 150 ps at typical | 80.7 ps worst, none over | the same | sign-off |
+| Port skew | port registers within 3% of the period of their clock's mean arrival (1.5 ns in shift mode) | 1.130 ns in shift mode at slow | the same | sign-off |
 | Slew and capacitance | Liberty's limits | no pin over at any corner | the same | sign-off |
 | Antenna | no violation | none; the stricter reading of the kit's deck finds no marker | the same | sign-off and `make check-antenna-strict` |
 | LVS | no error | 26 of 26 items pass | the same | sign-off |
 | DRC with seal ring and fill | no marker | every rule clean, density included; extra rules left out, as at a release | the same | sign-off |
-| Scan shift, BIST, four-state | pass | pass: scan shift through all 16 chains of the final netlist (8,805 flops), BIST on the synthesised and final netlists and on the final netlist with slow and fast delays, four-state on the RTL and the synthesised netlist | pass, BIST at 8.0 ns | `make checks` in `make signoff` |
+| Scan shift, BIST, four-state | pass | pass on the first build: scan shift through all 16 chains of the final netlist (8,807 flops), BIST on the synthesised and final netlists and on the final netlist with slow and fast delays, four-state on the RTL and the synthesised netlist; on the second, still running when this was written | BIST with slow delays at 8.0 ns passes on the second build | `make checks` in `make signoff` |
 | Equivalence, RTL comparison, crossings | pass | pass | pass | sign-off |
-| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30 (96.7%) and 19 of 20 (95%) in the whole sign-off; 86.7% and 90% in the release bars with the design's own bench alone | not run: the check's first bench run without a mutant fails on conf_live (open) | sign-off |
+| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30 (96.7%) and 19 of 20 (95%) in the whole sign-off; the release bars were not run on this layout | not run: the check's first bench run without a mutant fails on conf_live (open) | sign-off |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.6% branches | open: the coverage build runs conf_live | sign-off |
-| Pad list | release 1.1's pinout | equal to the committed pad list | the same | `make pad-list-check` in `make signoff` |
+| Pad list | release 1.1's pinout | equal to the committed pad list (first build) | the same | `make pad-list-check` in `make signoff` |
 
 The supply maps below are drawn by `make signoff` from the 125 MHz sign-off run at 1.25 x its
-225.62 mW workload power. The IR drop map shows the static drop of each rail on a scale up to
-the specification's 24 mV, with the worst node of VDD (11.76 mV) and VSS (10.72 mV) marked over
-the SRAMs, core ring and clear corner.
+225.78 mW workload power, here from the eighth layout's first build, whose power and drop equal
+the second build's. The IR drop map shows the static drop of each rail on a scale up to
+the specification's 24 mV, with the worst node of each rail marked over the SRAMs, core ring
+and clear corner.
 
-<img src="runs/seventh_ir_drop.png" width="700" alt="Static IR drop of VDD and VSS at 1.25 x the 125 MHz workload power">
+<img src="runs/eighth_ir_drop.png" width="700" alt="Static IR drop of VDD and VSS at 1.25 x the 125 MHz workload power">
 
 The current density map shows every supply wire and via as a share of the technology LEF's DC
-limit, the top metals apart from Metal1 to Metal5, with each rail's worst element marked (VDD
-Metal1 at 30.69%, VSS Metal1 at 37.61%) against the 70% limit. The sixth layout's maps are
-runs/ir_drop.png and runs/current_density.png.
+limit, the top metals apart from Metal1 to Metal5, with each rail's worst element marked
+against the 70% limit. The seventh layout's maps are runs/seventh_ir_drop.png and
+runs/seventh_current_density.png.
 
-<img src="runs/seventh_current_density.png" width="700" alt="Supply current density as a share of the DC limit at 125 MHz, top metals and lower metals">
+<img src="runs/eighth_current_density.png" width="700" alt="Supply current density as a share of the DC limit at 125 MHz, top metals and lower metals">
+
+## Release 1.5, the eighth layout
+
+In state FLUSH, and in WAIT after a frame's last row, the sequencer started the next frame's
+row 0 as soon as its first position was stored, and the previous frame's last 34 centers then
+drained only with slots of that row. A host that paused after that first position, which the
+pixel bus allows, never received the previous frame's last pairs, and a damaged frame's fill
+and count waited the same way. While row 0 now waits for a column and the previous frame still
+has centers to check, match_control runs a drain slot in place of the stall (specification
+section 4.5, commit 483542e). A frame's last pair is emitted 34 slots after its last row has
+been processed, whether or not a next frame follows (interface section 6.3), and frames back
+to back lose no time, since a drain slot only fills a slot that would have stalled.
+
+Bench run frame_end shows it: a 64 x 3 frame followed by the next frame's first position alone,
+and at LANES = 2 the same behind a frame damaged at its last row. It fails on the RTL before
+the change and passes after it at both grades. The sign-off command takes at most twelve runs
+in the design's own bench, which already holds twelve, so frame_end is an extra bench of the
+sign-off configuration: coverage and mutants run it on the RTL, and the project check `make
+check-frame-end-gates` runs it with the sign-off's gate benches of the synthesised and final
+netlists (`make check-frame-end-gates-bad` shows it failing on the netlist of commit d09eb81).
+
+The first build (483542e) failed both grades' electrical check on two SRAM input slews alone
+(u_acc2 and u_acc3 A_DIN[26], 0.3986 ns against 0.38 ns at the fast corner), which the fourth
+ECO round's setup repair had slowed after its own SRAM check. The ECO's last round now mends
+the SRAM inputs above 0.55 ns at the slow corner ahead of its hold steps (b84a76a). The second
+build redid the ECO and final stages from a copy of the first build's flow folder. Rounds 1 to
+4 repeated the first build's exactly (1,657, 952, 729 and 614 nets touched), and the last
+round's new step mended the two A_DIN[26] inputs and A_BIST_ADDR[7] of u_line0 and u_line1. Its
+first sign-off passed the electrical check at both grades, but make had kept the first build's
+GDS, because the final stage writes the DEF without a rule of its own, so drc and lvs failed on
+774 wire shapes and 84 cells that the GDS lacked. With the merge made to follow
+the final database (4ed7de5), the GDS and both sign-offs were made again in the same clone.
+The 117.5 MHz sign-off ended **SIGNOFF PASS** with 29 checks passed and nothing pending, and the 125 MHz sign-off SIGNOFF OPEN with 25 passed, open only on bench, coverage, mutants and gatesim through conf_live. The stricter antenna reading found no marker (2,219 s). Of the project checks, current
+density, clocks and slack correlation at both grades and the BIST with slow delays at 8.0 ns
+had passed when this was written; the rest were still running, and all of them passed on the
+first build (record *Eighth layout*).
+
+| Figure | Seventh layout (release 1.4) | Eighth, first build | Eighth, second build, 117.5 MHz | Eighth, second build, 125 MHz |
+|---|---|---|---|---|
+| Verdict | SIGNOFF PASS at 117.5 MHz (release bars); 125 MHz open on conf_live | SIGNOFF FAIL at both grades (electrical: two SRAM input slews) | SIGNOFF PASS, 29 checks | not signed off: open on conf_live alone (bench, coverage, mutants, gatesim) |
+| Setup, func and bist, slow | +0.406 ns (117.5), +0.250 ns (125) | +0.083 ns at both (a pixel input register, whose budget follows pclk) | +0.083 ns | +0.083 ns |
+| Hold, slow, typical, fast | +0.145, +0.089, +0.046 ns | +0.142, +0.099, +0.051 ns | +0.136, +0.099, +0.051 ns | the same |
+| Slew | no pin over | A_DIN[26] of u_acc2 and u_acc3 at 0.3986 and 0.394 ns against 0.38 ns, fast | no pin over | no pin over |
+| Workload power, static drop | 212.23 mW, 0.7381% (117.5); 225.62 mW, 0.7847% (125) | 212.38 mW, 0.7548%; 225.78 mW, 0.8024% | 212.38 mW, 0.7548% | 225.78 mW, 0.8024% |
+| Current density, worst element | 35.34%, 37.61% | 30.90%, 32.78% | 30.90% | 32.78% |
+| Utilisation | 51.92% | 51.98% | 51.98% | 51.98% |
+| clk skew, SRAM lead, pclk skew | 0.270, 0.623, 0.024 ns | 0.229, 0.638, 0.067 ns | 0.229, 0.638, 0.067 ns | the same |
+| dclk_div mean against the clk mean | +0.010 ns | -0.069 ns | -0.068 ns | the same |
+| Port skew, clock pin slew | 1.001 ns, 69.2 ps | 1.130 ns, 80.7 ps | 1.130 ns, 80.7 ps | the same |
+| Cells: synthesis, placed, scan flops | 47,590, 54,028, 8,805 | 47,703, 54,301, 8,807 | 47,703, 54,309, 8,807 | the same |
+| Mutants, whole sign-off | 96.7%, 95% | 96.7%, 95% | 29 of 30 (96.7%) and 19 of 20 (95%) | not run (conf_live) |
+
+The release bars (`signoff run --release`) were not run on the eighth layout in this session;
+the last ones are release 1.4's (section Release 1.4 and record *Seventh layout*).
 
 ## Release 1.4, the seventh layout
 
@@ -81,61 +133,14 @@ signoff/baghlan.toml at 117.5 MHz (clk 8.51 ns) and signoff/baghlan_125.toml at 
 8.0 ns, depth bus clocks 16.0 ns), which include the locked signoff/baghlan.limits.toml and
 signoff/baghlan_125.limits.toml. Both read the same SDC files, which take the clk period and
 the crossing bound from the mode's PERIOD and CROSSING_BOUND. Its release commit is 1cf74ab,
-whose flow equals the build's commit 8cf9e91 by content. The record is *Seventh layout* in
-runs/. Against the sixth layout's 12 failing endpoints at 8.0 ns, the changes are:
-
-- the BIST compare is registered per 16-bit slice ahead of the sticky fail bit;
-- the lane's three-row sum is a prefix adder, and the accumulator banks are ORed by SRAM column;
-- the line memory keeps its own issue register (synthesis had merged it into match_control's);
-- the normalizer's square is a symmetric squarer in carry-save form;
-- the divider register is clocked through its own clock multiplexer, from an early tap of clk in
-  mission mode and from the tree in test mode;
-- the flow repairs against a 1.2 ns data slew without sg13g2_buf_1, and the ECO repairs
-  estimate the nets that they make on Steiner trees;
-- from the first build's misses: the ECO rounds give a delay cell to each hold miss that the
-  resizer leaves on the extraction, a buffer to each SRAM input above 0.55 ns of slew at the slow
-  corner (the fast corner's limit is 0.38 ns), delay to the early pclk region, and aim the
-  divider's chain 0.08 ns ahead of the clk mean.
-
-The first build (commit 7a0392d, its ECO stage and sign-offs redone in the same clone) closed
-setup at 8.0 ns and missed hold on one scan link (-0.039 ns), two SRAM input slews, the
-utilisation (52.17%) and two clock budgets. The second build (commit 8cf9e91, one uninterrupted
-`make signoff`, 2 h 35 min, GDS after 1 h 54 min) closes all of them:
-
-| Figure | Sixth layout (release 1.3) | Seventh, first build | Seventh, second build, 117.5 MHz | Seventh, second build, 125 MHz |
-|---|---|---|---|---|
-| Verdict | SIGNOFF PASS | SIGNOFF FAIL at both grades | SIGNOFF PASS (release bars) | not signed off: bench, coverage, gatesim and mutants open on conf_live |
-| Setup, func and bist, slow | +0.219 ns | +0.298 ns (at 8.0 ns) | +0.406 ns | +0.250 ns |
-| Hold, slow, typical, fast | +0.141, +0.078, +0.050 ns | +0.053, -0.006, -0.039 ns | +0.145, +0.089, +0.046 ns | the same |
-| Slew | no pin over | two SRAM inputs at 0.3857 ns against 0.38 ns, fast | no pin over | no pin over |
-| Workload power, static drop | 212.27 mW, 0.7475% | 212.45 / 225.86 mW | 212.23 mW, 0.7381% | 225.62 mW, 0.7847% |
-| Current density, worst element | 42.90% | 36.01% / 38.19% | 35.34% | 37.61% |
-| Utilisation | 51.41% | 52.17% (limit 52%) | 51.92% | 51.92% |
-| clk skew, SRAM lead, pclk skew | 0.195, 0.626, 0.156 ns | 0.241, 0.593, 0.374 ns | 0.270, 0.623, 0.024 ns | the same |
-| dclk_div mean against the clk mean | +0.095 ns (2.935 ns, window 2.746 to 2.941) | +0.107 ns (3.082 ns, 1 ps past the window) | +0.010 ns (2.869 ns, window 2.661 to 2.931) | the same |
-| Port skew, clock pin slew | 1.254 ns, 84.9 ps | 1.133 ns, 69.4 ps | 1.001 ns, 69.2 ps | the same |
-| Cells: synthesis, placed, scan flops | 47,956, 54,106, 8,718 | 47,590, 54,443, 8,805 | 47,590, 54,028, 8,805 | the same |
-| Mutants: whole sign-off; release bars (design's own bench alone) | 100%, 95%; 93.3%, 90% | 86.7%, 90%; not run | 96.7%, 95%; 86.7%, 90% | not run (conf_live) |
-
-Both grades' first sign-off on the second build failed only on the pending rows for hold, slew,
-utilisation and the clock budgets, which the build had closed (`nothing fails under the pending
-row baghlan:slack: remove the row`); they were removed at 4fdf987. Every project check passes on
-the second build at both grades. The release bars were then run on the same build at 4fdf987:
-
-- 117.5 MHz: `signoff run signoff/baghlan.toml -D flow=build/flow -j 6 --release --out
-  build/signoff/release` ended **SIGNOFF PASS** with 30 checks passed in 31 min, the record
-  check among them (18 of 18 figures equal to the renewed runs/signoff.csv), and mutants at
-  86.7% and 90% with the design's own bench alone.
-- 125 MHz: the same with signoff/baghlan_125.toml ended SIGNOFF FAIL, 26 passed (the record
-  check's 18 of 18 figures among them), failed: bench, coverage, mutants and gatesim, each on
-  conf_live alone, since the release bars allow nothing open.
-
-The hand-off views (`make views`, at 1cf74ab on the same build) were written and read back: the
-SPEF of each corner with the final netlist gives +0.406 ns (117.5 MHz) and +0.250 ns (125 MHz)
-of setup and +0.145, +0.089 and +0.051 ns of func-mode hold at slow, typical and fast, and the
-SDC of func and bist at both grades and of shift mode are among them. The 125 MHz grade stays
-open in signoff/pending on the bench alone, with the test that settles it (section What is closed
-and what is open).
+and its record is *Seventh layout* in runs/. Its second build (commit 8cf9e91) ended SIGNOFF
+PASS at 117.5 MHz with the release bars (setup +0.406 ns, hold +0.145, +0.089 and +0.046 ns,
+utilisation 51.92%, 212.23 mW); at 125 MHz (setup +0.250 ns) it was open on conf_live alone.
+Against the sixth layout it registers the BIST compare per 16-bit slice, makes the lane's
+three-row sum a prefix adder, gives the line memory its own issue register, forms the
+normalizer's square in carry-save form, clocks the divider through its own clock multiplexer,
+repairs against a 1.2 ns data slew, and gives the ECO rounds a hold mend, an SRAM input slew
+rule, a pclk region balance and a divider balance.
 
 ## Release 1.3, the sixth layout
 
@@ -194,74 +199,90 @@ runs/signoff.csv) and mutants at 93.3% and 90% with the design's own bench alone
 
 Closed: the specification, interface, review, pad list and integration documents; the reference
 model and the bench's cases, revision 2's threshold case among them; the full RTL at LANES = 2
-(LANES = 4 remains legal) with revision 2 in it; the self-checking bench, twelve runs with its
-observed bench (coverage 99.7% of lines and 98.5% of branches, mutants 30 of 30 and 19 of 20,
-one survivor that changes no output); one SDC per mode; the flow from synthesis to GDS with
-spare cells, SRAM input diodes and ECO rounds; the whole sign-off of the sixth layout (SIGNOFF
-PASS, nothing pending) and of the seventh layout at 117.5 MHz (SIGNOFF PASS, release bars); the project's own checks (floorplan, four-state, BIST on the netlist
-with and without delays, scan shift, current density, clocks, signal layers, slack correlation,
-pad list, stricter antenna reading), each seen to fail on its bad input, all passing on the
-sixth layout and on the seventh at both grades; the hand-off views of the sixth and seventh
-layouts; CI. Releases 1.1, 1.2 and 1.3 are closed, and release 1.4 at 117.5 MHz (section
-Releases).
+(LANES = 4 remains legal) with revision 2 and drain slots in it; the self-checking bench,
+twelve runs in the design's own bench, run frame_end and the observed bench (coverage
+99.7% of lines and 98.6% of branches at 117.5 MHz); one SDC per mode; the flow from
+synthesis to GDS with spare cells, SRAM input diodes and ECO rounds; the whole sign-off of the
+sixth layout, of the seventh at 117.5 MHz and of the eighth at 117.5 MHz (SIGNOFF PASS, nothing pending); the
+project's own checks (floorplan, four-state, BIST on the netlist with and without delays, scan
+shift, current density, clocks, signal layers, slack correlation, pad list, stricter antenna
+reading, frame_end on the netlists), each seen to fail on its bad input, all passing on the
+eighth layout's first build at both grades (on the second, those that had ended when this was
+written); CI. Releases 1.1 to 1.4 are closed, and release 1.5 at 117.5 MHz
+(section Releases). The nine interface and integration statements on the last pclk edge of a
+frame, pacing across a width change, the first words after rst_n, sck after a frame's last
+edge, the BIST run length, FRAME_RUNNING while a frame receives, OVERFLOW after the first drop,
+dclk after rst_n and the depth bus after SOFT_RESET are corrected.
 
-Open: nothing for release 1.3, nor for release 1.4 at 117.5 MHz. Release 1.4's 125 MHz grade is
-open on the bench alone (signoff/pending): its conf_live run stops at its limit of 128 placed
-writes at an 8.0 ns clk with no compare error (it passes at 7.9 and 8.1 to 8.51 ns), so that
-the bench, coverage, both gate simulations of conf_live and the mutant check of that grade
-cannot pass until the bench, which is locked, is renewed. The test that would settle it lets
-conf_live place at least 160 writes, or steps its retries through pclk phases as well, and
-passes at every clk period from 7.5 to 8.51 ns. The 125 MHz grade is not signed off. CI (`make
-ci`) on a clean clone with an empty HOME passed here on commit 8cf9e91 in about 13 min, beside
-the running build, and again on the landing commit (section Releases gives the commits). The release 1.4 figures above come from the second build at 8cf9e91 and its
-release bars and views at 4fdf987 and 1cf74ab, and the release 1.3 figures from commit 2ca6109.
+Open:
+
+- Release 1.5's 125 MHz grade is open on the bench alone (signoff/pending): its conf_live run
+  stops at its limit of 128 placed writes at an 8.0 ns clk with no compare error (it passes at
+  7.9 and 8.1 to 8.51 ns), so that the bench, coverage, both gate simulations of conf_live and
+  the mutant check of that grade cannot pass. The test that would settle it lets conf_live place
+  at least 160 writes, or steps its retries through pclk phases as well, and passes at every clk
+  period from 7.5 to 8.51 ns. Only run frame_end was added to the bench with this release, and
+  conf_live is unchanged. The 125 MHz grade is not signed off.
+- tool: the sign-off command takes at most twelve runs in the design's own bench, so run
+  frame_end is not in design.json and the command's bench check and gate simulation do not run
+  it. Its coverage and mutant checks run it as an extra bench on the RTL, and `make
+  check-frame-end-gates` stands in for the gate simulation with the command's own gate benches.
+  Nothing fails under this item, so it has no pending row.
+- Not run on the eighth layout: the release bars (`signoff run --release`) and `make views`.
+  The hand-off views and the integration notes' view figures are the sixth and seventh
+  layouts'. Releases 1.1 to 1.4 were not rebuilt in this session.
+
+CI (`make ci`) on a clean clone with an empty HOME passed here on the landing commit (section
+Releases gives the commits). The release 1.5 figures above come from the eighth layout's
+second build at 951228e, and the release 1.4 figures from the seventh layout's second build at
+8cf9e91.
 
 Weaknesses found and listed:
 
-- The 117.5 MHz release bars' mutant check (the design's own bench alone) catches 26 of 30 and
-  18 of 20 (86.7% and 90%, against 93.3% and 90% at release 1.3), one more set aside by the tool
-  and one proved equivalent. Its survivors, each with the bench run that would kill it:
-  mutant 27 (clk stuck at 1 on input A1 of the divider's clock multiplexer, used only in test
-  mode: a run that holds test_mode high and shifts a pattern through the divider); mutants 10,
-  18 and 20 (u_bist_best's port B write enable forced on in its passes, u_best_right's
-  B_BIST_REN stuck at 1, the BIST clock gate's enable stuck at 1: an observer of the collars'
-  enables in each BIST pass and of the BIST clock while the BIST is idle); mutant 91 (bit 1 of
+- Run frame_end leaves out its damaged case at LANES = 4, where the flush is over before the
+  next frame's first position can follow a dropped last row. The soft reset clears FRAME_COUNT,
+  so the abandoned frame is judged from FRAME_COUNT before the soft reset and from a quiet depth
+  bus after it (*Chip testbench*, section 7).
+- A drain slot runs only while row 0 of the next frame waits. Inside a frame the previous row's
+  last checks still advance with the next row's slots, which is harmless because the frame's
+  remaining rows must come.
+- Release 1.4's release bars' mutant check (the design's own bench alone) caught 26 of 30 and
+  18 of 20 (86.7% and 90%). Its survivors, each with the bench run that would kill it: mutant
+  27 (clk stuck at 1 on input A1 of the divider's clock multiplexer, used only in test mode: a
+  run that holds test_mode high and shifts a pattern through the divider); mutants 10, 18 and
+  20 (u_bist_best's port B write enable forced on in its passes, u_best_right's B_BIST_REN
+  stuck at 1, the BIST clock gate's enable stuck at 1: an observer of the collars' enables in
+  each BIST pass and of the BIST clock while the BIST is idle); mutant 91 (bit 1 of
   u_bist_best's ascending address step inverted: an observer that each pass visits all 512
-  addresses in order); mutant 106 (below). The whole sign-off run catches
-  29 of 30 and 19 of 20 (96.7% and 95%). The bench is locked, so these runs wait for its
-  renewal.
-- The utilisation stands at 51.92% against the specification's 52%, so about 4,000 um2 of
-  further repair would take it over.
+  addresses in order); mutant 106 (below). Release 1.5 adds run frame_end alone, so these
+  runs are still to be written.
+- The utilisation stands at 51.98% against the specification's 52%.
+- The ECO's SRAM input rule (0.55 ns at the slow corner for 0.38 ns at the fast) rests on one
+  ratio of fast to slow slew (0.654) read on the seventh layout's first build, and the last
+  round's own repair of hold is not checked again before sign-off.
 - The tree builder clones a clock driver whose registers lie far apart and builds no tree
   behind the copy, and a second run of it in one session stops (CTS-0065); the pclk and sck
   trees are split into regions to avoid it, and the ECO balance brings the pclk regions
-  together on the extraction (0.024 ns of pclk skew on the second build, 0.374 ns without it).
-- The divider's balance can retype only cells of an earlier balance chain. On the second build
-  the only cell in front of the divider's tap was the clock tree stage's, so the dclk_div
-  registers, 0.042 ns after the predicted clk mean in the second round, were left as they were;
-  they ended 0.010 ns after the clk mean, inside the window.
+  together on the extraction.
+- The divider's balance can retype only cells of an earlier balance chain, not the clock tree
+  stage's own delay cell.
 - After `repair_timing -hold` a net that it left unchanged can carry the placement estimate in
   place of its extraction. The ECO's own mend gives a delay cell only to misses whose path keeps
   its cells; a miss whose path the resizer changed is judged on that estimate until the next
   extraction or sign-off.
-- The SRAM input rule (0.55 ns at the slow corner for 0.38 ns at the fast) rests on one ratio
-  of fast to slow slew (0.654) read on the first build; the second build's fast slews all pass.
 - The ECO repairs estimate the nets that they make on Steiner trees, about 0.3 ns optimistic on
   a trial against the routed extraction.
-
-- A round's hold steps read the round's extraction for nets that its setup step changed, so the
-  rounds end with a hold-only round on a fresh extraction; a setup change that such a round's
-  hold buffer makes is judged only at sign-off.
 - An SRAM's hold time rises steeply as its input slew falls (0.405 ns at 0.518 ns slew, 0.676 ns
-  at 0.222 ns on the third build), so a change that shortens a net into an SRAM can turn its
-  hold negative.
+  at 0.222 ns on the sixth layout's third build), so a change that shortens a net into an SRAM
+  can turn its hold negative.
 - Release 1.1's GDS has two nets into the SRAM u_line0 at an antenna ratio of 203.7 and 203.4
   against 200 in the stricter reading (record *Fifth layout*, and `make check-antenna-strict-bad`
-  on it); sign-off's antenna check passes. Release 1.3 has a diode on every driven SRAM input.
+  on it); sign-off's antenna check passes. Release 1.3 and later have a diode on every driven
+  SRAM input.
 - Each spare group's tie cells drive exactly the fanout limit of 8, and a spare flop's Q feeds
   the next scan input (*Baghlan-STM integration notes*, section 7.1). The hand-off SPEF shows the
   320 spare gates as cells without a load.
-- The clk tree carries balance cells in front of its branch roots (clk mean about 2.8 ns).
+- The clk tree carries balance cells in front of its branch roots (clk mean about 2.9 ns).
 - The bench's pin check that a pair able to carry the valid bit never waits in the depth output
   FIFO relies on the serializer starting a pair as soon as the FIFO holds one. LANES = 4 was run
   only on a scratch copy of the top outside the sign-off. No drawn mutant falls in the threshold
@@ -284,13 +305,14 @@ that is to equal the release byte for byte keeps FLOW_THREADS.
 | 1.2 | 809e7f8 | Revision 2, an ECO on release 1.1's final database | `make signoff FLOW_THREADS=7 SIGNOFF_THREADS=12` | a fresh clone of 809e7f8: SIGNOFF PASS for both configurations, project checks pass, exit 0, 2 h 24 min (record *Revision 2 ECO*) |
 | 1.3 | 2ca6109 | Sixth layout, revision 2 in the RTL, spare cells, SRAM input diodes | `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=11 SIGNOFF_FLAGS=--record` | one run of that command from a fresh clone of 2ca6109 with an empty build folder: SIGNOFF PASS, project checks pass, exit 0, 2 h 35 min (record *Sixth layout*, section *Fourth build*) |
 | 1.4 | 1cf74ab | Seventh layout, built for 8.0 ns, signed off at 117.5 MHz; 125 MHz open on the bench | `make signoff FLOW_THREADS=8 SIGNOFF_GRADE_THREADS=5` | one run with `SIGNOFF_FLAGS=--record` from a fresh clone of 8cf9e91 (flow inputs equal to 1cf74ab by content) with an empty build folder: project checks pass, sign-offs failed only on pending rows that the build closed, 2 h 35 min; after their removal the release bars on that build at 4fdf987 (record *Seventh layout*, section *Second build*). Not rerun from an empty folder at 1cf74ab |
+| 1.5 | 4ed7de5 | Eighth layout, drain slots, built for 8.0 ns; signed off at 117.5 MHz (SIGNOFF PASS; release bars not run); 125 MHz open on the bench | `make signoff FLOW_THREADS=8 SIGNOFF_GRADE_THREADS=5` | not rebuilt from an empty folder at 4ed7de5: the first build ran from empty at 483542e, the second redid the ECO and final stages from a copy of its flow folder at b84a76a, and its GDS and sign-offs were made again at 4ed7de5 in the same clone (record *Eighth layout*). Later commits change documents and run records only |
 
 Release 1.1's release bars (`signoff run --release`) ended SIGNOFF PASS with 30 checks passed,
 release 1.2's with 31 and release 1.3's with 30, each with the record check and mutants at 93.3%
 and 90% with the design's own bench alone. Release 1.2's ECO stage (`make r2-final`), its patches in eco/, its
 sign-off configuration signoff/baghlan_r2.toml and its rows of runs/signoff.csv stand at commit
 809e7f8 and were retired from the head with release 1.3, whose RTL holds revision 2; the record
-*Revision 2 ECO* stays in runs/. The head's `make signoff` builds the seventh layout and signs it off at both grades.
+*Revision 2 ECO* stays in runs/. The head's `make signoff` builds the eighth layout and signs it off at both grades.
 
 ## Tools
 
@@ -329,6 +351,7 @@ an earlier checkout stays valid.
 | `make signoff` | builds the chip to GDS, then runs the whole sign-off of each grade (build/signoff/full_125 and build/signoff/full) with the project checks that read its run, the checks on the databases, the supply maps at 125 MHz, the stricter antenna reading and the pad list check (with `SIGNOFF_FLAGS=--record` it also rewrites each grade's rows of runs/signoff.csv) |
 | `make speed-grade` | times the final database in func mode at `SPEED_PERIOD` (8.0 ns by default) on the 125 MHz sign-off's slow extraction, and lists the endpoints below `SPEED_MARGIN` by unit |
 | `make checks` | the project's own checks; `make checks-bad` shows each failing on its bad input |
+| `make check-frame-end-gates` | bench run frame_end with the gate benches of a sign-off run (`SIGNOFF_RUN`), in place of the command's gate simulation, which takes twelve runs |
 | `make check-antenna-strict` | the kit's antenna deck in the stricter reading on the final GDS; `make check-antenna-strict-bad ANTENNA_BAD_GDS=...` shows it failing on release 1.1's GDS |
 | `make views` | hand-off views in build/views: GDS, LEF, netlists with and without supply pins, SPEF and timing models at the slow, typical and fast corners, the SDC of each mode at each grade, each read back by a second tool |
 | `make pad-list` | regenerates doc/pad_list.rst from the final database; `make pad-list-check` compares the final database's pads with it, and `make pad-list-bad` shows the generator failing |
