@@ -34,14 +34,14 @@ figures are in the record *Seventh layout*.
 
 | Target | Specification | Measured, 117.5 MHz (clk 8.51 ns) | Measured, 125 MHz (clk 8.0 ns) | Run |
 |---|---|---|---|---|
-| Function | bit-exact to the reference model | 12 of 12 bench runs pass on the RTL and on the synthesised and final netlists (24 of 24), every depth word checked; run frame_end passes on the RTL (coverage and mutants), and on both netlists of the first build (8 of 8, `make check-frame-end-gates`) | 11 of 12 bench runs pass; conf_live stops at its limit of 128 placed writes with no compare error (open); gate simulation 22 of 24, conf_live on both netlists; frame_end passes on the RTL, and on both netlists of the first build | Eighth layout, second build, sign-off |
+| Function | bit-exact to the reference model | 12 of 12 bench runs pass on the RTL and on the synthesised and final netlists (24 of 24), every depth word checked; run frame_end passes on the RTL (coverage and mutants), and on both netlists (8 of 8, `make check-frame-end-gates`) | 11 of 12 bench runs pass; conf_live stops at its limit of 128 placed writes with no compare error (open); gate simulation 22 of 24, conf_live on both netlists; frame_end passes on the RTL and on both netlists | Eighth layout, second build, sign-off |
 | Throughput | cycles per pixel x LANES at most 32.08 | 15.993 x 2 = 31.99 | the same | bench run workload |
 | Size | about 30,000 placed cells (an estimate) | 47,703 cells at synthesis, 38,869 logic cells, 8,767 registers, 54,309 placed; LANES = 2 | the same layout | sign-off |
 | Setup at slow, 1.08 V, 125 C with OCV | met in every mode | +0.083 ns (func and bist), +19.81 ns (shift) | +0.083 ns (func and bist), +19.81 ns (shift) | sign-off |
 | Hold, 50 ps uncertainty | met at every corner | +0.136 ns slow, +0.099 typical, +0.051 fast | the same | sign-off |
 | Utilisation | 52%, square core | 51.98% routed, core 2,332.32 x 2,332.26 um, die 3,059 um (9.3575 mm2, goal at most 9.36 mm2) | the same layout | sign-off and `make check-floorplan` |
-| Clear corner | 300 um at the northeast, no cells, wires or grid | met (first build) | met | `make check-floorplan` in `make signoff` |
-| Signal layers | Metal1 to Metal5 | met on the first build, no signal or clock wire above Metal5, the 44 port pins on their bond pads | met | `make check-layers` on the final database |
+| Clear corner | 300 um at the northeast, no cells, wires or grid | met | met | `make check-floorplan` in `make signoff` |
+| Signal layers | Metal1 to Metal5 | met, no signal or clock wire above Metal5, the 44 port pins on their bond pads | met | `make check-layers` on the final database |
 | Static IR drop | 2% at 1.25 x peak power (locked 1.6% at the workload power) | 0.7548% (9.06 mV) at 212.38 mW | 0.8024% (9.63 mV) at 225.78 mW | sign-off |
 | Current density | 70% of the technology LEF's DC limit | 30.90% worst, none over 70% | 32.78% worst, none over 70% | `make check-current-density` on each run |
 | Clock budgets | clk skew 0.35 ns, insertion 3.6 ns, SRAM lead 0.7 +/- 0.2 ns, pclk skew 0.35 ns, dclk_div mean inside the clk window (specification section 11.7) | clk skew 0.229 ns, insertion 2.815 to 3.044 ns (mean 2.916); SRAM lead 0.638 ns; pclk skew 0.067 ns; dclk_div mean 2.848 ns in the window 2.815 to 3.044 ns | the same | `make check-clocks` on each run's extraction |
@@ -51,15 +51,14 @@ figures are in the record *Seventh layout*.
 | Antenna | no violation | none; the stricter reading of the kit's deck finds no marker | the same | sign-off and `make check-antenna-strict` |
 | LVS | no error | 26 of 26 items pass | the same | sign-off |
 | DRC with seal ring and fill | no marker | every rule clean, density included; extra rules left out, as at a release | the same | sign-off |
-| Scan shift, BIST, four-state | pass | pass on the first build: scan shift through all 16 chains of the final netlist (8,807 flops), BIST on the synthesised and final netlists and on the final netlist with slow and fast delays, four-state on the RTL and the synthesised netlist; on the second, still running when this was written | BIST with slow delays at 8.0 ns passes on the second build | `make checks` in `make signoff` |
+| Scan shift, BIST, four-state | pass | pass: scan shift through all 16 chains of the final netlist (8,807 flops), BIST on the synthesised and final netlists and on the final netlist with slow and fast delays, four-state on the RTL and the synthesised netlist | pass, BIST at 8.0 ns | `make checks` in `make signoff` |
 | Equivalence, RTL comparison, crossings | pass | pass | pass | sign-off |
 | Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30 (96.7%) and 19 of 20 (95%) in the whole sign-off; the release bars were not run on this layout | not run: the check's first bench run without a mutant fails on conf_live (open) | sign-off |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.6% branches | open: the coverage build runs conf_live | sign-off |
-| Pad list | release 1.1's pinout | equal to the committed pad list (first build) | the same | `make pad-list-check` in `make signoff` |
+| Pad list | release 1.1's pinout | equal to the committed pad list | the same | `make pad-list-check` in `make signoff` |
 
 The supply maps below are drawn by `make signoff` from the 125 MHz sign-off run at 1.25 x its
-225.78 mW workload power, here from the eighth layout's first build, whose power and drop equal
-the second build's. The IR drop map shows the static drop of each rail on a scale up to
+225.78 mW workload power. The IR drop map shows the static drop of each rail on a scale up to
 the specification's 24 mV, with the worst node of each rail marked over the SRAMs, core ring
 and clear corner.
 
@@ -103,10 +102,8 @@ first sign-off passed the electrical check at both grades, but make had kept the
 GDS, because the final stage writes the DEF without a rule of its own, so drc and lvs failed on
 774 wire shapes and 84 cells that the GDS lacked. With the merge made to follow
 the final database (4ed7de5), the GDS and both sign-offs were made again in the same clone.
-The 117.5 MHz sign-off ended **SIGNOFF PASS** with 29 checks passed and nothing pending, and the 125 MHz sign-off SIGNOFF OPEN with 25 passed, open only on bench, coverage, mutants and gatesim through conf_live. The stricter antenna reading found no marker (2,219 s). Of the project checks, current
-density, clocks and slack correlation at both grades and the BIST with slow delays at 8.0 ns
-had passed when this was written; the rest were still running, and all of them passed on the
-first build (record *Eighth layout*).
+The 117.5 MHz sign-off ended **SIGNOFF PASS** with 29 checks passed and nothing pending, and the 125 MHz sign-off SIGNOFF OPEN with 25 passed, open only on bench, coverage, mutants and gatesim through conf_live. The stricter antenna reading found no marker (2,219 s), every project check passed at both
+grades, and `make signoff` exited 0.
 
 | Figure | Seventh layout (release 1.4) | Eighth, first build | Eighth, second build, 117.5 MHz | Eighth, second build, 125 MHz |
 |---|---|---|---|---|
@@ -207,8 +204,7 @@ sixth layout, of the seventh at 117.5 MHz and of the eighth at 117.5 MHz (SIGNOF
 project's own checks (floorplan, four-state, BIST on the netlist with and without delays, scan
 shift, current density, clocks, signal layers, slack correlation, pad list, stricter antenna
 reading, frame_end on the netlists), each seen to fail on its bad input, all passing on the
-eighth layout's first build at both grades (on the second, those that had ended when this was
-written); CI. Releases 1.1 to 1.4 are closed, and release 1.5 at 117.5 MHz
+eighth layout at both grades; CI. Releases 1.1 to 1.4 are closed, and release 1.5 at 117.5 MHz
 (section Releases). The nine interface and integration statements on the last pclk edge of a
 frame, pacing across a width change, the first words after rst_n, sck after a frame's last
 edge, the BIST run length, FRAME_RUNNING while a frame receives, OVERFLOW after the first drop,
