@@ -23,8 +23,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # via stack and the current that each SRAM strap crossing takes near a pad.
 # The Metal1 rails end at the core's edge. Tied into the ring, a rail beside a
 # pad carried current from the ring along the row to cells well inside.
+# The rings stand 6 um apart, since TopMetal2 lines wider than 5 um need 5 um
+# of space over a run of more than 50 um (the kit's rule TM2.bR).
 define_pdn_grid -name core_grid -voltage_domains CORE
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 6.0 \
   -core_offsets 4.5
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 3.0 -pitch 37.8 -offset 13.6 \
@@ -48,9 +50,11 @@ pdngen
 # -----------------------------------------------------------------------------
 # Pad joints
 # -----------------------------------------------------------------------------
-# Each core supply pad is joined to its own ring over the full width of its
-# supply pin, kept 2 um clear of the other supply's shapes, so a joint can be
-# split into fingers. The VDD ring is the outer one. VDD joints run on
+# Each core supply pad is joined to its own ring across the width of its
+# supply pin, in fingers kept 6 um clear of the other supply's shapes (TM2.bR).
+# No finger is wider than 25 um and fingers stand 6 um apart, because top
+# metal wider than 30 um needs slits (Slt.c), and a gap never cuts one of the
+# net's own straps. The VDD ring is the outer one. VDD joints run on
 # TopMetal2 to the pad's TopMetal2 pin (23.5 to 38.5 um deep). VSS joints
 # cross the VDD ring on the other top layer (TopMetal2 east and west,
 # TopMetal1 north and south) and reach the pad's TopMetal1 bus (2 to 20 um
@@ -62,8 +66,11 @@ set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set um    [ord::microns_to_dbu 1.0]
 
-set clearance   [expr {2 * $um}]
+set clearance   [expr {6 * $um}]
 set min_finger  [expr {5 * $um}]
+set max_finger  [expr {25 * $um}]
+set finger_gap  [expr {6 * $um}]
+set grid        [$tech getManufacturingGrid]
 set strap_limit [expr {12 * $um}]
 set cut         [expr {round(0.9 * $um)}]
 set cut_pitch   [expr {round(1.96 * $um)}]
@@ -170,6 +177,40 @@ proc free_spans {low high blocked} {
     if {[lindex $span 1] - [lindex $span 0] < $::min_finger} continue
     set span
   }]
+}
+
+# Fingers across low to high, none wider than max_finger, with gaps that
+# miss every interval in keep
+proc finger_spans {low high keep} {
+  set count [expr {int(ceil(double($high - $low + $::finger_gap) / ($::max_finger + $::finger_gap)))}]
+  while {1} {
+    set width [expr {($high - $low - ($count - 1) * $::finger_gap) / $count / $::grid * $::grid}]
+    set spans {}
+    set start $low
+    for {set index 1} {$index < $count} {incr index} {
+      set gap [expr {$start + $width}]
+      foreach interval [lsort -integer -index 0 $keep] {
+        lassign $interval from to
+        if {$gap < $to && $gap + $::finger_gap > $from} {
+          set gap [expr {$from - $::finger_gap}]
+        }
+      }
+      if {$gap - $start < $::min_finger} {
+        set spans {}
+        break
+      }
+      lappend spans [list $start $gap]
+      set start [expr {$gap + $::finger_gap}]
+    }
+    if {[llength $spans] == $count - 1 && $high - $start <= $::max_finger} {
+      lappend spans [list $start $high]
+      return $spans
+    }
+    incr count
+    if {$count > 16} {
+      error "grid: no fingers across $low to $high"
+    }
+  }
 }
 
 # One TopVia2 array via for each size, 1.96 um cut pitch as pdngen's own
@@ -315,11 +356,13 @@ foreach inst [$block getInsts] {
     set zone [side_box $side $pad $low $high $reach 0]
     set outer_low $low
     set outer_high $high
+    set keep {}
     foreach box [net_wires $net $layer [grow $zone $clearance]] {
       lassign [across $side $box] box_low box_high
       if {$box_high - $box_low > $strap_limit} {
         continue
       }
+      lappend keep [list $box_low $box_high]
       if {$box_low < $low && $box_high > $low - $clearance} {
         set outer_low [expr {min($outer_low, $box_low)}]
       }
@@ -336,18 +379,25 @@ foreach inst [$block getInsts] {
         set outer_high $high
       }
     }
-    set zone [side_box $side $pad $outer_low $outer_high $reach 0]
-    odb::dbSBox_create $wire [$tech findLayer $layer] {*}$zone STRIPE
-    odb::dbSBox_create $wire [$tech findLayer $layer] {*}[side_box $side $pad $low $high 0 $far] STRIPE
+    foreach finger [finger_spans $outer_low $outer_high $keep] {
+      lassign $finger finger_low finger_high
+      set zone [side_box $side $pad $finger_low $finger_high $reach 0]
+      odb::dbSBox_create $wire [$tech findLayer $layer] {*}$zone STRIPE
+      set pin_low  [expr {max($finger_low, $low)}]
+      set pin_high [expr {min($finger_high, $high)}]
+      if {$pin_high - $pin_low >= $min_finger} {
+        odb::dbSBox_create $wire [$tech findLayer $layer] {*}[side_box $side $pad $pin_low $pin_high 0 $far] STRIPE
+      }
 
-    # Arrays at the ring and on the pad's bus
-    if {$ring_layer ne $layer} {
-      incr cuts [region_array $wire [overlap $zone $ring] $side]
+      # Arrays at the ring and on the pad's bus
+      if {$ring_layer ne $layer} {
+        incr cuts [region_array $wire [overlap $zone $ring] $side]
+      }
+      if {$name eq "VSS" && $layer eq "TopMetal2" && $pin_high - $pin_low >= $min_finger} {
+        incr cuts [region_array $wire [side_box $side $pad $pin_low $pin_high {*}$pin_depth(VSS)] $side]
+      }
+      incr fingers
     }
-    if {$name eq "VSS" && $layer eq "TopMetal2"} {
-      incr cuts [region_array $wire [side_box $side $pad $low $high {*}$pin_depth(VSS)] $side]
-    }
-    incr fingers
   }
   incr joints
 }
