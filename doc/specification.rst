@@ -880,10 +880,13 @@ marker.
 9 Power grid
 ============
 
-A core ring on TopMetal1 and TopMetal2 is fed only by the 12 core supply pads. Each pad joins
-its ring over the full width of its supply pin, with one full TopVia2 array at every crossing of
-the other ring. TopMetal1 (vertical) and TopMetal2 (horizontal) straps cover the core apart from
-the clear corner. Metal1 rails end at the core edge and reach TopMetal1 through via stacks. Over each SRAM, Metal5 straps cross its Metal4 VDD!,
+A core ring on TopMetal1 and TopMetal2 is fed only by the 12 core supply pads. Its two rings
+are 10 um wide and stand 6 um apart, because the kit asks 5 um of space beside a TopMetal2 line
+wider than 5 um over a run of more than 50 um (rule TM2.bR). Each pad joins its ring across the
+width of its supply pin in fingers of at most 25 um, 6 um apart and 6 um clear of the other
+supply, because top metal wider than 30 um needs slits (rule Slt.c). Every finger has one full
+TopVia2 array at each crossing of the other ring. TopMetal1 (vertical) and TopMetal2
+(horizontal) straps cover the core apart from the clear corner. Metal1 rails end at the core edge and reach TopMetal1 through via stacks. Over each SRAM, Metal5 straps cross its Metal4 VDD!,
 VDDARRAY! and VSS! pins and connect to TopMetal1.
 
 The peak workload is the sustained matching run on the densest pattern set at full row pace.
@@ -1403,10 +1406,17 @@ Every run reads LANES from the ID register and paces its rows from it.
        256 clk cycles of the first word of the frame's last row, and a soft reset then abandons
        the paused frame alone. At LANES = 2 the same follows a 64 x 8 frame whose last row is
        dropped, with the fill's 4 clk cycles a pair added to the bound. A full frame then runs.
+   * - ties
+     - ties (5 frames)
+     - Exact score ties. In frames 0 to 3 the best left match of chosen centers ties candidates i
+       and i+1 at each place in a word of four (i = 4k to 4k+3), and d_L must be the smaller.
+       In frame 4 the best right match of chosen right columns ties two or three disparities,
+       whose rule decides the valid bits of the neighbouring centers.
 
-The sign-off command takes at most twelve runs in the design's own bench, so run frame_end is a
-bench of its own. Sign-off's coverage and mutant checks run it on the RTL, and the project check
-of section 12.2 runs it on both netlists. At LANES = 2 all thirteen runs pass, and run workload
+The sign-off command takes at most twelve runs in the design's own bench, so runs frame_end and
+ties are benches of their own. Sign-off's coverage and mutant checks run both on the RTL, and
+the project check of section 12.2 runs frame_end on both netlists. Run ties is run on no
+netlist. At LANES = 2 all fourteen runs pass, and run workload
 gives cycles_per_pixel 15.993, or 31.99 against the goal. In run overflow at LANES = 2 the
 damaged frame is blank from output row 1. None of the runs checks the BIST fail bits with a
 faulty macro, which is left to the netlist check of section 12.2.
@@ -1457,6 +1467,14 @@ below. Each must be shown to fail once on a bad input.
      - Run frame_end passes with the gate benches that sign-off builds of the synthesised and
        final netlists, from the same three random starts and the start of all ones as sign-off's
        own runs (section 12.1).
+   * - Periphery against the kit's decks
+     - The kit's main deck with its recommended rules, and its extra rule deck, find no marker in
+       the outer 400 um of the final GDS, which holds the pad ring, the core ring with its pad
+       joints and the core's outer rows. Markers within 5 um of the band's inner edge, where the
+       cut opens shapes, are not judged. The recommended pad rules (Pad.d1R, Pad.fR and Pad.kR)
+       that the kit's bond pad and I/O cells break inside the pad ring are counted and printed
+       and not judged. The sign-off leaves the extra rules out on this die, and its drc did not
+       report TM2.bR on the eighth layout.
 
 Every check exists as a make target with a bad input that it is seen to fail on. On the second
 layout (run record *Closing pass*) the four-state check passes on the RTL and the synthesised

@@ -21,7 +21,7 @@ DESIGN_FILE   ?= design.json
   check-bist-netlist-bad check-bist-timed check-bist-timed-bad check-scan-shift check-scan-shift-bad \
   check-current-density check-current-density-bad check-clocks check-clocks-bad supply-maps check-layers \
   check-layers-placed check-layers-bad check-slack-correlation check-slack-correlation-bad check-floorplan \
-  check-frame-end-gates check-frame-end-gates-bad
+  check-frame-end-gates check-frame-end-gates-bad check-periphery-drc check-periphery-drc-bad
 
 # The checks on the databases and netlists alone, and those that also read
 # the sign-off run (its parasitics, supply currents and slacks) or depend on
@@ -33,7 +33,8 @@ checks: $(CHECKS_DB) $(CHECKS_RUN)
 checks-db: $(CHECKS_DB)
 checks-run: $(CHECKS_RUN)
 checks-bad: check-four-state-bad check-bist-netlist-bad check-bist-timed-bad check-scan-shift-bad \
-  check-current-density-bad check-clocks-bad check-layers-bad check-slack-correlation-bad check-frame-end-gates-bad
+  check-current-density-bad check-clocks-bad check-layers-bad check-slack-correlation-bad check-frame-end-gates-bad \
+  check-periphery-drc-bad
 
 # A bad case passes when its check exits non-zero and prints every line of
 # the case's expected file. Arguments: log, expected file, command.
@@ -265,3 +266,28 @@ check-antenna-strict-bad:
 	mkdir -p $(ANTENNA_WORK)_bad; echo "not a layout" > $(ANTENNA_WORK)_bad/text.gds
 	$(call expect_failure,$(ANTENNA_WORK)_bad/text.log,$(CHECK_CASES)/antenna_strict/expected_unread.txt,\
 	  scripts/antenna_strict $(ANTENNA_WORK)_bad/text.gds --work $(ANTENNA_WORK)_bad/text --threads 1)
+
+# ---------------------------------------------------------------------------
+# Periphery against the kit's main and extra decks
+# ---------------------------------------------------------------------------
+# The sign-off leaves the extra rule deck out on this die, and its main deck
+# runs without the recommended rules. Both decks run here on the outer 400 um
+# of the final GDS, which holds the pad ring, the core ring and its pad joints,
+# and the core's outer rows.
+PERIPHERY_GDS     ?= $(FLOW_BUILD)/baghlan_chip.gds
+PERIPHERY_WORK    ?= $(CHECK_BUILD)/periphery_drc
+PERIPHERY_THREADS ?= 4
+
+check-periphery-drc: $(PERIPHERY_GDS)
+	scripts/periphery_drc $(PERIPHERY_GDS) --work $(PERIPHERY_WORK) --threads $(PERIPHERY_THREADS)
+
+# A small layout with a TopMetal1 plate of 40 um and a TopMetal2 line 3 um
+# beside a 10 um one, and a file that is not a GDS
+check-periphery-drc-bad:
+	mkdir -p $(PERIPHERY_WORK)_bad
+	klayout -zz -rd output=$(PERIPHERY_WORK)_bad/wide_metal.gds -r $(CHECK_CASES)/periphery_drc/wide_metal.py
+	$(call expect_failure,$(PERIPHERY_WORK)_bad/wide_metal.log,$(CHECK_CASES)/periphery_drc/expected.txt,\
+	  scripts/periphery_drc $(PERIPHERY_WORK)_bad/wide_metal.gds --work $(PERIPHERY_WORK)_bad/wide_metal --threads 2)
+	echo "not a layout" > $(PERIPHERY_WORK)_bad/text.gds
+	$(call expect_failure,$(PERIPHERY_WORK)_bad/text.log,$(CHECK_CASES)/periphery_drc/expected_unread.txt,\
+	  scripts/periphery_drc $(PERIPHERY_WORK)_bad/text.gds --work $(PERIPHERY_WORK)_bad/text --threads 2)

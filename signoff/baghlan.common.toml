@@ -26,6 +26,14 @@ top      = "baghlan_tb"
 files    = ["tb/baghlan_tb.sv"]
 plusargs = ["+test=frame_end"]
 
+# Exact score ties
+# Run ties is a bench of its own for the same reason as frame_end. Coverage
+# and mutants run it on the RTL. Bench and gatesim do not run it.
+[[extra_bench]]
+top      = "baghlan_tb"
+files    = ["tb/baghlan_tb.sv"]
+plusargs = ["+test=ties"]
+
 # Corners
 [[corner]]
 name      = "slow_1p08V_125C"
