@@ -1406,17 +1406,16 @@ Every run reads LANES from the ID register and paces its rows from it.
        256 clk cycles of the first word of the frame's last row, and a soft reset then abandons
        the paused frame alone. At LANES = 2 the same follows a 64 x 8 frame whose last row is
        dropped, with the fill's 4 clk cycles a pair added to the bound. A full frame then runs.
-   * - ties
-     - ties (5 frames)
-     - Exact score ties. In frames 0 to 3 the best left match of chosen centers ties candidates i
-       and i+1 at each place in a word of four (i = 4k to 4k+3), and d_L must be the smaller.
-       In frame 4 the best right match of chosen right columns ties two or three disparities,
-       whose rule decides the valid bits of the neighbouring centers.
 
-The sign-off command takes at most twelve runs in the design's own bench, so runs frame_end and
-ties are benches of their own. Sign-off's coverage and mutant checks run both on the RTL, and
-the project check of section 12.2 runs frame_end on both netlists. Run ties is run on no
-netlist. At LANES = 2 all fourteen runs pass, and run workload
+The sign-off command takes at most twelve runs in the design's own bench, so run frame_end is a
+bench of its own. Sign-off's coverage and mutant checks run it on the RTL, and the project check
+of section 12.2 runs it on both netlists. The tie rules of section 2.4 have a testbench of their
+own, ties_tb (*Chip testbench*, section 1.1), which sends five frames one after the other. In
+frames 0 to 3 the best left match of chosen centers ties candidates i and i+1 at each place in a
+word of four (i = 4k to 4k+3), and d_L must be the smaller. In frame 4 the best right match of
+chosen right columns ties two or three disparities, whose rule decides the valid bits of the
+neighbouring centers. Coverage and mutants run it on the RTL, and no netlist runs it. At LANES =
+2 all thirteen runs of the chip testbench and the tie testbench pass, and run workload
 gives cycles_per_pixel 15.993, or 31.99 against the goal. In run overflow at LANES = 2 the
 damaged frame is blank from output row 1. None of the runs checks the BIST fail bits with a
 faulty macro, which is left to the netlist check of section 12.2.

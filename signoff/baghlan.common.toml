@@ -27,11 +27,11 @@ files    = ["tb/baghlan_tb.sv"]
 plusargs = ["+test=frame_end"]
 
 # Exact score ties
-# Run ties is a bench of its own for the same reason as frame_end. Coverage
-# and mutants run it on the RTL. Bench and gatesim do not run it.
+# The tie frames have a testbench of their own, since the chip testbench is
+# locked. Coverage and mutants run it on the RTL. Bench and gatesim do not.
 [[extra_bench]]
-top      = "baghlan_tb"
-files    = ["tb/baghlan_tb.sv"]
+top      = "ties_tb"
+files    = ["tb/ties_tb.sv"]
 plusargs = ["+test=ties"]
 
 # Corners

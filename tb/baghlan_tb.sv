@@ -1146,24 +1146,6 @@ module baghlan_tb;
     check_idle(frame_count, "after six frames");
   endtask
 
-  // Frames 0 to 3 hold exact best-left ties between i and i + 1 at each place
-  // in a word of four candidates, frame 4 exact best-right ties.
-  task automatic run_ties();
-    load_case("ties");
-    start_first_frame(0);
-    fork
-      for (int f = 0; f < frame_count; f++)
-        send_frame(f, 1'b1);
-      for (int f = 1; f < frame_count; f++)
-        arm_next_frame(f);
-    join
-    wait_frame_words(frame_count - 1);
-    check_quiet(100);
-    if (words_received != out_total)
-      fail($sformatf("%0d depth words, expected exactly %0d", words_received, out_total));
-    check_idle(frame_count, "after the tie frames");
-  endtask
-
   // The first frame's rows follow each other with no pause. Rows 0 to 4 fill
   // the five row slots, and row 5 comes 250 W ns after row 0, before entering
   // row 3 has been processed (4 x 32/LANES x W cycles) and has freed row 0.
@@ -2444,7 +2426,6 @@ module baghlan_tb;
       "conf_threshold": watchdog_us = 500.0;
       "conf_live":      watchdog_us = 800.0;
       "frame_end":      watchdog_us = 250.0;
-      "ties":           watchdog_us = 250.0;
       default:    watchdog_us = 600.0;
     endcase
     watchdog_us = watchdog_us * slot / 8;
@@ -2463,7 +2444,6 @@ module baghlan_tb;
       "conf_threshold": run_conf_threshold();
       "conf_live":      run_conf_live();
       "frame_end":      run_frame_end();
-      "ties":           run_ties();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
 

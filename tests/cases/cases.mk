@@ -11,10 +11,12 @@ model-test:
 cases:
 	$(PYTHON) model/generate_cases.py
 	$(PYTHON) tb/generate_tb_cases.py
+	$(PYTHON) tb/generate_ties_case.py
 
 cases-check:
 	$(PYTHON) model/generate_cases.py --check
 	$(PYTHON) tb/generate_tb_cases.py --check
+	$(PYTHON) tb/generate_ties_case.py --check
 
 # A copy of the testbench cases with one expected word changed
 cases-check-bad:
