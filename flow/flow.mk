@@ -284,10 +284,12 @@ $(FINAL_GDS): $(GDS_BUILD)/sealed.gds $(call stamped,flow/fill.py)
 
 flow-gds: $(FINAL_GDS)
 
-# Picture of the sealed layout, without fill
+# Picture of the sealed layout, without fill, and of the southwest pad joints
 flow-layout-picture: $(GDS_BUILD)/sealed.gds $(call stamped,flow/gds_picture.py)
 	klayout -zz -rd gds_file=$< -rd png_file=runs/layout.png -r flow/gds_picture.py \
 	  > $(GDS_BUILD)/picture.log 2>&1 || (tail -20 $(GDS_BUILD)/picture.log; exit 1)
+	klayout -zz -rd gds_file=$< -rd png_file=runs/pad_joints.png -rd box="280 270 620 440" -r flow/gds_picture.py \
+	  >> $(GDS_BUILD)/picture.log 2>&1 || (tail -20 $(GDS_BUILD)/picture.log; exit 1)
 
 # -----------------------------------------------------------------------------
 # Sign-off

@@ -21,6 +21,11 @@ shown = {
     (126, 0): 0x808080,  # TopMetal1
     (134, 0): 0x404040,  # TopMetal2
 }
+# A window (box="x0 y0 x1 y1" in um) shows the top metals alone, filled
+window = globals().get("box")
+if window:
+    shown = {(126, 0): 0xe08040, (134, 0): 0x4060c0}
+
 for info in layout.layer_infos():
     key = (info.layer, info.datatype)
     if key not in shown:
@@ -30,7 +35,13 @@ for info in layout.layer_infos():
     node.frame_color = shown[key]
     node.fill_color = shown[key]
     node.dither_pattern = 1
+    if window:
+        node.dither_pattern = 5 if key == (126, 0) else 9
     view.insert_layer(view.end_layers(), node)
 
-view.zoom_fit()
+if window:
+    left, bottom, right, top = (float(value) for value in window.split())
+    view.zoom_box(pya.DBox(left, bottom, right, top))
+else:
+    view.zoom_fit()
 view.save_image(png_file, 1000, 1000)
