@@ -62,15 +62,15 @@ include scripts/handoff.mk
 views: views-release
 
 # Sign-off
-# The chip is built to its GDS first. The stricter antenna reading and then
-# the kit's decks on the periphery (four threads, about half an hour each)
-# run beside the two grades' sign-offs, each followed by the project's checks
-# on its run. The checks on the
+# The chip is built to its GDS first. The stricter antenna reading (four
+# threads, about half an hour) then runs beside the two grades' sign-offs,
+# each followed by the project's checks on its run. The checks on the
 # databases and netlists alone and the supply maps follow the 125 MHz
 # grade's, and the pad list is compared with the committed pinout. Every
 # part runs to its end, and the target fails if any part failed. Each grade's
 # sign-off takes SIGNOFF_GRADE_THREADS, so that the two and the antenna
-# reading fill 14 threads.
+# reading fill 14 threads. The kit's decks on the periphery come last, with
+# the machine to themselves, since the two decks take about 25 GB together.
 SIGNOFF_GRADE_THREADS ?= 5
 
 .PHONY: signoff
@@ -78,7 +78,7 @@ signoff: python-packages
 	$(MAKE) --no-print-directory $(FINAL_GDS)
 	mkdir -p $(CHECK_BUILD)
 	status=0; \
-	$(MAKE) --no-print-directory -k -o $(FINAL_GDS) check-antenna-strict check-periphery-drc > $(CHECK_BUILD)/layout_checks.log 2>&1 & antenna=$$!; \
+	$(MAKE) --no-print-directory -o $(FINAL_GDS) check-antenna-strict > $(CHECK_BUILD)/antenna_strict.log 2>&1 & antenna=$$!; \
 	$(MAKE) --no-print-directory -o $(FINAL_GDS) SIGNOFF_THREADS=$(SIGNOFF_GRADE_THREADS) signoff-grade-117 \
 	  > $(CHECK_BUILD)/signoff_117.log 2>&1 & grade117=$$!; \
 	$(MAKE) --no-print-directory -o $(FINAL_GDS) SIGNOFF_THREADS=$(SIGNOFF_GRADE_THREADS) signoff-grade-125 || status=1; \
@@ -87,7 +87,8 @@ signoff: python-packages
 	wait $$grade117 || status=1; \
 	cat $(CHECK_BUILD)/signoff_117.log; \
 	wait $$antenna || status=1; \
-	cat $(CHECK_BUILD)/layout_checks.log; \
+	cat $(CHECK_BUILD)/antenna_strict.log; \
+	$(MAKE) --no-print-directory -o $(FINAL_GDS) PERIPHERY_THREADS=12 check-periphery-drc || status=1; \
 	exit $$status
 
 early: $(FLOW_BUILD)/5_global.odb

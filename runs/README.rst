@@ -80,6 +80,11 @@ Eighth 1, ECO rnd 1 8.0     483542e (14)  eco        0.078     -         0.035  
 Eighth 1, sign-off 8.0      9ea160a (14)  GDS        0.083     0.00      0.051      0         0    die 3059 um, 51.98%
 Eighth 2, sign-off 8.0      4ed7de5 (14)  GDS        0.083     0.00      0.051      0         0    die 3059 um, 51.98%
 Eighth 2, sign-off 8.51     4ed7de5 (14)  GDS        0.083     0.00      0.051      0         0    die 3059 um, 51.98%
+Ninth, placement 8.0        7e5986f (15)  placement  0.060     0.00      -          -         -    die 3059 um
+Ninth, global rte 8.0       7e5986f (15)  groute     -0.005    -0.01     0.077      0         -    die 3059 um
+Ninth, ECO rnd 1 8.0        7e5986f (15)  eco        0.083     -         0.035      0         -    die 3059 um
+Ninth, sign-off 8.0         70c07c8 (15)  GDS        0.089     0.00      0.050      0         0    die 3059 um, 51.99%
+Ninth, sign-off 8.51        70c07c8 (15)  GDS        0.089     0.00      0.050      0         0    die 3059 um, 51.99%
 ==========================  ============  =========  ========  ========  =========  ========  ===  ==================
 
 (1) SRAM input hold with ideal clocks: 415 SRAM input pins miss by up to
@@ -167,6 +172,11 @@ two SRAM input slews alone. The second redid the ECO and final stages from a
 copy of the first build's flow folder at b84a76a; its GDS and sign-offs were
 made again at 4ed7de5. Setup at both grades is a pixel input register.
 
+(15) The ninth layout (record *Ninth layout*), the eighth layout's RTL with the
+core rings 6 um apart and pad joints split into fingers of at most 25 um. One
+build from an empty build folder at 7e5986f; both sign-offs ran on its GDS at
+70c07c8 (SIGNOFF PASS at 8.51 ns, open on conf_live alone at 8.0 ns).
+
 The records are ``first_synthesis.rst`` (First synthesis),
 ``collar_hierarchy.rst`` (BIST collars kept apart), ``repair_order.rst``
 (Repair after legalisation), ``placed_timing.rst`` (Placed timing) and
@@ -178,19 +188,23 @@ netlist), ``third_layout.rst`` (Third layout), ``slack_correlation.rst``
 (Slack correlation), ``fourth_layout.rst`` (Fourth layout),
 ``fifth_layout.rst`` (Fifth layout), ``revision2_eco.rst`` (Revision 2
 ECO), ``sixth_layout.rst`` (Sixth layout), ``seventh_layout.rst``
-(Seventh layout) and ``eighth_layout.rst`` (Eighth layout). The layout pictures are ``placed.png``
+(Seventh layout), ``eighth_layout.rst`` (Eighth layout) and ``ninth_layout.rst`` (Ninth
+layout). The layout pictures are ``placed.png``
 (first placed design), ``layout.png`` (sealed GDS of the fifth layout,
 without fill) and ``sixth_layout.png`` (sealed GDS of the sixth layout's
 fourth build, release 1.3, without fill), and ``ir_drop.png`` and
 ``current_density.png`` are the supply maps that the fourth build's
 ``make signoff`` drew. ``seventh_layout.png``, ``seventh_ir_drop.png`` and
 ``seventh_current_density.png`` are the seventh layout's sealed GDS and its
-supply maps at 125 MHz.
+supply maps at 125 MHz, and the ``eighth_`` and ``ninth_`` pictures are those
+of the eighth and ninth layouts. ``pad_joints.png`` shows the ninth layout's
+TopMetal1 and TopMetal2 at the southwest corner.
 
-``signoff.csv`` holds the main figures of the seventh layout's second build, the
-rows named baghlan at 117.5 MHz and baghlan_125 at 125 MHz. They were written
-by its two sign-off runs themselves (``SIGNOFF_FLAGS=--record``), so those
-runs' record checks compared nothing; later runs are held to them. Release
+``signoff.csv`` holds the main figures of the ninth layout's sign-offs at
+70c07c8, the rows named baghlan at 117.5 MHz and baghlan_125 at 125 MHz. They
+were written by those two sign-off runs themselves (``--record``), so their
+record checks compared nothing; later runs are held to them. The eighth
+layout's rows stand at commit 0eebf5d and the seventh's at 4fdf987. Release
 1.3's rows stand at commit 2ca6109. The fifth layout's rows stand
 at commit f5827fc. The rows named baghlan_r2, written the same way by
 revision 2's first sign-off run (commit 3d4dd1d), were retired with revision

@@ -10,7 +10,7 @@ starts the memory BIST. The specification is [doc/specification.rst](doc/specifi
 the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review table is
 [doc/design_review.rst](doc/design_review.rst).
 
-<img src="runs/eighth_layout.png" width="420" alt="Eighth layout, release 1.5: pad ring, two SRAM columns, logic in the spine, clear corner at the northeast">
+<img src="runs/ninth_layout.png" width="420" alt="Ninth layout: pad ring, core ring with split pad joints, two SRAM columns, logic in the spine, clear corner at the northeast">
 
 The pad list is [doc/pad_list.rst](doc/pad_list.rst) and the integration notes are
 [doc/integration.rst](doc/integration.rst). Release 1.1 is the fifth layout, and release 1.2
@@ -18,58 +18,97 @@ added a confidence threshold register (CONF_MIN) to it as an ECO. Release 1.3 is
 layout, with CONF_MIN in the RTL, spare cells and SRAM input diodes. Release 1.4 is the
 seventh layout, built for a clk of 8.0 ns and signed off at 117.5 MHz. Release 1.5 is the
 eighth layout: the same flow on RTL whose sequencer finishes a frame while the next frame's
-first row waits for its words (drain slots, section Release 1.5). At 117.5 MHz it ends **SIGNOFF PASS** with nothing pending, and it is the product at that grade; its release bars were not run. The 125 MHz grade is **not signed off**, because the bench's conf_live run stops at its own limit of placed writes at an 8.0 ns clk, which opens the bench, coverage, gate simulation and mutant checks of that grade (section What is closed and what is open). Everything else at 125 MHz passes.
+first row waits for its words (drain slots, section Release 1.5). At 117.5 MHz it ends **SIGNOFF PASS** with nothing pending; its release bars were not run. Its GDS breaks two of the kit's rules that the sign-off does not show: pad joints of top metal wider than 30 um without slits (Slt.c) and TopMetal2 rings 3 um apart (TM2.bR). The ninth layout, on the same RTL, has split pad joints and rings 6 um apart, and the project check on the periphery runs the kit's full decks there (section Ninth layout). At 117.5 MHz the ninth layout ends **SIGNOFF PASS** with nothing pending, but it is not released: the stricter antenna reading finds one net at a ratio of 200.4 against 200, and the periphery check did not finish on its final GDS (section What is closed and what is open). The 125 MHz grade is **not signed off**, because the bench's conf_live run stops at its own limit of placed writes at an 8.0 ns clk, which opens the bench, coverage, gate simulation and mutant checks of that grade (section What is closed and what is open). Everything else at 125 MHz passes.
 
 ## Targets
 
 The table below gives each target of the specification against the measured result at both
-speed grades of release 1.5, the eighth layout's second build (record *Eighth layout* in runs/,
-section *Second build*). That build ran `make signoff FLOW_THREADS=8 SIGNOFF_GRADE_THREADS=5
-SIGNOFF_FLAGS=--record` in a fresh clone of commit b84a76a, whose build folder began as a copy
-of the first build's flow folder, so that the content stamps redid the ECO stage and the final
-stage. Its GDS and both sign-offs were then made again in the same clone at commit 4ed7de5,
-because the first pass had kept the first build's GDS (section Release 1.5). Figures marked 117.5 come from build/signoff/full (signoff/baghlan.toml) and those
-marked 125 from build/signoff/full_125 (signoff/baghlan_125.toml) of that build. Release 1.4's
-figures are in the record *Seventh layout*.
+speed grades of the ninth layout (record *Ninth layout* in runs/). Its GDS was built by `make
+flow-gds FLOW_THREADS=8` from an empty build folder at commit 7e5986f, and both sign-offs ran on
+it at commit 70c07c8 (`signoff run signoff/baghlan.toml -D flow=build/flow -j 5 --record`, and
+the same for signoff/baghlan_125.toml). Figures marked 117.5 come from build/signoff/full and
+those marked 125 from build/signoff/full_125 of that build; the project checks ran in `make
+signoff` at e520ea0 on the same GDS, and the periphery check alone at 70c07c8. Release 1.5's
+figures are in the record *Eighth layout*.
 
 | Target | Specification | Measured, 117.5 MHz (clk 8.51 ns) | Measured, 125 MHz (clk 8.0 ns) | Run |
 |---|---|---|---|---|
-| Function | bit-exact to the reference model | 12 of 12 bench runs pass on the RTL and on the synthesised and final netlists (24 of 24), every depth word checked; run frame_end passes on the RTL (coverage and mutants), and on both netlists (8 of 8, `make check-frame-end-gates`) | 11 of 12 bench runs pass; conf_live stops at its limit of 128 placed writes with no compare error (open); gate simulation 22 of 24, conf_live on both netlists; frame_end passes on the RTL and on both netlists | Eighth layout, second build, sign-off |
+| Function | bit-exact to the reference model | 12 of 12 bench runs pass on the RTL and on the synthesised and final netlists (24 of 24), every depth word checked; run frame_end passes on the RTL (coverage and mutants) and on both netlists (8 of 8, `make check-frame-end-gates`); the tie testbench ties_tb passes on the RTL (coverage and mutants) | 11 of 12 bench runs pass; conf_live stops at its limit of 128 placed writes with no compare error (open); gate simulation 22 of 24, conf_live on both netlists; frame_end passes on the RTL and on both netlists | sign-off |
 | Throughput | cycles per pixel x LANES at most 32.08 | 15.993 x 2 = 31.99 | the same | bench run workload |
-| Size | about 30,000 placed cells (an estimate) | 47,703 cells at synthesis, 38,869 logic cells, 8,767 registers, 54,309 placed; LANES = 2 | the same layout | sign-off |
-| Setup at slow, 1.08 V, 125 C with OCV | met in every mode | +0.083 ns (func and bist), +19.81 ns (shift) | +0.083 ns (func and bist), +19.81 ns (shift) | sign-off |
-| Hold, 50 ps uncertainty | met at every corner | +0.136 ns slow, +0.099 typical, +0.051 fast | the same | sign-off |
-| Utilisation | 52%, square core | 51.98% routed, core 2,332.32 x 2,332.26 um, die 3,059 um (9.3575 mm2, goal at most 9.36 mm2) | the same layout | sign-off and `make check-floorplan` |
+| Size | about 30,000 placed cells (an estimate) | 47,703 cells at synthesis, 38,869 logic cells, 8,767 registers, 54,319 placed; LANES = 2 | the same layout | sign-off |
+| Setup at slow, 1.08 V, 125 C with OCV | met in every mode | +0.089 ns (func and bist), +19.80 ns (shift) | +0.089 ns (func and bist), +19.80 ns (shift) | sign-off |
+| Hold, 50 ps uncertainty | met at every corner | +0.122 ns slow, +0.092 typical, +0.050 fast | the same | sign-off |
+| Utilisation | 52%, square core | 51.99% routed, core 2,332.32 x 2,332.26 um, die 3,059 um (9.3575 mm2, goal at most 9.36 mm2) | the same layout | sign-off and `make check-floorplan` |
 | Clear corner | 300 um at the northeast, no cells, wires or grid | met | met | `make check-floorplan` in `make signoff` |
 | Signal layers | Metal1 to Metal5 | met, no signal or clock wire above Metal5, the 44 port pins on their bond pads | met | `make check-layers` on the final database |
-| Static IR drop | 2% at 1.25 x peak power (locked 1.6% at the workload power) | 0.7548% (9.06 mV) at 212.38 mW | 0.8024% (9.63 mV) at 225.78 mW | sign-off |
-| Current density | 70% of the technology LEF's DC limit | 30.90% worst, none over 70% | 32.78% worst, none over 70% | `make check-current-density` on each run |
-| Clock budgets | clk skew 0.35 ns, insertion 3.6 ns, SRAM lead 0.7 +/- 0.2 ns, pclk skew 0.35 ns, dclk_div mean inside the clk window (specification section 11.7) | clk skew 0.229 ns, insertion 2.815 to 3.044 ns (mean 2.916); SRAM lead 0.638 ns; pclk skew 0.067 ns; dclk_div mean 2.848 ns in the window 2.815 to 3.044 ns | the same | `make check-clocks` on each run's extraction |
-| Clock pin slew | 150 ps at typical | 80.7 ps worst, none over | the same | sign-off |
-| Port skew | port registers within 3% of the period of their clock's mean arrival (1.5 ns in shift mode) | 1.130 ns in shift mode at slow | the same | sign-off |
+| Static IR drop | 2% at 1.25 x peak power (locked 1.6% at the workload power) | 0.7737% (9.28 mV) at 212.38 mW | 0.8225% (9.87 mV) at 225.79 mW | sign-off |
+| Current density | 70% of the technology LEF's DC limit | 30.70% worst, none over 70% | 32.57% worst, none over 70% | `make check-current-density` on each run |
+| Clock budgets | clk skew 0.35 ns, insertion 3.6 ns, SRAM lead 0.7 +/- 0.2 ns, pclk skew 0.35 ns, dclk_div mean inside the clk window (specification section 11.7) | clk skew 0.227 ns, insertion 2.817 to 3.044 ns (mean 2.921); SRAM lead 0.640 ns; pclk skew 0.065 ns; dclk_div mean 2.840 ns in the window 2.817 to 3.044 ns | the same | `make check-clocks` on each run's extraction |
+| Clock pin slew | 150 ps at typical | 81.4 ps worst, none over | the same | sign-off |
+| Port skew | port registers within 3% of the period of their clock's mean arrival (1.5 ns in shift mode) | 1.135 ns in shift mode at slow | the same | sign-off |
 | Slew and capacitance | Liberty's limits | no pin over at any corner | the same | sign-off |
-| Antenna | no violation | none; the stricter reading of the kit's deck finds no marker | the same | sign-off and `make check-antenna-strict` |
+| Antenna | no violation | sign-off: none. **Miss:** the stricter reading of the kit's deck finds one net of the ECO rounds at a ratio of 200.4 against 200 (cell _62671_, 10 markers over Metal3 to TopMetal2) | the same | sign-off and `make check-antenna-strict` |
 | LVS | no error | 26 of 26 items pass | the same | sign-off |
-| DRC with seal ring and fill | no marker | every rule clean, density included; extra rules left out, as at a release | the same | sign-off |
+| DRC with seal ring and fill | no marker | sign-off: every rule clean, density included, extra rules left out as at a release. Periphery check: **not finished** on the final GDS (the main deck ran out of memory on the flattened 400 um band); on the grid streamed with its pads alone, no judged marker from either deck | the same | sign-off and `make check-periphery-drc` |
 | Scan shift, BIST, four-state | pass | pass: scan shift through all 16 chains of the final netlist (8,807 flops), BIST on the synthesised and final netlists and on the final netlist with slow and fast delays, four-state on the RTL and the synthesised netlist | pass, BIST at 8.0 ns | `make checks` in `make signoff` |
 | Equivalence, RTL comparison, crossings | pass | pass | pass | sign-off |
 | Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30 (96.7%) and 19 of 20 (95%) in the whole sign-off; the release bars were not run on this layout | not run: the check's first bench run without a mutant fails on conf_live (open) | sign-off |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.6% branches | open: the coverage build runs conf_live | sign-off |
 | Pad list | release 1.1's pinout | equal to the committed pad list | the same | `make pad-list-check` in `make signoff` |
 
-The supply maps below are drawn by `make signoff` from the 125 MHz sign-off run at 1.25 x its
-225.78 mW workload power. The IR drop map shows the static drop of each rail on a scale up to
+The supply maps below were drawn by `make signoff` from the ninth layout's 125 MHz sign-off run
+at e520ea0, at 1.25 x its 225.79 mW workload power. The IR drop map shows the static drop of each rail on a scale up to
 the specification's 24 mV, with the worst node of each rail marked over the SRAMs, core ring
 and clear corner.
 
-<img src="runs/eighth_ir_drop.png" width="700" alt="Static IR drop of VDD and VSS at 1.25 x the 125 MHz workload power">
+<img src="runs/ninth_ir_drop.png" width="700" alt="Static IR drop of VDD and VSS at 1.25 x the 125 MHz workload power">
 
 The current density map shows every supply wire and via as a share of the technology LEF's DC
 limit, the top metals apart from Metal1 to Metal5, with each rail's worst element marked
-against the 70% limit. The seventh layout's maps are runs/seventh_ir_drop.png and
-runs/seventh_current_density.png.
+against the 70% limit. The eighth layout's maps are runs/eighth_ir_drop.png and
+runs/eighth_current_density.png.
 
-<img src="runs/eighth_current_density.png" width="700" alt="Supply current density as a share of the DC limit at 125 MHz, top metals and lower metals">
+<img src="runs/ninth_current_density.png" width="700" alt="Supply current density as a share of the DC limit at 125 MHz, top metals and lower metals">
+
+## Ninth layout
+
+The eighth layout's pad joints were plates as wide as their supply pins (65 um of TopMetal2 for
+a VDD pad, up to 38.4 um for a VSS pad), and top metal wider than 30 um needs slits (the kit's
+Slt.c, in its extra rule deck). Its two TopMetal2 rings stood 3 um apart, where a TopMetal2
+line wider than 5 um needs 5 um over a run of more than 50 um (TM2.bR, a recommended rule of
+the kit's main deck). The sign-off leaves the extra rule deck out on this die and did not report
+TM2.bR. The rings now stand 6 um apart, and each joint is split into fingers of at most 25 um,
+6 um apart and 6 um clear of the other supply (specification section 9, commit 7e5986f). The
+picture below shows the southwest corner's top metals: a VDD joint's three TopMetal2 fingers
+(blue) meeting the outer ring, and VSS fingers crossing it on TopMetal1 (orange).
+
+<img src="runs/pad_joints.png" width="420" alt="Southwest corner, TopMetal1 and TopMetal2: a VDD pad joint in three fingers, the two rings 6 um apart, VSS fingers on TopMetal1">
+
+The project check `make check-periphery-drc` cuts the outer 400 um of the final GDS (pad ring,
+core ring and joints, the core's outer rows) and runs the kit's main deck, recommended rules
+included, and its extra rule deck on it (specification section 12.2). On the eighth layout's
+grid, streamed with its pads, it finds Slt.c.TM1 at 4 joints and Slt.c.TM2 at 8, and `make
+check-periphery-drc-bad` (in `make ci`) fails it on a generated layout with an unslit plate and
+a line beside a wide one (Slt.c.TM1 and TM2.bR). The kit's TM2.bR is not made between two lines
+that are both wider than 5 um, so it did not fire on the eighth layout's rings there.
+
+Every bench run also passed with a tie of the best left match between candidates 4k+2 and 4k+3
+going to the larger index (rtl/winner.sv line 287, `>` made `>=`). The chip testbench is
+locked, so the tie rules of specification section 2.4 have a testbench of their own, ties_tb
+(*Chip testbench*, section 1.1), an extra bench of the sign-off configuration that coverage and
+mutants run. Its five frames hold exact score ties at every place in a word of four and in the
+best right match. On scratch copies of the RTL it fails with that fault (87 errors) and with
+`>` made `>=` in the low pair, the pair merge, the word merge and the best-right update (81,
+81, 69 and 45), and it passes on the RTL at 8.51 and 8.0 ns.
+
+The ninth layout was built once from an empty build folder at 7e5986f (GDS in 2 h 4 min) and
+signed off at 70c07c8 (record *Ninth layout*). At 117.5 MHz it ended **SIGNOFF PASS** with 29 checks
+passed and nothing pending, and at 125 MHz SIGNOFF OPEN on conf_live's pending rows alone. Every
+project check passed at both grades apart from two: the stricter antenna reading finds one net at
+a ratio of 200.4 against 200, and the periphery check on the final GDS did not finish, because
+the kit's main deck ran out of the machine's 47 GB of memory on the flattened band (exit 137,
+twice). On the grid alone, streamed with its pads and without cells or fill, it finds no judged
+marker.
 
 ## Release 1.5, the eighth layout
 
@@ -208,9 +247,28 @@ eighth layout at both grades; CI. Releases 1.1 to 1.4 are closed, and release 1.
 (section Releases). The nine interface and integration statements on the last pclk edge of a
 frame, pacing across a width change, the first words after rst_n, sck after a frame's last
 edge, the BIST run length, FRAME_RUNNING while a frame receives, OVERFLOW after the first drop,
-dclk after rst_n and the depth bus after SOFT_RESET are corrected.
+dclk after rst_n and the depth bus after SOFT_RESET are corrected. The ninth layout's core
+ring and pad joints keep the kit's Slt.c and TM2.bR (section Ninth layout), the project check
+on the periphery runs the kit's main deck with its recommended rules and its extra rule deck,
+and the tie testbench ties_tb shows every tie rule of specification section 2.4 at the pins;
+the ninth layout ends SIGNOFF PASS at 117.5 MHz.
 
 Open:
+
+- The ninth layout is not released. The stricter antenna reading finds one net that the ECO
+  rounds routed at a ratio of 200.4 against 200 (cell _62671_, sg13g2_o21ai_1, 10 markers from
+  Metal3 to TopMetal2, record *Ninth layout*); the sign-off's antenna check passes. No ECO was
+  run for it. The periphery check did not finish on the final GDS: the
+  kit's main deck ran out of memory on the flattened band (1.25 GB of GDS, over 33 GB at the
+  rule cont_drw_Angle90), so the check fails there. Its extra rule deck was stopped unfinished.
+  On the ninth layout's grid streamed with its pads alone (no cells, no fill) neither deck finds
+  a judged marker, so the kit's extra rules and TM2.bR are not yet shown clean with the cells and
+  fill in place. The check keeps the cut band flat so that every marker has a place on the die;
+  a hierarchical band needs the judge to place markers through the report's cell references.
+- Release 1.5's GDS (the eighth layout) breaks Slt.c at its 12 pad joints (Slt.c.TM1 at 4,
+  Slt.c.TM2 at 8, found on its grid streamed with its pads) and TM2.bR between its TopMetal2
+  rings, which its sign-off did not show: baghlan:drc:rule/TM2.bR and baghlan_125:drc:rule/TM2.bR,
+  2 markers each, at (1522.54, 346.88) and (1529.04, 2711.14) um. The ninth layout corrects both.
 
 - Release 1.5's 125 MHz grade is open on the bench alone (signoff/pending): its conf_live run
   stops at its limit of 128 placed writes at an 8.0 ns clk with no compare error (it passes at
@@ -223,17 +281,33 @@ Open:
   frame_end is not in design.json and the command's bench check and gate simulation do not run
   it. Its coverage and mutant checks run it as an extra bench on the RTL, and `make
   check-frame-end-gates` stands in for the gate simulation with the command's own gate benches.
-  Nothing fails under this item, so it has no pending row.
-- Not run on the eighth layout: the release bars (`signoff run --release`) and `make views`.
+  Nothing fails under this item, so it has no pending row. Tried again with signoff 1.6d on a
+  scratch copy whose design.json lists frame_end: `bench/runs: 13 runs (at most 12)`.
+- The tie testbench ties_tb runs on the RTL alone (coverage and mutants); no netlist simulation
+  runs it.
+- Not run on the eighth or ninth layout: the release bars (`signoff run --release`) and `make
+  views`.
   The hand-off views and the integration notes' view figures are the sixth and seventh
   layouts'. Releases 1.1 to 1.4 were not rebuilt in this session.
 
 CI (`make ci`) on a clean clone with an empty HOME passed here on the landing commit (section
-Releases gives the commits). The release 1.5 figures above come from the eighth layout's
-second build at 951228e, and the release 1.4 figures from the seventh layout's second build at
-8cf9e91.
+Releases gives the commits). The figures of section Targets come from the ninth layout (GDS at
+7e5986f, sign-offs at 70c07c8), release 1.5's from the eighth layout's second build at 4ed7de5,
+and release 1.4's from the seventh layout's second build at 8cf9e91.
+
+Known issues of the kit's own cells: in the periphery check the kit's bond pad and I/O cells
+break the kit's recommended pad rules inside the pad ring (Pad.fR on each metal, Pad.d1R, and
+Pad.kR for TopVia2 under the bond pad), which the check counts and prints and does not judge. On the eighth layout's grid streamed with its pads (no cells or fill),
+whose pad ring the ninth layout keeps, these were Pad.d1R 98, Pad.fR 898 over Metal2 to TopMetal2
+and Pad.kR 9,792, and the same on the ninth layout's grid.
 
 Weaknesses found and listed:
+
+- The periphery check judges the outer 400 um of the die only. The kit's extra rule deck is not
+  run on the rest of the core, where the sign-off's main deck runs without recommended rules.
+  The kit's TM2.bR is not made between two lines that are both wider than 5 um.
+- ties_tb sends its frames one after the other, so no tie is judged in a frame armed while the
+  one before it is received, and only LANES = 2 was run.
 
 - Run frame_end leaves out its damaged case at LANES = 4, where the flush is over before the
   next frame's first position can follow a dropped last row. The soft reset clears FRAME_COUNT,
@@ -308,7 +382,7 @@ release 1.2's with 31 and release 1.3's with 30, each with the record check and 
 and 90% with the design's own bench alone. Release 1.2's ECO stage (`make r2-final`), its patches in eco/, its
 sign-off configuration signoff/baghlan_r2.toml and its rows of runs/signoff.csv stand at commit
 809e7f8 and were retired from the head with release 1.3, whose RTL holds revision 2; the record
-*Revision 2 ECO* stays in runs/. The head's `make signoff` builds the eighth layout and signs it off at both grades.
+*Revision 2 ECO* stays in runs/. The head's `make signoff` builds the ninth layout and signs it off at both grades; the ninth layout is not a release (section What is closed and what is open).
 
 ## Tools
 
@@ -326,9 +400,9 @@ cases (and their bad case), checks that design_125.json follows design.json, run
 design, bench and coverage checks of both speed grades and the mutants through `signoff`, takes
 the chip through global placement with its constraint, macro and supply audit, runs `signoff run
 --early` of both grades on the placed database, runs the floorplan check on it and on its bad
-input, and the signal layer check on the detailed placement. `make signoff` rebuilds the chip to
-GDS, runs the whole sign-off of both grades, the project's checks and the stricter antenna
-reading on its results, and compares the pad list with the committed one; it takes hours and
+input, the signal layer check on the detailed placement, and the periphery check on its bad inputs. `make signoff` rebuilds the chip to
+GDS, runs the whole sign-off of both grades, the project's checks, the stricter antenna
+reading and the kit's decks on the periphery on its results, and compares the pad list with the committed one; it takes hours and
 runs outside CI. Stages are
 redone when the content of a committed input changes, not its date, so a build folder kept from
 an earlier checkout stays valid.
@@ -344,10 +418,11 @@ an earlier checkout stays valid.
 | `make flow-gds` | scan, clock trees, SRAM input diodes, routing, ECO rounds on the flow's own extraction, fill, seal ring and GDS in build/flow |
 | `make flow-eco` | the ECO stage alone, from the routed database |
 | `make flow-calibrate` | fits the wire RC of flow/wire_rc.tcl to the routed database's extraction |
-| `make signoff` | builds the chip to GDS, then runs the whole sign-off of each grade (build/signoff/full_125 and build/signoff/full) with the project checks that read its run, the checks on the databases, the supply maps at 125 MHz, the stricter antenna reading and the pad list check (with `SIGNOFF_FLAGS=--record` it also rewrites each grade's rows of runs/signoff.csv) |
+| `make signoff` | builds the chip to GDS, then runs the whole sign-off of each grade (build/signoff/full_125 and build/signoff/full) with the project checks that read its run, the checks on the databases, the supply maps at 125 MHz, the stricter antenna reading, the pad list check and last the periphery check (with `SIGNOFF_FLAGS=--record` it also rewrites each grade's rows of runs/signoff.csv) |
 | `make speed-grade` | times the final database in func mode at `SPEED_PERIOD` (8.0 ns by default) on the 125 MHz sign-off's slow extraction, and lists the endpoints below `SPEED_MARGIN` by unit |
 | `make checks` | the project's own checks; `make checks-bad` shows each failing on its bad input |
 | `make check-frame-end-gates` | bench run frame_end with the gate benches of a sign-off run (`SIGNOFF_RUN`), in place of the command's gate simulation, which takes twelve runs |
+| `make check-periphery-drc` | the kit's main deck with its recommended rules and its extra rule deck on the outer 400 um of the final GDS (about 25 GB, run last in `make signoff`); `make check-periphery-drc-bad` shows it failing on a generated layout and on a file that is not a GDS |
 | `make check-antenna-strict` | the kit's antenna deck in the stricter reading on the final GDS; `make check-antenna-strict-bad ANTENNA_BAD_GDS=...` shows it failing on release 1.1's GDS |
 | `make views` | hand-off views in build/views: GDS, LEF, netlists with and without supply pins, SPEF and timing models at the slow, typical and fast corners, the SDC of each mode at each grade, each read back by a second tool |
 | `make pad-list` | regenerates doc/pad_list.rst from the final database; `make pad-list-check` compares the final database's pads with it, and `make pad-list-bad` shows the generator failing |
